@@ -1,0 +1,375 @@
+Briarpatch-EMT plan
+===================
+
+Briarpatch-EMT is a dual-copy hashed exact-match lookup table for a switch
+ingress pipeline, built in ASAP7 for a 1.06 GHz core clock (943 ps). It holds
+4,096 entries in four ways of 256 buckets with four slots each, and serves one
+lookup per cycle. Every entry is stored in a primary and a mirror SRAM, so a
+parity error in the primary is served from the mirror and repaired in the
+background. The block is one of 16 in the switch, four per ingress pipeline,
+and sits in a strip between the packet parser (north) and the action stage
+(south).
+
+The ports, registers and ordering rules are specified in the Briarpatch-EMT
+interface note. This note covers the structure, the floorplan, the clocking
+and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 10 10
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - SRAMs
+   * - ``emt_top``
+     - 1
+     - lookup input and skid buffer, issue stage with the write count and
+       four seeded CRC-16 hashes, request and response stations, context
+       delay line, hit merge, result register, APB slave with synchronizers,
+       configuration, error-injection and counter registers, learn port
+       stations and credits
+     - 12,000
+     - 0
+   * - ``emt_way``
+     - 4
+     - request register, SRAM control, read registers, parity check and key
+       compare per slot, retry control, write data path, slot merge,
+       response register, clear sweep
+     - 20,000
+     - 8
+   * - ``emt_repair``
+     - 1
+     - learn command queue, repair queue, hazard buffer of 12 writes, write
+       sequencer with its own four CRC-16s, completion return
+     - 20,000
+     - 0
+
+The way and the repair partition are hardened blocks, so their sizes are
+package constants and never parameters of an instance. Slots per bucket
+(``SLOTS``) is 4.
+
+Lookup pipeline
+---------------
+
+A lookup takes 11 cycles from issue to its result, whether or not a primary
+read fails, because the retry read of the mirror has a fixed slot. From
+acceptance that is 12 cycles, or 13 when a write took the issue slot. The
+18-cycle bound of the requirements leaves 5 cycles for stations that closure
+may add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - top, north band
+     - lookup accepted into the input register, or the skid buffer
+   * - 1
+     - top, north band
+     - issue select between lookup and write, four hashes, issue register
+       with the write count as the lookup's tag, scrub mark on every eighth
+       lookup
+   * - 2
+     - channel
+     - request station beside each way
+   * - 3
+     - way
+     - request register drives the primary SRAMs
+   * - 4
+     - way
+     - primary SRAMs sample (read for a lookup, write for a write slot)
+   * - 5
+     - way
+     - primary read data registered in the pin channels
+   * - 6
+     - way
+     - parity and key compare of four slots registered, retry decided
+   * - 7
+     - way
+     - mirror SRAMs sample (retry or scrub read, or write)
+   * - 8
+     - way
+     - mirror read data registered
+   * - 9
+     - way
+     - mirror parity and compare, slot merge, response register
+   * - 10
+     - channel
+     - response station
+   * - 11
+     - top, south band
+     - hit merge across ways, repair request select, counter events
+   * - 12
+     - top, south band
+     - result register drives ``res_*``
+
+The mirror port is used only at cycle 7 of a slot, by a retry, a scrub read or
+a write, and a write slot carries no lookup. So a retry never meets a write.
+Writes are at least 8 cycles apart, so one write data register serves all
+eight SRAMs of a way.
+
+A lookup sees exactly the writes issued before it, in both copies, because
+every write updates the primary at cycle 4 and the mirror at cycle 7 of its
+own slot, the cycles at which a lookup reads them.
+
+Hashing
+-------
+
+Each way hashes the key with its own CRC-16 polynomial (0x1021, 0x8005,
+0x8BB7, 0x3D65), seeded from its register, and takes the low 8 bits. One
+polynomial with four seeds would not serve, because a CRC is affine in its
+initial value: two keys that share a bucket in one way would then share one
+in every way.
+
+The seeds may change only while the table holds no valid entry. We enforce
+this with ``CTRL.ENABLE``: a core reset clears it and empties the table,
+learning waits for it, and seed writes fail while it is set.
+
+Writes and repair
+-----------------
+
+All writes enter the lookup pipeline at the issue stage in place of one
+lookup. The write sequencer in the repair partition sends at most one write
+in any 8 consecutive cycles, always, so at least 7 of 8 cycles carry lookups
+even in the first cycles of a burst after an idle spell. It alternates between
+waiting write-backs and learn writes.
+
+Every write updates both copies. A learn write stores the command's word. A
+write-back stores the good copy's word as it was read, with its version.
+Insert and delete take one write, move takes two (insert first, then delete).
+
+The issue stage counts the writes that pass it and tags each lookup with that
+count. The sequencer counts the writes that it sends, from the same reset, and
+keeps the last 12 in its hazard buffer as (way, bucket, version, number). A
+write-back is dropped when a write to the same way and bucket was sent after
+the reading lookup, when more than 12 writes were sent since that lookup, or
+when its word fails parity. Both counts are taken at the sequencer, so writes
+still on the path to the issue stage are inside the window. The age of a
+queued request saturates, so it never wraps back into the window. The decision
+uses sequence numbers only, because a 3-bit version wraps inside 12 writes.
+
+A lookup that finds a bad primary and a good mirror asks for a write-back of
+the mirror word. Every eighth lookup also reads all four mirrors, and a bad
+mirror beside a good primary asks for a write-back of the primary word. Without
+that scrub read an error in a mirror would stay hidden until its primary also
+failed, and the entry would then be lost.
+
+The ordering and drop rules were model-checked in Murphi before the repair
+partition's RTL was written (``make model``). The models, what they leave out
+and what they found are described beside them in the model directory's notes.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - SDC name
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - ``core_clk``
+     - 943 ps
+     - 10 ns
+   * - APB
+     - ``apb_pclk``
+     - ``apb_clk``
+     - 4 ns, asynchronous to core
+     - 10 ns
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5% OCV
+on cells and nets and 10% on the SRAMs, which have a typical view only.
+
+Both resets are asynchronous inputs. Each passes a two-stage synchronizer in
+its own domain, and every flip-flop is reset synchronously, because ASAP7 has
+no scan flip-flop with an asynchronous reset. Every clock gate's enable
+includes the synchronized reset, so that registers behind a gate take their
+reset value.
+
+We derive the minimum reset lengths from the synchronizer depths:
+
+- Core reset. ``rst_n`` reaches the top's registers after the two synchronizer
+  stages and one distribution register, and the partitions' registers one
+  edge later, so every core register is in reset from the fifth edge after
+  ``rst_n`` falls. One more edge clears every register, gated ones included.
+  That is 6 edges. The APB side must also see the core leave the ready state
+  and drop its request. The core stays not ready for the whole 256-cycle
+  sweep after the reset, so the reset length itself need not cover the APB
+  side. We specify 32 core cycles, which is five times the pipeline need and
+  more than five APB periods, so the APB side sees the reset even if the
+  sweep were shortened.
+- APB reset. ``apb_presetn`` reaches the APB slave after two synchronizer
+  stages, and one more edge clears it. We specify 4 APB periods.
+
+A reset of one domain alone:
+
+- Core reset: the table is emptied by the sweep, the queues and the
+  configuration are cleared, lookups and learn commands in flight are dropped
+  without a result or completion, and the learn engine must start again.
+  ``lkp_ready`` and ``lrn_ready`` are low during the reset and the sweep.
+  The APB side keeps running and fails core-register accesses with
+  ``apb_pslverr``.
+- APB reset: the APB slave returns to idle, and the core configuration and
+  traffic are untouched. To stop a half-cleared access from reaching the
+  core, the slave waits three APB edges after capturing a core-register
+  access and cancels it if its synchronized reset has become active by then.
+
+The APB to core handshake is a four-phase request and acknowledge over
+two-stage synchronizers. The core acts only on a request that it has seen low
+since its reset ended.
+
+Full scan uses mux-D flip-flops (ASAP7 ``SDFH``, with an inverted output), one
+set of chains per clock domain. Each partition has its own chains and scan
+ports declared in its RTL. No chain is longer than 600 flip-flops or ends on
+the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The die is a 5:1 east-west strip, symmetric about the clock root at the centre
+of the north edge:
+
+``W0 | ch | W1 | ch | centre column | ch | W2 | ch | W3``
+
+We size the levels from 0.10 um2 per standard cell on average (scan
+flip-flops 0.36 um2, two-input gates 0.06 um2). A way holds eight SRAMs of
+16.72 x 84 um (11,236 um2 together) and about 2,000 um2 of cells, so at 52%
+utilization it needs (11,236 + 2,000) / 0.52 = 25,450 um2. With the strip's
+height that is 168 x 151 um. The repair partition needs 2,000 / 0.58 =
+3,450 um2, which we shape as 46 x 75 um to fit the centre column. The strip is
+4 x 168 + 4 x 12 + 46 + 4 = 770 um long and 151 + 3 = 154 um high.
+
+- The channels are 12 um wide. Each holds the request and response stations of
+  the way on its outer side, and clock buffers. The two western channels also
+  hold the learn and completion stations.
+- The centre column is 46 um wide and centred on the root. Its north band
+  holds the lookup input, issue stage and hashes under the ``lkp_`` pins. The
+  repair partition sits in its middle, between the issue stage that it feeds
+  and the merge that it takes requests from. The south band holds the merge,
+  result register, counters and APB slave above the ``res_`` pins.
+- W0 and W1 are placed R0 with their pins on the east edge. W2 and W3 are the
+  same abstract placed MY, so every way's pins face the centre.
+- A way's eight SRAMs stand in one row across the middle of its height, with a
+  request band of about 32 um to the south and a response band of about 32 um
+  to the north. Slot s has its primary and mirror facing each other across a
+  pin channel of (168 - 8 x 16.72 - 2) / 4 = 8 um, which holds the slot's read
+  registers, parity check and comparator. The SRAMs are flipped so that the
+  address, control and write-data pins face the request band and the read-data
+  pins the response band.
+- Each SRAM blocks M1 to M4 over its body and the partition stops at M5, so a
+  pin channel is reached only through its two ends. Each end passes about 360
+  M3 and M5 tracks, for about 150 nets.
+
+Partitions route M1 to M5 with their supply pins on M5. The top routes M1 to
+M7 and crosses the partitions on M6 and M7. M8 and M9 carry the top power grid,
+which joins the partitions' M5 straps through via stacks.
+
+These sizes are re-derived from the first synthesis, and the outline is frozen
+at RTL freeze.
+
+Clock tree
+----------
+
+The clock root is the ``clk`` pin at the centre of the north edge. A scripted
+H-tree on M6 and M7 drives six taps: the four way clock pins, the repair
+partition's clock pin and one tap for the top logic. The end ways are about
+290 um of wire from the root and the near ways about 110 um, so the near
+branches are lengthened by folding over W1 and W2 until every branch has the
+same delay. Buffers stand only in the channels and the centre column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - Value
+   * - tap arrival spread
+     - 20 ps
+   * - root to tap
+     - about 150 ps (290 um at about 0.5 ps/um)
+   * - tap to flip-flop, way
+     - at most 220 ps
+   * - tap to flip-flop, repair
+     - at most 200 ps
+   * - tap to flip-flop, top logic
+     - matched to the ways at the interface registers within 15 ps
+   * - insertion to any flip-flop
+     - at most 595 ps
+   * - skew between any two flip-flops
+     - at most 100 ps
+
+The insertion budget adds up as 150 ps to the tap and 220 ps below it, which
+leaves 225 ps of the 595 ps limit for the top tree's longer reach and for
+closure. The SRAM clock pins are tapped about 50 ps ahead of the way's
+flip-flops at SS, so that the SRAMs' 50 ps input hold is met by the clock and
+not by buffers on each of their 1,100 inputs.
+
+Paths between a station and a partition register launch and capture on
+different branches. Their hold need is the OCV on about 370 ps of uncommon
+clock path (37 ps at 5%), the 20 ps tap spread, 15 ps of matching, 8 ps of
+uncertainty and the flip-flop's own hold, about 85 ps at SS and 60 ps at FF.
+That exceeds a register's clock-to-output, so the partitions' port budgets
+carry it and the delay cells are placed inside the partitions.
+
+Power
+-----
+
+Static IR drop is limited to 3% per rail. We share it as 2.0% in the top,
+from the bumps to the partition pins, and 1.0% in each partition, because the
+drops of the two levels add. Power sources are points on M9 at a 50 um bump
+pitch.
+
+The IR runs take every SRAM at no less than 2 mW. The Liberty view gives about
+2.9 mW to an SRAM clocked every cycle. An SRAM that the workload reads or
+writes in a fraction f of the cycles draws about f x 2.9 mW, so the extra
+power added per SRAM (``macro_mw``) is max(0, 2.0 - f x 2.9) mW. A primary
+SRAM is read by every lookup, so f is at least 7/8 and nothing is added. A
+mirror SRAM is read only by retries, scrub reads (one lookup in eight) and
+writes, so f is about 1/8 to 1/4 and about 1.3 to 1.6 mW is added. The
+figure is set per SRAM from the workload's activity once the first power run
+gives it.
+
+Other budgets
+-------------
+
+- SLVT cells are at most 32% of all cells. Synthesis maps to LVT first, and
+  timing repair may use SLVT.
+- Hold buffers stay under 10% of cell area at each level.
+- Each level's cell count is checked against its estimate at the first
+  synthesis.
+
+Sign-off
+--------
+
+Each level has its sign-off configuration with the specification's limits:
+``emt_top`` (modes ``func`` and ``shift``, port budgets, throughput and
+latency goals), ``emt_way`` and ``emt_repair`` (clocks locked, port budgets
+in their own configurations). The measures that the sign-off command does not
+make are the project's own scripts: H-tree tap spread, insertion delay and
+skew over all flip-flops in flat timing, SLVT share, hold buffer area,
+partition utilization, flat timing across both levels, the scan shift
+simulation and the four-state reset simulation.
+
+Known risks
+-----------
+
+- Equal-delay branches to the near taps must fold about 180 um of extra wire
+  into about 150 um of height over macro-heavy partitions.
+- The request word fans out to four ways and the responses return within 11
+  cycles of issue, so every station must fit in a 12 um channel, and the
+  request to the far way crosses about 220 um in one cycle.
+- Hold on short station to partition paths fights setup under OCV.
+- A fakeram input needs 50 ps of hold at every corner, met by early SRAM
+  clocks or paid for in buffers.
+- The 8 um pin channels carry about 530 SRAM pins each, and their routing is
+  judged at the first global route of the way.

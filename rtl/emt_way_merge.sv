@@ -1,0 +1,96 @@
+// Slot merge and response register of one way.
+module emt_way_merge
+  import emt_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+
+  // slot results in cycle 8
+  input  logic                          lookup_c8,
+  input  logic [BUCKET_W-1:0]           bucket_c8,
+  input  logic [SLOTS-1:0]              slot_match,
+  input  logic [SLOTS-1:0][INDEX_W-1:0] slot_index,
+  input  logic [SLOTS-1:0]              slot_primary_error,
+  input  logic [SLOTS-1:0]              slot_mirror_error,
+  input  logic [SLOTS-1:0]              slot_uncorrectable,
+  input  logic [SLOTS-1:0]              slot_repairable,
+  input  logic [SLOTS-1:0][WORD_W-1:0]  slot_repair_word,
+
+  // response
+  output logic                          rsp_valid,
+  output logic                          rsp_hit,
+  output logic [INDEX_W-1:0]            rsp_index,
+  output logic                          rsp_uncorrectable,
+  output logic                          rsp_primary_error,
+  output logic                          rsp_mirror_error,
+  output logic                          rsp_repair_valid,
+  output logic [SLOT_W-1:0]             rsp_repair_slot,
+  output logic [BUCKET_W-1:0]           rsp_repair_bucket,
+  output logic [WORD_W-1:0]             rsp_repair_word
+);
+
+  // LOWEST SLOT
+  logic [SLOTS-1:0] lowest_match;
+  logic [SLOTS-1:0] lowest_repair;
+  logic lower_match;
+  logic lower_repair;
+
+  always_comb begin
+    lower_match = 1'b0;
+    lower_repair = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      lowest_match[s] = slot_match[s] & !lower_match;
+      lowest_repair[s] = slot_repairable[s] & !lower_repair;
+      lower_match = lower_match | slot_match[s];
+      lower_repair = lower_repair | slot_repairable[s];
+    end
+  end
+
+  // SELECTED FIELDS
+  // The selects are one-hot or zero, so a response without a hit or a repair carries zeros.
+  logic [INDEX_W-1:0] match_index;
+  logic [SLOT_W-1:0] repair_slot;
+  logic [WORD_W-1:0] repair_word;
+  logic repair_valid;
+
+  always_comb begin
+    match_index = '0;
+    repair_slot = '0;
+    repair_word = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      match_index = match_index | ({INDEX_W{lowest_match[s]}} & slot_index[s]);
+      repair_slot = repair_slot | ({SLOT_W{lowest_repair[s]}} & SLOT_W'(s));
+      repair_word = repair_word | ({WORD_W{lowest_repair[s]}} & slot_repair_word[s]);
+    end
+  end
+
+  assign repair_valid = |slot_repairable;
+
+  // RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid <= 1'b0;
+      rsp_hit <= 1'b0;
+      rsp_index <= '0;
+      rsp_uncorrectable <= 1'b0;
+      rsp_primary_error <= 1'b0;
+      rsp_mirror_error <= 1'b0;
+      rsp_repair_valid <= 1'b0;
+      rsp_repair_slot <= '0;
+      rsp_repair_bucket <= '0;
+      rsp_repair_word <= '0;
+    end else begin
+      rsp_valid <= lookup_c8;
+      rsp_hit <= |slot_match;
+      rsp_index <= match_index;
+      rsp_uncorrectable <= |slot_uncorrectable;
+      rsp_primary_error <= |slot_primary_error;
+      rsp_mirror_error <= |slot_mirror_error;
+      rsp_repair_valid <= repair_valid;
+      rsp_repair_slot <= repair_slot;
+      rsp_repair_bucket <= {BUCKET_W{repair_valid}} & bucket_c8;
+      rsp_repair_word <= repair_word;
+    end
+  end
+
+endmodule
