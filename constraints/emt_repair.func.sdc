@@ -1,0 +1,63 @@
+# CLOCK
+create_clock -name core_clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MODE
+# Scan enable is held low in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# LOADS AND DRIVERS
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# BUDGETS FROM THE MEAN CLOCK ARRIVAL
+# Each port meets a top register one cycle away, on another branch of the tree: the learn
+# and completion stations in the channel west of the centre column, the seed registers and
+# issue stage in the north band, the merge and counters in the south band. Each is within
+# about 40 um of its pins. The top's share at SS:
+#   top register clock to output, loaded                           75 ps
+#   wire and one buffer, up to 40 um                               25 ps
+#   top register setup                                             37 ps
+#   branch skew: 5% OCV on 370 ps of uncommon tree on each side
+#   (37), tap spread (20) and interface matching (15)              72 ps
+# Inputs 75 + 25 + 72 = 172 ps, budget 180. Outputs 25 + 37 + 72 = 134 ps, budget 140.
+#
+# The interface hold need, 85 ps at SS and 60 ps at FF with uncertainty and flip-flop hold,
+# is carried by the partition, so that its delay cells are placed here and not in the top.
+# An input gets only the top register's clock to output (64 ps at SS, 32 ps at FF): -min is
+# 64 - 85 + 8 = -13 ps at SS and 32 - 60 + 8 = -20 ps at FF, so -20 ps.
+# An output gets nothing from the top: -min is 8 - 85 = -77 ps.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set inputs [get_ports -filter "direction == input" {lrn_* cfg_* rep_*}]
+set outputs [get_ports -filter "direction == output" {lrn_* cpl_* wr_* evt_*}]
+
+# learn commands and seeds in, west and north edges; repair requests in, south edge
+set_input_delay {*}$core -max 180 $inputs
+set_input_delay {*}$core -min -20 $inputs
+
+# credits and completions out, west edge; writes out, north edge; events out, south edge
+set_output_delay {*}$core -max 140 $outputs
+set_output_delay {*}$core -min -77 $outputs
+
+# synchronized reset
+# The top's distribution register stands in the same column, within about 80 um (40 ps):
+# 75 + 40 + 72 = 187 ps, budget 200.
+set_input_delay {*}$core -max 200 [get_ports rst_n]
+set_input_delay {*}$core -min -20 [get_ports rst_n]
+
+# scan chain ends
+# They are wired straight to the top's west-edge pins, about 380 um (190 ps) away: the top
+# pin's 283 ps (30% of the period) + 190 + 72 = 545 ps, budget 560.
+set_input_delay {*}$core -max 560 [get_ports scan_in*]
+set_input_delay {*}$core -min -20 [get_ports scan_in*]
+set_output_delay {*}$core -max 560 [get_ports scan_out*]
+set_output_delay {*}$core -min -77 [get_ports scan_out*]

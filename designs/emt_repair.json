@@ -1,0 +1,72 @@
+{
+  "top": "emt_repair",
+  "files": [
+    "rtl/emt_pkg.sv",
+    "rtl/emt_clock_gate.sv",
+    "rtl/emt_repair.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "emt_tb",
+    "files": [
+      "rtl/emt_apb_slave.sv",
+      "rtl/emt_config.sv",
+      "rtl/emt_context_delay.sv",
+      "rtl/emt_core_reset.sv",
+      "rtl/emt_event_counter.sv",
+      "rtl/emt_hit_merge.sv",
+      "rtl/emt_issue.sv",
+      "rtl/emt_learn_port.sv",
+      "rtl/emt_learn_station.sv",
+      "rtl/emt_lookup_input.sv",
+      "rtl/emt_req_station.sv",
+      "rtl/emt_result.sv",
+      "rtl/emt_rsp_station.sv",
+      "rtl/emt_sram.sv",
+      "rtl/emt_sync.sv",
+      "rtl/emt_way.sv",
+      "rtl/emt_way_check.sv",
+      "rtl/emt_way_gated_register.sv",
+      "rtl/emt_way_merge.sv",
+      "rtl/emt_way_pipeline.sv",
+      "rtl/emt_way_request.sv",
+      "rtl/emt_way_slot.sv",
+      "rtl/emt_way_sweep.sv",
+      "rtl/emt_top.sv",
+      "tb/emt_ref_pkg.sv",
+      "tb/emt_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_repair",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/emt_repair.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,77 @@
+# LIBRARIES
+# The first flavour gives the flip-flops and clock buffers, and SLVT is left to logic.
+set flavours {LVT SLVT}
+set macro_masters {}
+
+# PARTITION ABSTRACTS
+set block_masters {emt_way emt_repair}
+set block_lefs {build/emt_way/emt_way.lef build/emt_repair/emt_repair.lef}
+if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
+  set block_lefs $::env(FLOW_BLOCK_LEFS)
+}
+
+# FLOORPLAN
+# W0 | ch | W1 | ch | centre column | ch | W2 | ch | W3, symmetric about the clock root at
+# the centre of the north edge. Four ways of 168 x 151 um, four 12 um channels and the 46 um
+# column take 766 x 151 um, and 2 um ends and 1.5 um north and south margins make the
+# 770 x 154 um strip, which is fixed at RTL freeze. Ways that come out narrower leave wider
+# ends, because the column and the channels keep their widths.
+set die_width 770.0
+set die_height 154.0
+set channel_width 12.0
+set column_width 46.0
+set block_halo 1.0                          ;# rows keep 1 um off the partitions
+set min_row_piece 8.0                       ;# narrower pieces of rows are dropped
+
+# PINS
+# Port patterns, their edge and their part of it as fractions of its length. The first rule
+# that names a port places it. Lookups and results stand over the centre column.
+set pin_rules {
+  {lkp_*} top 0.472 0.528
+  {res_*} bottom 0.472 0.528
+  {apb_* scan_in[42] scan_out[42]} left 0.03 0.32
+  {rst_n scan_en scan_in* scan_out*} left 0.35 0.64
+  {lrn_*} left 0.67 0.97
+}
+set clock_pin_layer M7
+
+# BUMPS
+# Each rail's bumps stand on a 50 um pitch, in columns that alternate VDD and VSS every
+# 25 um and in rows 50 um apart, symmetric about the centre of the strip. M9 is thin, so
+# each 16 um pad covers four M9 straps of its net, offset from the bump's centre as listed.
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_straps {-6.0 -2.0 2.0 6.0}
+set bump_strap_width 1.6
+
+# Centres {net x y} of the bumps over the die, VDD columns through the centre
+proc bumps {} {
+  global die_width die_height bump_pitch
+  set centre_x [expr {$die_width / 2}]
+  set centre_y [expr {$die_height / 2}]
+  set first_x [expr {$centre_x - $bump_pitch * floor($centre_x / $bump_pitch)}]
+  set first_y [expr {$centre_y - $bump_pitch * floor($centre_y / $bump_pitch)}]
+  set found {}
+  foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
+    set x0 [expr {$first_x + $shift - ($first_x + $shift >= $bump_pitch ? $bump_pitch : 0)}]
+    for {set x $x0} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+      for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        lappend found [list $net $x $y]
+      }
+    }
+  }
+  return $found
+}
+
+# SCAN
+# Six chains of clk and one of apb_pclk, scan_in and scan_out bits 36 to 42.
+set scan_chains 7
+set scan_chain_limit 600
+set sync_first_stage_pattern {stage1_q}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7

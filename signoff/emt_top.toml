@@ -1,0 +1,71 @@
+include = ["signoff/emt_top.limits.toml", "signoff/emt_top.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/emt_top/1_synth.v"
+def = "build/emt_top/6_final.def"
+gds = "build/emt_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emt_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "emt_way"
+lef = "build/emt_way/emt_way.lef"
+gds = "build/emt_way/6_final.gds"
+lib = { slow = "build/emt_way/emt_way_SS.lib", typical = "build/emt_way/emt_way_TT.lib", fast = "build/emt_way/emt_way_FF.lib" }
+
+[[macro]]
+name = "emt_repair"
+lef = "build/emt_repair/emt_repair.lef"
+gds = "build/emt_repair/6_final.gds"
+lib = { slow = "build/emt_repair/emt_repair_SS.lib", typical = "build/emt_repair/emt_repair_TT.lib", fast = "build/emt_repair/emt_repair_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized by two stages in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift, and the scan muxes cut the synchronizers' inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.core_request*"]
+reason = "four-phase request from the APB slave, two stages in the core's register block"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.core_select*", "u_apb_slave.core_write*", "u_apb_slave.core_wdata*"]
+reason = "address decode and write data, held from capture until the handshake ends and read by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ack*", "u_config.core_ready*"]
+reason = "acknowledge and core-ready levels from the core's register block, two stages in the APB slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.core_rdata*", "u_config.core_error*"]
+reason = "read data and error, held while the acknowledge is high and taken by the APB slave only after its synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement, so scan_out is tied low in the RTL"

@@ -1,0 +1,67 @@
+include = "signoff/emt_way.limits.toml"
+design = "designs/emt_way.json"
+
+[files]
+synth = "build/emt_way/1_synth.v"
+def = "build/emt_way/6_final.def"
+gds = "build/emt_way/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emt_way.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emt_way.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# PORT BUDGETS
+# Derived from the stations in the way's constraints. The minimum delays carry the interface
+# hold need, so they lie below zero.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["req_*"]
+input_ns = [-0.020, 0.180]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rsp_*"]
+output_ns = [-0.077, 0.140]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [-0.020, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.020, 0.680]
+output_ns = [-0.077, 0.680]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.020, 3.400]
+output_ns = [-0.077, 3.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement, so scan_out is tied low in the RTL"
