@@ -383,10 +383,13 @@ A core reset:
   parity) to every address of every SRAM. ``lkp_ready`` rises between 256 and
   300 cycles after ``rst_n`` rises. ``lrn_ready`` rises only once software has
   set ``CTRL.ENABLE``;
-- leaves the APB side running. An access to a core register that has not
-  completed when the core enters reset, or starts while the core is in reset
-  or sweeping, completes with ``apb_pslverr``. Its outcome is the reset
-  state.
+- leaves the APB side running. An access to a core register that the core
+  has not carried out when it enters reset, or that starts while the core is
+  in reset or sweeping, completes with ``apb_pslverr``. The APB side sees the
+  core's state through a synchronizer, so an access that the core carried out
+  just before its reset may still complete without error, and a read may then
+  return the value from before the reset. Either way the registers end at
+  their reset values.
 
 An APB reset alone returns the APB slave to idle and leaves the core's
 registers and traffic untouched. An access to a core register is carried out
@@ -401,9 +404,9 @@ The slave follows APB (AMBA 3) with 32-bit data. Every access takes at least
 one wait state. ``ID`` and ``STATUS`` belong to the APB side and complete in
 one wait state at any time outside APB reset. All other registers belong to
 the core and are reached through a four-phase request and acknowledge
-handshake, which takes about 12 ``apb_pclk`` cycles. An access to an address
+handshake, which takes about 11 ``apb_pclk`` cycles. An access to an address
 not in the table completes with ``apb_pslverr``. Bits not listed read as zero
-and ignore writes.
+and ignore writes, and writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
