@@ -3,7 +3,12 @@
   "files": [
     "rtl/emt_pkg.sv",
     "rtl/emt_clock_gate.sv",
-    "rtl/emt_repair.sv"
+    "rtl/emt_repair.sv",
+    "rtl/emt_repair_queue.sv",
+    "rtl/emt_learn_queue.sv",
+    "rtl/emt_hazard_buffer.sv",
+    "rtl/emt_write_sequencer.sv",
+    "rtl/emt_bucket_hash.sv"
   ],
   "inc": [],
   "clocks": [
@@ -21,6 +26,7 @@
   "bench": {
     "top": "emt_tb",
     "files": [
+      "rtl/emt_sync.sv",
       "rtl/emt_apb_slave.sv",
       "rtl/emt_config.sv",
       "rtl/emt_context_delay.sv",
@@ -35,7 +41,7 @@
       "rtl/emt_result.sv",
       "rtl/emt_rsp_station.sv",
       "rtl/emt_sram.sv",
-      "rtl/emt_sync.sv",
+      "rtl/emt_top.sv",
       "rtl/emt_way.sv",
       "rtl/emt_way_check.sv",
       "rtl/emt_way_gated_register.sv",
@@ -44,8 +50,10 @@
       "rtl/emt_way_request.sv",
       "rtl/emt_way_slot.sv",
       "rtl/emt_way_sweep.sv",
-      "rtl/emt_top.sv",
+      "tb/fakeram_256x128.sv",
       "tb/emt_ref_pkg.sv",
+      "tb/emt_bench_if.sv",
+      "tb/emt_bench_pkg.sv",
       "tb/emt_tb.sv"
     ],
     "inc": [],

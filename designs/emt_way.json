@@ -30,22 +30,30 @@
     "top": "emt_tb",
     "files": [
       "rtl/emt_apb_slave.sv",
+      "rtl/emt_bucket_hash.sv",
       "rtl/emt_config.sv",
       "rtl/emt_context_delay.sv",
       "rtl/emt_core_reset.sv",
       "rtl/emt_event_counter.sv",
+      "rtl/emt_hazard_buffer.sv",
       "rtl/emt_hit_merge.sv",
       "rtl/emt_issue.sv",
       "rtl/emt_learn_port.sv",
+      "rtl/emt_learn_queue.sv",
       "rtl/emt_learn_station.sv",
       "rtl/emt_lookup_input.sv",
+      "rtl/emt_repair.sv",
+      "rtl/emt_repair_queue.sv",
       "rtl/emt_req_station.sv",
       "rtl/emt_result.sv",
       "rtl/emt_rsp_station.sv",
       "rtl/emt_sync.sv",
-      "rtl/emt_repair.sv",
       "rtl/emt_top.sv",
+      "rtl/emt_write_sequencer.sv",
+      "tb/fakeram_256x128.sv",
       "tb/emt_ref_pkg.sv",
+      "tb/emt_bench_if.sv",
+      "tb/emt_bench_pkg.sv",
       "tb/emt_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,197 @@
+Verification
+============
+
+The top-level testbench ``emt_tb`` drives ``emt_top`` at its ports and checks every output against
+the interface specification. It was written from the specification alone, without the RTL. A
+reference model of the table decides every result, and the bench also checks the timing rules that
+the specification states at the ports.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/emt_ref_pkg.sv``
+     - Reference model: hash, parity, the table of 4 ways by 256 buckets by 4 slots with the state of
+       both copies of every slot, learn writes in command order, and the fill test.
+   * - ``tb/emt_bench_pkg.sv``
+     - The bench object: drivers, monitors, the learn engine, the APB master and the runs.
+   * - ``tb/emt_bench_if.sv``
+     - The port signals shared by the module and the bench object.
+   * - ``tb/emt_tb.sv``
+     - Clocks, the design instance and the start of the selected run.
+   * - ``tb/fakeram_256x128.sv``
+     - SRAM model with the kit's ports: registered read of the old word, and a write that replaces
+       the word. The read data goes unknown when ``ce_in`` is low, as in the kit's model.
+   * - ``tb/bench.f``
+     - The bench files, to follow the RTL files.
+
+The bench lives in a class so that the simulator builds each sequence once. Outputs are sampled
+in the middle of each cycle and inputs change a fifth of a period after the clock edge, so no input
+moves at the edge that samples it. The ASAP7 clock gate model comes from the kit.
+
+Reference model
+---------------
+
+The model keeps, for every slot, the word (key, index, valid, version) and the state of its two
+copies: clean, primary bad, mirror bad or both bad. A single bad copy becomes unsure once a lookup
+may have raised a repair request for it, because the write-back may have landed or been dropped.
+Write-backs never change the key, index or valid bit of a correct table, so the model leaves them
+out of the contents. A stale write-back therefore shows up as a wrong result.
+
+Learn writes are kept in command order. A lookup sees some prefix of them, never shorter than the
+prefix seen by the lookup before it. The ports bound the prefix:
+
+- a lookup accepted at or before the edge that accepts a command sees none of its writes;
+- a lookup accepted at or after the edge that samples the command's completion sees all of them.
+
+Each result is checked against the shortest prefix in that window that gives the same hit, index
+and uncorrectable flag, which keeps the most freedom for later lookups. The error counts of a
+lookup are bounded over every matching prefix, and the counters are checked against these bounds.
+
+Checks in every run
+-------------------
+
+- ``res_hit``, ``res_index``, ``res_ctx`` and ``res_uncorrectable`` are zero while ``res_valid`` is
+  low, ``res_index`` is zero on a miss, and ``lrn_cpl`` is zero while ``lrn_cpl_valid`` is low.
+- No valid or ready output is unknown once the first reset has acted.
+- Every result matches the model, in order, with its own context, 12 or 13 cycles after acceptance.
+  A lookup with no result after 14 cycles fails.
+- Every completion carries the tag and status of the oldest outstanding command, within 600 cycles.
+- In any 8 cycles with a lookup offered in each, at least 7 lookups are accepted, outside a core reset
+  and its sweep.
+- ``lrn_ready`` is low whenever ``CTRL.ENABLE`` cannot be set.
+- From the 7th ``clk`` edge after ``rst_n`` falls until the sweep ends, ``lkp_ready``, ``lrn_ready``,
+  ``res_valid`` and ``lrn_cpl_valid`` are low, and ``lkp_ready`` rises 256 to 300 cycles after
+  ``rst_n`` rises.
+- APB: every access takes a wait state, ``ID`` and ``STATUS`` take exactly one, ``apb_pslverr`` is high
+  only with ``apb_pready``, and ``apb_prdata`` is zero except when a read completes without error.
+- Core registers read back as the model holds them, and counters at quiet points lie within the
+  model's bounds. Written, dropped and lost repair requests add up to the requests that the model
+  says were raised.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Plusargs
+     - What the run does
+   * - ``+test=lookup``
+     - Fills the table with 2,600 keys through learn commands, each into its least-loaded way, with a
+       lookup offered every cycle. Then 6,000 lookups at one per cycle with no writes, where every
+       latency must be 12. Unmapped addresses fail with ``apb_pslverr``, and bits not listed read as
+       zero.
+   * - ``+test=order``, ``+test=order +seed=2``
+     - Lookups of the written buckets every cycle against: eight keys sharing a way-0 bucket, two of
+       which go to slot 0 of way 1 and survive only if way 1 hashes them apart; 30 writes to one
+       way-2 bucket (the 3-bit version wraps); moves between ways and slots while the moving key is
+       looked up every cycle; a key in several ways and slots (lowest way, then lowest slot); reserved
+       opcodes; and a random mix of inserts, deletes and moves.
+   * - ``+test=parity``
+     - Single primary errors and their repair, on and off a scrub; a mirror error that only the scrub
+       finds; a slot bad in both copies beside a primary error in the same bucket and beside a clean
+       copy of the key in way 2; two bad slots in one bucket (lowest first); bad slots in ways 1 and 2
+       of one lookup (one queued, one lost); a hot key looked up 40 times in a row (exactly one
+       write-back); a slot deleted by a command accepted after its reading lookup, behind 3 to 7
+       queued requests and alternating learn writes, which sweeps the count of writes before the
+       decision across 12 and 13 (the key must never come back); 16 requests in 16 cycles with the
+       learn queue full (at least 5 lost); counter clear. Exact counter changes are checked after each
+       step.
+   * - ``+test=reset_core``
+     - Four core resets of 32 cycles in mid-traffic with injection on, one during an APB write and one
+       during a read of a core register. A lookup is offered in every cycle across the reset and a
+       learn command waits. Afterwards an access in the sweep fails, the table is empty, every core
+       register and counter is at its reset value, ``lrn_ready`` stays low until the seeds are
+       restored and ``CTRL.ENABLE`` is set, and a seed write with ``ENABLE`` set fails and changes
+       nothing.
+   * - ``+test=reset_apb``
+     - An APB reset of 4 cycles falls in each cycle of a seed write (table empty), and then of an
+       ``INJECT`` write with lookup and learn traffic running. Each register then holds its old value,
+       or the new one when the reset came three edges after the capture or later. An access starts in
+       the first cycle after each reset. APB resets alone in mid-traffic leave results, completions and
+       registers untouched.
+   * - ``+test=reset_both``, ``+test=reset_both +seed=2 +apb_ns=5.3``
+     - Both resets together at their minimum lengths (32 ``clk`` and 4 ``apb_pclk`` cycles), from
+       power-up and from random traffic and register values, in each cycle of a write to a random core
+       register. Every core register must be at its reset value afterwards and the table empty. The
+       second run uses a slower APB clock to move the phase of the handshake.
+   * - ``+test=burst``
+     - 60 bursts of 8 to 63 lookups after idle spells of 4 to 64 cycles while learn commands always
+       wait.
+   * - ``+test=workload``
+     - A lookup every cycle and learn commands always waiting, with ``INJECT.CONTINUOUS`` on primary
+       errors and then mirror errors, and one double error, so that repair traffic is sustained.
+       Counters read in mid-traffic must only grow. Its activity is meant for power.
+   * - ``+test=fill``
+     - Checks the model's CRC-16 against published check values and the package's functions, then
+       fills a table with random keys, least-loaded way first, until the first failed insert. It
+       prints ``FIGURE fill_entries`` (the worst of four fills) and requires 3,000 or more. The same
+       check on one polynomial with four seeds must fail.
+
+Every run that offers lookups prints ``FIGURE lookups_per_8_cycles`` (the fewest accepted in any 8
+cycles with a lookup offered in each) and ``FIGURE latency_cycles`` (the longest acceptance to result
+time). ``+period_ns`` sets the core clock and ``+apb_ns`` the APB clock (4 ns unless given).
+``+trace=N`` prints the bench state every N cycles.
+
+Readings of the specification
+-----------------------------
+
+Where the specification left a choice, the bench takes the following readings.
+
+- A transfer is "accepted in a cycle" at the edge that samples valid and ready high, and a completion
+  is "presented in a cycle" at the edge that samples ``lrn_cpl_valid`` high. A lookup and a
+  completion sampled at the same edge count as the lookup accepted in the completion's cycle.
+- A write-back never changes what a lookup returns, so its timing is only seen in the counters.
+- The scrub count starts at the first lookup accepted after the sweep. Lookups accepted in the six
+  edges after ``rst_n`` falls are discarded, and results and completions there are not checked.
+- ``INJECT`` is only written while no learn command is outstanding or offered, so the learn write
+  that takes it is known.
+- An APB access is captured at the first edge that samples ``apb_psel`` and ``apb_penable`` high. A
+  reset that falls before the third edge after that must leave the register unchanged; a later one
+  may leave either value. The bench master leaves the bus at once when ``apb_presetn`` falls, and
+  the output rules of the APB port are not checked in the three ``apb_pclk`` edges after it falls.
+- ``ID`` and ``STATUS`` must take one wait state except in the first three cycles after
+  ``apb_presetn`` rises, while the slave may still leave its synchronized reset.
+- A core register access must succeed from 80 ns after ``lkp_ready`` rises, and must fail when it
+  starts three APB cycles after ``rst_n`` falls or within 200 cycles after ``rst_n`` rises. Between
+  these either answer is accepted. After a core reset every core register is at its reset value,
+  whatever the answer to an access in flight.
+- ``lrn_ready`` may rise once the write to ``CTRL`` has started, and must rise within 300 cycles of
+  it when a command waits.
+- In the hot-key case every request after the first is merged or dropped, so the drops are one fewer
+  than the primary errors. In the stale write-back case with three requests queued ahead, the delete
+  takes its turn before the fourth decision, so that request is dropped.
+- A full repair queue is taken as 8 entries plus at most one request inside the sequencer. With at
+  most two write slots in 16 cycles, 16 requests in 16 cycles lose at least 5.
+
+Status
+------
+
+On the first complete RTL every run passes in the four-state simulator, each in 1 to 5 seconds, and
+every run that offers lookups gives 7 lookups in 8 cycles and a latency of 13 cycles. In Verilator
+the same sources fail in every run but ``test=fill``: the core registers are not reached over APB,
+so ``CTRL.ENABLE`` is never set, and an unoptimized build fails differently. This is listed in
+``tb/pending``. The bench itself was also run against a behavioural model of the block, where all
+runs took 5 seconds together in Verilator, and deliberate faults in that model (no hazard check, no
+age limit, one hash polynomial, injection bits that stay set, late ``lkp_ready``, a request sent
+before the APB reset window) each failed a run.
+
+Not covered
+-----------
+
+- Scan (``scan_en`` stays low), and the exact cycle of a counter event against a counter write, or of
+  an ``INJECT`` write against a learn write. The specification gives their outcomes, but the ports do
+  not show the cycle.
+- A write-back whose carried word fails parity, which the ports cannot cause.
+- The exact split between written and dropped requests once more than 12 writes may lie between a
+  read and its decision. The run checks that the stale word never returns and that every request is
+  counted once.
+- Writes to the read-only ``ID`` and ``STATUS``, which the specification does not define.
+- Counter wrap at 32 bits.
