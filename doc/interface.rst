@@ -130,11 +130,11 @@ the two resets. All outputs come straight from registers.
      - scan shift enable, low in functional operation
    * - ``scan_in``
      - in
-     - 43
+     - 45
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 43
+     - 45
      - scan chain outputs
 
 In every cycle in which ``res_valid`` is low, ``res_hit``, ``res_index``,
@@ -540,9 +540,9 @@ assigned as follows.
      - Chains
    * - 8w+7 : 8w
      - way ``w`` (w = 0 to 3), clocked by ``clk``
-   * - 35:32
+   * - 37:32
      - repair partition, ``clk``
-   * - 41:36
+   * - 43:38
      - top logic, ``clk``
-   * - 42
+   * - 44
      - APB slave, ``apb_pclk``

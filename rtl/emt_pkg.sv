@@ -57,7 +57,7 @@ package emt_pkg;
 
   // SCAN CHAINS PER LEVEL
   localparam int WAY_SCAN_CHAINS = 8;
-  localparam int REPAIR_SCAN_CHAINS = 4;
+  localparam int REPAIR_SCAN_CHAINS = 6;
   localparam int TOP_CORE_SCAN_CHAINS = 6;
   localparam int TOP_APB_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = WAYS * WAY_SCAN_CHAINS + REPAIR_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_APB_SCAN_CHAINS;
