@@ -1,0 +1,72 @@
+lassign $argv level netlist
+set rtl [lrange $argv 2 end]
+source flow/settings/kit.tcl
+source flow/settings/$level.tcl
+set libraries [level_libraries SS]
+
+# The checker refuses paths through links, so it runs in the real folder, with its inputs
+# one folder below.
+set work [file join [exec realpath build/$level] eqcheck_[file rootname [file tail $netlist]]]
+file delete -force $work
+file mkdir $work/in
+
+# REFERENCE
+# The scan outputs are tied low in the RTL and stitched in layout, so both sides lose them.
+set lib_flags {}
+foreach file $libraries {
+  lappend lib_flags --lib $file
+}
+exec gatesyn ref --top $level {*}$lib_flags --remove-port scan_out --threads $::env(FLOW_THREADS) \
+  --findings $work/ref_findings.txt -o $work/in/ref.v {*}$rtl >& $work/ref.log
+
+# NETLIST WITHOUT SCAN OUTPUTS
+set file [open $netlist]
+set text [read $file]
+close $file
+regexp -indices {module\s+\S+\s*\(([^;]*)\);} $text -> header
+set ports [lmap port [split [string range $text {*}$header] ,] {string trim $port}]
+set ports [lsearch -all -inline -exact -not $ports scan_out]
+set text [string replace $text {*}$header [join $ports ",\n    "]]
+regsub {\n\s*output\s+(\[[0-9]+:0\]\s+)?scan_out;} $text "\n wire \\1scan_out;" text
+set file [open $work/in/netlist.v w]
+puts -nonewline $file $text
+close $file
+
+file copy build/$level/stages $work/in/stages
+
+# JOB
+set job [open $work/job.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/netlist.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: '$level'"
+puts $job "verilog_design2_top: '$level'"
+puts $job "liberty_files: \[[join [lmap file $libraries {string cat ' $file '}] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \['clk'\]"
+puts $job "constants: {scan_en: 0}"
+puts $job "hints: \['in/stages'\]"
+puts $job "threads: $::env(FLOW_THREADS)"
+puts $job "budget_wall_s: $::env(EQCHECK_WALL_S)"
+puts $job "report_json: report.json"
+puts $job "log_file: eqcheck.log"
+close $job
+
+# PROOF
+# Only exit 0 is a proof. Exit 1 is a difference; any other (no answer, a refused input)
+# fails too.
+cd $work
+set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]
+if {$status == 0} {
+  puts "EQUIVALENT $level: $netlist"
+  exit 0
+}
+set code [lindex [dict get $options -errorcode] end]
+if {$code eq "1"} {
+  puts "DIFFERENT $level: $netlist"
+} else {
+  puts "NOT PROVED $level: $netlist ($message)"
+}
+exit 1

@@ -1,0 +1,35 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
+# SYNTHESIS
+# $(call synthesize,LEVEL): netlist, inner stages and log in build/LEVEL
+define synthesize
+FLOW_RTL="$($(1)_RTL)" FLOW_SDC=$($(1)_SDC) \
+  $(GATESYN) tools/synth.tcl $(1) build/$(1) > build/$(1)/1_synth.log 2>&1 \
+  || { tail -20 build/$(1)/1_synth.log; exit 1; }
+endef
+
+# LAYOUT STAGES
+# $(call layout,LEVEL,SCRIPT,LOG,SDC)
+define layout
+FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$(4) \
+  $(LAYPNR) -exit $(2) > build/$(1)/$(3).log 2>&1 \
+  || { tail -20 build/$(1)/$(3).log; exit 1; }
+endef
+
+# EQUIVALENCE
+# $(call prove,LEVEL,NETLIST)
+EQCHECK_WALL_S ?= 600
+export EQCHECK_WALL_S
+define prove
+tclsh tools/eqcheck.tcl $(1) $(2) $($(1)_RTL)
+endef
+
+# $(call layout_fails,LEVEL,SCRIPT,LOG,SDC,ENVIRONMENT): succeeds only where the script fails
+define layout_fails
+! env $(5) FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$(4) $(LAYPNR) -exit $(2) > build/$(1)/$(3).log 2>&1
+endef
