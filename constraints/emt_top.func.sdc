@@ -54,16 +54,16 @@ set_output_delay {*}$apb -min 0 $apb_out
 # scan, west edge, 30% of the period of each chain's clock
 set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_out [get_ports {scan_out[*]}]
-set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[42]}]]
-set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[42]}]]
+set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[44]}]]
+set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[44]}]]
 set_input_delay {*}$core -max 283 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 283 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$apb -max 1200 [get_ports {scan_in[42]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[42]}]
-set_output_delay {*}$apb -max 1200 [get_ports {scan_out[42]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[42]}]
+set_input_delay {*}$apb -max 1200 [get_ports {scan_in[44]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[44]}]
+set_output_delay {*}$apb -max 1200 [get_ports {scan_out[44]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[44]}]
 
 # resets, west edge
 set_input_delay {*}$core 0 [get_ports rst_n]

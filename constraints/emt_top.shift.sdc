@@ -31,12 +31,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
-set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[42]}]
-set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[42]}]
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[44]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[44]}]
 set core_in [get_ports -filter "direction == input" {lkp_* lrn_* scan_in[*]}]
-set core_in [delete_from_list $core_in [get_ports {scan_in[42]}]]
+set core_in [delete_from_list $core_in [get_ports {scan_in[44]}]]
 set core_out [get_ports -filter "direction == output" {lkp_* res_* lrn_* scan_out[*]}]
-set core_out [delete_from_list $core_out [get_ports {scan_out[42]}]]
+set core_out [delete_from_list $core_out [get_ports {scan_out[44]}]]
 
 set_input_delay {*}$core -max 3000 $core_in
 set_input_delay {*}$core -min 0 $core_in

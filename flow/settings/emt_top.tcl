@@ -10,6 +10,12 @@ if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
   set block_lefs $::env(FLOW_BLOCK_LEFS)
 }
 
+# Timing views of the partitions at one corner (SS, TT, FF), beside their abstracts
+proc block_libraries {corner} {
+  global block_lefs
+  return [lmap lef $block_lefs {format %s_%s.lib [file rootname $lef] $corner}]
+}
+
 # FLOORPLAN
 # W0 | ch | W1 | ch | centre column | ch | W2 | ch | W3, symmetric about the clock root at
 # the centre of the north edge. Four ways of 168 x 151 um, four 12 um channels and the 46 um
@@ -29,7 +35,7 @@ set min_row_piece 8.0                       ;# narrower pieces of rows are dropp
 set pin_rules {
   {lkp_*} top 0.472 0.528
   {res_*} bottom 0.472 0.528
-  {apb_* scan_in[42] scan_out[42]} left 0.03 0.32
+  {apb_* scan_in[44] scan_out[44]} left 0.03 0.32
   {rst_n scan_en scan_in* scan_out*} left 0.35 0.64
   {lrn_*} left 0.67 0.97
 }
@@ -64,13 +70,30 @@ proc bumps {} {
 }
 
 # SCAN
-# Six chains of clk and one of apb_pclk, scan_in and scan_out bits 36 to 42.
+# One set of chains per clock domain: six chains of clk on scan_in and scan_out bits 38 to
+# 43, and one of apb_pclk on bit 44. The partitions' chains take the lower bits.
 set scan_chains 7
+set scan_domains {
+  clk {38 39 40 41 42 43}
+  apb_pclk {44}
+}
 set scan_chain_limit 600
 set sync_first_stage_pattern {stage1_q}
 
 # PLACEMENT
 set place_density 0.60
+
+# STATIONS
+# Registers and clock gates by instance name, and the channel that holds them, named by the
+# ways on either side of it (c for the centre column). Each way's stations and its reset
+# register stand in the channel on its pin side, and the learn port and station in the two
+# western channels.
+set station_rules {
+  {u_req_station0.* u_rsp_station0.* u_core_reset.way_reset_n*0* u_learn_port.*} {0 1}
+  {u_req_station1.* u_rsp_station1.* u_core_reset.way_reset_n*1* u_learn_station.*} {1 c}
+  {u_req_station2.* u_rsp_station2.* u_core_reset.way_reset_n*2*} {c 2}
+  {u_req_station3.* u_rsp_station3.* u_core_reset.way_reset_n*3*} {2 3}
+}
 
 # ROUTING
 set min_routing_layer M2

@@ -1,0 +1,137 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.SECONDARY:
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# HARDENED PARTITIONS: SYNTHESIS TO PLACEMENT
+# ---------------------------------------------------------------------------
+
+PARTITIONS := emt_way emt_repair
+
+# RTL files as the design description lists them for sign-off
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+emt_way_RTL ?= $(call design_files,emt_way)
+emt_repair_RTL ?= $(call design_files,emt_repair)
+emt_way_SDC ?= constraints/emt_way.func.sdc
+emt_repair_SDC ?= constraints/emt_repair.func.sdc
+emt_way_SHIFT_SDC ?= constraints/emt_way.shift.sdc
+emt_repair_SHIFT_SDC ?= constraints/emt_repair.shift.sdc
+
+FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl flow/settings/$$*.tcl
+
+.PHONY: partitions $(PARTITIONS) $(addprefix synth-,$(PARTITIONS))
+partitions: $(PARTITIONS)
+$(PARTITIONS): %: build/%/3_3_place.def
+$(addprefix synth-,$(PARTITIONS)): synth-%: build/%/1_synth.v
+
+# The file list is kept, so that a file taken out of it also starts synthesis again.
+build/%/rtl.list: FORCE
+	mkdir -p $(@D)
+	echo '$($*_RTL)' | cmp -s - $@ || echo '$($*_RTL)' > $@
+
+build/%/1_synth.v: tools/synth.tcl flow/settings/kit.tcl flow/settings/%.tcl build/%/rtl.list $$($$*_RTL) $$($$*_SDC)
+	mkdir -p $(@D)
+	$(call synthesize,$*)
+	grep -E 'FLOW-040|^cells|^registers|^area' build/$*/1_synth.log
+
+build/%/2_1_floorplan.odb: build/%/1_synth.v flow/floorplan_$$(subst emt_,,$$*).tcl $(FLOW_COMMON) $$($$*_SDC)
+	$(call layout,$*,flow/floorplan_$(subst emt_,,$*).tcl,2_1_floorplan,$($*_SDC))
+	grep -E '^(PARTITION|SRAM ROW)' build/$*/2_1_floorplan.log
+
+build/%/2_2_scan.odb: build/%/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/scan_swap.tcl,2_2_scan,$($*_SDC))
+
+build/%/2_3_pdn.odb: build/%/2_2_scan.odb flow/pdn_partition.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/pdn_partition.tcl,2_3_pdn,$($*_SDC))
+
+build/%/3_1_global_place.odb: build/%/2_3_pdn.odb flow/place.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/place.tcl,3_1_global_place,$($*_SDC))
+
+build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/scan_stitch.tcl,3_2_scan_stitch,$($*_SDC))
+
+build/%/3_3_place.odb build/%/3_3_place.def build/%/3_3_place.v &: build/%/3_2_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/place_detail.tcl,3_3_place,$($*_SDC))
+	cat build/$*/reports/3_place_worst_slack.txt build/$*/reports/3_place_tns.txt
+
+# CHECKS OF THE PLACED PARTITIONS
+.PHONY: $(addprefix check-constraints-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS))
+$(addprefix check-constraints-,$(PARTITIONS)): check-constraints-%: build/%/3_3_place.odb
+	$(call layout,$*,flow/check_constraints.tcl,check_func,$($*_SDC))
+	$(call layout,$*,flow/check_constraints.tcl,check_shift,$($*_SHIFT_SDC))
+	grep -h '^CONSTRAINTS' build/$*/check_func.log build/$*/check_shift.log
+
+$(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%: build/%/3_3_place.odb
+	$(call layout,$*,scripts/check_floorplan.tcl,check_floorplan,$($*_SDC))
+	grep -E '^(PASS|FAIL)' build/$*/check_floorplan.log
+
+# CHECKS SEEN TO FAIL
+# Each check of the flow runs once on an input with deliberate faults and must fail on
+# every one of them.
+FLOORPLAN_CHECKS := utilization macros keep-outs pin-sides macro-orientation scan-chains routing-layers supply-pins
+
+.PHONY: check-faults check-floorplan-faults check-constraints-faults eqcheck-faults
+check-faults: check-floorplan-faults check-constraints-faults eqcheck-faults
+
+check-floorplan-faults: build/emt_way/3_3_place.odb tests/cases/floorplan_faults.tcl
+	$(call layout,emt_way,tests/cases/floorplan_faults.tcl,case_floorplan_faults,$(emt_way_SDC))
+	$(call layout_fails,emt_way,scripts/check_floorplan.tcl,case_check_floorplan,$(emt_way_SDC),CHECK_DATABASE=build/emt_way/case_floorplan_faults.odb)
+	for check in $(FLOORPLAN_CHECKS); do \
+	  grep "^FAIL $$check:" build/emt_way/case_check_floorplan.log; \
+	done
+
+check-constraints-faults: build/emt_way/3_3_place.odb tests/cases/emt_way_unmatched.sdc tests/cases/emt_way_unconstrained.sdc
+	$(call layout_fails,emt_way,flow/check_constraints.tcl,case_unmatched,tests/cases/emt_way_unmatched.sdc)
+	grep 'did not read cleanly' build/emt_way/case_unmatched.log
+	$(call layout_fails,emt_way,flow/check_constraints.tcl,case_unconstrained,tests/cases/emt_way_unconstrained.sdc)
+	grep 'check_setup found gaps' build/emt_way/case_unconstrained.log
+
+eqcheck-faults: build/emt_way/3_3_place.v tests/cases/netlist_mutant.tcl
+	mkdir -p build/emt_way/cases
+	tclsh tests/cases/netlist_mutant.tcl build/emt_way/3_3_place.v build/emt_way/cases/netlist_mutant.v
+	! $(call prove,emt_way,build/emt_way/cases/netlist_mutant.v) | tee build/emt_way/cases/netlist_mutant.log
+	grep '^DIFFERENT' build/emt_way/cases/netlist_mutant.log
+
+.PHONY: $(addprefix eqcheck-,$(PARTITIONS))
+$(addprefix eqcheck-,$(PARTITIONS)): eqcheck-%: build/%/3_3_place.v
+	$(call prove,$*,build/$*/3_3_place.v)
+
+# CONTINUOUS INTEGRATION: FLOW
+# Both partitions through placement, their constraints, floorplan targets and equivalence,
+# and the checks on their faulty inputs. The placed DEF files serve the early sign-off run.
+.PHONY: ci-flow
+ci-flow: $(addprefix check-constraints-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS)) \
+         $(addprefix eqcheck-,$(PARTITIONS)) check-faults
+
+.PHONY: FORCE clean-flow
+clean-flow:
+	rm -rf $(addprefix build/,$(PARTITIONS))
+
+# ---------------------------------------------------------------------------
+# TOP LEVEL, FOUR-STATE RESET CHECK AND PROTOCOL MODELS
+# ---------------------------------------------------------------------------
+include flow/top.mk
+include tools/xprop.mk
+include model/model.mk
+
+# ---------------------------------------------------------------------------
+# EARLY SIGN-OFF AND CONTINUOUS INTEGRATION
+# ---------------------------------------------------------------------------
+# The early run holds each placed level's constraints and taps to the specification.
+.PHONY: early $(addprefix early-,$(PARTITIONS))
+early: $(addprefix early-,$(PARTITIONS)) early-emt_top
+$(addprefix early-,$(PARTITIONS)): early-%: build/%/3_3_place.def
+	signoff run signoff/$*.toml --early build/$*/3_3_place.def --out build/early_$*
+
+# The bench, its mutants and the design description need the partitions' views, because
+# the top takes the partitions as hardened blocks.
+.PHONY: function
+function: partition-views
+	signoff run signoff/emt_top.toml --only lock,design,bench,mutants --out build/function
+
+.PHONY: ci
+ci: ci-flow emt_top early xprop xprop-selftest function

@@ -1,0 +1,106 @@
+source flow/open.tcl
+foreach file [block_libraries SS] {
+  read_liberty $file
+}
+open_stage 3_2_scan_stitch
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# BUFFERS ANEW
+# The timing-driven placer buffered long wires while the channels were fenced for the
+# stations, so its buffers stand in the centre column; they go and are planned again.
+remove_buffers
+
+# ELECTRICAL REPAIR
+# This also builds the buffer tree of scan_en.
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+# Buffers can stand only in the channels and the centre column, so long wires over the
+# ways are rebuffered once the cells have their legal places. The repair may also rebuild
+# logic: synthesis left the event counters' carry as a chain that misses the clock.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# LEGAL PLACES
+detailed_placement
+check_placement
+
+# SUPPLY OF THE NEW CELLS
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# CELLS
+# Standard cells of the top, without taps and end caps, and the partitions
+set cells 0
+set registers 0
+set blocks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr blocks
+  } elseif {[$master getName] ne $tap_master} {
+    incr cells
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr registers
+    }
+  }
+}
+puts "CELLS $cells standard cells, $registers of them flip-flops, and $blocks partitions"
+
+# TIMING AT THE SLOW CORNER
+# Worst and total slack of each path group (the two clocks and the bounded crossings) in
+# a report of its own
+proc report_groups {file label} {
+  set groups [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set group [$path_end path_group_name]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list $slack 0.0 0 0]
+    }
+    lassign [dict get $groups $group] worst total ends failing
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+    dict set groups $group [list [expr {min($worst, $slack)}] $total [incr ends] $failing]
+  }
+  set summary [open $file w]
+  dict for {group figures} $groups {
+    lassign $figures worst total ends failing
+    puts $summary [format "SETUP %s %-12s WNS %7.1f ps  TNS %9.1f ps  %d of %d endpoints failing" \
+      $label "'$group'" $worst $total $failing $ends]
+  }
+  close $summary
+  puts [exec cat $file]
+}
+
+estimate_parasitics -placement
+file mkdir $out/reports
+report_groups $out/reports/3_place_groups.txt placement
+report_tns > $out/reports/3_place_tns.txt
+report_wns > $out/reports/3_place_wns.txt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out/reports/3_place_setup.txt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $out/reports/3_place_setup_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out/reports/3_place_hold_ends.txt
+report_design_area
+report_wns
+report_tns
+
+save_stage 3_3_place
+write_def $out/3_3_place.def
+write_verilog -remove_cells [list $tap_master] $out/3_3_place.v
+
+# TIMING ON GLOBAL ROUTES
+# Over the ways only M6 and M7 are open, which the placement estimate does not know: it
+# prices every wire at the average of the signal layers. Global routes, not kept, give the
+# layers that the long wires will take.
+global_route
+estimate_parasitics -global_routing
+report_groups $out/reports/3_place_groups_global_routes.txt "global routes"
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out/reports/3_place_setup_global_routes.txt

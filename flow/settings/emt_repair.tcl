@@ -1,0 +1,32 @@
+# LIBRARIES
+# The first flavour gives the flip-flops and clock buffers; SLVT is left to logic only.
+set flavours {LVT SLVT}
+set macro_masters {}
+
+# FLOORPLAN
+# The width is the centre column's; the height follows from the utilization.
+set target_utilization 0.58
+set utilization_tolerance 0.03
+set partition_width 46.0
+set macro_halo 1.0
+
+# PINS
+# Port patterns, their edge, and their part of the edge (all of it). The clock enters at
+# the middle of the north edge, the side of the clock root.
+set pin_rules {
+  {clk wr_* cfg_*} north all
+  {lrn_* cpl_* rst_n scan_en scan_in* scan_out*} west all
+  {rep_* evt_*} south all
+}
+
+# SCAN
+# The number of chains is that of the scan_in ports of the RTL.
+set scan_chain_limit 600
+set sync_first_stage_pattern {stage1_q}
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
