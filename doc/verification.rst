@@ -31,8 +31,9 @@ Files
      - The bench files, to follow the RTL files.
 
 The bench lives in a class so that the simulator builds each sequence once. Outputs are sampled
-in the middle of each cycle and inputs change a fifth of a period after the clock edge, so no input
-moves at the edge that samples it. The ASAP7 clock gate model comes from the kit.
+in the middle of each cycle. Inputs change a fifth of a period after the clock edge and reach the
+design at the next falling edge of ``clk`` (see Status), so no input moves at the edge that samples
+it. The ASAP7 clock gate model comes from the kit.
 
 Reference model
 ---------------
@@ -174,14 +175,19 @@ Where the specification left a choice, the bench takes the following readings.
 Status
 ------
 
-On the first complete RTL every run passes in the four-state simulator, each in 1 to 5 seconds, and
-every run that offers lookups gives 7 lookups in 8 cycles and a latency of 13 cycles. In Verilator
-the same sources fail in every run but ``test=fill``: the core registers are not reached over APB,
-so ``CTRL.ENABLE`` is never set, and an unoptimized build fails differently. This is listed in
-``tb/pending``. The bench itself was also run against a behavioural model of the block, where all
-runs took 5 seconds together in Verilator, and deliberate faults in that model (no hazard check, no
-age limit, one hash polynomial, injection bits that stay set, late ``lkp_ready``, a request sent
-before the APB reset window) each failed a run.
+Every run passes in Verilator through the sign-off command's bench check, and in the four-state
+simulator. Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13
+cycles, and the fill reaches 3,461 entries. The figures and the run are recorded under ``runs/``.
+
+The ports are driven from copies that the testbench module takes at each falling edge of ``clk``.
+The sequences write the port signals through a virtual interface, and Verilator does not evaluate
+the design's combinational logic again after such a write: the APB decode kept the address of the
+first access and every core register access failed. The falling edge comes before the next rising
+edge of either clock for every drive delay that the sequences use.
+
+The bench was also run against a behavioural model of the block, and deliberate faults in that model
+(no hazard check, no age limit, one hash polynomial, injection bits that stay set, late
+``lkp_ready``, a request sent before the APB reset window) each failed a run.
 
 Not covered
 -----------

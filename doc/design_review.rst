@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. A second reading of the plan added
+S1 to S3. Every finding below was fixed in the plan before the RTL was
+written. The last column names the test or run that covers it, and says so
+where that has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One CRC polynomial with four seeds: two keys that share a bucket in
+       way 0 share one in every way, and a random fill first fails at about
+       47% load.
+     - high
+     - A different CRC-16 polynomial per way (0x1021, 0x8005, 0x8BB7,
+       0x3D65), each seeded.
+     - bench run ``test=order`` (keys colliding in way 0), bench run
+       ``test=fill``
+   * - R2
+     - With the SRAM row along the north edge, one pin channel opening must
+       pass 526 to 654 nets through about 364 tracks.
+     - high
+     - SRAM row across the middle of the way, request band south and
+       response band north, SRAMs flipped so that each opening passes about
+       150 nets.
+     - global route of ``emt_way`` (first full pass, not run yet)
+   * - R3
+     - SRAMs come up with random words that fail parity, so every lookup
+       after power-up is uncorrectable and ``res_hit`` is unknown.
+     - high
+     - Clear sweep of all 256 addresses of all 32 SRAMs after every core
+       reset, with the ports held not ready.
+     - bench runs ``test=reset_core`` and ``test=reset_both``, four-state
+       reset simulation (``make xprop``)
+   * - R4
+     - Registers behind a clock gate whose enable is low during reset never
+       take their reset value, so injection or seeds survive a core reset.
+     - high
+     - Every clock gate's enable includes the synchronized reset.
+     - bench run ``test=reset_core`` (injection set, core reset in
+       mid-traffic, then checked off)
+   * - R5
+     - Slot 0 bad in both copies and slot 2 bad in the primary: "lowest
+       failing slot" writes back slot 0's bad mirror and never repairs
+       slot 2.
+     - high
+     - Repair the lowest slot with one bad and one good copy. Double
+       failures are flagged and counted, never written back. The sequencer
+       drops any write-back whose word fails parity.
+     - bench run ``test=parity`` (double errors)
+   * - R6
+     - The hazard window was counted at the issue stage, so 13 writes sent
+       back to back let a stale write-back through.
+     - high
+     - The age is the sequencer's own count of sent writes minus the
+       request's tag.
+     - Murphi pipeline model, bench run ``test=parity`` (12 and 13 writes before the decision)
+   * - R7
+     - With writes allowed back to back while no lookup waits, a burst after
+       an idle spell gets 6 lookups in its first 8 cycles.
+     - high
+     - At most one write in any 8 consecutive cycles, always.
+     - bench run ``test=burst``
+   * - R8
+     - A lookup delayed by a write takes 13 cycles, and a context delay line
+       started at acceptance pairs results with the wrong context.
+     - high
+     - The context travels with the key and the delay line starts at issue.
+     - every bench run checks context and order of every result
+   * - R9
+     - A hot key with one bad bit raises a request on every lookup until the
+       first write-back lands, and each one takes a write slot.
+     - medium
+     - Write-backs enter the hazard buffer, so later requests are dropped,
+       and equal requests are merged at enqueue.
+     - bench run ``test=parity`` (hot key gives one write-back)
+   * - R10
+     - Eight writes to one bucket inside the window bring a 3-bit version
+       back to its old value, so a version compare reissues a deleted key.
+     - medium
+     - The drop decision uses sequence numbers only.
+     - Murphi message model, bench run ``test=order`` (more writes to one
+       bucket than versions)
+   * - R11
+     - An APB write with a core reset pulse shorter than the APB side's
+       detection time completes with an error while the core performs it.
+     - medium
+     - Minimum reset lengths of 32 core cycles and 4 APB periods, and the
+       core acts only on a request seen low since its reset ended.
+     - bench run ``test=reset_both`` (resets at minimum length in each cycle
+       of a transfer)
+   * - R12
+     - The station to partition hold budget leaves out tap spread and
+       matching, so about 1,700 bits need delay cells in the top.
+     - high
+     - The partitions' port budgets carry the interface hold need (about
+       85 ps at SS, 60 ps at FF).
+     - flat hold at FF and the hold-buffer area script (first full pass, not
+       run yet)
+   * - R13
+     - The strip widths add to 758 um, not 790, leaving the centre column off
+       the root.
+     - medium
+     - The strip is re-derived as 770 by 154 um, symmetric about the root.
+     - floorplan targets script in CI
+   * - R14
+     - First learn registers at the west edge sit farther from the top tap
+       than any H-tree branch, leaving 15 ps for way latencies within the
+       skew target.
+     - medium
+     - The first learn and completion registers stand in the W0 to W1
+       channel.
+     - insertion and skew script on flat timing (first full pass, not run
+       yet)
+   * - R15
+     - Adding 2 mW per SRAM on top of the Liberty's 2.9 mW models about 5 mW
+       per SRAM.
+     - medium
+     - Each SRAM is modelled at no less than 2 mW, with ``macro_mw`` making
+       up only what gated SRAMs fall short of.
+     - IR run at each level (first full pass, not run yet)
+   * - S1
+     - After a core reset the seeds return to their reset values while the
+       learn engine is still offering commands. A waiting insert is written
+       to the bucket of the reset seed before software can restore the seed,
+       so the key is never found again.
+     - high
+     - ``CTRL.ENABLE``, cleared by core reset, holds ``lrn_ready`` low until
+       software sets it after restoring the seeds, and seed writes fail while
+       it is set.
+     - bench run ``test=reset_core``
+   * - S2
+     - A bit flip in a mirror copy is never seen while its primary passes,
+       so a later primary error finds both copies bad and the entry is lost.
+     - high
+     - Every eighth lookup also reads and checks all mirrors, a bad mirror
+       beside a good primary is written back from the primary, and every
+       write-back updates both copies.
+     - bench run ``test=parity`` (mirror-only errors)
+   * - S3
+     - An APB reset just before a write edge lets the slave capture a
+       half-cleared address or data word and pass it to the core, which
+       changes a seed while entries are valid.
+     - medium
+     - The slave waits three APB edges after capturing a core-register
+       access and cancels it if its synchronized reset has become active.
+     - bench run ``test=reset_apb`` (APB reset in each cycle of a write)
