@@ -117,6 +117,7 @@ clean-flow:
 include flow/top.mk
 include tools/xprop.mk
 include model/model.mk
+include flow/checks.mk
 
 # ---------------------------------------------------------------------------
 # EARLY SIGN-OFF AND CONTINUOUS INTEGRATION
@@ -134,4 +135,4 @@ function: partition-views
 	signoff run signoff/emt_top.toml --only lock,design,bench,mutants --out build/function
 
 .PHONY: ci
-ci: ci-flow emt_top early xprop xprop-selftest function
+ci: ci-flow emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest function

@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------------
+# PROJECT CHECKS: SCAN SHIFT AND TARGETS
+# ---------------------------------------------------------------------------
+# The checks that the sign-off command does not make. Each one runs on the placed levels
+# and once on deliberate faults, on which it must fail.
+
+include tools/checks.mk
+
+CHECK_DIR := build/checks
+
+# CELL MODELS
+# The newest Liberty file of each group and threshold flavour at the typical corner
+CELL_LIBERTY := $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(lastword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*)))))
+SCAN_NETLISTS := build/emt_way/3_3_place.v build/emt_repair/3_3_place.v build/emt_top/3_3_place.v
+SCAN_PARTITIONS := build/emt_way/3_3_place.v build/emt_repair/3_3_place.v
+SCAN_BENCH := scripts/check_scan_shift.py tests/scan/emt_scan_tb.sv tb/fakeram_256x128.sv $(CHECK_DIR)/scan/cells.v
+
+$(CHECK_DIR)/scan/cells.v: scripts/cell_models.py $(SCAN_NETLISTS)
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --output $@ $(addprefix --liberty ,$(CELL_LIBERTY)) $(SCAN_NETLISTS)
+
+# SCAN SHIFT
+# Lengths and polarity of every chain against the chains that the flow stitched at each level
+# $(call check_scan_shift,LOG,REPORT)
+define check_scan_shift
+python3 scripts/check_scan_shift.py --simulation $(1) --way build/emt_way/3_2_scan_stitch.log \
+  --repair build/emt_repair/3_2_scan_stitch.log --top build/emt_top/3_2_scan_stitch.log | tee $(2)
+endef
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift: $(SCAN_NETLISTS) $(SCAN_BENCH)
+	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(SCAN_NETLISTS) tb/fakeram_256x128.sv,$(CHECK_DIR)/scan/shift.log) \
+	  || { grep -A1 -E '^(ERROR|Error|error)' $(CHECK_DIR)/scan/shift.log | head -20; tail -5 $(CHECK_DIR)/scan/shift.log; exit 1; }
+	$(call check_scan_shift,$(CHECK_DIR)/scan/shift.log,$(CHECK_DIR)/scan/shift.report)
+
+# FAULTY NETLISTS
+# Each case edits the top's netlist, and the comparison must fail with the line given. The
+# simulation reports the broken chains as errors, so its exit status is not asked.
+SCAN_FAULTS := swap_si join_chains
+scan_fault_swap_si := ^FAIL chain [0-9]+:
+scan_fault_join_chains := ^FAIL chain [0-9]+: .*over 600
+
+scan-shift-selftest: $(addprefix scan-shift-fault-,$(SCAN_FAULTS))
+
+.PHONY: $(addprefix scan-shift-fault-,$(SCAN_FAULTS))
+$(addprefix scan-shift-fault-,$(SCAN_FAULTS)): scan-shift-fault-%: tests/cases/scan_%.tcl $(SCAN_NETLISTS) $(SCAN_BENCH)
+	mkdir -p $(CHECK_DIR)/scan/cases
+	tclsh $< build/emt_top/3_3_place.v $(CHECK_DIR)/scan/cases/$*.v
+	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(SCAN_PARTITIONS) $(CHECK_DIR)/scan/cases/$*.v tb/fakeram_256x128.sv,$(CHECK_DIR)/scan/cases/$*.log) || true
+	! $(call check_scan_shift,$(CHECK_DIR)/scan/cases/$*.log,$(CHECK_DIR)/scan/cases/$*.report)
+	grep -qE '$(scan_fault_$*)' $(CHECK_DIR)/scan/cases/$*.report
+
+# TARGETS: SLVT SHARE, HOLD BUFFER AREA, PARTITION UTILIZATION
+# Each level is judged on the database of its latest stage.
+CHECK_LEVELS := emt_top emt_way emt_repair
+CHECK_STAGE ?= 3_3_place
+
+.PHONY: check-targets check-targets-selftest
+check-targets: scripts/check_targets.tcl $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).odb)
+	mkdir -p $(CHECK_DIR)/targets
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(call check_layout,$$level,build/$$level/$(CHECK_STAGE).odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/$$level.log) || status=1; \
+	  grep -E '^(PASS|FAIL)' $(CHECK_DIR)/targets/$$level.log || { tail -5 $(CHECK_DIR)/targets/$$level.log; status=1; }; \
+	done; \
+	exit $$status
+
+# FAULTY CASES
+# The level that each case copies, and the line that must fail on it
+TARGET_FAULTS := slvt hold utilization
+target_fault_slvt := emt_repair slvt-share
+target_fault_hold := emt_way hold-buffer-area
+target_fault_utilization := emt_repair utilization
+
+check-targets-selftest: $(addprefix check-targets-fault-,$(TARGET_FAULTS) missing)
+
+.PHONY: $(addprefix check-targets-fault-,$(TARGET_FAULTS) missing)
+$(addprefix check-targets-fault-,$(TARGET_FAULTS)): check-targets-fault-%: tests/cases/targets_%.tcl scripts/check_targets.tcl \
+    build/$$(word 1,$$(target_fault_$$*))/$(CHECK_STAGE).odb
+	mkdir -p $(CHECK_DIR)/targets/cases
+	$(call case_layout,$(word 1,$(target_fault_$*)),build/$(word 1,$(target_fault_$*))/$(CHECK_STAGE).odb,$<,$(CHECK_DIR)/targets/cases/$*.odb)
+	! $(call check_layout,$(word 1,$(target_fault_$*)),$(CHECK_DIR)/targets/cases/$*.odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/cases/$*.log)
+	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/targets/cases/$*.log
+	grep -q '^FAIL $(word 2,$(target_fault_$*)) $(word 1,$(target_fault_$*)):' $(CHECK_DIR)/targets/cases/$*.log
+
+# A database that is not there fails the check.
+check-targets-fault-missing: scripts/check_targets.tcl
+	mkdir -p $(CHECK_DIR)/targets/cases
+	rm -f $(CHECK_DIR)/targets/cases/missing.odb
+	! $(call check_layout,emt_way,$(CHECK_DIR)/targets/cases/missing.odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/cases/missing.log)
+	grep '^FAIL inputs emt_way:' $(CHECK_DIR)/targets/cases/missing.log

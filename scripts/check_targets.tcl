@@ -1,0 +1,97 @@
+set level $::env(CHECK_LEVEL)
+set database $::env(CHECK_DATABASE)
+if {![file exists $database]} {
+  puts "FAIL inputs $level: missing database $database"
+  error "missing database $database"
+}
+set_thread_count $::env(CHECK_THREADS)
+read_db $database
+set block [ord::get_db_block]
+set failures 0
+
+proc report {ok target detail} {
+  global failures level
+  if {$ok} {
+    puts "PASS $target $level: $detail"
+  } else {
+    puts "FAIL $target $level: $detail"
+    incr failures
+  }
+}
+
+proc area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# TARGETS OF THE SPECIFICATION
+# The top has no utilization target.
+set slvt_limit 0.32
+set hold_area_limit 0.10
+set utilization_targets {emt_top {} emt_way 0.52 emt_repair 0.58}
+if {![dict exists $utilization_targets $level]} {
+  error "unknown level $level"
+}
+
+# Placement and timing repair add cells to a floorplan sized for the target, so the
+# utilization may stand up to 3 points either side of it, as the floorplan check allows.
+set utilization_tolerance 0.03
+
+# CELLS
+# Standard cells with a signal pin count. Taps, end caps, fillers and decaps have none,
+# and partitions and SRAMs are macros.
+# A hold buffer is a cell that repair_timing -hold inserted, which it names hold<N>, or
+# any of the kit's HB delay cells.
+set cells 0
+set slvt_cells 0
+set cell_area 0.0
+set hold_buffers 0
+set hold_area 0.0
+set instance_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + [area $master]}]
+  if {[$master isBlock]} continue
+  set signal_pins [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1}}]
+  if {[llength $signal_pins] == 0} continue
+
+  incr cells
+  set cell_area [expr {$cell_area + [area $master]}]
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+  if {[regexp {^hold[0-9]+$} [$inst getName]] || [string match HB* [$master getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [area $master]}]
+  }
+}
+if {$cells == 0} {
+  report 0 inputs "no standard cells in $database"
+  error "no standard cells in $database"
+}
+
+# SLVT SHARE
+set share [expr {double($slvt_cells) / $cells}]
+report [expr {$share <= $slvt_limit}] slvt-share \
+  [format "%d of %d cells (%.1f%%), limit %.0f%%" $slvt_cells $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+
+# HOLD BUFFER AREA
+set share [expr {$hold_area / $cell_area}]
+report [expr {$share < $hold_area_limit}] hold-buffer-area \
+  [format "%d hold buffers, %.1f of %.1f um2 of cells (%.2f%%), limit under %.0f%%" \
+    $hold_buffers $hold_area $cell_area [expr {100 * $share}] [expr {100 * $hold_area_limit}]]
+
+# PARTITION UTILIZATION
+# Cells, taps and macros over the core area
+set target [dict get $utilization_targets $level]
+if {$target ne {}} {
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set utilization [expr {$instance_area / $core_area}]
+  report [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
+    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" \
+      [expr {100 * $utilization}] $core_area [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+}
+
+if {$failures > 0} {
+  error "$failures targets failed on $database"
+}
