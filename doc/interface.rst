@@ -504,7 +504,16 @@ Where requests meet
    * - Repair request equal to a queued one
      - Merged, counted as dropped.
    * - Repair request and a full queue
-     - Lost and counted.
+     - Lost and counted, even when an entry leaves the queue in the same
+       cycle.
+   * - Repair request equal to a queued one that leaves in the same cycle
+     - Merged, counted as dropped.
+   * - Repair request for another slot of a bucket with a write-back queued
+     - The drop rule works per way and bucket, so the first write-back drops
+       the other request. The next lookup raises it again.
+   * - Move to its own place
+     - The delete follows the insert, so the slot ends invalid. The learn
+       engine must not send one.
    * - Two slots match in one way, or several ways match
      - Lowest way, then lowest slot.
    * - Write to ``INJECT`` and a learn write in one cycle

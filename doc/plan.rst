@@ -155,6 +155,9 @@ when its word fails parity. Both counts are taken at the sequencer, so writes
 still on the path to the issue stage are inside the window. The age of a
 queued request saturates, so it never wraps back into the window. The decision
 uses sequence numbers only, because a 3-bit version wraps inside 12 writes.
+For the same reason the hazard buffer keeps way, bucket and sequence number but not the
+version that the requirements list among its fields: no decision reads it, so it would be
+logic that serves no function.
 
 A lookup that finds a bad primary and a good mirror asks for a write-back of
 the mirror word. Every eighth lookup also reads all four mirrors, and a bad
