@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slack is
+setup slack at SS with 5% OCV, 28 ps of uncertainty, scan flip-flops and clock gates, on ideal
+clocks unless the stage has a tree. All figures rest on the SRAM's typical-only view with a 10%
+derate, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 20 9 9 9 9 8 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - all
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - way 8,879 cells, repair 8,017, top 8,173
+   * - r02
+     - ``emt_way``
+     - placement
+     - +30.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 52.9% of 24,753 um2
+   * - r02
+     - ``emt_repair``
+     - placement
+     - +164.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 60.0% of 3,045 um2
+   * - r03
+     - ``emt_top``
+     - placement
+     - -53.0 (placement), +39.6 (global route estimate)
+     - -156.4, 0
+     - not run
+     - not run
+     - not run
+     - 11,728 cells
+   * - r04
+     - ``emt_top``
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 mutants caught
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: cell counts against the plan, the repair partition's chains.
+- ``r02_partition_placement.rst``: the way's pin channels and placement density.
+- ``r03_top_placement.rst``: the top's stations in the channels and the far scan ports.
+- ``r04_bench_and_mutants.rst``: the bench in Verilator and the first mutant draw.
