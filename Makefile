@@ -118,6 +118,7 @@ include flow/top.mk
 include tools/xprop.mk
 include model/model.mk
 include flow/checks.mk
+include flow/clock_top.mk
 
 # ---------------------------------------------------------------------------
 # EARLY SIGN-OFF AND CONTINUOUS INTEGRATION

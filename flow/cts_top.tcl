@@ -1,0 +1,104 @@
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+source flow/settings/kit.tcl
+source flow/settings/$level.tcl
+source flow/settings/clock_top.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBRARIES AT THE SLOW AND FAST CORNERS
+# Hold is repaired at both corners in one session.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach file [concat [level_libraries $corner] [block_libraries $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
+
+read_db $out/4_1_htree.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+clock_wire_rc
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $htree_layers -]
+
+# TREE NETS
+# The top logic's tap net, the APB clock's port net, and every net behind a clock gate on
+# them. A gated net gets a tree only if it is listed.
+set apb_port [get_name [lindex [get_property [get_clocks apb_clk] sources] 0]]
+set tree_nets [list clock_top [[[$block findBTerm $apb_port] getNet] getName]]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gated_nets [[[$inst findITerm CLK] getNet] getName] [[$inst findITerm GCLK] getNet]
+  }
+}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  if {[dict exists $gated_nets $net]} {
+    foreach gated [dict get $gated_nets $net] {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+puts "CTS [llength $tree_nets] tree nets: [join $tree_nets { }]"
+
+# TOP-LOGIC TREE
+# The tree builder is told the nets, so it leaves the H-tree as it stands and builds the
+# top logic's tree below the top tap and the APB clock's tree below its pin.
+clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# CONSTRAINTS AGAIN
+# The port budgets count from the mean clock arrival at the registers, which exists only
+# now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+# Setup at the slow corner and hold at both, on placement estimates
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement
+
+# SUPPLY OF THE NEW CELLS
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $out/reports
+set summary [open $out/reports/4_cts_timing.txt w]
+foreach {check corner} {max SS min SS min FF} {
+  set scene [sta::find_scene $corner]
+  set worst [expr {[sta::worst_slack_scene $scene $check] * 1e12}]
+  set total [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]
+  puts $summary [format "%s %s: WNS %.1f ps, TNS %.1f ps" [expr {$check eq "max" ? "SETUP" : "HOLD"}] $corner $worst $total]
+}
+
+# Latency and skew of the top's own flops of the core clock, from the clock pin, late at SS
+set latencies {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] is_macro]} continue
+  lappend latencies [get_property $pin arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}$latencies]
+set earliest [tcl::mathfunc::min {*}$latencies]
+puts $summary [format "CLOCK top flops: %d, insertion %.1f to %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
+  [llength $latencies] $earliest $latest $insertion_limit [expr {$latest - $earliest}] $skew_limit]
+close $summary
+puts [exec cat $out/reports/4_cts_timing.txt]
+report_clock_skew > $out/reports/4_cts_skew.txt
+report_clock_latency > $out/reports/4_cts_latency.txt
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out/reports/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out/reports/4_cts_hold.txt
+
+write_db $out/4_cts.odb
+write_def $out/4_cts.def
