@@ -80,7 +80,8 @@
       "+test=reset_both",
       "+test=reset_both +seed=2 +apb_ns=5.3",
       "+test=burst",
-      "+test=fill"
+      "+test=fill",
+      "+test=repair"
     ]
   },
   "spec": "doc/interface.rst",

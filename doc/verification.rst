@@ -103,8 +103,12 @@ Runs
        write-back); a slot deleted by a command accepted after its reading lookup, behind 3 to 7
        queued requests and alternating learn writes, which sweeps the count of writes before the
        decision across 12 and 13 (the key must never come back); 16 requests in 16 cycles with the
-       learn queue full (at least 5 lost); counter clear. Exact counter changes are checked after each
-       step.
+       learn queue full (at least 5 lost); every way and slot in turn (see below); counter clear.
+       Exact counter changes are checked after each step.
+   * - ``+test=repair``
+     - The cases of the protocol models (see below), the hazard buffer with the matching write in
+       each of its 12 positions and every way, and deep repair queues with and without learn writes
+       in turn.
    * - ``+test=reset_core``
      - Four core resets of 32 cycles in mid-traffic with injection on, one during an APB write and one
        during a read of a core register. A lookup is offered in every cycle across the reset and a
@@ -135,6 +139,97 @@ Runs
        fills a table with random keys, least-loaded way first, until the first failed insert. It
        prints ``FIGURE fill_entries`` (the worst of four fills) and requires 3,000 or more. The same
        check on one polynomial with four seeds must fail.
+
+Every way and slot
+------------------
+
+The parity run takes one bucket of each way, fills its four slots with distinct keys and then
+works through the slots one at a time. For each slot it checks, with exact counter changes:
+
+- a key with a bad primary, followed by a write to the next slot of the bucket, still hits from
+  its mirror (a write to one slot must not write another slot's mirror), and its write-back lands
+  in its own slot;
+- a key with a bad mirror raises no error off a scrub, and on a scrub counts one mirror error and
+  one write-back;
+- a key bad in both copies misses, counts one primary, one mirror and one uncorrectable error and
+  raises no request, until a clean rewrite;
+- after each repair, every key of the bucket hits with its own index and no error, on and off a
+  scrub, so a write-back to a wrong slot shows as a missing key.
+
+Repair run
+----------
+
+The hazard buffer keeps the last 12 writes in turn, so the position of a write is the count of
+writes since the core reset modulo 12. The bench knows that count at quiet points, from its own
+learn writes and the ``REPAIR_WRITTEN`` counter, and pads with inserts so that the first delete of
+each trial falls at a chosen position. In each of 12 trials, four requests are queued ahead of four
+targets, one target in each way, and each target's key is deleted by a command accepted with its
+lookup. The deletes are two writes apart, so over the 12 trials every way meets every position, and
+further writes follow each delete before its target is decided. Every trial must count 4 written and
+4 dropped, and the deleted keys must miss afterwards.
+
+The deep queue trials queue 6, 7 or 8 requests from consecutive lookups while 13 minus that number
+of learn commands are written in turn with them, the commands starting at five offsets around the
+last lookup. At most 12 writes can then fall between any of those lookups and its decision, and no
+write touches a requested bucket, so every request must be written back. The requests age through
+every queue entry at different counts on the way.
+
+Protocol model cases
+--------------------
+
+The protocol models note lists, under "Testbench cases", a case for each counterexample that the
+models found. The bench covers them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Case
+     - Run
+     - How
+   * - ``repair_move_old_place``
+     - ``repair``
+     - K sits with a bad primary in a lower way and moves to a higher way with a new index, in 25
+       trials with the lookup of K accepted from 12 cycles before to 12 cycles after the move. The
+       new index makes a restored old word visible, because the lower way wins. Later lookups of
+       K and of a new key at the old place are checked against the model.
+   * - ``repair_same_version``
+     - ``repair``
+     - Version 0 as the first write after the core reset, and version 5 later. The delete is
+       accepted 2 or 4 cycles after the lookup. One request is queued ahead of K's, so that the
+       delete takes its turn before K's request is decided whatever the learn latency, and the
+       counters must rise by exactly 1 written (the request ahead) and 1 dropped.
+   * - ``repair_queue_aged_out``
+     - ``repair``
+     - Eight requests with the learn queue full. Had all eight been written back, the last would
+       have waited for 7 write-backs and 6 learn writes, so at least one must be dropped by its age
+       and none lost. A settling pass then repairs the dropped slots.
+   * - ``completion_order_reject``
+     - ``repair``
+     - Insert, reserved, move, reserved and delete of one key back to back behind four waiting
+       write-backs, with the key looked up every cycle. The monitor checks the order and status of
+       the completions, and the model checks that lookups from each completion's cycle on see its
+       writes.
+   * - ``repair_bad_word``
+     - none
+     - Not reachable from the ports: a way raises a request only for a copy that passed parity.
+   * - ``repair_window_edge``
+     - ``repair``
+     - 7, 8 and 9 requests, with the commands accepted 0 to 8 cycles after the last lookup, the
+       first of them rewriting the last key's slot with a new index. The last request is dropped by
+       the hazard match, by its age or by both, and the old index must never return.
+   * - ``lookup_after_write_retry``
+     - ``repair``
+     - In each way, lookups of K every cycle from 5 cycles before the insert's acceptance to 20
+       after. The model checks every result, and exactly one write-back must follow.
+   * - ``learn_and_repair_turns``
+     - ``repair``
+     - Continuous primary injection, inserts always waiting and lookups of the newest keys every
+       cycle for 2,000 cycles. While commands wait, consecutive completions must be at most 16
+       cycles apart, and at least 100 such gaps must be checked.
+   * - ``hot_key_one_write_back``
+     - ``parity``
+     - The hot key case above: 40 lookups, exactly one write-back.
 
 Every run that offers lookups prints ``FIGURE lookups_per_8_cycles`` (the fewest accepted in any 8
 cycles with a lookup offered in each) and ``FIGURE latency_cycles`` (the longest acceptance to result
@@ -171,13 +266,32 @@ Where the specification left a choice, the bench takes the following readings.
   takes its turn before the fourth decision, so that request is dropped.
 - A full repair queue is taken as 8 entries plus at most one request inside the sequencer. With at
   most two write slots in 16 cycles, 16 requests in 16 cycles lose at least 5.
+- A learn command accepted with no other command outstanding is waiting at the sequencer 8 cycles
+  later, and counts in the turn rule from then. The exact write-back counts of the same-version,
+  hazard-position and completion-order cases rest on this reading.
+- "They take turns" is read as strict alternation, with a write every 8 cycles while a learn write
+  or a write-back waits. The specification states no lowest write rate, so the 16-cycle bound on
+  completions in the learn-and-repair case is a reading of the bench, taken from the pipeline
+  model's bound on waiting.
+- A write-back with no other request or learn write waiting lands within 40 cycles of its lookup's
+  result. The bench lets 40 cycles pass before it checks that a repaired slot raises no error.
 
 Status
 ------
 
-Every run passes in Verilator through the sign-off command's bench check, and in the four-state
-simulator. Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13
-cycles, and the fill reaches 3,461 entries. The figures and the run are recorded under ``runs/``.
+Every run passes in Verilator through the sign-off command's bench check
+(``signoff run signoff/emt_top.toml --only bench,coverage``), and in the four-state simulator.
+Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13 cycles, and
+the fill reaches 3,461 entries. In two such checks the twelve runs took 8.6 s and 11.5 s of
+simulation together, and the bench check about 30 s with the build. Coverage reaches 100% of lines
+and 99.6% of branches.
+
+The mutant check (``--only mutants``) catches 30 of 30 mutants and 20 of 20 in control logic in its default draw, and
+27 of 30 and 20 of 20 in the draw with ``--seed 2``. The three left in the second draw cannot be
+seen at any port. One stops the request fields of a way's request station from being reset, and
+those fields are only read together with the station's valid bit, which is reset. The other two
+leave the clock gate of the issue stage's context and tag open in every cycle, and those values are
+only used with a lookup's valid bit or a repair request.
 
 The ports are driven from copies that the testbench module takes at each falling edge of ``clk``.
 The sequences write the port signals through a virtual interface, and Verilator does not evaluate
@@ -187,7 +301,10 @@ edge of either clock for every drive delay that the sequences use.
 
 The bench was also run against a behavioural model of the block, and deliberate faults in that model
 (no hazard check, no age limit, one hash polynomial, injection bits that stay set, late
-``lkp_ready``, a request sent before the APB reset window) each failed a run.
+``lkp_ready``, a request sent before the APB reset window) each failed a run. Copies of the RTL with
+write-backs always ahead of learn writes, with no hazard match, or with no age limit each fail the
+repair run. The turn fault also fails the completion-gap check when that case runs first, and
+the age fault fails the aged-out case.
 
 Not covered
 -----------
@@ -195,9 +312,17 @@ Not covered
 - Scan (``scan_en`` stays low), and the exact cycle of a counter event against a counter write, or of
   an ``INJECT`` write against a learn write. The specification gives their outcomes, but the ports do
   not show the cycle.
-- A write-back whose carried word fails parity, which the ports cannot cause.
+- A write-back whose carried word fails parity (``repair_bad_word`` of the protocol models), which
+  the ports cannot cause. Only the repair partition's own ports can present such a request.
 - The exact split between written and dropped requests once more than 12 writes may lie between a
-  read and its decision. The run checks that the stale word never returns and that every request is
-  counted once.
+  read and its decision. The runs check that the stale word never returns and that every request is
+  counted once. Only where at most 12 writes can lie in between (the deep queue trials) is every
+  request required to be written back.
 - Writes to the read-only ``ID`` and ``STATUS``, which the specification does not define.
 - Counter wrap at 32 bits.
+- The saturation of a request's age. Along the repair queue the ages never rise from head to tail,
+  so the head is the first to reach the limit and is dropped before the next write. An age that
+  wraps past the limit therefore changes nothing at the ports, as the protocol models also found.
+  A copy of the RTL without saturation passes every run.
+- Reset values of registers that are only read together with a valid bit (a way's request fields,
+  the issue stage's context and tag). No port shows them.

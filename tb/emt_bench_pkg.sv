@@ -105,6 +105,9 @@ package emt_bench_pkg;
     bit enable_known = 1'b0;           // CTRL.ENABLE is set
     longint enable_write_cycle = 0;
     bit keep_learn_waiting = 1'b0;
+    bit pair_learn = 1'b0;             // release the paused commands when this key is offered
+    key_t pair_key = '0;
+    longint writebacks = 0;            // write-backs since the core reset, as the counter reads
     int max_outstanding = 0;
     int learn_refused = 0;
     bit ready_was_high = 1'b1;
@@ -278,6 +281,8 @@ package emt_bench_pkg;
       repair_sum_read = 0;
       repair_sum_known = 1'b1;
       uncorrectable_results = 0;
+      writebacks = 0;
+      pair_learn = 1'b0;
       reg_value[0] = 32'h0;
       for (int w = 0; w < WAYS; w++) begin
         reg_value[1 + w] = {16'h0, SEED_RESET};
@@ -537,6 +542,10 @@ package emt_bench_pkg;
         next_lkp_ctx = lkp_offer ? offer_ctx : 12'($urandom());
 
         // LEARN DRIVE
+        if (pair_learn && lkp_offer && offer_key == pair_key) begin
+          learn_pause = 1'b0;
+          pair_learn = 1'b0;
+        end
         if (commands.size() > 0 && !learn_pause) begin
           next_lrn_valid = 1'b1;
           next_lrn_cmd = commands[0].bits;
@@ -577,7 +586,8 @@ package emt_bench_pkg;
       return bits;
     endfunction
 
-    function automatic write_t plan_write(int way, int slot, key_t key, logic [15:0] index, bit valid);
+    // version: the bucket's next version unless one is given
+    function automatic write_t plan_write(int way, int slot, key_t key, logic [15:0] index, bit valid, int version = -1);
       write_t write;
       write.way = way;
       write.slot = slot;
@@ -585,7 +595,12 @@ package emt_bench_pkg;
       write.key = key;
       write.index = index;
       write.valid = valid;
-      write.version = model.next_version(way, write.bucket);
+      if (version >= 0) begin
+        write.version = 3'(version);
+        model.plan_version[way][write.bucket] = 3'(version);
+      end else begin
+        write.version = model.next_version(way, write.bucket);
+      end
       write.inject = 2'b00;
       write.unsure = 1'b0;
       model.plan.apply(write);
@@ -609,7 +624,7 @@ package emt_bench_pkg;
     endfunction
 
     // Places the key in its least-loaded way unless a way and slot are given.
-    function automatic bit plan_insert(key_t key, logic [15:0] index, int way = -1, int slot = -1);
+    function automatic bit plan_insert(key_t key, logic [15:0] index, int way = -1, int slot = -1, int version = -1);
       command_t command;
       if (way < 0) begin
         way = least_loaded_way(key);
@@ -627,7 +642,7 @@ package emt_bench_pkg;
       next_tag++;
       command.status = 4'd0;
       command.writes = 1;
-      command.write[0] = plan_write(way, slot, key, index, 1'b1);
+      command.write[0] = plan_write(way, slot, key, index, 1'b1, version);
       command.bits = encode(OP_INSERT, key, index, command.write[0].version, way, slot,
                             3'($urandom()), $urandom_range(3), $urandom_range(3), command.tag);
       commands.push_back(command);
@@ -638,7 +653,7 @@ package emt_bench_pkg;
       return 1'b1;
     endfunction
 
-    function automatic void plan_delete(int way, logic [7:0] bucket, int slot);
+    function automatic void plan_delete(int way, logic [7:0] bucket, int slot, int version = -1);
       command_t command;
       slot_t word;
       word = model.plan.slots[way][bucket][slot];
@@ -646,23 +661,27 @@ package emt_bench_pkg;
       next_tag++;
       command.status = 4'd0;
       command.writes = 1;
-      command.write[0] = plan_write(way, slot, word.key, word.index, 1'b0);
+      command.write[0] = plan_write(way, slot, word.key, word.index, 1'b0, version);
       command.bits = encode(OP_DELETE, word.key, word.index, command.write[0].version, way, slot,
                             3'($urandom()), $urandom_range(3), $urandom_range(3), command.tag);
       commands.push_back(command);
     endfunction
 
-    function automatic void plan_move(int old_way, logic [7:0] old_bucket, int old_slot, int way, int slot);
+    // The moved entry keeps its index unless a new one is given.
+    function automatic void plan_move(int old_way, logic [7:0] old_bucket, int old_slot, int way, int slot,
+                                      int new_index = -1);
       command_t command;
       slot_t word;
+      logic [15:0] index;
       word = model.plan.slots[old_way][old_bucket][old_slot];
+      index = (new_index >= 0) ? 16'(new_index) : word.index;
       command.tag = next_tag;
       next_tag++;
       command.status = 4'd0;
       command.writes = 2;
-      command.write[0] = plan_write(way, slot, word.key, word.index, 1'b1);
-      command.write[1] = plan_write(old_way, old_slot, word.key, word.index, 1'b0);
-      command.bits = encode(OP_MOVE, word.key, word.index, command.write[0].version, way, slot,
+      command.write[0] = plan_write(way, slot, word.key, index, 1'b1);
+      command.write[1] = plan_write(old_way, old_slot, word.key, index, 1'b0);
+      command.bits = encode(OP_MOVE, word.key, index, command.write[0].version, way, slot,
                             command.write[1].version, old_way, old_slot, command.tag);
       commands.push_back(command);
     endfunction
@@ -1133,6 +1152,7 @@ package emt_bench_pkg;
         end
         delta[i] = value[i] - counter_read[i];
       end
+      writebacks += delta[REPAIR_WRITTEN];
       repair_sum = value[REPAIR_WRITTEN] + value[REPAIR_DROPPED] + value[REPAIR_LOST];
       if (repair_sum_known && (repair_sum - repair_sum_read < request_low || repair_sum - repair_sum_read > request_high)) begin
         fail($sformatf("repair requests written, dropped and lost add to %0d, expected %0d to %0d raised",
@@ -1850,6 +1870,8 @@ package emt_bench_pkg;
       end
       settle("full repair queue");
 
+      slot_matrix();
+
       // COUNTER CLEAR
       // Writing any value clears a counter.
       quiet();
@@ -1860,6 +1882,588 @@ package emt_bench_pkg;
 
       verify_table();
       final_checks();
+    endtask
+
+    // EVERY WAY AND SLOT
+    // One bucket of each way holds four distinct keys. For each slot in turn, a key with a bad
+    // primary is written there and then another slot of the bucket is written, which must leave
+    // the first slot's mirror alone; the lookup hits from the mirror and its write-back must
+    // land in that slot. Then a key with a bad mirror is written there, which only a scrub finds
+    // and repairs, and then one bad in both copies, which misses and is uncorrectable until a
+    // clean rewrite. Every key of the bucket is looked up after each repair.
+    task automatic slot_matrix();
+      longint delta [COUNTERS];
+      for (int w = 0; w < WAYS; w++) begin
+        key_t slot_keys [SLOTS];
+        logic [7:0] bucket;
+        clear_reservations();
+        slot_keys[0] = fresh_key();
+        bucket = model.bucket(w, slot_keys[0]);
+        for (int s = 1; s < SLOTS; s++) begin
+          slot_keys[s] = key_for(w, bucket);
+        end
+        for (int s = 0; s < SLOTS; s++) begin
+          void'(plan_insert(slot_keys[s], random_index(), w, s));
+        end
+        quiet(40);
+        read_counters(delta);
+
+        for (int s = 0; s < SLOTS; s++) begin
+          int other;
+          string place;
+          other = (s + 1) % SLOTS;
+          place = $sformatf("way %0d slot %0d", w, s);
+
+          // BAD PRIMARY, THEN A WRITE TO ANOTHER SLOT
+          slot_keys[s] = key_for(w, bucket);
+          set_inject(INJECT_PRIMARY);
+          void'(plan_insert(slot_keys[s], random_index(), w, s));
+          slot_keys[other] = key_for(w, bucket);
+          void'(plan_insert(slot_keys[other], random_index(), w, other));
+          quiet(40);
+          read_counters(delta);
+          push_positioned(slot_keys[s], 1'b0);
+          quiet(40);
+          expect_counters({place, ", bad primary"}, 1, 0, 0, 1, 0, 0, delta);
+          model.set_clean(w, bucket, s);
+          for (int k = 0; k < SLOTS; k++) begin
+            push_positioned(slot_keys[k], 1'(k % 2));
+          end
+          quiet(40);
+          expect_counters({place, ", bucket after the primary repair"}, 0, 0, 0, 0, 0, 0, delta);
+
+          // BAD MIRROR
+          slot_keys[s] = key_for(w, bucket);
+          set_inject(INJECT_MIRROR);
+          void'(plan_insert(slot_keys[s], random_index(), w, s));
+          quiet(40);
+          read_counters(delta);
+          push_positioned(slot_keys[s], 1'b0);
+          push_positioned(slot_keys[s], 1'b1);
+          quiet(40);
+          expect_counters({place, ", bad mirror"}, 0, 1, 0, 1, 0, 0, delta);
+          model.set_clean(w, bucket, s);
+
+          // BOTH COPIES BAD, THEN A CLEAN REWRITE
+          slot_keys[s] = key_for(w, bucket);
+          set_inject(INJECT_PRIMARY | INJECT_MIRROR);
+          void'(plan_insert(slot_keys[s], random_index(), w, s));
+          quiet(40);
+          read_counters(delta);
+          push_positioned(slot_keys[s], 1'b0);
+          quiet(40);
+          expect_counters({place, ", both copies bad"}, 1, 1, 1, 0, 0, 0, delta);
+          slot_keys[s] = key_for(w, bucket);
+          void'(plan_insert(slot_keys[s], random_index(), w, s));
+          quiet(40);
+          read_counters(delta);
+          for (int k = 0; k < SLOTS; k++) begin
+            push_positioned(slot_keys[k], 1'(k % 2 == 0));
+          end
+          quiet(40);
+          expect_counters({place, ", bucket after the mirror repair and the rewrite"}, 0, 0, 0, 0, 0, 0, delta);
+        end
+      end
+    endtask
+
+    // RUN: REPAIR
+    // The cases that the protocol models found, and the hazard buffer in every position.
+    task automatic run_repair();
+      start_up(40, 6);
+      configure(1'b1);
+      same_version(0, 0);
+      same_version(5, 2);
+      hazard_positions();
+      retry_after_write();
+      move_from_bad_place();
+      completion_order();
+      deep_queue();
+      aged_out();
+      window_edge();
+      learn_and_repair_turns();
+      verify_table();
+      final_checks();
+    endtask
+
+    function automatic int modulo(int value, int base);
+      return ((value % base) + base) % base;
+    endfunction
+
+    // Writes issued since the core reset, exact at a quiet point after the counters were read.
+    function automatic longint writes_issued();
+      return longint'(model.accepted) + writebacks;
+    endfunction
+
+    // Inserts keys with a bad primary, each in the given way or, with -1, its least-loaded way.
+    task automatic insert_bad(key_t keys [$], int ways [$]);
+      wait_learn_idle();
+      set_inject(INJECT_CONTINUOUS | INJECT_PRIMARY);
+      foreach (keys[i]) begin
+        if (!plan_insert(keys[i], random_index(), ways[i])) begin
+          fail("no room for a scenario key");
+        end
+      end
+      wait_learn_idle();
+      set_inject(3'b000);
+    endtask
+
+    task automatic clean_keys(key_t keys [$]);
+      foreach (keys[i]) begin
+        int way;
+        int slot;
+        logic [7:0] bucket;
+        if (locate(keys[i], way, bucket, slot)) begin
+          model.set_clean(way, bucket, slot);
+        end
+      end
+    endtask
+
+    task automatic wait_accepted(int count);
+      while (lookup_count < count) begin
+        @(monitor_done);
+      end
+    endtask
+
+    // A way above the given one with a free slot in the key's bucket, or -1.
+    function automatic int free_way_above(key_t key, int way);
+      for (int w = way + 1; w < WAYS; w++) begin
+        if (model.plan.first_free(w, model.bucket(w, key)) >= 0) begin
+          return w;
+        end
+      end
+      return -1;
+    endfunction
+
+    // SAME VERSION
+    // Key K is written with a bad primary and the given version, then looked up once behind one
+    // other request, and deleted with the same version by a command accepted 2 + delay cycles
+    // after the lookup. The delete takes its turn before K's request is decided, so the request
+    // is dropped although its word carries the version of the delete. With version 0 and no
+    // write before it, the insert is the first write after the core reset.
+    task automatic same_version(int version, int delay);
+      longint delta [COUNTERS];
+      key_t key;
+      key_t ahead;
+      key_t keys [$];
+      int way;
+      int slot;
+      logic [7:0] bucket;
+      clear_reservations();
+      key = fresh_key();
+      ahead = fresh_key();
+      keys.push_back(ahead);
+      wait_learn_idle();
+      set_inject(INJECT_CONTINUOUS | INJECT_PRIMARY);
+      if (!plan_insert(key, random_index(), -1, -1, version) || !plan_insert(ahead, random_index())) begin
+        fail("no room for a scenario key");
+      end
+      wait_learn_idle();
+      set_inject(3'b000);
+      quiet(40);
+      read_counters(delta);
+      push_lookup(ahead);
+      push_lookup(key);
+      wait_accepted(planned_lookups());
+      wait_cycles(delay);
+      void'(locate(key, way, bucket, slot));
+      plan_delete(way, bucket, slot, version);
+      wait_learn_idle();
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++) begin
+        push_lookup(key);
+      end
+      quiet(40);
+      expect_counters($sformatf("same version %0d", version), 2, 0, 0, 1, 1, 0, delta);
+      clean_keys(keys);
+    endtask
+
+    // HAZARD BUFFER POSITIONS
+    // Four requests are queued ahead of four targets, one in each way, and each target's key is
+    // deleted by a command accepted with its lookup. Learn writes and write-backs take turns, so
+    // every delete is issued before its target is decided and every target is dropped. Padding
+    // writes move the first delete through every position of the 12 buffered writes. The
+    // deletes are two writes apart, so every way meets every position, and write-backs follow
+    // each delete before its target is decided.
+    task automatic hazard_positions();
+      longint delta [COUNTERS];
+      for (int position = 0; position < 12; position++) begin
+        key_t ahead [$];
+        key_t targets [$];
+        int ways [$];
+        int padding;
+        clear_reservations();
+        quiet(40);
+        read_counters(delta);
+        padding = modulo(position - int'(writes_issued()) - 8, 12);
+        for (int i = 0; i < padding; i++) begin
+          void'(plan_insert(fresh_key(), random_index()));
+        end
+        for (int i = 0; i < 4; i++) begin
+          ahead.push_back(fresh_key());
+          ways.push_back(-1);
+        end
+        for (int w = 0; w < WAYS; w++) begin
+          targets.push_back(fresh_key());
+          ways.push_back(w);
+        end
+        begin
+          key_t keys [$];
+          keys = ahead;
+          foreach (targets[i]) begin
+            keys.push_back(targets[i]);
+          end
+          insert_bad(keys, ways);
+        end
+        quiet(40);
+        read_counters(delta);
+        if (modulo(int'(writes_issued()), 12) != position) begin
+          fail($sformatf("hazard position %0d: %0d writes issued before the first delete", position, writes_issued()));
+        end
+
+        foreach (ahead[i]) begin
+          push_lookup(ahead[i]);
+        end
+        foreach (targets[i]) begin
+          push_lookup(targets[i]);
+        end
+        learn_pause = 1'b1;
+        foreach (targets[i]) begin
+          int way;
+          int slot;
+          logic [7:0] bucket;
+          void'(locate(targets[i], way, bucket, slot));
+          plan_delete(way, bucket, slot);
+        end
+        pair_key = targets[0];
+        pair_learn = 1'b1;
+        quiet(60);
+        expect_counters($sformatf("hazard position %0d", position), 8, 0, 0, 4, 4, 0, delta);
+        clean_keys(ahead);
+
+        // The four ahead hit and the four targets miss.
+        foreach (ahead[i]) begin
+          push_lookup(ahead[i]);
+        end
+        foreach (targets[i]) begin
+          push_lookup(targets[i]);
+        end
+        quiet(40);
+        expect_counters($sformatf("hazard position %0d, keys again", position), 0, 0, 0, 0, 0, 0, delta);
+      end
+    endtask
+
+    // LOOKUP AFTER A WRITE WITH A BAD PRIMARY
+    // Lookups of K every cycle from 5 cycles before the insert's acceptance to 20 after. Those
+    // issued before the write miss, those after it hit from the mirror, and exactly one
+    // write-back follows.
+    task automatic retry_after_write();
+      longint delta [COUNTERS];
+      key_t keys [$];
+      for (int w = 0; w < WAYS; w++) begin
+        key_t key;
+        clear_reservations();
+        key = fresh_key();
+        quiet(40);
+        read_counters(delta);
+        set_inject(INJECT_PRIMARY);
+        learn_pause = 1'b1;
+        if (!plan_insert(key, random_index(), w)) begin
+          fail("no room for a scenario key");
+        end
+        for (int i = 0; i < 26; i++) begin
+          push_lookup(key);
+        end
+        wait_cycles(5);
+        learn_pause = 1'b0;
+        quiet(40);
+        expect_counters($sformatf("retry after the write in way %0d", w), -1, 0, 0, 1, -1, 0, delta);
+        if (delta[PRIMARY_ERRORS] < 1 || delta[REPAIR_DROPPED] != delta[PRIMARY_ERRORS] - 1) begin
+          fail($sformatf("retry after the write: %0d primary errors and %0d dropped", delta[PRIMARY_ERRORS],
+                         delta[REPAIR_DROPPED]));
+        end
+        keys.delete();
+        keys.push_back(key);
+        clean_keys(keys);
+      end
+    endtask
+
+    // MOVE FROM A BAD PLACE
+    // K sits with a bad primary in a lower way and moves to a higher way with a new index. In
+    // separate trials K is looked up from 12 cycles before to 12 cycles after the move's
+    // acceptance. A write-back of the old word after the move's delete would bring the old index
+    // back from the lower way. Afterwards K hits with the new index, and a new key written at
+    // the old place reads back as written.
+    task automatic move_from_bad_place();
+      longint delta [COUNTERS];
+      for (int offset = -12; offset <= 12; offset++) begin
+        key_t key;
+        key_t other;
+        int old_way;
+        int new_way;
+        int way;
+        int slot;
+        logic [7:0] bucket;
+        clear_reservations();
+        key = fresh_key();
+        old_way = $urandom_range(2);
+        new_way = free_way_above(key, $urandom_range(old_way, 2));
+        if (new_way < 0) begin
+          new_way = free_way_above(key, old_way);
+        end
+        if (new_way < 0) begin
+          fail("no free place above the old way for a move");
+          continue;
+        end
+        wait_learn_idle();
+        set_inject(INJECT_PRIMARY);
+        if (!plan_insert(key, random_index(), old_way)) begin
+          fail("no room for a scenario key");
+        end
+        quiet(20);
+        void'(locate(key, way, bucket, slot));
+        learn_pause = 1'b1;
+        plan_move(way, bucket, slot, new_way, model.plan.first_free(new_way, model.bucket(new_way, key)),
+                  int'(random_index()));
+        if (offset < 0) begin
+          push_lookup(key);
+          wait_cycles(-offset);
+          learn_pause = 1'b0;
+        end else begin
+          learn_pause = 1'b0;
+          wait_cycles(offset);
+          push_lookup(key);
+        end
+        wait_learn_idle();
+        wait_lookups_done();
+        wait_cycles(40);
+        for (int i = 0; i < 8; i++) begin
+          push_lookup(key);
+        end
+        other = key_for(way, bucket);
+        void'(plan_insert(other, random_index(), way, slot));
+        wait_learn_idle();
+        push_lookup(other);
+        quiet(40);
+        if (offset % 6 == 0) begin
+          read_counters(delta);
+        end
+      end
+    endtask
+
+    // COMPLETIONS AROUND REJECTED COMMANDS
+    // Insert, reserved, move, reserved and delete of one key back to back, with four write-backs
+    // waiting, so that the learn writes wait for their turns. Lookups of the key every cycle see
+    // each command's writes from the cycle of its completion on.
+    task automatic completion_order();
+      longint delta [COUNTERS];
+      key_t ahead [$];
+      int ways [$];
+      key_t key;
+      int way;
+      int slot;
+      int new_way;
+      logic [7:0] bucket;
+      clear_reservations();
+      for (int i = 0; i < 4; i++) begin
+        ahead.push_back(fresh_key());
+        ways.push_back(-1);
+      end
+      key = fresh_key();
+      insert_bad(ahead, ways);
+      quiet(40);
+      read_counters(delta);
+      foreach (ahead[i]) begin
+        push_lookup(ahead[i]);
+      end
+      for (int i = 0; i < 160; i++) begin
+        push_lookup(key);
+      end
+      way = $urandom_range(2);
+      if (!plan_insert(key, random_index(), way)) begin
+        fail("no room for a scenario key");
+      end
+      plan_reserved();
+      void'(locate(key, way, bucket, slot));
+      new_way = free_way_above(key, way);
+      if (new_way < 0) begin
+        fail("no free place above the old way for a move");
+        return;
+      end
+      plan_move(way, bucket, slot, new_way, model.plan.first_free(new_way, model.bucket(new_way, key)),
+                int'(random_index()));
+      plan_reserved();
+      void'(locate(key, way, bucket, slot));
+      plan_delete(way, bucket, slot);
+      quiet(40);
+      expect_counters("completions around rejected commands", 4, 0, 0, 4, 0, 0, delta);
+      clean_keys(ahead);
+    endtask
+
+    // AGED-OUT REQUESTS
+    // Eight requests from eight lookups meet a full learn queue, so write-backs and learn writes
+    // take turns. Were all eight written back, the last would wait for seven write-backs and six
+    // learn writes between them, more than 12 writes after its lookup, so at least one request
+    // is dropped by its age although no write touched its bucket. A later lookup repairs it.
+    task automatic aged_out();
+      longint delta [COUNTERS];
+      key_t keys [$];
+      int ways [$];
+      clear_reservations();
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(fresh_key());
+        ways.push_back(-1);
+      end
+      insert_bad(keys, ways);
+      quiet(40);
+      read_counters(delta);
+      for (int i = 0; i < 20; i++) begin
+        void'(plan_insert(fresh_key(), random_index()));
+      end
+      while (outstanding.size() < 8) begin
+        @(monitor_done);
+      end
+      foreach (keys[i]) begin
+        push_lookup(keys[i]);
+      end
+      quiet(60);
+      expect_counters("aged-out requests", 8, 0, 0, -1, -1, 0, delta);
+      if (delta[REPAIR_WRITTEN] + delta[REPAIR_DROPPED] != 8 || delta[REPAIR_DROPPED] < 1) begin
+        fail($sformatf("aged-out requests: %0d written and %0d dropped of 8", delta[REPAIR_WRITTEN],
+                       delta[REPAIR_DROPPED]));
+      end
+      settle("aged-out requests");
+    endtask
+
+    // DEEP QUEUE WITH A BOUNDED WRITE COUNT
+    // Six to eight requests from consecutive lookups queue up while 13 - n learn commands are
+    // written in turn with them. Only those learn writes and the write-backs queued ahead can
+    // fall between the last lookup and its decision, at most 12 writes, and no write touches a
+    // requested bucket, so every request must be written back. The commands start at several
+    // offsets, so the requests age through every queue entry at different counts.
+    task automatic deep_queue();
+      longint delta [COUNTERS];
+      for (int requests = 6; requests <= 8; requests++) begin
+        for (int offset = -4; offset <= 4; offset += 2) begin
+          key_t keys [$];
+          int ways [$];
+          clear_reservations();
+          for (int i = 0; i < requests; i++) begin
+            keys.push_back(fresh_key());
+            ways.push_back(-1);
+          end
+          insert_bad(keys, ways);
+          quiet(40);
+          read_counters(delta);
+          learn_pause = 1'b1;
+          for (int i = 0; i < 13 - requests; i++) begin
+            void'(plan_insert(fresh_key(), random_index()));
+          end
+          foreach (keys[i]) begin
+            push_lookup(keys[i]);
+          end
+          wait_cycles(requests - 1 + offset);
+          learn_pause = 1'b0;
+          quiet(60);
+          expect_counters($sformatf("deep queue, %0d requests, commands %0d cycles after", requests, offset),
+                          requests, 0, 0, requests, 0, 0, delta);
+          clean_keys(keys);
+        end
+      end
+    endtask
+
+    // WINDOW EDGE
+    // Seven, eight or nine requests from consecutive lookups, and learn commands accepted 0 to
+    // 8 cycles after the last lookup in separate trials. The first command rewrites the last
+    // key's slot with a new index and the others keep learn writes waiting. The count of writes
+    // between the last lookup and its decision then lies around 12 and 13, and the rewrite sits
+    // at either end of the buffered writes or has just left it, so the last request must be
+    // dropped by the hazard match or by its age. Its old word must never come back.
+    task automatic window_edge();
+      longint delta [COUNTERS];
+      for (int requests = 7; requests <= 9; requests++) begin
+        for (int offset = 0; offset <= 8; offset++) begin
+          key_t keys [$];
+          int ways [$];
+          int way;
+          int slot;
+          logic [7:0] bucket;
+          string name;
+          name = $sformatf("window edge, %0d requests, commands %0d cycles after", requests, offset);
+          clear_reservations();
+          for (int i = 0; i < requests; i++) begin
+            keys.push_back(fresh_key());
+            ways.push_back(-1);
+          end
+          insert_bad(keys, ways);
+          quiet(40);
+          read_counters(delta);
+          learn_pause = 1'b1;
+          void'(locate(keys[requests - 1], way, bucket, slot));
+          void'(plan_insert(keys[requests - 1], random_index(), way, slot));
+          for (int i = 0; i < 15; i++) begin
+            void'(plan_insert(fresh_key(), random_index()));
+          end
+          foreach (keys[i]) begin
+            push_lookup(keys[i]);
+          end
+          wait_cycles(requests - 1 + offset);
+          learn_pause = 1'b0;
+          wait_learn_idle();
+          for (int i = 0; i < 4; i++) begin
+            push_lookup(keys[requests - 1]);
+          end
+          quiet(60);
+          expect_counters(name, requests, 0, 0, -1, -1, (requests <= 8) ? 0 : -1, delta);
+          if (delta[REPAIR_WRITTEN] + delta[REPAIR_DROPPED] + delta[REPAIR_LOST] != requests) begin
+            fail($sformatf("%s: %0d written, %0d dropped and %0d lost of %0d", name, delta[REPAIR_WRITTEN],
+                           delta[REPAIR_DROPPED], delta[REPAIR_LOST], requests));
+          end
+        end
+      end
+      settle("window edge");
+    endtask
+
+    // LEARN WRITES AND WRITE-BACKS IN TURN
+    // Every learn write stores a bad primary, and lookups of the new keys every cycle keep
+    // write-backs waiting. While commands wait, completions of inserts are at most 16 cycles
+    // apart: a write every 8 cycles, every other one a learn write.
+    task automatic learn_and_repair_turns();
+      longint last_completion;
+      int checked;
+      int longest;
+      wait_learn_idle();
+      set_inject(INJECT_CONTINUOUS | INJECT_PRIMARY);
+      pool.delete();
+      background = 1;
+      last_completion = -1;
+      checked = 0;
+      longest = 0;
+      for (int i = 0; i < 2000; i++) begin
+        while (commands.size() < 6) begin
+          void'(plan_insert(random_key(), random_index()));
+          while (pool.size() > 12) begin
+            pool.pop_front();
+          end
+        end
+        @(monitor_done);
+        if (sampled_lrn_cpl_valid) begin
+          if (last_completion >= 0) begin
+            checked++;
+            longest = (cycle - last_completion > longest) ? int'(cycle - last_completion) : longest;
+            if (cycle - last_completion > 16) begin
+              fail($sformatf("completions %0d cycles apart while commands wait", cycle - last_completion));
+            end
+          end
+          last_completion = (outstanding.size() > 1) ? cycle : -1;
+        end
+      end
+      $display("learn and repair turns: %0d completion gaps checked, the longest %0d cycles", checked, longest);
+      if (checked < 100) begin
+        fail($sformatf("learn and repair turns: only %0d completion gaps checked", checked));
+      end
+      wait_learn_idle();
+      set_inject(3'b000);
+      settle("learn and repair turns");
     endtask
 
     // RUN: CORE RESET
@@ -2233,6 +2837,7 @@ package emt_bench_pkg;
       case (test_name)
         "order", "burst": limit_us = 40.0;
         "fill": limit_us = 10.0;
+        "parity", "repair": limit_us = 150.0;
         default: limit_us = 100.0;
       endcase
       void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -2261,6 +2866,7 @@ package emt_bench_pkg;
         "burst": run_burst();
         "workload": run_workload();
         "fill": run_fill();
+        "repair": run_repair();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
