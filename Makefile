@@ -48,7 +48,11 @@ build/%/2_2_scan.odb: build/%/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON
 build/%/2_3_pdn.odb: build/%/2_2_scan.odb flow/pdn_partition.tcl $(FLOW_COMMON)
 	$(call layout,$*,flow/pdn_partition.tcl,2_3_pdn,$($*_SDC))
 
-build/%/3_1_global_place.odb: build/%/2_3_pdn.odb flow/place.tcl $(FLOW_COMMON)
+# Pins follow the grid, so that they keep off its straps.
+build/%/2_4_pins.odb: build/%/2_3_pdn.odb flow/pins_$$(subst emt_,,$$*).tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/pins_$(subst emt_,,$*).tcl,2_4_pins,$($*_SDC))
+
+build/%/3_1_global_place.odb: build/%/2_4_pins.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout,$*,flow/place.tcl,3_1_global_place,$($*_SDC))
 
 build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -57,6 +61,19 @@ build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl $
 build/%/3_3_place.odb build/%/3_3_place.def build/%/3_3_place.v &: build/%/3_2_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call layout,$*,flow/place_detail.tcl,3_3_place,$($*_SDC))
 	cat build/$*/reports/3_place_worst_slack.txt build/$*/reports/3_place_tns.txt
+
+# GLOBAL ROUTE
+# Any level routes from its placement. The route check holds it to no overflow, and in the
+# way to none in the SRAM pin channels, and reports their usage.
+.PHONY: $(addprefix groute-,$(PARTITIONS) emt_top)
+$(addprefix groute-,$(PARTITIONS) emt_top): groute-%: build/%/4_1_global_route.odb
+	$(call layout,$*,scripts/check_global_route.tcl,check_global_route,$($*_SDC))
+	grep -E '^(LAYER|CHANNEL|  |PASS|FAIL|SKIP)' build/$*/check_global_route.log
+
+build/%/4_1_global_route.odb build/%/4_1_global_route.def build/%/4_1_congestion_map.txt &: \
+    build/%/3_3_place.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call layout,$*,flow/global_route.tcl,4_1_global_route,$($*_SDC))
+	grep -A 10 'GRT-0096' build/$*/4_1_global_route.log
 
 # CHECKS OF THE PLACED PARTITIONS
 .PHONY: $(addprefix check-constraints-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS))
@@ -72,10 +89,11 @@ $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%: build/%/3_3_plac
 # CHECKS SEEN TO FAIL
 # Each check of the flow runs once on an input with deliberate faults and must fail on
 # every one of them.
-FLOORPLAN_CHECKS := utilization macros keep-outs pin-sides macro-orientation scan-chains routing-layers supply-pins
+FLOORPLAN_CHECKS := utilization macros keep-outs pin-sides pin-clearance macro-orientation scan-chains routing-layers \
+                    supply-pins
 
-.PHONY: check-faults check-floorplan-faults check-constraints-faults eqcheck-faults
-check-faults: check-floorplan-faults check-constraints-faults eqcheck-faults
+.PHONY: check-faults check-floorplan-faults check-constraints-faults eqcheck-faults check-route-faults
+check-faults: check-floorplan-faults check-constraints-faults eqcheck-faults check-route-faults
 
 check-floorplan-faults: build/emt_way/3_3_place.odb tests/cases/floorplan_faults.tcl
 	$(call layout,emt_way,tests/cases/floorplan_faults.tcl,case_floorplan_faults,$(emt_way_SDC))
@@ -83,6 +101,11 @@ check-floorplan-faults: build/emt_way/3_3_place.odb tests/cases/floorplan_faults
 	for check in $(FLOORPLAN_CHECKS); do \
 	  grep "^FAIL $$check:" build/emt_way/case_check_floorplan.log; \
 	done
+
+check-route-faults: build/emt_way/3_3_place.odb tests/cases/pin_channel_blocked.tcl
+	$(call layout,emt_way,tests/cases/pin_channel_blocked.tcl,case_pin_channel_blocked,$(emt_way_SDC))
+	$(call layout_fails,emt_way,scripts/check_global_route.tcl,case_check_global_route,$(emt_way_SDC),CHECK_DATABASE=build/emt_way/case_pin_channel_blocked.odb)
+	grep '^FAIL pin-channels:' build/emt_way/case_check_global_route.log
 
 check-constraints-faults: build/emt_way/3_3_place.odb tests/cases/emt_way_unmatched.sdc tests/cases/emt_way_unconstrained.sdc
 	$(call layout_fails,emt_way,flow/check_constraints.tcl,case_unmatched,tests/cases/emt_way_unmatched.sdc)
@@ -119,6 +142,38 @@ include tools/xprop.mk
 include model/model.mk
 include flow/checks.mk
 include flow/clock_top.mk
+
+# ---------------------------------------------------------------------------
+# PICTURES
+# ---------------------------------------------------------------------------
+# Each placed level, and the way's congestion at global route, drawn small enough to keep
+# in runs/images. The viewer reads the layouts as DEF.
+OPENROAD ?= openroad
+PICTURES := $(addprefix runs/images/,emt_way_placed.png emt_repair_placed.png emt_top_placed.png \
+              emt_way_congestion.png)
+PICTURE_WIDTH_emt_way := 600
+PICTURE_WIDTH_emt_repair := 260
+PICTURE_WIDTH_emt_top := 1200
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+# $(call picture,LEVEL,DEF,WIDTH,ENVIRONMENT)
+define picture
+mkdir -p $(@D)
+env $(4) PICTURE_LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_WIDTH=$(3) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+  timeout 300 $(OPENROAD) -gui -exit -no_init scripts/picture.tcl > build/$(1)/$(basename $(@F)).log 2>&1 \
+  || { tail -20 build/$(1)/$(basename $(@F)).log; exit 1; }
+endef
+
+runs/images/emt_top_placed.png: build/emt_top/3_3_place.def $(TOP_BLOCK_LEFS) scripts/picture.tcl
+	$(call picture,emt_top,$<,$(PICTURE_WIDTH_emt_top))
+
+runs/images/%_placed.png: build/%/3_3_place.def scripts/picture.tcl
+	$(call picture,$*,$<,$(PICTURE_WIDTH_$*))
+
+runs/images/emt_way_congestion.png: build/emt_way/4_1_global_route.def build/emt_way/4_1_congestion_map.txt scripts/picture.tcl
+	$(call picture,emt_way,$<,$(PICTURE_WIDTH_emt_way),PICTURE_CONGESTION=build/emt_way/4_1_congestion_map.txt)
 
 # ---------------------------------------------------------------------------
 # EARLY SIGN-OFF AND CONTINUOUS INTEGRATION

@@ -35,12 +35,4 @@ align_tracks
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
-# PINS
-set edges {east right west left north top south bottom}
-foreach {patterns edge band} $pin_rules {
-  set_io_pin_constraint -pin_names [get_ports $patterns] -region [dict get $edges $edge]:*
-}
-place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
-
 save_stage 2_1_floorplan

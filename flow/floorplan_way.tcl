@@ -95,16 +95,4 @@ puts [format "SRAM ROW at y %.3f, pin channels %.3f um, primary %s, mirror %s" \
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# PINS
-# The clock enters at the top of the request band, beside the SRAM clock pins.
-set row_top [expr {$row_y + $sram_height}]
-set bands [dict create south [list 1 [expr {$row_y - 2}]] north [list [expr {$row_top + 2}] [expr {$height - 1}]]]
-set edges {east right west left north top south bottom}
-foreach {patterns edge band} $pin_rules {
-  lassign [dict get $bands $band] low high
-  set_io_pin_constraint -pin_names [get_ports $patterns] -region [dict get $edges $edge]:$low-$high
-}
-place_pin -pin_name clk -layer M4 -location [list $width [expr {$row_y - 1}]] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
-
 save_stage 2_1_floorplan

@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_stage 2_3_pdn
+open_stage 2_4_pins
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

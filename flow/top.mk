@@ -63,6 +63,7 @@ build/emt_top/2_2_scan.odb: build/emt_top/2_1_floorplan.odb flow/scan_swap.tcl $
 build/emt_top/2_3_pdn.odb build/emt_top/2_3_pdn.def &: build/emt_top/2_2_scan.odb flow/pdn_top.tcl $(TOP_COMMON)
 	$(call top_layout,flow/pdn_top.tcl,2_3_pdn)
 	grep -E 'PSM-0040' build/emt_top/2_3_pdn.log
+	! grep 'PDN-0252' build/emt_top/2_3_pdn.log
 
 # PLACEMENT
 build/emt_top/3_1_global_place.odb: build/emt_top/2_3_pdn.odb flow/place_top.tcl $(TOP_COMMON) $(TOP_BLOCK_LIBS)

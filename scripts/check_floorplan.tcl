@@ -120,6 +120,48 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {[llength $misplaced] == 0}] pin-sides "$counted signal pins; off their side: [lrange $misplaced 0 9]"
 
+# PIN CLEARANCE
+# No signal pin on a supply strap, rail or via, nor nearer to one than its layer's spacing
+set supply_shapes [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+      foreach shape $shapes {
+        dict lappend supply_shapes [[$shape getTechLayer] getName] \
+          [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+      }
+    }
+  }
+}
+set crowded {}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr checked
+      set layer [$box getTechLayer]
+      if {![dict exists $supply_shapes [$layer getName]]} continue
+      set space [$layer getSpacing]
+      set x0 [expr {[$box xMin] - $space}]
+      set y0 [expr {[$box yMin] - $space}]
+      set x1 [expr {[$box xMax] + $space}]
+      set y1 [expr {[$box yMax] + $space}]
+      foreach shape [dict get $supply_shapes [$layer getName]] {
+        lassign $shape shape_x0 shape_y0 shape_x1 shape_y1 net
+        if {$shape_x0 < $x1 && $x0 < $shape_x1 && $shape_y0 < $y1 && $y0 < $shape_y1} {
+          lappend crowded "[$bterm getName] ($net on [$layer getName])"
+          break
+        }
+      }
+    }
+  }
+}
+report [expr {[llength $crowded] == 0}] pin-clearance \
+  "$checked signal pin shapes; on or too near a supply shape: [llength $crowded] [lrange $crowded 0 9]"
+
 # MACRO ORIENTATION
 # Primaries (even index) face east and mirrors west, and every SRAM turns its address
 # pins south of its read data pins.

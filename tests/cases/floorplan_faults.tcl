@@ -36,6 +36,21 @@ set y [$box yMin]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M6] $x $y [expr {$x + 64}] [expr {$y + 32}]
 
+# pin clearance: a response pin moved onto the first M5 supply strap, at the north edge
+set strap ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && $strap eq ""} {
+      set strap $wire
+    }
+  }
+}
+set die_top [[$block getDieArea] yMax]
+set pin [lindex [[$block findBTerm rsp_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin [$strap getTechLayer] [$strap xMin] [expr {$die_top - 84}] [expr {[$strap xMin] + 24}] $die_top
+
 # scan chains: one flop taken off its chain
 [$flop findITerm SI] disconnect
 
