@@ -355,9 +355,19 @@ always safe, because the next lookup of the entry finds the error again.
 Writes
 ------
 
-The sequencer sends at most one write in any 8 consecutive cycles. When both a
-repair request and a learn write are waiting, they take turns. Learn writes
-leave in command order.
+The sequencer sends at most one write in any 8 consecutive cycles, and while
+writes wait it sends one every 8 cycles. When both a repair request and a learn
+write are waiting, they take turns. Learn writes leave in command order.
+
+These bounds hold at the ports and the testbench relies on them:
+
+- A learn command accepted while no other command is outstanding reaches the
+  sequencer within 8 cycles of its acceptance.
+- A write-back that waits behind no other write lands within 40 cycles of its
+  lookup's result.
+- While learn commands wait, the completions of single-write commands
+  (insert, delete) follow each other at most 16 cycles apart, whatever the
+  repair traffic.
 
 Clocks and resets
 -----------------
