@@ -64,6 +64,33 @@ derate, so they are estimates.
      - n/a
      - n/a
      - 25 of 30 mutants caught
+   * - r05
+     - ``emt_top``
+     - H-tree and top clock tree
+     - -412.8
+     - -8,048
+     - -319.0 at SS
+     - not run
+     - not run
+     - 3,215 hold buffers added
+   * - r06
+     - ``emt_top``
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30 of 30, seed 2: 27 of 30
+   * - r07
+     - ``emt_way``
+     - global route
+     - n/a
+     - n/a
+     - not run
+     - 107 tracks
+     - not run
+     - n/a
 
 Records
 -------
@@ -72,3 +99,6 @@ Records
 - ``r02_partition_placement.rst``: the way's pin channels and placement density.
 - ``r03_top_placement.rst``: the top's stations in the channels and the far scan ports.
 - ``r04_bench_and_mutants.rst``: the bench in Verilator and the first mutant draw.
+- ``r05_htree.rst``: the H-tree on placed partitions and why the tree below it misses.
+- ``r06_mutants_second_round.rst``: the survivors and the tests that answer them.
+- ``r07_way_global_route.rst``: pin channel overflow in the way and its cause.
