@@ -136,12 +136,10 @@ module emt_way
   // SLOT RESULTS
   logic [SLOTS-1:0][WORD_W-1:0] primary_read_data;
   logic [SLOTS-1:0][WORD_W-1:0] mirror_read_data;
-  logic [SLOTS-1:0] slot_match;
-  logic [SLOTS-1:0][INDEX_W-1:0] slot_index;
+  logic [SLOTS-1:0] slot_primary_match;
   logic [SLOTS-1:0] slot_primary_error;
   logic [SLOTS-1:0] slot_mirror_error;
-  logic [SLOTS-1:0] slot_uncorrectable;
-  logic [SLOTS-1:0] slot_repairable;
+  logic [SLOTS-1:0][INDEX_W-1:0] slot_index;
   logic [SLOTS-1:0][WORD_W-1:0] slot_repair_word;
 
   // Slot s reads primary SRAM 2s and mirror SRAM 2s+1, which face each other across the
@@ -179,13 +177,10 @@ module emt_way
     .mirror_enable       (mirror_enable[0]),
     .mirror_read_c6      (mirror_read_c6[0]),
     .mirror_read_data    (mirror_read_data[0]),
-    .key_c8              (key_c8),
-    .match               (slot_match[0]),
-    .index               (slot_index[0]),
+    .primary_match       (slot_primary_match[0]),
     .primary_error       (slot_primary_error[0]),
     .mirror_error        (slot_mirror_error[0]),
-    .uncorrectable       (slot_uncorrectable[0]),
-    .repairable          (slot_repairable[0]),
+    .index               (slot_index[0]),
     .repair_word         (slot_repair_word[0])
   );
 
@@ -221,13 +216,10 @@ module emt_way
     .mirror_enable       (mirror_enable[1]),
     .mirror_read_c6      (mirror_read_c6[1]),
     .mirror_read_data    (mirror_read_data[1]),
-    .key_c8              (key_c8),
-    .match               (slot_match[1]),
-    .index               (slot_index[1]),
+    .primary_match       (slot_primary_match[1]),
     .primary_error       (slot_primary_error[1]),
     .mirror_error        (slot_mirror_error[1]),
-    .uncorrectable       (slot_uncorrectable[1]),
-    .repairable          (slot_repairable[1]),
+    .index               (slot_index[1]),
     .repair_word         (slot_repair_word[1])
   );
 
@@ -263,13 +255,10 @@ module emt_way
     .mirror_enable       (mirror_enable[2]),
     .mirror_read_c6      (mirror_read_c6[2]),
     .mirror_read_data    (mirror_read_data[2]),
-    .key_c8              (key_c8),
-    .match               (slot_match[2]),
-    .index               (slot_index[2]),
+    .primary_match       (slot_primary_match[2]),
     .primary_error       (slot_primary_error[2]),
     .mirror_error        (slot_mirror_error[2]),
-    .uncorrectable       (slot_uncorrectable[2]),
-    .repairable          (slot_repairable[2]),
+    .index               (slot_index[2]),
     .repair_word         (slot_repair_word[2])
   );
 
@@ -305,13 +294,10 @@ module emt_way
     .mirror_enable       (mirror_enable[3]),
     .mirror_read_c6      (mirror_read_c6[3]),
     .mirror_read_data    (mirror_read_data[3]),
-    .key_c8              (key_c8),
-    .match               (slot_match[3]),
-    .index               (slot_index[3]),
+    .primary_match       (slot_primary_match[3]),
     .primary_error       (slot_primary_error[3]),
     .mirror_error        (slot_mirror_error[3]),
-    .uncorrectable       (slot_uncorrectable[3]),
-    .repairable          (slot_repairable[3]),
+    .index               (slot_index[3]),
     .repair_word         (slot_repair_word[3])
   );
 
@@ -321,12 +307,11 @@ module emt_way
     .reset              (reset),
     .lookup_c8          (lookup_c8),
     .bucket_c8          (bucket_c8),
-    .slot_match         (slot_match),
-    .slot_index         (slot_index),
+    .key_c8             (key_c8),
+    .slot_primary_match (slot_primary_match),
     .slot_primary_error (slot_primary_error),
     .slot_mirror_error  (slot_mirror_error),
-    .slot_uncorrectable (slot_uncorrectable),
-    .slot_repairable    (slot_repairable),
+    .slot_index         (slot_index),
     .slot_repair_word   (slot_repair_word),
     .rsp_valid          (rsp_valid),
     .rsp_hit            (rsp_hit),

@@ -1,4 +1,4 @@
-// Slot merge and response register of one way.
+// Mirror key compares, slot merge and response register of one way.
 module emt_way_merge
   import emt_pkg::*;
 (
@@ -8,12 +8,11 @@ module emt_way_merge
   // slot results in cycle 8
   input  logic                          lookup_c8,
   input  logic [BUCKET_W-1:0]           bucket_c8,
-  input  logic [SLOTS-1:0]              slot_match,
-  input  logic [SLOTS-1:0][INDEX_W-1:0] slot_index,
+  input  logic [KEY_W-1:0]              key_c8,
+  input  logic [SLOTS-1:0]              slot_primary_match,
   input  logic [SLOTS-1:0]              slot_primary_error,
   input  logic [SLOTS-1:0]              slot_mirror_error,
-  input  logic [SLOTS-1:0]              slot_uncorrectable,
-  input  logic [SLOTS-1:0]              slot_repairable,
+  input  logic [SLOTS-1:0][INDEX_W-1:0] slot_index,
   input  logic [SLOTS-1:0][WORD_W-1:0]  slot_repair_word,
 
   // response
@@ -28,6 +27,24 @@ module emt_way_merge
   output logic [BUCKET_W-1:0]           rsp_repair_bucket,
   output logic [WORD_W-1:0]             rsp_repair_word
 );
+
+  // SLOT JUDGEMENT
+  // A slot is judged on its mirror only when its primary failed. Its mirror was then read, so
+  // the mirror error flag alone tells whether the mirror passed, and the repair word is the
+  // mirror word. A scrub that finds a bad mirror beside a good primary is also repairable.
+  logic [SLOTS-1:0] mirror_key_match;
+  logic [SLOTS-1:0] slot_match;
+  logic [SLOTS-1:0] slot_uncorrectable;
+  logic [SLOTS-1:0] slot_repairable;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      mirror_key_match[s] = slot_repair_word[s][VALID_BIT] & (slot_repair_word[s][KEY_LSB +: KEY_W] == key_c8);
+      slot_match[s] = slot_primary_match[s] | (slot_primary_error[s] & !slot_mirror_error[s] & mirror_key_match[s]);
+      slot_uncorrectable[s] = slot_primary_error[s] & slot_mirror_error[s];
+      slot_repairable[s] = slot_primary_error[s] ^ slot_mirror_error[s];
+    end
+  end
 
   // LOWEST SLOT
   logic [SLOTS-1:0] lowest_match;

@@ -1,4 +1,4 @@
-// Read registers, parity checks and key compares of one slot, placed in the slot's pin channel.
+// Read registers, parity checks and primary key compare of one slot, in the slot's pin channel.
 module emt_way_slot
   import emt_pkg::*;
 (
@@ -18,16 +18,13 @@ module emt_way_slot
   output logic               mirror_enable,
   output logic               mirror_read_c6,
   input  logic [WORD_W-1:0]  mirror_read_data,
-  input  logic [KEY_W-1:0]   key_c8,
 
   // slot result in cycle 8
-  output logic               match,
-  output logic [INDEX_W-1:0] index,
+  output logic               primary_match,
   output logic               primary_error,
   output logic               mirror_error,
-  output logic               uncorrectable,
-  output logic               repairable,
-  output logic [WORD_W-1:0]  repair_word
+  output logic [INDEX_W-1:0] index,
+  output logic [WORD_W-1:0]  repair_word    // mirror word after a primary failure
 );
 
   // PRIMARY READ REGISTER
@@ -165,26 +162,18 @@ module emt_way_slot
     .q       (mirror_word_c8)
   );
 
-  // MIRROR CHECK
+  // MIRROR PARITY
   logic mirror_parity_ok;
-  logic mirror_key_match;
 
-  emt_way_check u_mirror_check (
-    .word      (mirror_word_c8),
-    .key       (key_c8),
-    .parity_ok (mirror_parity_ok),
-    .key_match (mirror_key_match)
-  );
+  assign mirror_parity_ok = parity(mirror_word_c8[ENTRY_W-1:0]) == mirror_word_c8[PARITY_LSB +: PARITY_W];
 
   // SLOT RESULT
-  // A failed primary always has its mirror read, so the mirror check needs no further
-  // qualification where the primary failed.
-  assign match = primary_match_c8 | (primary_fail_c8 & mirror_parity_ok & mirror_key_match);
-  assign index = primary_fail_c8 ? mirror_word_c8[INDEX_LSB +: INDEX_W] : primary_index_c8;
+  // The mirror's key is compared in the merge, on the repair word, so that the pin channel
+  // carries only one key.
+  assign primary_match = primary_match_c8;
   assign primary_error = primary_fail_c8;
   assign mirror_error = mirror_read_c8 & !mirror_parity_ok;
-  assign uncorrectable = primary_fail_c8 & !mirror_parity_ok;
-  assign repairable = primary_fail_c8 ? mirror_parity_ok : mirror_error;
+  assign index = primary_fail_c8 ? mirror_word_c8[INDEX_LSB +: INDEX_W] : primary_index_c8;
   assign repair_word = primary_fail_c8 ? mirror_word_c8 : scrub_word_c8;
 
 endmodule
