@@ -34,7 +34,9 @@ where that has not been run yet.
      - SRAM row across the middle of the way, request band south and
        response band north, SRAMs flipped so that each opening passes about
        150 nets.
-     - global route of ``emt_way`` (first full pass, not run yet)
+     - global route of ``emt_way`` (``make groute-emt_way``): 107 tracks over
+       at first, because each channel also carried the mirror compare's key;
+       no overflow once that compare moved to the response band
    * - R3
      - SRAMs come up with random words that fail parity, so every lookup
        after power-up is uncorrectable and ``res_hit`` is unknown.

@@ -85,12 +85,12 @@ derate, so they are estimates.
    * - r07
      - ``emt_way``
      - global route
-     - n/a
-     - n/a
+     - +30.3, then +36.8
+     - 0
      - not run
-     - 107 tracks
+     - 107 tracks, then 0
      - not run
-     - n/a
+     - 8,879 cells, then 8,776
 
 Records
 -------

@@ -51,3 +51,40 @@ as any setting's effect, so none was adopted.
 The cause is in the RTL, not the flow: the mirror's key compare moves out of the channel into
 the merge in the response band, where the key of cycle 8 already is. The slot's repair word is
 the mirror word whenever the mirror is judged, so the slot needs only one key.
+
+After the change (commit "Move the mirror key compare out of the SRAM pin channels"), the same
+target on a clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - overflow, total
+     - 107 tracks
+     - 0
+   * - overflow in the pin channels
+     - 84 tracks
+     - 0
+   * - fullest north opening, M3 / M5
+     - 88% / 94% (channel 2)
+     - 77% / 83% (channel 1)
+   * - nets across the north openings
+     - 314, 380, 399, 314
+     - 321, 378, 364, 362
+   * - nets across the south openings
+     - 110, 127, 288, 202
+     - 114, 132, 184, 257
+   * - way WNS after placement
+     - +30.3 ps
+     - +36.8 ps
+   * - way cells after synthesis
+     - 8,879
+     - 8,776
+
+The net counts at the openings hardly moved, because the placer now spreads the slot logic
+differently, but the wide key and word buses that crossed the channels twice are gone and no
+gcell overflows. The counts stay well above the plan's 150 nets an opening, so the margin is
+thin: this is one placement, and the earlier trials showed the overflow moving by tens of
+tracks between placement seeds. Detailed routing of the way has not been run yet.
