@@ -191,4 +191,4 @@ function: partition-views
 	signoff run signoff/emt_top.toml --only lock,design,bench,mutants --out build/function
 
 .PHONY: ci
-ci: ci-flow emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest function
+ci: ci-flow groute-emt_way emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest function

@@ -271,8 +271,13 @@ height that is 168 x 151 um. The repair partition needs 2,000 / 0.58 =
   address, control and write-data pins face the request band and the read-data
   pins the response band.
 - Each SRAM blocks M1 to M4 over its body and the partition stops at M5, so a
-  pin channel is reached only through its two ends. Each end passes about 360
-  M3 and M5 tracks, for about 150 nets.
+  pin channel is reached only through its two ends. Each end passes about 370
+  vertical tracks. We planned about 150 nets an end, but the slot logic takes the
+  lookup key, sends the repair word, index and flags, and the placer spreads it
+  over the channel and the response band, so 320 to 380 nets cross a north
+  opening. The mirror's key compare therefore sits in the merge in the response
+  band, where the key of cycle 8 already is, and each slot takes one key only.
+  With that the first global route has no overflow (run r07).
 
 Partitions route M1 to M5 with their supply pins on M5. The top routes M1 to
 M7 and crosses the partitions on M6 and M7. M8 and M9 carry the top power grid,
