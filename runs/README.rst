@@ -91,6 +91,15 @@ derate, so they are estimates.
      - 107 tracks, then 0
      - not run
      - 8,879 cells, then 8,776
+   * - r08
+     - all
+     - placement, clean build (a33ca6c)
+     - way +36.8, repair +191.6, top +30.7 (global route estimate)
+     - 0
+     - not run
+     - way 0
+     - not run
+     - 9,989, 8,419 and 11,667 cells
 
 Records
 -------
@@ -102,3 +111,4 @@ Records
 - ``r05_htree.rst``: the H-tree on placed partitions and why the tree below it misses.
 - ``r06_mutants_second_round.rst``: the survivors and the tests that answer them.
 - ``r07_way_global_route.rst``: pin channel overflow in the way and its cause.
+- ``r08_clean_build.rst``: every level through placement on a clean clone, as CI runs it.
