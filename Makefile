@@ -138,6 +138,7 @@ clean-flow:
 # TOP LEVEL, FOUR-STATE RESET CHECK AND PROTOCOL MODELS
 # ---------------------------------------------------------------------------
 include flow/top.mk
+include flow/backend.mk
 include tools/xprop.mk
 include model/model.mk
 include flow/checks.mk

@@ -1,5 +1,12 @@
 source flow/open.tcl
-read_db $out/3_3_place.odb
+
+# PARTITION
+# The routed partition once the flow has built it, else the placed one
+set stage 3_3_place
+if {[info exists ::env(FLOW_VIEW_STAGE)]} {
+  set stage $::env(FLOW_VIEW_STAGE)
+}
+read_db $out/$stage.odb
 
 # LEF ABSTRACT
 # The partition routes M1 to M5, so those layers are closed over its whole area and the

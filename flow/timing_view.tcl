@@ -12,13 +12,26 @@ foreach file [level_libraries $corner] {
   read_liberty $file
 }
 
-# PLACED PARTITION
-# The constraints come without their port drivers, since a driver on the clock port would
-# be counted into every arc of the view.
-read_db $out/3_3_place.odb
-read_sdc $::env(FLOW_SDC)
+# PARTITION
+# The routed partition, with its tree and extracted wires, once the flow has built it, else
+# the placed one. The constraints come without their port drivers, since a driver on the
+# clock port would be counted into every arc of the view.
+set stage 3_3_place
+if {[info exists ::env(FLOW_VIEW_STAGE)]} {
+  set stage $::env(FLOW_VIEW_STAGE)
+}
+set routed [expr {$stage eq "6_final"}]
+set ::clock_tree_built $routed
+read_db $out/$stage.odb
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $out/$stage.spef
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib

@@ -31,11 +31,11 @@ define partition_views
 build/$(1)/$(1).view.sdc: $$($(1)_SDC)
 	grep -v '^set_driving_cell' $$< > $$@
 
-build/$(1)/$(1).lef: build/$(1)/3_3_place.odb flow/abstract.tcl flow/open.tcl flow/settings/kit.tcl flow/settings/$(1).tcl
-	$$(call layout,$(1),flow/abstract.tcl,4_abstract,$$($(1)_SDC))
+build/$(1)/$(1).lef: build/$(1)/6_final.odb flow/abstract.tcl flow/open.tcl flow/settings/kit.tcl flow/settings/$(1).tcl
+	FLOW_VIEW_STAGE=6_final $$(call layout,$(1),flow/abstract.tcl,7_abstract,$$($(1)_SDC))
 
-build/$(1)/$(1)_%.lib: build/$(1)/3_3_place.odb build/$(1)/$(1).view.sdc flow/timing_view.tcl flow/settings/kit.tcl flow/settings/$(1).tcl
-	FLOW_CORNER=$$* $$(call layout,$(1),flow/timing_view.tcl,4_view_$$*,build/$(1)/$(1).view.sdc)
+build/$(1)/$(1)_%.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef build/$(1)/$(1).view.sdc flow/timing_view.tcl flow/settings/kit.tcl flow/settings/$(1).tcl
+	FLOW_CORNER=$$* FLOW_VIEW_STAGE=6_final $$(call layout,$(1),flow/timing_view.tcl,7_view_$$*,build/$(1)/$(1).view.sdc)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 

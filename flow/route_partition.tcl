@@ -1,0 +1,43 @@
+source flow/open_corners.tcl
+open_stage 5_1_global_route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# Routes in detail and stops where the router leaves violations, which no later stage mends
+proc route_clean {} {
+  global out min_routing_layer max_routing_layer
+  set file $out/reports/5_2_route_drc.rpt
+  detailed_route -output_drc $file -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  set report [open $file]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts "ROUTE VIOLATIONS $violations"
+  if {$violations > 0} {
+    error "detailed routing left $violations violations, listed in $file"
+  }
+}
+
+# DETAILED ROUTE
+route_clean
+
+# TIMING ON EXTRACTED WIRES
+# The global routes' estimates put the clock late and leave some hold checks a few ps short
+# once the wires are extracted, and detours can break a slew limit. Only those misses are
+# repaired now: a hold margin just under zero pads no check that meets, and these keep what
+# the repair on the global routes gave them. The changed nets are then routed again.
+time_extracted 5_2_route
+report_stage 5_2_route_first
+
+global_route -start_incremental
+remove_fillers
+repair_design_nets
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin -0.1
+detailed_placement
+filler_placement $fill_cells
+global_connect
+global_route -end_incremental
+route_clean
+check_placement
+
+save_stage 5_2_route
