@@ -100,6 +100,15 @@ derate, so they are estimates.
      - way 0
      - not run
      - 9,989, 8,419 and 11,667 cells
+   * - r09
+     - partitions
+     - routed, GDS (3d9a837, 4f6f882)
+     - way +9.5, repair +84.0 (sign-off)
+     - 0
+     - FF: way +2.7, repair +4.4
+     - 0
+     - 0
+     - hold buffers 5.66% and 6.27%
 
 Records
 -------
@@ -112,3 +121,4 @@ Records
 - ``r06_mutants_second_round.rst``: the survivors and the tests that answer them.
 - ``r07_way_global_route.rst``: pin channel overflow in the way and its cause.
 - ``r08_clean_build.rst``: every level through placement on a clean clone, as CI runs it.
+- ``r09_partition_back_end.rst``: clock trees, routing and partial sign-off of both partitions.
