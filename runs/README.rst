@@ -109,6 +109,15 @@ derate, so they are estimates.
      - 0
      - 0
      - hold buffers 5.66% and 6.27%
+   * - r10
+     - ``emt_top``
+     - placement and H-tree on routed partitions
+     - -22.9 (placement), +50.1 (global route); -138.3 after the tree
+     - -146.0; -2,049.3 after the tree
+     - +13.8 SS, +9.2 FF
+     - not run
+     - not run
+     - 11,763 cells
 
 Records
 -------
@@ -122,3 +131,4 @@ Records
 - ``r07_way_global_route.rst``: pin channel overflow in the way and its cause.
 - ``r08_clean_build.rst``: every level through placement on a clean clone, as CI runs it.
 - ``r09_partition_back_end.rst``: clock trees, routing and partial sign-off of both partitions.
+- ``r10_top_on_routed_partitions.rst``: the top and its H-tree on the routed partitions' views.
