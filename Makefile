@@ -143,6 +143,7 @@ include tools/xprop.mk
 include model/model.mk
 include flow/checks.mk
 include flow/clock_top.mk
+include flow/flat.mk
 
 # ---------------------------------------------------------------------------
 # PICTURES

@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------------------
+# FLAT TIMING ACROSS THE LEVELS, INSERTION DELAY AND SKEW
+# ---------------------------------------------------------------------------
+# The top and every partition copy are timed as one design. Each level's netlist and
+# parasitics are written from its database: the stage's extraction where the flow made one,
+# else estimates from its global routes or placement. FLAT_STAGE names the stage of every
+# level, or latest for the newest database of each; FLAT_STAGE_<level> sets one level apart.
+# The inputs are written afresh on every call, because the layout databases change under
+# other targets and the checks must judge what is there.
+
+include tools/flat.mk
+
+FLAT_LEVELS := emt_top emt_way emt_repair
+FLAT_STAGES := 6_final 5_2_route 5_1_global_route 4_cts 3_3_place
+FLAT_STAGE ?= latest
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+# Newest stage with a database, or the stage named
+flat_stage_of = $(if $(filter latest,$(FLAT_STAGE)),$(firstword $(foreach stage,$(FLAT_STAGES),$(if \
+  $(wildcard build/$(1)/$(stage).odb),$(stage))) $(lastword $(FLAT_STAGES))),$(FLAT_STAGE))
+FLAT_STAGE_emt_top ?= $(call flat_stage_of,emt_top)
+FLAT_STAGE_emt_way ?= $(call flat_stage_of,emt_way)
+FLAT_STAGE_emt_repair ?= $(call flat_stage_of,emt_repair)
+
+# The run's folder is named by the stage, or by each level's stage where they differ.
+FLAT_STAGE_LIST := $(foreach level,$(FLAT_LEVELS),$(FLAT_STAGE_$(level)))
+flat_space := $(subst x, ,x)
+FLAT_NAME := $(if $(filter 1,$(words $(sort $(FLAT_STAGE_LIST)))),$(firstword $(FLAT_STAGE_LIST)),$(subst $(flat_space),-,$(FLAT_STAGE_LIST)))
+FLAT_RUN := build/flat/$(FLAT_NAME)
+FLAT_INPUTS := $(foreach level,$(FLAT_LEVELS),$(FLAT_RUN)/$(level)/inputs)
+FLAT_SCRIPTS := scripts/flat_open.tcl flow/settings/kit.tcl $(foreach level,$(FLAT_LEVELS),flow/settings/$(level).tcl)
+
+# Setup at SS, hold at SS and FF, in each mode, one corner a session
+FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
+
+.PHONY: flat-inputs $(addprefix flat-inputs-,$(FLAT_LEVELS)) flat-timing clock-insertion
+flat-inputs: $(addprefix flat-inputs-,$(FLAT_LEVELS))
+
+$(addprefix flat-inputs-,$(FLAT_LEVELS)): flat-inputs-%: scripts/flat_level.tcl
+	mkdir -p $(FLAT_RUN)/$*
+	$(call flat_level,$*,build/$*/$(FLAT_STAGE_$*).odb,$(FLAT_RUN)/$*,$(FLAT_RUN)/$*/inputs.log) \
+	  || { grep '^FAIL' $(FLAT_RUN)/$*/inputs.log || tail -20 $(FLAT_RUN)/$*/inputs.log; exit 1; }
+	grep '^FLAT INPUTS' $(FLAT_RUN)/$*/inputs.log
+
+flat-timing: flat-inputs scripts/flat_timing.tcl $(FLAT_SCRIPTS)
+	status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; log=$(FLAT_RUN)/timing_$${mode}_$$corner.log; \
+	  $(call flat_session,scripts/flat_timing.tcl,$$mode,$$corner,$(FLAT_INPUTS),$(FLAT_RUN)/reports,$$log) || status=1; \
+	  grep -E '^(PASS|FAIL|  worst)' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	grep '^INPUT' $(FLAT_RUN)/timing_func_SS.log; \
+	exit $$status
+
+clock-insertion: flat-inputs scripts/clock_insertion.tcl $(FLAT_SCRIPTS) flow/settings/clock_top.tcl
+	$(call flat_session,scripts/clock_insertion.tcl,func,SS,$(FLAT_INPUTS),$(FLAT_RUN)/reports,$(FLAT_RUN)/clock_insertion.log) \
+	  || { grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' $(FLAT_RUN)/clock_insertion.log || tail -20 $(FLAT_RUN)/clock_insertion.log; exit 1; }
+	grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' $(FLAT_RUN)/clock_insertion.log
+
+# CHECKS SEEN TO FAIL
+# Each check runs on a copy of one level's netlist with a deliberate fault, and on inputs
+# that are not there, and must fail with the lines given. Both faults are named in the
+# reports, so a design that already fails elsewhere does not pass them.
+FLAT_CASES := $(FLAT_RUN)/cases
+flat_inputs_with = $(foreach level,$(FLAT_LEVELS),$(if $(filter $(level),$(1)),$(2),$(FLAT_RUN)/$(level)/inputs))
+
+.PHONY: flat-timing-selftest clock-insertion-selftest flat-timing-fault-way-input flat-timing-fault-missing \
+        clock-insertion-fault-tap clock-insertion-fault-missing
+flat-timing-selftest: flat-timing-fault-way-input flat-timing-fault-missing
+clock-insertion-selftest: clock-insertion-fault-tap clock-insertion-fault-missing
+
+flat-timing-fault-way-input: flat-inputs tests/cases/flat_way_input_delay.tcl scripts/flat_timing.tcl $(FLAT_SCRIPTS)
+	tclsh tests/cases/flat_way_input_delay.tcl $(FLAT_RUN)/emt_way/inputs $(FLAT_CASES)/way_input
+	! $(call flat_session,scripts/flat_timing.tcl,func,SS,$(call flat_inputs_with,emt_way,$(FLAT_CASES)/way_input/inputs),$(FLAT_CASES)/way_input/reports,$(FLAT_CASES)/way_input/timing.log)
+	grep -E '^(PASS|FAIL).* into u_way' $(FLAT_CASES)/way_input/timing.log
+	for way in u_way0 u_way1 u_way2 u_way3; do \
+	  grep -q "^FAIL setup into $$way func SS:" $(FLAT_CASES)/way_input/timing.log \
+	    && grep -q "$$way/fault_delay9/Y" $(FLAT_CASES)/way_input/reports/func_SS_setup_into_$$way.txt || exit 1; \
+	done
+
+flat-timing-fault-missing: scripts/flat_timing.tcl $(FLAT_SCRIPTS)
+	mkdir -p $(FLAT_CASES)/missing
+	rm -f $(FLAT_CASES)/missing/inputs
+	! $(call flat_session,scripts/flat_timing.tcl,func,SS,$(call flat_inputs_with,emt_way,$(FLAT_CASES)/missing/inputs),$(FLAT_CASES)/missing/reports,$(FLAT_CASES)/missing/timing.log)
+	grep '^FAIL inputs:' $(FLAT_CASES)/missing/timing.log
+
+clock-insertion-fault-tap: flat-inputs tests/cases/flat_tap_delay.tcl scripts/clock_insertion.tcl $(FLAT_SCRIPTS)
+	tclsh tests/cases/flat_tap_delay.tcl $(FLAT_RUN)/emt_top/inputs $(FLAT_CASES)/tap
+	! $(call flat_session,scripts/clock_insertion.tcl,func,SS,$(call flat_inputs_with,emt_top,$(FLAT_CASES)/tap/inputs),$(FLAT_CASES)/tap/reports,$(FLAT_CASES)/tap/clock_insertion.log)
+	grep -E '^(  u_way3|PASS|FAIL)' $(FLAT_CASES)/tap/clock_insertion.log
+	grep -q '^FAIL insertion core_clk: .*latest u_way3/' $(FLAT_CASES)/tap/clock_insertion.log
+	grep -q '^FAIL tap-spread: .* to u_way3 at' $(FLAT_CASES)/tap/clock_insertion.log
+
+clock-insertion-fault-missing: scripts/clock_insertion.tcl $(FLAT_SCRIPTS)
+	mkdir -p $(FLAT_CASES)/missing
+	rm -f $(FLAT_CASES)/missing/inputs
+	! $(call flat_session,scripts/clock_insertion.tcl,func,SS,$(call flat_inputs_with,emt_top,$(FLAT_CASES)/missing/inputs),$(FLAT_CASES)/missing/reports,$(FLAT_CASES)/missing/clock_insertion.log)
+	grep '^FAIL inputs:' $(FLAT_CASES)/missing/clock_insertion.log

@@ -1,0 +1,38 @@
+# deliberate test bug: eight delay cells put between the H-tree's tap driver of way 3 and the way's clock pin
+# tclsh tests/cases/flat_tap_delay.tcl INPUTS FOLDER
+lassign $argv manifest folder
+set file [open $manifest]
+set inputs [string trim [read $file]]
+close $file
+set netlist [dict get $inputs netlist]
+set file [open $netlist]
+set text [read $file]
+close $file
+
+# The tap driver now drives the first cell, and the last drives the tap net.
+if {![regsub {(clock_htree_way3_drive \([^;]*\.Y\()clock_htree_way3_tap\)} $text {\1fault_tap_net0)} text]} {
+  error "no tap driver of way 3 on clock_htree_way3_tap in $netlist"
+}
+set wires ""
+set cells ""
+for {set index 0} {$index < 8} {incr index} {
+  set output [expr {$index == 7 ? "clock_htree_way3_tap" : "fault_tap_net[expr {$index + 1}]"}]
+  append wires " wire fault_tap_net$index;\n"
+  append cells " HB4xp67_ASAP7_75t_L fault_tap$index (.A(fault_tap_net$index),\n    .Y($output));\n"
+}
+if {![regsub {\n wire } $text "\n$wires wire " text]} {
+  error "no wire declaration in $netlist"
+}
+regsub {\nendmodule} $text "\n${cells}endmodule" text
+puts "CASE eight delay cells between the tap driver of way 3 and its clock pin"
+
+file mkdir $folder
+set file [open $folder/netlist.v w]
+puts -nonewline $file $text
+close $file
+dict set inputs netlist $folder/netlist.v
+set file [open $folder/inputs w]
+dict for {key value} $inputs {
+  puts $file "$key $value"
+}
+close $file
