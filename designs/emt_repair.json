@@ -59,7 +59,18 @@
     "inc": [],
     "instance": "dut.u_repair",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lookup",
+      "+test=order",
+      "+test=order +seed=2",
+      "+test=parity",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_both +seed=2 +apb_ns=5.3",
+      "+test=burst",
+      "+test=fill",
+      "+test=repair"
     ]
   },
   "spec": "doc/interface.rst",

@@ -131,7 +131,8 @@ where that has not been run yet.
      - medium
      - Each SRAM is modelled at no less than 2 mW, with ``macro_mw`` making
        up only what gated SRAMs fall short of.
-     - IR run at each level (first full pass, not run yet)
+     - IR run of the way: every SRAM at 2.99 to 3.00 mW, drop 0.66% of the
+       1.0% share (run r11); the top's IR run is not run yet
    * - S1
      - After a core reset the seeds return to their reset values while the
        learn engine is still offering commands. A waiting insert is written

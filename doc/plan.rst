@@ -343,9 +343,11 @@ writes in a fraction f of the cycles draws about f x 2.9 mW, so the extra
 power added per SRAM (``macro_mw``) is max(0, 2.0 - f x 2.9) mW. A primary
 SRAM is read by every lookup, so f is at least 7/8 and nothing is added. A
 mirror SRAM is read only by retries, scrub reads (one lookup in eight) and
-writes, so f is about 1/8 to 1/4 and about 1.3 to 1.6 mW is added. The
-figure is set per SRAM from the workload's activity once the first power run
-gives it.
+writes, so f is about 1/8 to 1/4 and about 1.3 to 1.6 mW would be added. The
+first power run of the way (run r11) showed otherwise: the Liberty view's
+internal power does not follow the enable, and every SRAM, mirrors included,
+draws 2.99 to 3.00 mW in the workload. No SRAM falls short of 2 mW, so
+``macro_mw`` is zero.
 
 Other budgets
 -------------

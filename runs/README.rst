@@ -118,6 +118,15 @@ derate, so they are estimates.
      - not run
      - not run
      - 11,763 cells
+   * - r11
+     - partitions
+     - whole sign-off
+     - way +9.5, repair +84.0
+     - 0
+     - way +2.7, repair +4.4
+     - 0
+     - 0 (beyond stock markers)
+     - way SIGNOFF PASS; repair FAIL (mutants 22 of 30)
 
 Records
 -------
@@ -132,3 +141,4 @@ Records
 - ``r08_clean_build.rst``: every level through placement on a clean clone, as CI runs it.
 - ``r09_partition_back_end.rst``: clock trees, routing and partial sign-off of both partitions.
 - ``r10_top_on_routed_partitions.rst``: the top and its H-tree on the routed partitions' views.
+- ``r11_partition_signoff.rst``: whole sign-off of both partitions.

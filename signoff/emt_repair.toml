@@ -57,3 +57,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement, so scan_out is tied low in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["lrn_cmd[148]", "lrn_cmd[149]", "lrn_cmd[150]", "lrn_cmd[151]", "lrn_cmd[152]", "lrn_cmd[153]", "lrn_cmd[154]", "lrn_cmd[155]", "lrn_cmd[156]", "lrn_cmd[157]", "lrn_cmd[158]", "lrn_cmd[159]"]
+reason = "reserved bits of the learn command, which the interface specification says are ignored"

@@ -69,3 +69,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement, so scan_out is tied low in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["lrn_cmd[148]", "lrn_cmd[149]", "lrn_cmd[150]", "lrn_cmd[151]", "lrn_cmd[152]", "lrn_cmd[153]", "lrn_cmd[154]", "lrn_cmd[155]", "lrn_cmd[156]", "lrn_cmd[157]", "lrn_cmd[158]", "lrn_cmd[159]"]
+reason = "reserved bits of the learn command, which the interface specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits above 15 that a write sets; the interface specification says unlisted bits ignore writes"
