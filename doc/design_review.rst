@@ -108,8 +108,9 @@ where that has not been run yet.
      - high
      - The partitions' port budgets carry the interface hold need (about
        85 ps at SS, 60 ps at FF).
-     - flat hold at FF and the hold-buffer area script (first full pass, not
-       run yet)
+     - flat hold at FF: the station to partition paths pass on the routed
+       partitions (run r12); hold buffers 5.66% of the way's cell area and
+       6.27% of the repair partition's (run r09); the top is not routed yet
    * - R13
      - The strip widths add to 758 um, not 790, leaving the centre column off
        the root.
@@ -123,8 +124,8 @@ where that has not been run yet.
      - medium
      - The first learn and completion registers stand in the W0 to W1
        channel.
-     - insertion and skew script on flat timing (first full pass, not run
-       yet)
+     - insertion and skew script on flat timing: insertion at most 509 ps,
+       but skew 150.8 ps over 100 ps (run r12), open
    * - R15
      - Adding 2 mW per SRAM on top of the Liberty's 2.9 mW models about 5 mW
        per SRAM.

@@ -127,6 +127,15 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - way SIGNOFF PASS; repair FAIL (mutants 22 of 30)
+   * - r12
+     - flat
+     - top at clock tree, partitions routed
+     - -114.8
+     - -1,988.9
+     - -8.1 at FF
+     - n/a
+     - n/a
+     - skew 150.8 ps
 
 Records
 -------
@@ -142,3 +151,4 @@ Records
 - ``r09_partition_back_end.rst``: clock trees, routing and partial sign-off of both partitions.
 - ``r10_top_on_routed_partitions.rst``: the top and its H-tree on the routed partitions' views.
 - ``r11_partition_signoff.rst``: whole sign-off of both partitions.
+- ``r12_flat_timing.rst``: the first flat timing, insertion and skew across both levels.
