@@ -107,8 +107,10 @@ Runs
        Exact counter changes are checked after each step.
    * - ``+test=repair``
      - The cases of the protocol models (see below), the hazard buffer with the matching write in
-       each of its 12 positions and every way, and deep repair queues with and without learn writes
-       in turn.
+       each of its 12 positions and every way, reserved commands that carry a key and a place,
+       merge of requests in buckets one bit apart, exact turns against a full learn queue, a request
+       arriving around the drop of the head, and deep repair queues with and without learn writes in
+       turn.
    * - ``+test=reset_core``
      - Four core resets of 32 cycles in mid-traffic with injection on, one during an APB write and one
        during a read of a core register. A lookup is offered in every cycle across the reset and a
@@ -169,10 +171,30 @@ further writes follow each delete before its target is decided. Every trial must
 4 dropped, and the deleted keys must miss afterwards.
 
 The deep queue trials queue 6, 7 or 8 requests from consecutive lookups while 13 minus that number
-of learn commands are written in turn with them, the commands starting at five offsets around the
-last lookup. At most 12 writes can then fall between any of those lookups and its decision, and no
-write touches a requested bucket, so every request must be written back. The requests age through
-every queue entry at different counts on the way.
+of learn commands are written in turn with them. The commands start at five offsets around the
+last lookup for 6 and 7 requests, and at every offset from 8 cycles before to 4 cycles after it for
+8 requests, so the first write-back falls in every cycle of the arrivals and a request arrives
+into every queue entry in the cycle in which the head leaves. At most 12 writes can then fall
+between any of those lookups and its decision, and no write touches a requested bucket, so every
+request must be written back.
+
+Three further cases check outcomes that the ports fix exactly:
+
+- Reserved commands. In each way a reserved command carries a new key K and the way and slot of a
+  valid entry E in K's bucket, and arrives with the write slot free. K must miss and E must still
+  hit, and the completion must say rejected.
+- Merge compare. 16 pairs of keys with a bad primary at the same way and slot, in buckets that
+  differ in one bit, each bit with the lower and with the higher bucket first, are looked up back to
+  back behind 1 to 6 other bad keys, so that the first of a pair waits at a different queue entry
+  from pair to pair. The two requests of a pair name different buckets and at most 8 requests are
+  raised at once, so every request must be written back and none dropped or lost.
+- Exact turns. Four requests from consecutive lookups meet a full learn queue with 20 commands
+  behind it. Taking turns, the last request is decided after at most 10 writes since its lookup,
+  so all four must be written back. Learn writes always first would age all four out.
+- Arrival at a drop. A request ahead, key K and key X are looked up back to back, and K is deleted
+  by a command accepted 2 cycles after its lookup, so K's request is dropped by the hazard rule
+  while X waits behind it. Key Y is looked up 0 to 15 cycles after K, so that its request arrives
+  in every cycle around the drop. Exactly 3 written and 1 dropped.
 
 Protocol model cases
 --------------------
@@ -287,7 +309,12 @@ simulation together, and the bench check about 30 s with the build. Coverage rea
 and 99.6% of branches.
 
 The mutant check (``--only mutants``) catches 30 of 30 mutants and 20 of 20 in control logic in its default draw, and
-27 of 30 and 20 of 20 in the draw with ``--seed 2``. The three left in the second draw cannot be
+27 of 30 and 20 of 20 in the draw with ``--seed 2``. With the reserved-command, merge, exact-turn and
+drop-arrival cases and the wider deep-queue sweep, the twelve runs took 7.9 s of simulation together
+and the bench check 25 s with the build. In those runs the repair partition's own draw catches 27 of 30,
+the top's draw passes both bars with every mutant caught, proved equivalent or set aside, and the
+way's draw catches 29 of 30 (the same survivors as before). The three left in the repair
+partition's draw are listed under "Not covered". The three left in the second draw cannot be
 seen at any port. One stops the request fields of a way's request station from being reset, and
 those fields are only read together with the station's valid bit, which is reset. The other two
 leave the clock gate of the issue stage's context and tag open in every cycle, and those values are
@@ -320,6 +347,18 @@ Not covered
   request required to be written back.
 - Writes to the read-only ``ID`` and ``STATUS``, which the specification does not define.
 - Counter wrap at 32 bits.
+- The stored version. A write stores the version that it carries, with parity formed over the
+  stored word, and no lookup compares it. A write-back carries the word that it read, version
+  included, so a version bit stuck in the write path changes no result, error flag or counter.
+- A request's age taken from the newest arrival while it waits in a middle entry and a learn write
+  goes out. The newest arrival is never older, and under the turn rule a request leaves each entry
+  after at most one learn write, so the age is understated by at most the writes between the two
+  lookups. Only a request right at the 12-write edge would change, and the ports fix no exact
+  outcome there. A window-edge variant with a younger request looked up 8 to 24 cycles behind the
+  target was tried against a copy of the RTL with this fault and passed, so it was not kept.
+- A request's age in the tail entry of the repair queue reaching the limit. A request can only
+  stay in the tail entry until the next head leaves, which under the turn rule is at most one
+  learn write, so its age there stays far below 12 writes.
 - The saturation of a request's age. Along the repair queue the ages never rise from head to tail,
   so the head is the first to reach the limit and is dropped before the next write. An age that
   wraps past the limit therefore changes nothing at the ports, as the protocol models also found.

@@ -686,14 +686,20 @@ package emt_bench_pkg;
       commands.push_back(command);
     endfunction
 
-    function automatic void plan_reserved();
+    // A reserved command, carrying a random key and place unless a way is given.
+    function automatic void plan_reserved(key_t key = '0, int way = -1, int slot = 0);
       command_t command;
       command.tag = next_tag;
       next_tag++;
       command.status = 4'd1;
       command.writes = 0;
-      command.bits = encode(OP_RESERVED, random_key(), random_index(), 3'($urandom()), $urandom_range(3),
-                            $urandom_range(3), 3'($urandom()), $urandom_range(3), $urandom_range(3), command.tag);
+      if (way < 0) begin
+        key = random_key();
+        way = $urandom_range(3);
+        slot = $urandom_range(3);
+      end
+      command.bits = encode(OP_RESERVED, key, random_index(), 3'($urandom()), way, slot, 3'($urandom()),
+                            $urandom_range(3), $urandom_range(3), command.tag);
       commands.push_back(command);
     endfunction
 
@@ -1977,6 +1983,10 @@ package emt_bench_pkg;
       retry_after_write();
       move_from_bad_place();
       completion_order();
+      reserved_writes_nothing();
+      merge_bucket_bits();
+      turns_exact();
+      arrival_at_drop();
       deep_queue();
       aged_out();
       window_edge();
@@ -2299,6 +2309,182 @@ package emt_bench_pkg;
       clean_keys(ahead);
     endtask
 
+    // RESERVED COMMANDS
+    // In each way, a reserved command carries a new key K and the place of a valid entry E in
+    // K's bucket, and arrives with the write slot free. It writes nothing: K must miss and E
+    // must still hit, from the cycle of the rejected completion on.
+    task automatic reserved_writes_nothing();
+      for (int w = 0; w < WAYS; w++) begin
+        key_t key;
+        key_t entry;
+        int slot;
+        clear_reservations();
+        key = fresh_key();
+        entry = key_for(w, model.bucket(w, key));
+        slot = model.plan.first_free(w, model.bucket(w, key));
+        if (slot < 0 || !plan_insert(entry, random_index(), w, slot)) begin
+          fail("no room for a scenario key");
+          continue;
+        end
+        quiet(20);
+        plan_reserved(key, w, slot);
+        for (int i = 0; i < 24; i++) begin
+          push_lookup((i % 2 == 0) ? key : entry);
+        end
+        quiet(20);
+      end
+    endtask
+
+    // An unreserved bucket with no bad slot and the given slot free.
+    function automatic bit open_bucket(int way, logic [7:0] bucket, int slot);
+      if (reserved[way][bucket] || model.plan.slots[way][bucket][slot].valid) begin
+        return 1'b0;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (model.base.slots[way][bucket][s].health != CLEAN) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // MERGE COMPARE ON EVERY BUCKET BIT
+    // Two keys with a bad primary at the same way and slot, in buckets that differ in one bit,
+    // are looked up back to back, behind one to six other bad keys, so that the first of the
+    // pair waits at a different queue entry from pair to pair when the second arrives. The two
+    // requests name different buckets, so neither merges, and with at most eight requests none
+    // is lost: every request must be written back. Every bit is tried with the lower bucket looked up first and
+    // with the higher one first.
+    task automatic merge_bucket_bits();
+      longint delta [COUNTERS];
+      key_t keys [$];
+      key_t ahead [16][$];
+      clear_reservations();
+      wait_learn_idle();
+      set_inject(INJECT_CONTINUOUS | INJECT_PRIMARY);
+      for (int pair = 0; pair < 16; pair++) begin
+        int bit_number;
+        int way;
+        int slot;
+        logic [7:0] first;
+        logic [7:0] second;
+        bit_number = pair % 8;
+        way = pair % WAYS;
+        slot = (pair / WAYS) % SLOTS;
+        for (int tries = 0; tries < 1000; tries++) begin
+          first = 8'($urandom());
+          first[bit_number] = pair / 8;
+          second = first ^ (8'd1 << bit_number);
+          if (open_bucket(way, first, slot) && open_bucket(way, second, slot)) begin
+            break;
+          end
+        end
+        keys.push_back(key_for(way, first));
+        keys.push_back(key_for(way, second));
+        void'(plan_insert(keys[2 * pair], random_index(), way, slot));
+        void'(plan_insert(keys[2 * pair + 1], random_index(), way, slot));
+      end
+      for (int pair = 0; pair < 16; pair++) begin
+        for (int i = 0; i < 1 + (pair % 8 + 3 + 3 * (pair / 8)) % 6; i++) begin
+          key_t key;
+          key = fresh_key();
+          ahead[pair].push_back(key);
+          keys.push_back(key);
+          void'(plan_insert(key, random_index()));
+        end
+      end
+      wait_learn_idle();
+      set_inject(3'b000);
+      quiet(40);
+      read_counters(delta);
+      for (int pair = 0; pair < 16; pair++) begin
+        foreach (ahead[pair][i]) begin
+          push_lookup(ahead[pair][i]);
+        end
+        push_lookup(keys[2 * pair]);
+        push_lookup(keys[2 * pair + 1]);
+        wait_lookups_done();
+        wait_cycles(40);
+      end
+      quiet(40);
+      expect_counters("merge compare on every bucket bit", keys.size(), 0, 0, keys.size(), 0, 0, delta);
+      clean_keys(keys);
+    endtask
+
+    // EXACT TURNS
+    // Four requests from consecutive lookups meet a full learn queue with 20 commands behind
+    // it. In turn with learn writes, the last request is decided after at most 10 writes since
+    // its lookup: three while the requests travel, three write-backs and four learn writes. All
+    // four must be written back. Were learn writes always first, all four would age out.
+    task automatic turns_exact();
+      longint delta [COUNTERS];
+      key_t keys [$];
+      int ways [$];
+      clear_reservations();
+      for (int i = 0; i < 4; i++) begin
+        keys.push_back(fresh_key());
+        ways.push_back(-1);
+      end
+      insert_bad(keys, ways);
+      quiet(40);
+      read_counters(delta);
+      for (int i = 0; i < 28; i++) begin
+        void'(plan_insert(fresh_key(), random_index()));
+      end
+      while (outstanding.size() < 8) begin
+        @(monitor_done);
+      end
+      foreach (keys[i]) begin
+        push_lookup(keys[i]);
+      end
+      quiet(60);
+      expect_counters("exact turns", 4, 0, 0, 4, 0, 0, delta);
+      clean_keys(keys);
+    endtask
+
+    // ARRIVAL AT A DROP
+    // A request ahead, key K and key X are looked up back to back, and K is deleted by a command
+    // accepted 2 cycles after its lookup. The delete takes its turn before K's request is
+    // decided, so K's request is dropped while X waits behind it. Key Y is looked up 0 to 15
+    // cycles after K, so that its request arrives in every cycle around the drop. The ahead, X
+    // and Y requests name untouched buckets and must be written back: 3 written and 1 dropped.
+    task automatic arrival_at_drop();
+      longint delta [COUNTERS];
+      for (int delay = 0; delay < 16; delay++) begin
+        key_t keys [$];
+        int ways [$];
+        int way;
+        int slot;
+        logic [7:0] bucket;
+        clear_reservations();
+        for (int i = 0; i < 4; i++) begin
+          keys.push_back(fresh_key());
+          ways.push_back(-1);
+        end
+        insert_bad(keys, ways);
+        quiet(40);
+        read_counters(delta);
+        for (int i = 0; i < 3; i++) begin
+          push_lookup(keys[i]);
+        end
+        wait_accepted(planned_lookups() - 1);
+        void'(locate(keys[1], way, bucket, slot));
+        for (int cycle = 0; cycle <= 16; cycle++) begin
+          if (cycle == 2) begin
+            plan_delete(way, bucket, slot);
+          end
+          if (cycle == delay) begin
+            push_lookup(keys[3]);
+          end
+          wait_cycles(1);
+        end
+        quiet(60);
+        expect_counters($sformatf("arrival at a drop, %0d cycles after", delay), 4, 0, 0, 3, 1, 0, delta);
+        keys.delete(1);
+        clean_keys(keys);
+      end
+    endtask
+
     // AGED-OUT REQUESTS
     // Eight requests from eight lookups meet a full learn queue, so write-backs and learn writes
     // take turns. Were all eight written back, the last would wait for seven write-backs and six
@@ -2343,7 +2529,7 @@ package emt_bench_pkg;
     task automatic deep_queue();
       longint delta [COUNTERS];
       for (int requests = 6; requests <= 8; requests++) begin
-        for (int offset = -4; offset <= 4; offset += 2) begin
+        for (int offset = (requests == 8) ? -8 : -4; offset <= 4; offset += (requests == 8) ? 1 : 2) begin
           key_t keys [$];
           int ways [$];
           clear_reservations();
