@@ -126,7 +126,7 @@ derate, so they are estimates.
      - way +2.7, repair +4.4
      - 0
      - 0 (beyond stock markers)
-     - way SIGNOFF PASS; repair FAIL (mutants 22 of 30)
+     - way SIGNOFF PASS; repair FAIL on mutants (22 of 30), then SIGNOFF PASS (27 of 30)
    * - r12
      - flat
      - top at clock tree, partitions routed

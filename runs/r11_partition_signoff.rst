@@ -56,3 +56,17 @@ top's context delay line.
 The repair partition's unread inputs are the reserved command bits, which the specification
 says are ignored; they are now listed with that reason, and the structure check passes. Its
 mutant survivors are answered with better tests; until then it stands in ``signoff/pending``.
+
+After the repair cases were made exact (commit 406c17f), the repair partition's whole run:
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS emt_repair: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Its draw caught 27 of 30. The survivors cannot be seen at the ports: a stuck bit of the stored
+version (no port shows or compares it, and parity is formed from the version written), the
+stale compare of queue entry 7 (a request leaves the tail after at most one learn write, so its
+age there stays far below 12), and entry 3's age taken from the newest arrival (understated by
+a write or two, only at the 12-write edge, where the specification fixes no exact split).

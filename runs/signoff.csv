@@ -9,7 +9,7 @@ emt_repair,excepted_endpoints,0
 emt_repair,exceptions,2
 emt_repair,hold_slack_ns,0.004412
 emt_repair,period_ns,0.943
-emt_repair,power_mw,1.47312
+emt_repair,power_mw,1.47313
 emt_repair,setup_slack_ns,0.083956
 emt_repair,synth_cells,8017
 emt_repair,timed_endpoints,13476
