@@ -37,8 +37,8 @@ estimate_parasitics -placement
 # SRAM CLOCKS
 # The tree builder balances the SRAMs with the flip-flops, each SRAM on a leaf buffer of its
 # own (one is added where the leaf also drives flip-flops). Each leaf buffer, which stays
-# beside its SRAM, is then fed from an ancestor net chosen so that its SRAM comes about the
-# lead asked for ahead of the flip-flops' mean. A feed buffer on that net drives the leaves,
+# beside its SRAM, is then fed from an ancestor net chosen so that its SRAM clock arrives
+# about the set offset ahead of the flip-flops' mean. A feed buffer on that net drives the leaves,
 # so that the flip-flops below the net see one more pin and not the wires to the SRAMs.
 # Repairs leave these buffers as they are.
 proc driver_of {net} {
