@@ -7,15 +7,16 @@
 include tools/clock.mk
 
 CLOCK_COMMON := flow/settings/clock_top.tcl
+TOP_BLOCK_CLOCKS = $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.clock)
 
 .PHONY: top-clock htree-report htree-report-fault
 top-clock: build/emt_top/4_cts.def
 
-build/emt_top/4_1_htree.odb: build/emt_top/3_3_place.odb flow/htree_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS)
+build/emt_top/4_1_htree.odb: build/emt_top/3_3_place.odb flow/htree_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS)
 	$(call top_layout,flow/htree_top.tcl,4_1_htree)
 	grep -E '^HTREE (u_|top)' build/emt_top/4_1_htree.log
 
-build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_1_htree.odb flow/cts_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS)
+build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_1_htree.odb flow/cts_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS)
 	$(call top_layout,flow/cts_top.tcl,4_cts)
 	cat build/emt_top/reports/4_cts_timing.txt
 
@@ -37,3 +38,39 @@ htree-report-fault: build/emt_top/4_1_htree.odb tests/cases/htree_short_fold.tcl
 	! $(call htree_report,build/emt_top/cases/htree_short_fold.odb,build/emt_top/cases/htree_short_fold.txt,build/emt_top/cases/htree_short_fold.log)
 	cat build/emt_top/cases/htree_short_fold.txt
 	grep -q '^FAIL spread:' build/emt_top/cases/htree_short_fold.txt
+
+# ---------------------------------------------------------------------------
+# TOP LEVEL: ROUTING AND GDS
+# ---------------------------------------------------------------------------
+# After its own tree the top takes the partitions' stages, with the partitions' views, and
+# its GDS takes in theirs.
+.PHONY: backend-emt_top
+backend-emt_top: build/emt_top/6_final.gds build/emt_top/6_final.v
+
+build/emt_top/5_1_global_route.odb build/emt_top/5_2_route.odb build/emt_top/6_final.odb: $(TOP_BLOCK_LIBS)
+build/emt_top/6_final.gds: $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.gds)
+
+# TOP VIEWS
+# The top's own abstract and timing views, as the partitions' are written
+$(eval $(call partition_views,emt_top))
+$(foreach corner,SS TT FF,build/emt_top/emt_top_$(corner).lib): $(TOP_BLOCK_LIBS)
+
+# ---------------------------------------------------------------------------
+# HAND-OFF VIEWS
+# ---------------------------------------------------------------------------
+# Each level's GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF and the
+# constraints of both modes, with a checksum list.
+HANDOFF_LEVELS := emt_top $(PARTITIONS)
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),build/handoff/$(level)/SHA256SUMS)
+
+build/handoff/%/SHA256SUMS: build/%/6_final.gds build/%/%.lef $(foreach corner,SS TT FF,build/%/%_$(corner).lib) build/%/6_final.v build/%/6_final.spef constraints/%.func.sdc constraints/%.shift.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp build/$*/6_final.gds $(@D)/$*.gds
+	cp build/$*/$*.lef $(foreach corner,SS TT FF,build/$*/$*_$(corner).lib) $(@D)/
+	cp build/$*/6_final.v $(@D)/$*.v
+	cp build/$*/6_final.spef $(@D)/$*.spef
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(@D)/
+	cd $(@D) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc > SHA256SUMS
+	cat $@

@@ -45,9 +45,80 @@ puts "CTS [llength $tree_nets] tree nets: [join $tree_nets { }]"
 
 # TOP-LOGIC TREE
 # The tree builder is told the nets, so it leaves the H-tree as it stands and builds the
-# top logic's tree below the top tap and the APB clock's tree below its pin.
-clock_tree_synthesis -clk_nets $tree_nets -apply_ndr none
+# top logic's tree below the top tap and the APB clock's tree below its pin. The nets
+# behind the clock gates are built first, so that the trees from the tap and the APB clock
+# pin balance each gate's own tree against the flip-flops that they reach directly.
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -apply_ndr none {*}$::env(FLOW_TREE_LIMITS)
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -apply_ndr none {*}$::env(FLOW_TREE_LIMITS)
 set_propagated_clock [all_clocks]
+
+# TOP DELAY LINE
+# The top logic's tree is shallower than a way's, so a line of buffers after its root
+# buffer brings the top's flip-flops to the ways' mean arrival at SS. Each buffer goes in
+# next to the root, and the last one is taken out again where the top came out farther
+# from the ways with it than without it.
+proc top_flop_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+estimate_parasitics -placement
+set way_depth [tree_depth emt_way]
+set way_taps [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "emt_way"} continue
+  get_property [get_pins [$inst getName]/clk] arrival_max_rise
+}]
+set way_mean [expr {[tcl::mathop::+ {*}$way_taps] / [llength $way_taps] + $way_depth}]
+set root [$block findInst clock_top_root]
+set root_net [[$root findITerm Y] getNet]
+set top_mean [top_flop_mean]
+set line 0
+while {$top_mean < $way_mean - $delay_line_step / 2} {
+  set before $top_mean
+  set name clock_top_delay$line
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $top_root_buffer] $name]
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $root_net
+  incr line
+  estimate_parasitics -placement
+  set top_mean [top_flop_mean]
+  if {abs($top_mean - $way_mean) > abs($before - $way_mean)} {
+    unset_dont_touch [get_cells $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr line -1
+    estimate_parasitics -placement
+    set top_mean [top_flop_mean]
+    break
+  }
+}
+for {set index 0} {$index < $line} {incr index} {
+  set_dont_touch [get_cells clock_top_delay$index]
+}
+puts [format "CTS top delay line: %d buffers, top flip-flops at %.1f ps, ways' at %.1f ps (tree %.1f ps below the taps)" \
+  $line $top_mean $way_mean $way_depth]
 
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean clock arrival at the registers, which exists only

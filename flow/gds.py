@@ -7,11 +7,12 @@ listing, def_file, gds_file = sys.argv[1:4]
 # FILES OF THE LEVEL
 # Written by the final stage from the flow's settings: the platform's technology file, the
 # LEF files in reading order, the cells' GDS files, and the masters that have no layout.
-files = {"lyt": [], "lef": [], "gds": [], "empty": []}
+files = {"lyt": [], "lef": [], "gds": [], "empty": [], "block": []}
 with open(listing) as lines:
     for line in lines:
-        kind, value = line.split()
-        files[kind].append(value)
+        kind, *values = line.split()
+        files[kind].append(values[0] if len(values) == 1 else values)
+blocks = dict(files["block"])
 
 # DESIGN FROM THE DEF
 # The platform's technology file gives the layer map, so pins and wires land where the
@@ -42,10 +43,21 @@ for name in sorted(masters):
     cell.clear()
     if library.cell(name) is not None:
         cell.copy_tree(library.cell(name))
-    elif name not in files["empty"]:
+    elif name not in files["empty"] and name not in blocks:
         missing.append(name)
 if missing:
     sys.exit("no layout for " + " ".join(missing))
 
+# PARTITIONS
+# A partition's own GDS is read into the design, so its cell takes the partition's layout.
+# Cells of the same name, the kit's cells among them, are replaced by the partition's
+# copies, which are the same layouts.
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for name, path in blocks.items():
+    layout.read(path, merge)
+    if layout.cell(name).is_empty():
+        sys.exit(f"partition {name} has no layout in {path}")
+
 layout.write(gds_file)
-print(f"GDS {gds_file}: {len(masters)} cell masters, {len(files['empty'])} without layout")
+print(f"GDS {gds_file}: {len(masters)} cell masters, {len(files['empty'])} without layout, {len(blocks)} partitions")

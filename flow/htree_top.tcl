@@ -180,6 +180,43 @@ dict for {name tap} $taps {
   dict set branches $name [dict create pin $pin drive $drive_point branch $branch fold $fold natural $natural]
 }
 
+# DELAY LINES
+# A partition whose own tree reaches its flip-flops sooner than the deepest partition's
+# gets a line of buffers between its tap driver and its clock pin, so that the flip-flops
+# of all partitions are clocked together. Its tap is then the line's first input.
+set_propagated_clock [all_clocks]
+proc pin_arrival {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+set depths [dict create]
+dict for {name branch} $branches {
+  if {$name eq "top"} continue
+  dict set depths $name [tree_depth [[[[dict get $branch pin] getInst] getMaster] getName]]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $depths]]
+dict for {name depth} $depths {
+  set wanted [expr {$deepest - $depth}]
+  if {$wanted < $delay_line_step} continue
+  set branch [dict get $branches $name]
+  set pin [dict get $branch pin]
+  set label [string map {u_ ""} $name]
+  set line {}
+  set delay 0.0
+  while {$delay < $wanted - $delay_line_step / 2} {
+    set buffer [new_buffer clock_htree_${label}_delay[llength $line] $delay_line_buffer [dict get $branch drive]]
+    [$buffer findITerm A] connect [$pin getNet]
+    new_net [$buffer getName] $buffer [list $pin]
+    lappend line $buffer
+    estimate_parasitics -placement
+    set delay [expr {[pin_arrival $pin] - [pin_arrival [[lindex $line 0] findITerm A]]}]
+  }
+  dict set branches $name pin [[lindex $line 0] findITerm A]
+  puts [format "HTREE %s delay line: %d buffers, %.1f ps for a tree %.1f ps shallower than the deepest" \
+    $name [llength $line] $delay $wanted]
+}
+detailed_placement
+
 # FOLDS
 # A branch's length runs from the centre to its fold buffer and on to its tap driver. The
 # fold buffer takes the point of the buffer space whose two distances add up to the length,
@@ -237,7 +274,6 @@ proc tap_arrivals {} {
 # lies farther out near its tap, gets a weaker branch buffer and is folded again. Arrivals
 # are timed on placement estimates, which are steady from round to round; global routes
 # move the long folds' arrivals by several ps from one route to the next.
-set_propagated_clock [all_clocks]
 set far_length [tcl::mathfunc::max {*}[lmap {name branch} $branches {dict get $branch natural}]]
 set asked [dict create]
 set lengths [dict create]

@@ -8,9 +8,14 @@ set_thread_count $::env(FLOW_THREADS)
 # LIBRARIES AT THE SLOW AND FAST CORNERS
 # Setup is repaired at SS, hold at SS and FF, so that the repairs see both corners at once.
 # The SRAM's typical view serves both, and the constraints derate it by 10%.
+# At the top, the partitions' views come after the cells.
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach file [level_libraries $corner] {
+  set files [level_libraries $corner]
+  if {[info procs block_libraries] ne ""} {
+    lappend files {*}[block_libraries $corner]
+  }
+  foreach file $files {
     read_liberty -corner $corner $file
   }
 }
@@ -49,6 +54,23 @@ proc repair_design_nets {} {
   repair_design
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# Routes in detail and stops where the router leaves violations, which no later stage mends.
+# A second call starts from the first one's wires and can clear the last few.
+proc route_clean {} {
+  global out min_routing_layer max_routing_layer
+  set file $out/reports/5_2_route_drc.rpt
+  foreach call {1 2} {
+    detailed_route -output_drc $file -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+    set report [open $file]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "ROUTE VIOLATIONS $violations after call $call"
+    if {$violations == 0} return
+  }
+  error "detailed routing left $violations violations, listed in $file"
 }
 
 proc save_stage {name} {

@@ -7,13 +7,18 @@ set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES OF ONE CORNER
 # Each corner's view is written in a session of its own. With several corners loaded, the
-# fast view takes the slow clock-to-output.
-foreach file [level_libraries $corner] {
+# fast view takes the slow clock-to-output. The top reads its partitions' views of the
+# same corner.
+set files [level_libraries $corner]
+if {[info procs block_libraries] ne ""} {
+  lappend files {*}[block_libraries $corner]
+}
+foreach file $files {
   read_liberty $file
 }
 
-# PARTITION
-# The routed partition, with its tree and extracted wires, once the flow has built it, else
+# LEVEL
+# The routed level, with its tree and extracted wires, once the flow has built it, else
 # the placed one. The constraints come without their port drivers, since a driver on the
 # clock port would be counted into every arc of the view.
 set stage 3_3_place

@@ -71,23 +71,17 @@ foreach clock {core_clk apb_clk} {
 close $listing
 
 # H-TREE TAPS
-# A tap is the clock pin of a partition copy, or the root of the top logic's tree, which is
-# the load in the top of a tap driver.
-set clock_port [get_name [lindex [get_property [get_clocks core_clk] sources] 0]]
+# A tap is the load in the top of a tap driver: a partition copy's clock pin, the input of
+# the delay line ahead of it, or the root of the top logic's tree. The driver is named by the
+# partition copy that it serves, or by the top.
 set taps [dict create]
-foreach {instance level} $partition_copies {
-  set pin [get_pins -quiet $instance/$clock_port]
-  if {$pin ne ""} {
-    dict set taps $instance $pin
-  }
-}
 foreach driver [get_cells -quiet clock_htree_*_drive] {
+  if {![regexp {^clock_htree_(.+)_drive$} [get_full_name $driver] -> label]} continue
+  set level [expr {$label eq "top" ? "top" : "u_$label"}]
   set net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
   if {$net eq ""} continue
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {[level_of [get_full_name $pin]] eq "top" && ![get_property $pin is_hierarchical]} {
-      dict set taps top $pin
-    }
+    dict set taps $level $pin
   }
 }
 if {[dict size $taps] != [llength $levels]} {

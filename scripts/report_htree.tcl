@@ -47,17 +47,32 @@ set block [ord::get_db_block]
 lappend lines "H-tree taps of $database, late rising arrivals at SS"
 
 # TAPS
-# A tap is a load of a tap driver. Every partition clock pin must be one, and the top
-# logic's tree root is the other.
+# A tap is a load of a tap driver. Every partition clock pin must be one, or be reached from
+# one through its delay line alone, and the top logic's tree root is the other.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 set taps [dict create]
 foreach inst [$block getInsts] {
   if {![string match clock_htree_*_drive [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set taps [[$iterm getInst] getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  foreach iterm [input_loads $net] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set reached [$iterm getInst]
+    while {[string match clock_htree_*_delay* [$reached getName]]} {
+      set next [input_loads [[$reached findITerm Y] getNet]]
+      if {[llength $next] != 1} break
+      set reached [[lindex $next 0] getInst]
     }
+    dict set taps [$reached getName] $pin
   }
 }
 set partitions 0

@@ -2,12 +2,14 @@
 set port_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
-# LVT buffers, the flavour of the flip-flops. Trunks take M4 and M5, so clock wires are
-# priced as those layers.
+# LVT buffers, the flavour of the flip-flops. A partition's trunks take M4 and M5, so its
+# clock wires are priced as those layers. The top's settings name its own layers.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_gate_master ICGx3_ASAP7_75t_L
-set clock_routing_layers M4-M5
+if {![info exists clock_routing_layers]} {
+  set clock_routing_layers M4-M5
+}
 set clock_wire_layers {M4 M5}
 
 # SRAM CLOCKS

@@ -22,6 +22,30 @@ set htree_branch_buffers {
 # of the top logic's tree.
 set top_root_buffer BUFx16f_ASAP7_75t_L
 
+# DELAY LINES
+# Buffers that a partition with a shallower tree than the ways' gets below its tap. The
+# top's line takes the root buffer's cell, since its last buffer drives the whole tree.
+set delay_line_buffer BUFx4f_ASAP7_75t_L
+set delay_line_step 10.0                    ;# ps at SS, no line for less
+
+# Mean clock arrival in ps at SS at the flip-flops of a partition, from its clock pin, as
+# its final timing reports it
+proc tree_depth {master} {
+  global block_lefs
+  foreach lef $block_lefs {
+    if {[file rootname [file tail $lef]] ne $master} continue
+    set file [file join [file dirname $lef] 6_final.clock]
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {CLOCK 6_final SS: flip-flops [0-9]+, arrival mean ([0-9.]+)} $text -> mean]} {
+      error "no clock arrival at SS in $file"
+    }
+    return $mean
+  }
+  error "no abstract of $master among $block_lefs"
+}
+
 # TOP-LOGIC TREE
 set interface_match_limit 15.0              ;# ps, top against the ways at the interface registers
 set insertion_limit 595.0                   ;# ps, to any flop

@@ -96,5 +96,7 @@ set station_rules {
 }
 
 # ROUTING
+# Clock nets keep to the H-tree's layers, over the partitions' M5.
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_routing_layers M6-M7

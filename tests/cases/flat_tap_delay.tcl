@@ -1,4 +1,4 @@
-# deliberate test bug: eight delay cells put between the H-tree's tap driver of way 3 and the way's clock pin
+# deliberate test bug: eight delay cells put between the H-tree's fold buffer and tap driver of way 3
 # tclsh tests/cases/flat_tap_delay.tcl INPUTS FOLDER
 lassign $argv manifest folder
 set file [open $manifest]
@@ -9,22 +9,23 @@ set file [open $netlist]
 set text [read $file]
 close $file
 
-# The tap driver now drives the first cell, and the last drives the tap net.
-if {![regsub {(clock_htree_way3_drive \([^;]*\.Y\()clock_htree_way3_tap\)} $text {\1fault_tap_net0)} text]} {
-  error "no tap driver of way 3 on clock_htree_way3_tap in $netlist"
+# The fold buffer now drives the first cell, and the last drives the tap driver, so the
+# tap itself comes late.
+if {![regsub {(clock_htree_way3_drive \(\.A\()clock_htree_way3_fold\)} $text {\1fault_tap_net8)} text]} {
+  error "no tap driver of way 3 on clock_htree_way3_fold in $netlist"
 }
 set wires ""
 set cells ""
 for {set index 0} {$index < 8} {incr index} {
-  set output [expr {$index == 7 ? "clock_htree_way3_tap" : "fault_tap_net[expr {$index + 1}]"}]
-  append wires " wire fault_tap_net$index;\n"
-  append cells " HB4xp67_ASAP7_75t_L fault_tap$index (.A(fault_tap_net$index),\n    .Y($output));\n"
+  set input [expr {$index == 0 ? "clock_htree_way3_fold" : "fault_tap_net$index"}]
+  append wires " wire fault_tap_net[expr {$index + 1}];\n"
+  append cells " HB4xp67_ASAP7_75t_L fault_tap$index (.A($input),\n    .Y(fault_tap_net[expr {$index + 1}]));\n"
 }
 if {![regsub {\n wire } $text "\n$wires wire " text]} {
   error "no wire declaration in $netlist"
 }
 regsub {\nendmodule} $text "\n${cells}endmodule" text
-puts "CASE eight delay cells between the tap driver of way 3 and its clock pin"
+puts "CASE eight delay cells between the fold buffer and the tap driver of way 3"
 
 file mkdir $folder
 set file [open $folder/netlist.v w]

@@ -2,21 +2,6 @@ source flow/open_corners.tcl
 open_stage 5_1_global_route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
-# Routes in detail and stops where the router leaves violations, which no later stage mends
-proc route_clean {} {
-  global out min_routing_layer max_routing_layer
-  set file $out/reports/5_2_route_drc.rpt
-  detailed_route -output_drc $file -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
-  set report [open $file]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  puts "ROUTE VIOLATIONS $violations"
-  if {$violations > 0} {
-    error "detailed routing left $violations violations, listed in $file"
-  }
-}
-
 # DETAILED ROUTE
 route_clean
 

@@ -15,8 +15,8 @@ write_def $out/6_final.def
 write_verilog -remove_cells [list $tap_master {*}$fill_cells] $out/6_final.v
 
 # FILES FOR THE GDS
-# The platform's layer map, the LEF files as read, the cells' layouts, and the SRAMs, which
-# have none in the platform.
+# The platform's layer map, the LEF files as read, the cells' layouts, the SRAMs, which
+# have none in the platform, and at the top the partitions' own GDS.
 set listing [open $out/6_final.files w]
 puts $listing "lyt $platform_dir/KLayout/asap7.lyt"
 foreach lef [level_lefs] {
@@ -27,6 +27,12 @@ foreach flavour [lsort -unique [concat $flavours RVT]] {
 }
 foreach master $macro_masters {
   puts $listing "empty $master"
+}
+if {[info exists block_lefs]} {
+  foreach lef $block_lefs {
+    puts $listing "lef $lef"
+    puts $listing "block [file rootname [file tail $lef]] [file join [file dirname $lef] 6_final.gds]"
+  }
 }
 close $listing
 
