@@ -261,6 +261,12 @@ height that is 168 x 151 um. The repair partition needs 2,000 / 0.58 =
   repair partition sits in its middle, between the issue stage that it feeds
   and the merge that it takes requests from. The south band holds the merge,
   result register, counters and APB slave above the ``res_`` pins.
+- The repair partition has its write port on the north edge, under the issue
+  stage, the learn port on the west edge, and the repair requests and events
+  on the south edge. The seeds take the east edge, which faces the channel,
+  and pins stand three tracks apart. With the seeds beside the write port and
+  pins on neighbouring tracks, the top's wires over the partition collided at
+  its north edge (run r13).
 - W0 and W1 are placed R0 with their pins on the east edge. W2 and W3 are the
   same abstract placed MY, so every way's pins face the centre.
 - A way's eight SRAMs stand in one row across the middle of its height, with a
@@ -306,21 +312,37 @@ same delay. Buffers stand only in the channels and the centre column.
    * - root to tap
      - about 150 ps (290 um at about 0.5 ps/um)
    * - tap to flip-flop, way
-     - at most 220 ps
+     - at most 300 ps
    * - tap to flip-flop, repair
-     - at most 200 ps
+     - the way's mean, within 15 ps
    * - tap to flip-flop, top logic
-     - matched to the ways at the interface registers within 15 ps
+     - the way's mean, within 15 ps
    * - insertion to any flip-flop
      - at most 595 ps
    * - skew between any two flip-flops
      - at most 100 ps
 
-The insertion budget adds up as 150 ps to the tap and 220 ps below it, which
-leaves 225 ps of the 595 ps limit for the top tree's longer reach and for
-closure. The SRAM clock pins are tapped about 50 ps ahead of the way's
-flip-flops at SS, so that the SRAMs' 50 ps input hold is met by the clock and
-not by buffers on each of their 1,100 inputs.
+We first budgeted 220 ps below a way's tap and 200 ps below the repair
+partition's. The routed way needs 272 ps on average (257 to 294 ps), because
+its eight SRAMs split the register area into two bands, while the repair
+partition's tree takes 160 ps. Both trees meet the insertion limit, but with
+the top logic's own tree at about 160 ps the flip-flops spread over 150 ps
+(run r12). So every level below its tap is matched to the way:
+
+- The repair partition's tap drives a line of six buffers (about 108 ps at SS)
+  ahead of its clock pin. The tap is the line's input, so the H-tree balances
+  the taps as before.
+- The top logic's tree is built in two steps. The trees behind the clock gates
+  come first, and then the tree from the top tap, which balances each gate and
+  its tree against the flip-flops that it reaches directly. A line of buffers
+  after the root buffer then brings the top's mean arrival to the way's.
+
+Each line's length comes from the partitions' final clock reports, so a
+rebuilt partition changes it. The insertion budget adds up as about 200 ps to
+the tap and 300 ps below it, under the 595 ps limit. The SRAM clock pins are
+tapped about 50 ps ahead of the way's flip-flops at SS, so that the SRAMs'
+50 ps input hold is met by the clock and not by buffers on each of their 1,100
+inputs.
 
 Paths between a station and a partition register launch and capture on
 different branches. Their hold need is the OCV on about 370 ps of uncommon

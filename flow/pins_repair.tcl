@@ -13,6 +13,8 @@ foreach {patterns edge band} $pin_rules {
   set names [lmap port [get_ports $patterns] {expr {[get_name $port] eq "clk" ? [continue] : [get_name $port]}}]
   set_io_pin_constraint -pin_names $names -region [dict get $edges $edge]:*
 }
-place_pins -hor_layers M4 -ver_layers M5
+# The top reaches the pins from M6 over the partition as well as from the side, and with
+# pins on neighbouring tracks its vias there collide.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing -min_distance_in_tracks
 
 save_stage 2_4_pins

@@ -12,12 +12,15 @@ set macro_halo 1.0
 
 # PINS
 # Port patterns, their edge, and their part of the edge (all of it). The clock enters at
-# the middle of the north edge, the side of the clock root.
+# the middle of the north edge, the side of the clock root. The seeds take the east edge,
+# which faces the channel, so that the write port has the north edge to itself.
 set pin_rules {
-  {clk wr_* cfg_*} north all
+  {clk wr_*} north all
+  {cfg_*} east all
   {lrn_* cpl_* rst_n scan_en scan_in* scan_out*} west all
   {rep_* evt_*} south all
 }
+set pin_spacing 3                           ;# tracks from one pin to the next
 
 # SCAN
 # The number of chains is that of the scan_in ports of the RTL.
