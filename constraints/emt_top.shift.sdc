@@ -1,6 +1,5 @@
 # CLOCKS
-# The tester pulses both clocks together in shift, so paths between them are timed as
-# synchronous.
+# The tester pulses both clocks together in shift.
 create_clock -name core_clk -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 28 [get_clocks {core_clk apb_clk}]
@@ -46,3 +45,15 @@ set_input_delay {*}$apb -max 3000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 3000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
+
+# APB AND CORE
+# While the chains shift, every flip-flop takes its scan input and every chain keeps to one
+# clock, so nothing that crosses between the clocks through a data pin is captured. These
+# paths keep the functional mode's bound of one core period.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# A data pin that the scan multiplexer leaves out has no hold relation in shift.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# As above, from the core's registers to the APB slave's.
+set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# A data pin that the scan multiplexer leaves out has no hold relation in shift.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
