@@ -148,11 +148,11 @@ include flow/flat.mk
 # ---------------------------------------------------------------------------
 # PICTURES
 # ---------------------------------------------------------------------------
-# Each placed level, and the way's congestion at global route, drawn small enough to keep
-# in runs/images. The viewer reads the layouts as DEF.
+# Each placed and routed level, and the way's congestion at global route, drawn small
+# enough to keep in runs/images. The viewer reads the layouts as DEF.
 OPENROAD ?= openroad
 PICTURES := $(addprefix runs/images/,emt_way_placed.png emt_repair_placed.png emt_top_placed.png \
-              emt_way_congestion.png)
+              emt_way_congestion.png emt_way_routed.png emt_repair_routed.png emt_top_routed.png)
 PICTURE_WIDTH_emt_way := 600
 PICTURE_WIDTH_emt_repair := 260
 PICTURE_WIDTH_emt_top := 1200
@@ -170,6 +170,12 @@ endef
 
 runs/images/emt_top_placed.png: build/emt_top/3_3_place.def $(TOP_BLOCK_LEFS) scripts/picture.tcl
 	$(call picture,emt_top,$<,$(PICTURE_WIDTH_emt_top))
+
+runs/images/emt_top_routed.png: build/emt_top/6_final.def $(TOP_BLOCK_LEFS) scripts/picture.tcl
+	$(call picture,emt_top,$<,$(PICTURE_WIDTH_emt_top),PICTURE_ROUTED=1)
+
+runs/images/%_routed.png: build/%/6_final.def scripts/picture.tcl
+	$(call picture,$*,$<,$(PICTURE_WIDTH_$*),PICTURE_ROUTED=1)
 
 runs/images/%_placed.png: build/%/3_3_place.def scripts/picture.tcl
 	$(call picture,$*,$<,$(PICTURE_WIDTH_$*))
@@ -191,6 +197,30 @@ $(addprefix early-,$(PARTITIONS)): early-%: build/%/3_3_place.def
 .PHONY: function
 function: partition-views
 	signoff run signoff/emt_top.toml --only lock,design,bench,mutants --out build/function
+
+# ---------------------------------------------------------------------------
+# SIGN-OFF
+# ---------------------------------------------------------------------------
+# Every level to GDS and its views, the sign-off command on each level in turn (the
+# partitions first, since the top takes their runs), then the project's own checks on the
+# final databases: flat timing, insertion and skew, the H-tree taps, the targets, the scan
+# shift through the final netlists and the four-state run. All of them run, and any miss
+# fails the target at the end.
+SIGNOFF_LEVELS := $(PARTITIONS) emt_top
+SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final scan-shift xprop
+
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --record > build/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 build/signoff_$$level.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check FLAT_STAGE=6_final SCAN_STAGE=6_final \
+	    HTREE_DATABASE=build/emt_top/6_final.odb || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 .PHONY: ci
 ci: ci-flow groute-emt_way emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest function

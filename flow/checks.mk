@@ -12,8 +12,11 @@ CHECK_DIR := build/checks
 # The newest Liberty file of each group and threshold flavour at the typical corner
 CELL_LIBERTY := $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(lastword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*)))))
-SCAN_NETLISTS := build/emt_way/3_3_place.v build/emt_repair/3_3_place.v build/emt_top/3_3_place.v
-SCAN_PARTITIONS := build/emt_way/3_3_place.v build/emt_repair/3_3_place.v
+# The chains are shifted through the placed netlists, or with SCAN_STAGE = 6_final through
+# the final ones, whose repairs can touch the scan paths.
+SCAN_STAGE ?= 3_3_place
+SCAN_NETLISTS := $(foreach level,emt_way emt_repair emt_top,build/$(level)/$(SCAN_STAGE).v)
+SCAN_PARTITIONS := $(foreach level,emt_way emt_repair,build/$(level)/$(SCAN_STAGE).v)
 SCAN_BENCH := scripts/check_scan_shift.py tests/scan/emt_scan_tb.sv tb/fakeram_256x128.sv $(CHECK_DIR)/scan/cells.v
 
 $(CHECK_DIR)/scan/cells.v: scripts/cell_models.py $(SCAN_NETLISTS)
@@ -52,19 +55,26 @@ $(addprefix scan-shift-fault-,$(SCAN_FAULTS)): scan-shift-fault-%: tests/cases/s
 	grep -qE '$(scan_fault_$*)' $(CHECK_DIR)/scan/cases/$*.report
 
 # TARGETS: SLVT SHARE, HOLD BUFFER AREA, PARTITION UTILIZATION
-# Each level is judged on the database of its latest stage.
+# Each level is judged on the database of the stage named, the placed one by default. The
+# final run judges the SLVT share and the hold buffers on the routed databases, and prints
+# the utilization, whose target is judged at placement.
 CHECK_LEVELS := emt_top emt_way emt_repair
 CHECK_STAGE ?= 3_3_place
+CHECK_UTILIZATION ?= 1
+export CHECK_UTILIZATION
 
-.PHONY: check-targets check-targets-selftest
+.PHONY: check-targets check-targets-final check-targets-selftest
 check-targets: scripts/check_targets.tcl $(foreach level,$(CHECK_LEVELS),build/$(level)/$(CHECK_STAGE).odb)
-	mkdir -p $(CHECK_DIR)/targets
+	mkdir -p $(CHECK_DIR)/targets/$(CHECK_STAGE)
 	status=0; \
 	for level in $(CHECK_LEVELS); do \
-	  $(call check_layout,$$level,build/$$level/$(CHECK_STAGE).odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/$$level.log) || status=1; \
-	  grep -E '^(PASS|FAIL)' $(CHECK_DIR)/targets/$$level.log || { tail -5 $(CHECK_DIR)/targets/$$level.log; status=1; }; \
+	  $(call check_layout,$$level,build/$$level/$(CHECK_STAGE).odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log) || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log || { tail -5 $(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log; status=1; }; \
 	done; \
 	exit $$status
+
+check-targets-final:
+	$(MAKE) --no-print-directory check-targets CHECK_STAGE=6_final CHECK_UTILIZATION=0
 
 # FAULTY CASES
 # The level that each case copies, and the line that must fail on it

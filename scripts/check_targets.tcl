@@ -49,7 +49,9 @@ set hold_area 0.0
 set instance_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set instance_area [expr {$instance_area + [area $master]}]
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set instance_area [expr {$instance_area + [area $master]}]
+  }
   if {[$master isBlock]} continue
   set signal_pins [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1}}]
   if {[llength $signal_pins] == 0} continue
@@ -81,15 +83,22 @@ report [expr {$share < $hold_area_limit}] hold-buffer-area \
     $hold_buffers $hold_area $cell_area [expr {100 * $share}] [expr {100 * $hold_area_limit}]]
 
 # PARTITION UTILIZATION
-# Cells, taps and macros over the core area
+# Cells, taps and macros over the core area, fillers and decaps left out. The target is the
+# starting utilization, so it is judged on a placed database only; on a later one the figure
+# is printed beside it.
 set target [dict get $utilization_targets $level]
+set judged [expr {![info exists ::env(CHECK_UTILIZATION)] || $::env(CHECK_UTILIZATION)}]
 if {$target ne {}} {
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set utilization [expr {$instance_area / $core_area}]
-  report [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" \
-      [expr {100 * $utilization}] $core_area [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+  set detail [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" \
+    [expr {100 * $utilization}] $core_area [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+  if {$judged} {
+    report [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization $detail
+  } else {
+    puts "NOTE utilization $level: $detail, not judged after placement"
+  }
 }
 
 if {$failures > 0} {

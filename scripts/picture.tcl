@@ -59,6 +59,10 @@ if {$congestion} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing rebuild
   gui::set_heatmap Routing ShowLegend 1
+} elseif {[info exists ::env(PICTURE_ROUTED)]} {
+  # A routed layout shows its signal and clock wires over the cells.
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
 } else {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
