@@ -16,7 +16,7 @@ build/emt_top/4_1_htree.odb: build/emt_top/3_3_place.odb flow/htree_top.tcl $(CL
 	$(call top_layout,flow/htree_top.tcl,4_1_htree)
 	grep -E '^HTREE (u_|top)' build/emt_top/4_1_htree.log
 
-build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_1_htree.odb flow/cts_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS)
+build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_1_htree.odb flow/cts_top.tcl flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS)
 	$(call top_layout,flow/cts_top.tcl,4_cts)
 	cat build/emt_top/reports/4_cts_timing.txt
 

@@ -2,6 +2,7 @@ set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
+source flow/settings/backend.tcl
 source flow/settings/clock_top.tcl
 set_thread_count $::env(FLOW_THREADS)
 
@@ -21,6 +22,11 @@ set_dont_use $dont_use_cells
 clock_wire_rc
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $htree_layers -]
+
+# PORT BUFFERS
+# Every switching port meets a buffer first, as at the partitions.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
 
 # TREE NETS
 # The top logic's tap net, the APB clock's port net, and every net behind a clock gate on
@@ -85,7 +91,7 @@ while {$top_mean < $way_mean - $delay_line_step / 2} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $top_root_buffer] $name]
   $buffer setLocation {*}[$root getLocation]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -130,6 +130,8 @@ proc place_buffer {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# A net is never named as its driver, because the netlist keeps instances and nets in one
+# name space.
 proc new_net {name driver loads} {
   global block
   set net [odb::dbNet_create $block $name]
@@ -173,8 +175,8 @@ dict for {name tap} $taps {
   set drive_point [nearest_space $point]
   set drive [new_buffer clock_htree_${label}_drive $htree_drive_buffer $drive_point]
   set fold [new_buffer clock_htree_${label}_fold $htree_buffer $drive_point]
-  new_net clock_htree_${label}_branch $branch [list [$fold findITerm A]]
-  new_net clock_htree_${label}_fold $fold [list [$drive findITerm A]]
+  new_net clock_htree_${label}_branch_out $branch [list [$fold findITerm A]]
+  new_net clock_htree_${label}_fold_out $fold [list [$drive findITerm A]]
   new_net clock_htree_${label}_tap $drive [list $pin]
   set natural [distance $centre_point $drive_point]
   dict set branches $name [dict create pin $pin drive $drive_point branch $branch fold $fold natural $natural]
@@ -206,7 +208,7 @@ dict for {name depth} $depths {
   while {$delay < $wanted - $delay_line_step / 2} {
     set buffer [new_buffer clock_htree_${label}_delay[llength $line] $delay_line_buffer [dict get $branch drive]]
     [$buffer findITerm A] connect [$pin getNet]
-    new_net [$buffer getName] $buffer [list $pin]
+    new_net [$buffer getName]_out $buffer [list $pin]
     lappend line $buffer
     estimate_parasitics -placement
     set delay [expr {[pin_arrival $pin] - [pin_arrival [[lindex $line 0] findITerm A]]}]

@@ -46,14 +46,16 @@ dict for {net first} $first_column {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stack's cuts on V5 to V7 need 45 nm of space, more than the default via arrays leave.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# Its M6 pad may be at most 0.64 um high, so under a 1.6 um M8 strap it keeps to four rows.
+set stack_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows $stack_rows
 # Closer M8 to M9 cuts fail the layout's wire check.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # The partitions' supply pins are their M5 straps, joined to the M8 pairs above by stacks.
 define_pdn_grid -name partitions -macro -cells $block_masters -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08 -max_rows $stack_rows
 
 pdngen
 

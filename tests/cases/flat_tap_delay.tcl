@@ -11,13 +11,13 @@ close $file
 
 # The fold buffer now drives the first cell, and the last drives the tap driver, so the
 # tap itself comes late.
-if {![regsub {(clock_htree_way3_drive \(\.A\()clock_htree_way3_fold\)} $text {\1fault_tap_net8)} text]} {
-  error "no tap driver of way 3 on clock_htree_way3_fold in $netlist"
+if {![regsub {(clock_htree_way3_drive \(\.A\()clock_htree_way3_fold_out\)} $text {\1fault_tap_net8)} text]} {
+  error "no tap driver of way 3 on clock_htree_way3_fold_out in $netlist"
 }
 set wires ""
 set cells ""
 for {set index 0} {$index < 8} {incr index} {
-  set input [expr {$index == 0 ? "clock_htree_way3_fold" : "fault_tap_net$index"}]
+  set input [expr {$index == 0 ? "clock_htree_way3_fold_out" : "fault_tap_net$index"}]
   append wires " wire fault_tap_net[expr {$index + 1}];\n"
   append cells " HB4xp67_ASAP7_75t_L fault_tap$index (.A($input),\n    .Y(fault_tap_net[expr {$index + 1}]));\n"
 }
