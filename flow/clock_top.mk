@@ -64,7 +64,7 @@ HANDOFF_LEVELS := emt_top $(PARTITIONS)
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),build/handoff/$(level)/SHA256SUMS)
 
-build/handoff/%/SHA256SUMS: build/%/6_final.gds build/%/%.lef $(foreach corner,SS TT FF,build/%/%_$(corner).lib) build/%/6_final.v build/%/6_final.spef constraints/%.func.sdc constraints/%.shift.sdc
+build/handoff/%/SHA256SUMS: build/%/6_final.gds build/$$*/$$*.lef $(foreach corner,SS TT FF,build/$$*/$$*_$(corner).lib) build/%/6_final.v build/%/6_final.spef constraints/%.func.sdc constraints/%.shift.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp build/$*/6_final.gds $(@D)/$*.gds

@@ -38,12 +38,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized by two stages in its own clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while the chains shift, and the scan muxes cut the synchronizers' inputs"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.core_request*"]
 reason = "four-phase request from the APB slave, two stages in the core's register block"
