@@ -196,7 +196,7 @@ $(addprefix early-,$(PARTITIONS)): early-%: build/%/3_3_place.def
 # the top takes the partitions as hardened blocks.
 .PHONY: function
 function: partition-views
-	signoff run signoff/emt_top.toml --only lock,design,bench,mutants --out build/function
+	signoff run signoff/emt_top.toml --only lock,design,bench,mutants,coverage --out build/function
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF

@@ -289,8 +289,34 @@ Partitions route M1 to M5 with their supply pins on M5. The top routes M1 to
 M7 and crosses the partitions on M6 and M7. M8 and M9 carry the top power grid,
 which joins the partitions' M5 straps through via stacks.
 
-These sizes are re-derived from the first synthesis, and the outline is frozen
-at RTL freeze.
+These sizes were re-derived from the first synthesis (run r01) and met at
+placement (run r08).
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a670c33, after the first full pass had taken
+every level to GDS and sign-off (runs r13 and r14) and called for no further
+RTL change. The outlines are frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Placed utilization
+   * - ``emt_top``
+     - 770 x 154 um
+     - no target
+   * - ``emt_way``
+     - 166.644 x 150.93 um
+     - 52.8% (target 52%)
+   * - ``emt_repair``
+     - 46.008 x 68.85 um
+     - 59.9% (target 58%)
+
+A later RTL change needs a reason from a report, a review finding or a failing
+test. From the freeze on, CI also runs the sign-off command's coverage check.
 
 Clock tree
 ----------
