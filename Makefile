@@ -192,8 +192,8 @@ early: $(addprefix early-,$(PARTITIONS)) early-emt_top
 $(addprefix early-,$(PARTITIONS)): early-%: build/%/3_3_place.def
 	signoff run signoff/$*.toml --early build/$*/3_3_place.def --out build/early_$*
 
-# The bench, its mutants and the design description need the partitions' views, because
-# the top takes the partitions as hardened blocks.
+# The bench, its mutants, its coverage and the design description need the partitions'
+# views, because the top takes the partitions as hardened blocks.
 .PHONY: function
 function: partition-views
 	signoff run signoff/emt_top.toml --only lock,design,bench,mutants,coverage --out build/function

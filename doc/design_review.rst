@@ -108,9 +108,9 @@ where that has not been run yet.
      - high
      - The partitions' port budgets carry the interface hold need (about
        85 ps at SS, 60 ps at FF).
-     - flat hold at FF: the station to partition paths pass on the routed
-       partitions (run r12); hold buffers 5.66% of the way's cell area and
-       6.27% of the repair partition's (run r09); the top is not routed yet
+     - flat hold at FF on the extracted final databases of every level:
+       +3.9 ps (run r14); hold buffers 3.90% of the top's cell area, 5.66% of
+       the way's and 9.03% of the repair partition's (run r14)
    * - R13
      - The strip widths add to 758 um, not 790, leaving the centre column off
        the root.
@@ -124,16 +124,18 @@ where that has not been run yet.
      - medium
      - The first learn and completion registers stand in the W0 to W1
        channel.
-     - insertion and skew script on flat timing: insertion at most 509 ps,
-       but skew 150.8 ps over 100 ps (run r12), open
+     - insertion and skew script on flat timing: 150.8 ps of skew at first
+       (run r12); with every level matched to the way's tree, insertion 440.6
+       to 501.1 ps and skew 60.5 ps (run r14)
    * - R15
      - Adding 2 mW per SRAM on top of the Liberty's 2.9 mW models about 5 mW
        per SRAM.
      - medium
      - Each SRAM is modelled at no less than 2 mW, with ``macro_mw`` making
        up only what gated SRAMs fall short of.
-     - IR run of the way: every SRAM at 2.99 to 3.00 mW, drop 0.66% of the
-       1.0% share (run r11); the top's IR run is not run yet
+     - IR runs: way 0.66% with every SRAM at 2.99 to 3.00 mW (run r11),
+       repair 0.26% and top 1.42% of its 2.0% share, with each way at its
+       own run's power (run r14)
    * - S1
      - After a core reset the seeds return to their reset values while the
        learn engine is still offering commands. A waiting insert is written

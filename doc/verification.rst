@@ -306,7 +306,8 @@ Every run passes in Verilator through the sign-off command's bench check
 Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13 cycles, and
 the fill reaches 3,461 entries. In two such checks the twelve runs took 8.6 s and 11.5 s of
 simulation together, and the bench check about 30 s with the build. Coverage reaches 100% of lines
-and 99.6% of branches.
+and 99.6% of branches. From RTL freeze on, CI runs the coverage check beside the bench and mutant
+checks, and the whole sign-off runs of every level passed it (run r14).
 
 The mutant check (``--only mutants``) catches 30 of 30 mutants and 20 of 20 in control logic in its default draw, and
 27 of 30 and 20 of 20 in the draw with ``--seed 2``. With the reserved-command, merge, exact-turn and

@@ -137,6 +137,25 @@ derate, so they are estimates.
      - n/a
      - skew 150.8 ps
 
+   * - r13
+     - ``emt_top``
+     - routed, GDS; flat timing on extracted parasitics (7f89950)
+     - +12.0 (flat)
+     - 0
+     - +12.5 SS, +3.9 FF (flat)
+     - 0
+     - 0 router violations
+     - skew 65.1 ps; repair hold buffers 9.03%
+   * - r14
+     - all
+     - whole sign-off (e0e2169, c87adc7)
+     - way +9.5, repair +100.6, top +18.9; flat +10.5
+     - 0
+     - FF: way +2.7, repair +1.8, top +9.4; flat +3.9
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level; IR 0.66%, 0.26%, 1.42%
+
 Records
 -------
 
@@ -152,3 +171,5 @@ Records
 - ``r10_top_on_routed_partitions.rst``: the top and its H-tree on the routed partitions' views.
 - ``r11_partition_signoff.rst``: whole sign-off of both partitions.
 - ``r12_flat_timing.rst``: the first flat timing, insertion and skew across both levels.
+- ``r13_top_route.rst``: the matched clock trees, the top's route and the repair partition's pins.
+- ``r14_whole_signoff.rst``: whole sign-off of every level, and the flat timing beside it.

@@ -2,18 +2,34 @@ name,figure,value
 emt_repair,bench_fill_entries,3461
 emt_repair,bench_latency_cycles,13
 emt_repair,bench_lookups_per_8_cycles,7
-emt_repair,cell_area_um2,1995.03
+emt_repair,cell_area_um2,2064.83
 emt_repair,core_area_um2,3044.77
 emt_repair,die_area_um2,3167.65
 emt_repair,excepted_endpoints,0
 emt_repair,exceptions,2
-emt_repair,hold_slack_ns,0.004412
+emt_repair,hold_slack_ns,0.001759
 emt_repair,period_ns,0.943
-emt_repair,power_mw,1.47313
-emt_repair,setup_slack_ns,0.083956
+emt_repair,power_mw,1.49103
+emt_repair,setup_slack_ns,0.100571
 emt_repair,synth_cells,8017
 emt_repair,timed_endpoints,13476
-emt_repair,wire_length_um,55766.5
+emt_repair,wire_length_um,57195.2
+emt_top,bench_fill_entries,3461
+emt_top,bench_latency_cycles,13
+emt_top,bench_lookups_per_8_cycles,7
+emt_top,cell_area_um2,2162.61
+emt_top,core_area_um2,65446
+emt_top,die_area_um2,118580
+emt_top,excepted_endpoints,1336
+emt_top,exceptions,16
+emt_top,hold_slack_ns,0.009353
+emt_top,max_delays_ns,4.943
+emt_top,period_ns,0.943
+emt_top,power_mw,122.519
+emt_top,setup_slack_ns,0.018893
+emt_top,synth_cells,8130
+emt_top,timed_endpoints,13144
+emt_top,wire_length_um,415341
 emt_way,bench_fill_entries,3461
 emt_way,bench_latency_cycles,13
 emt_way,bench_lookups_per_8_cycles,7
