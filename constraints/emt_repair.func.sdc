@@ -40,7 +40,7 @@ set core [at_mean_arrival core_clk]
 set inputs [get_ports -filter "direction == input" {lrn_* cfg_* rep_*}]
 set outputs [get_ports -filter "direction == output" {lrn_* cpl_* wr_* evt_*}]
 
-# learn commands and seeds in, west and north edges; repair requests in, south edge
+# learn commands in, west edge; seeds in, east edge; repair requests in, south edge
 set_input_delay {*}$core -max 180 $inputs
 set_input_delay {*}$core -min -20 $inputs
 

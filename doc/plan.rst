@@ -397,6 +397,52 @@ internal power does not follow the enable, and every SRAM, mirrors included,
 draws 2.99 to 3.00 mW in the workload. No SRAM falls short of 2 mW, so
 ``macro_mw`` is zero.
 
+Partition budgets
+-----------------
+
+Each partition's port budgets count from the mean clock arrival at its
+registers, in its functional constraints. A maximum is the time that the top
+takes outside the pin, and a negative minimum is the interface hold need that
+the partition carries (about 85 ps at SS and 60 ps at FF, less what the
+station's clock-to-output gives). The constraint files derive each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Input max / min (ps)
+     - Output max / min (ps)
+   * - ``emt_way``
+     - ``req_*`` in, ``rsp_*`` out
+     - 180 / -20
+     - 140 / -77
+   * - ``emt_way``
+     - ``rst_n``
+     - 300 / -20
+     -
+   * - ``emt_way``
+     - ``scan_in``, ``scan_out``
+     - 680 / -20
+     - 680 / -77
+   * - ``emt_repair``
+     - ``lrn_*``, ``cfg_*``, ``rep_*`` in; ``lrn_*``, ``cpl_*``, ``wr_*``,
+       ``evt_*`` out
+     - 180 / -20
+     - 140 / -77
+   * - ``emt_repair``
+     - ``rst_n``
+     - 200 / -20
+     -
+   * - ``emt_repair``
+     - ``scan_in``, ``scan_out``
+     - 560 / -20
+     - 560 / -77
+
+Below its tap every partition's tree matches the way's, about 272 ps at SS
+(see the clock tree budgets above), and the IR drop inside a partition is
+held to 1.0% of the supply.
+
 Other budgets
 -------------
 
