@@ -155,6 +155,15 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level; IR 0.66%, 0.26%, 1.42%
+   * - r15
+     - all
+     - ``make signoff`` from a clean checkout (38c8149)
+     - as r14
+     - 0
+     - as r14
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level, every own check passed, 23 min 48 s
 
 Records
 -------
@@ -173,3 +182,4 @@ Records
 - ``r12_flat_timing.rst``: the first flat timing, insertion and skew across both levels.
 - ``r13_top_route.rst``: the matched clock trees, the top's route and the repair partition's pins.
 - ``r14_whole_signoff.rst``: whole sign-off of every level, and the flat timing beside it.
+- ``r15_release_signoff.rst``: ``make signoff`` from a clean checkout.
