@@ -2,9 +2,11 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.SECONDARY:
+# No file is intermediate, so that make judges each one by its own stamp and keeps it.
+.NOTINTERMEDIATE:
 
 include tools/tools.mk
+include flow/stamps.mk
 
 # ---------------------------------------------------------------------------
 # HARDENED PARTITIONS: SYNTHESIS TO PLACEMENT
@@ -21,7 +23,8 @@ emt_repair_SDC ?= constraints/emt_repair.func.sdc
 emt_way_SHIFT_SDC ?= constraints/emt_way.shift.sdc
 emt_repair_SHIFT_SDC ?= constraints/emt_repair.shift.sdc
 
-FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl flow/settings/$$*.tcl
+# Every stage reads the functional constraints as it opens its database.
+FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl flow/settings/$$*.tcl $$($$*_SDC)
 
 .PHONY: partitions $(PARTITIONS) $(addprefix synth-,$(PARTITIONS))
 partitions: $(PARTITIONS)
@@ -33,34 +36,60 @@ build/%/rtl.list: FORCE
 	mkdir -p $(@D)
 	echo '$($*_RTL)' | cmp -s - $@ || echo '$($*_RTL)' > $@
 
-build/%/1_synth.v: tools/synth.tcl flow/settings/kit.tcl flow/settings/%.tcl build/%/rtl.list $$($$*_RTL) $$($$*_SDC)
+build/%/1_synth.v: build/%/1_synth.v.sum
 	mkdir -p $(@D)
 	$(call synthesize,$*)
 	grep -E 'FLOW-040|^cells|^registers|^area' build/$*/1_synth.log
 
-build/%/2_1_floorplan.odb: build/%/1_synth.v flow/floorplan_$$(subst emt_,,$$*).tcl $(FLOW_COMMON) $$($$*_SDC)
+build/%/1_synth.v.sum: tools/synth.tcl flow/settings/kit.tcl flow/settings/%.tcl build/%/rtl.list $$($$*_RTL) $$($$*_SDC) FORCE
+	$(stamp)
+
+build/%/2_1_floorplan.odb: build/%/2_1_floorplan.odb.sum
 	$(call layout,$*,flow/floorplan_$(subst emt_,,$*).tcl,2_1_floorplan,$($*_SDC))
 	grep -E '^(PARTITION|SRAM ROW)' build/$*/2_1_floorplan.log
 
-build/%/2_2_scan.odb: build/%/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+build/%/2_1_floorplan.odb.sum: build/%/1_synth.v flow/floorplan_$$(subst emt_,,$$*).tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/%/2_2_scan.odb: build/%/2_2_scan.odb.sum
 	$(call layout,$*,flow/scan_swap.tcl,2_2_scan,$($*_SDC))
 
-build/%/2_3_pdn.odb: build/%/2_2_scan.odb flow/pdn_partition.tcl $(FLOW_COMMON)
+build/%/2_2_scan.odb.sum: build/%/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/%/2_3_pdn.odb: build/%/2_3_pdn.odb.sum
 	$(call layout,$*,flow/pdn_partition.tcl,2_3_pdn,$($*_SDC))
 
+build/%/2_3_pdn.odb.sum: build/%/2_2_scan.odb flow/pdn_partition.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
 # Pins follow the grid, so that they keep off its straps.
-build/%/2_4_pins.odb: build/%/2_3_pdn.odb flow/pins_$$(subst emt_,,$$*).tcl $(FLOW_COMMON)
+build/%/2_4_pins.odb: build/%/2_4_pins.odb.sum
 	$(call layout,$*,flow/pins_$(subst emt_,,$*).tcl,2_4_pins,$($*_SDC))
 
-build/%/3_1_global_place.odb: build/%/2_4_pins.odb flow/place.tcl $(FLOW_COMMON)
+build/%/2_4_pins.odb.sum: build/%/2_3_pdn.odb flow/pins_$$(subst emt_,,$$*).tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/%/3_1_global_place.odb: build/%/3_1_global_place.odb.sum
 	$(call layout,$*,flow/place.tcl,3_1_global_place,$($*_SDC))
 
-build/%/3_2_scan_stitch.odb: build/%/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+build/%/3_1_global_place.odb.sum: build/%/2_4_pins.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/%/3_2_scan_stitch.odb: build/%/3_2_scan_stitch.odb.sum
 	$(call layout,$*,flow/scan_stitch.tcl,3_2_scan_stitch,$($*_SDC))
 
-build/%/3_3_place.odb build/%/3_3_place.def build/%/3_3_place.v &: build/%/3_2_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
+build/%/3_2_scan_stitch.odb.sum: build/%/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+build/%/3_3_place.odb build/%/3_3_place.def build/%/3_3_place.v &: build/%/3_3_place.odb.sum
 	$(call layout,$*,flow/place_detail.tcl,3_3_place,$($*_SDC))
 	cat build/$*/reports/3_place_worst_slack.txt build/$*/reports/3_place_tns.txt
+
+# A stamp that the targets of a group share is an explicit rule for each level, because
+# make remakes the later targets of a group whose stamp it finds only through a pattern.
+$(foreach level,$(PARTITIONS),build/$(level)/3_3_place.odb.sum): build/%/3_3_place.odb.sum: build/%/3_2_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 
 # GLOBAL ROUTE
 # Any level routes from its placement. The route check holds it to no overflow, and in the
@@ -70,10 +99,13 @@ $(addprefix groute-,$(PARTITIONS) emt_top): groute-%: build/%/4_1_global_route.o
 	$(call layout,$*,scripts/check_global_route.tcl,check_global_route,$($*_SDC))
 	grep -E '^(LAYER|CHANNEL|  |PASS|FAIL|SKIP)' build/$*/check_global_route.log
 
-build/%/4_1_global_route.odb build/%/4_1_global_route.def build/%/4_1_congestion_map.txt &: \
-    build/%/3_3_place.odb flow/global_route.tcl $(FLOW_COMMON)
+build/%/4_1_global_route.odb build/%/4_1_global_route.def build/%/4_1_congestion_map.txt &: build/%/4_1_global_route.odb.sum
 	$(call layout,$*,flow/global_route.tcl,4_1_global_route,$($*_SDC))
 	grep -A 10 'GRT-0096' build/$*/4_1_global_route.log
+
+$(foreach level,$(PARTITIONS) emt_top,build/$(level)/4_1_global_route.odb.sum): build/%/4_1_global_route.odb.sum: build/%/3_3_place.odb \
+    flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
 
 # CHECKS OF THE PLACED PARTITIONS
 .PHONY: $(addprefix check-constraints-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS))
@@ -168,20 +200,36 @@ env $(4) PICTURE_LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_WIDTH=$(3) PICTURE_FILE=$@ 
   || { tail -20 build/$(1)/$(basename $(@F)).log; exit 1; }
 endef
 
-runs/images/emt_top_placed.png: build/emt_top/3_3_place.def $(TOP_BLOCK_LEFS) scripts/picture.tcl
-	$(call picture,emt_top,$<,$(PICTURE_WIDTH_emt_top))
+# The pictures' stamps are kept in build/images.
+runs/images/emt_top_placed.png: build/images/emt_top_placed.png.sum
+	$(call picture,emt_top,build/emt_top/3_3_place.def,$(PICTURE_WIDTH_emt_top))
 
-runs/images/emt_top_routed.png: build/emt_top/6_final.def $(TOP_BLOCK_LEFS) scripts/picture.tcl
-	$(call picture,emt_top,$<,$(PICTURE_WIDTH_emt_top),PICTURE_ROUTED=1)
+build/images/emt_top_placed.png.sum: build/emt_top/3_3_place.def $(TOP_BLOCK_LEFS) scripts/picture.tcl FORCE
+	$(stamp)
 
-runs/images/%_routed.png: build/%/6_final.def scripts/picture.tcl
-	$(call picture,$*,$<,$(PICTURE_WIDTH_$*),PICTURE_ROUTED=1)
+runs/images/emt_top_routed.png: build/images/emt_top_routed.png.sum
+	$(call picture,emt_top,build/emt_top/6_final.def,$(PICTURE_WIDTH_emt_top),PICTURE_ROUTED=1)
 
-runs/images/%_placed.png: build/%/3_3_place.def scripts/picture.tcl
-	$(call picture,$*,$<,$(PICTURE_WIDTH_$*))
+build/images/emt_top_routed.png.sum: build/emt_top/6_final.def $(TOP_BLOCK_LEFS) scripts/picture.tcl FORCE
+	$(stamp)
 
-runs/images/emt_way_congestion.png: build/emt_way/4_1_global_route.def build/emt_way/4_1_congestion_map.txt scripts/picture.tcl
-	$(call picture,emt_way,$<,$(PICTURE_WIDTH_emt_way),PICTURE_CONGESTION=build/emt_way/4_1_congestion_map.txt)
+runs/images/%_routed.png: build/images/%_routed.png.sum
+	$(call picture,$*,build/$*/6_final.def,$(PICTURE_WIDTH_$*),PICTURE_ROUTED=1)
+
+build/images/%_routed.png.sum: build/%/6_final.def scripts/picture.tcl FORCE
+	$(stamp)
+
+runs/images/%_placed.png: build/images/%_placed.png.sum
+	$(call picture,$*,build/$*/3_3_place.def,$(PICTURE_WIDTH_$*))
+
+build/images/%_placed.png.sum: build/%/3_3_place.def scripts/picture.tcl FORCE
+	$(stamp)
+
+runs/images/emt_way_congestion.png: build/images/emt_way_congestion.png.sum
+	$(call picture,emt_way,build/emt_way/4_1_global_route.def,$(PICTURE_WIDTH_emt_way),PICTURE_CONGESTION=build/emt_way/4_1_congestion_map.txt)
+
+build/images/emt_way_congestion.png.sum: build/emt_way/4_1_global_route.def build/emt_way/4_1_congestion_map.txt scripts/picture.tcl FORCE
+	$(stamp)
 
 # ---------------------------------------------------------------------------
 # EARLY SIGN-OFF AND CONTINUOUS INTEGRATION

@@ -12,13 +12,20 @@ TOP_BLOCK_CLOCKS = $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.clock)
 .PHONY: top-clock htree-report htree-report-fault
 top-clock: build/emt_top/4_cts.def
 
-build/emt_top/4_1_htree.odb: build/emt_top/3_3_place.odb flow/htree_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS)
+build/emt_top/4_1_htree.odb: build/emt_top/4_1_htree.odb.sum
 	$(call top_layout,flow/htree_top.tcl,4_1_htree)
 	grep -E '^HTREE (u_|top)' build/emt_top/4_1_htree.log
 
-build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_1_htree.odb flow/cts_top.tcl flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS)
+build/emt_top/4_1_htree.odb.sum: build/emt_top/3_3_place.odb flow/htree_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS) FORCE
+	$(stamp)
+
+build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_cts.odb.sum
 	$(call top_layout,flow/cts_top.tcl,4_cts)
 	cat build/emt_top/reports/4_cts_timing.txt
+
+build/emt_top/4_cts.odb.sum: build/emt_top/4_1_htree.odb flow/cts_top.tcl flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) \
+    $(TOP_BLOCK_CLOCKS) FORCE
+	$(stamp)
 
 # TAP REPORT
 # On the latest clock stage by default; HTREE_DATABASE names another.
@@ -47,13 +54,14 @@ htree-report-fault: build/emt_top/4_1_htree.odb tests/cases/htree_short_fold.tcl
 .PHONY: backend-emt_top
 backend-emt_top: build/emt_top/6_final.gds build/emt_top/6_final.v
 
-build/emt_top/5_1_global_route.odb build/emt_top/5_2_route.odb build/emt_top/6_final.odb: $(TOP_BLOCK_LIBS)
-build/emt_top/6_final.gds: $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.gds)
+build/emt_top/4_1_global_route.odb.sum build/emt_top/5_1_global_route.odb.sum build/emt_top/5_2_route.odb.sum \
+    build/emt_top/6_final.odb.sum: $(TOP_BLOCK_LIBS)
+build/emt_top/6_final.gds.sum: $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.gds)
 
 # TOP VIEWS
 # The top's own abstract and timing views, as the partitions' are written
 $(eval $(call partition_views,emt_top))
-$(foreach corner,SS TT FF,build/emt_top/emt_top_$(corner).lib): $(TOP_BLOCK_LIBS)
+$(foreach corner,SS TT FF,build/emt_top/emt_top_$(corner).lib.sum): $(TOP_BLOCK_LIBS)
 
 # ---------------------------------------------------------------------------
 # HAND-OFF VIEWS
