@@ -59,5 +59,8 @@ for name, path in blocks.items():
     if layout.cell(name).is_empty():
         sys.exit(f"partition {name} has no layout in {path}")
 
-layout.write(gds_file)
+# No time stamps, so that the same design gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"GDS {gds_file}: {len(masters)} cell masters, {len(files['empty'])} without layout, {len(blocks)} partitions")
