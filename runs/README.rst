@@ -157,7 +157,7 @@ derate, so they are estimates.
      - SIGNOFF PASS at every level; IR 0.66%, 0.26%, 1.42%
    * - r15
      - all
-     - ``make signoff`` from a clean checkout (38c8149)
+     - ``make signoff`` from a clean checkout (38c8149, again at 0dcd7ae)
      - as r14
      - 0
      - as r14

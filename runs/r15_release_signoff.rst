@@ -28,3 +28,8 @@ estimates.
 
 Not run: a DRC of all 1,232 windows of the top (the sign-off command checks 247 at this
 size), and the Murphi models (``make model``), which are outside this target.
+
+Repeated at commit 0dcd7ae, with the content-keyed stamps and GDS files written without
+time stamps: the same three verdicts and every check passed, with the same figures, in
+22 min 4 s. CI (``make ci`` on a clean clone, empty HOME) passed at the same commit in
+8 min 52 s.
