@@ -20,3 +20,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline frozen with the RTL: 46.008 x 68.85 um
+[[goal]]
+figure = "die_area_um2"
+min = 3150
+max = 3168

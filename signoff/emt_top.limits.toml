@@ -87,3 +87,9 @@ min = 7
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# Outline frozen with the RTL: 770 x 154 um
+[[goal]]
+figure = "die_area_um2"
+min = 118500
+max = 118590
