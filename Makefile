@@ -124,8 +124,8 @@ $(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%: build/%/3_3_plac
 FLOORPLAN_CHECKS := utilization macros keep-outs pin-sides pin-clearance macro-orientation scan-chains routing-layers \
                     supply-pins
 
-.PHONY: check-faults check-floorplan-faults check-constraints-faults eqcheck-faults check-route-faults
-check-faults: check-floorplan-faults check-constraints-faults eqcheck-faults check-route-faults
+.PHONY: check-faults check-floorplan-faults check-constraints-faults equivalence-faults check-route-faults
+check-faults: check-floorplan-faults check-constraints-faults equivalence-faults check-route-faults
 
 check-floorplan-faults: build/emt_way/3_3_place.odb tests/cases/floorplan_faults.tcl
 	$(call layout,emt_way,tests/cases/floorplan_faults.tcl,case_floorplan_faults,$(emt_way_SDC))
@@ -145,14 +145,14 @@ check-constraints-faults: build/emt_way/3_3_place.odb tests/cases/emt_way_unmatc
 	$(call layout_fails,emt_way,flow/check_constraints.tcl,case_unconstrained,tests/cases/emt_way_unconstrained.sdc)
 	grep 'check_setup found gaps' build/emt_way/case_unconstrained.log
 
-eqcheck-faults: build/emt_way/3_3_place.v tests/cases/netlist_mutant.tcl
+equivalence-faults: build/emt_way/3_3_place.v tests/cases/netlist_mutant.tcl
 	mkdir -p build/emt_way/cases
 	tclsh tests/cases/netlist_mutant.tcl build/emt_way/3_3_place.v build/emt_way/cases/netlist_mutant.v
 	! $(call prove,emt_way,build/emt_way/cases/netlist_mutant.v) | tee build/emt_way/cases/netlist_mutant.log
 	grep '^DIFFERENT' build/emt_way/cases/netlist_mutant.log
 
-.PHONY: $(addprefix eqcheck-,$(PARTITIONS))
-$(addprefix eqcheck-,$(PARTITIONS)): eqcheck-%: build/%/3_3_place.v
+.PHONY: $(addprefix equivalence-,$(PARTITIONS))
+$(addprefix equivalence-,$(PARTITIONS)): equivalence-%: build/%/3_3_place.v
 	$(call prove,$*,build/$*/3_3_place.v)
 
 # CONTINUOUS INTEGRATION: FLOW
@@ -160,7 +160,7 @@ $(addprefix eqcheck-,$(PARTITIONS)): eqcheck-%: build/%/3_3_place.v
 # and the checks on their faulty inputs. The placed DEF files serve the early sign-off run.
 .PHONY: ci-flow
 ci-flow: $(addprefix check-constraints-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS)) \
-         $(addprefix eqcheck-,$(PARTITIONS)) check-faults
+         $(addprefix equivalence-,$(PARTITIONS)) check-faults
 
 .PHONY: FORCE clean-flow
 clean-flow:
