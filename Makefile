@@ -6,6 +6,7 @@ SHELL := bash
 .NOTINTERMEDIATE:
 
 include tools/tools.mk
+.DEFAULT_GOAL := partitions
 include flow/stamps.mk
 
 # ---------------------------------------------------------------------------

@@ -2,8 +2,19 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 FLOW_THREADS ?= 8
 export FLOW_THREADS
+
+# INSTALLED TOOLS
+# The machine image carries every tool of the flow, so a missing one stops the run here.
+TOOL_COMMANDS := tclsh verilator signoff openroad $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(TOOL_COMMANDS)"
 
 # SYNTHESIS
 # $(call synthesize,LEVEL): netlist, inner stages and log in build/LEVEL
