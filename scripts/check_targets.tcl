@@ -47,12 +47,16 @@ set cell_area 0.0
 set hold_buffers 0
 set hold_area 0.0
 set instance_area 0.0
+set macros [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set instance_area [expr {$instance_area + [area $master]}]
   }
-  if {[$master isBlock]} continue
+  if {[$master isBlock]} {
+    dict incr macros [$master getName]
+    continue
+  }
   set signal_pins [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1}}]
   if {[llength $signal_pins] == 0} continue
 
@@ -70,6 +74,11 @@ if {$cells == 0} {
   report 0 inputs "no standard cells in $database"
   error "no standard cells in $database"
 }
+
+# SIZE
+# Printed beside the estimate of the level, not judged here.
+set macro_list [lmap {name count} $macros {format "%s x%d" $name $count}]
+puts [format "SIZE %s: %d standard cells, macros: %s" $level $cells [expr {[llength $macro_list] ? [join $macro_list ", "] : "none"}]]
 
 # SLVT SHARE
 set share [expr {double($slvt_cells) / $cells}]
