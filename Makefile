@@ -185,7 +185,7 @@ include flow/flat.mk
 # enough to keep in runs/images. The viewer reads the layouts as DEF.
 OPENROAD ?= openroad
 PICTURES := $(addprefix runs/images/,emt_way_placed.png emt_repair_placed.png emt_top_placed.png \
-              emt_way_congestion.png emt_way_routed.png emt_repair_routed.png emt_top_routed.png)
+              emt_way_congestion.png emt_way_routed.png emt_repair_routed.png emt_top_routed.png emt_top_gds.png)
 PICTURE_WIDTH_emt_way := 600
 PICTURE_WIDTH_emt_repair := 260
 PICTURE_WIDTH_emt_top := 1200
@@ -212,6 +212,14 @@ runs/images/emt_top_routed.png: build/images/emt_top_routed.png.sum
 	$(call picture,emt_top,build/emt_top/6_final.def,$(PICTURE_WIDTH_emt_top),PICTURE_ROUTED=1)
 
 build/images/emt_top_routed.png.sum: build/emt_top/6_final.def $(TOP_BLOCK_LEFS) scripts/picture.tcl FORCE
+	$(stamp)
+
+# The merged GDS of the top, with the partitions' layouts and the SRAMs' outlines
+runs/images/emt_top_gds.png: build/images/emt_top_gds.png.sum
+	$(PYTHON_EXE) scripts/picture_gds.py build/emt_top/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $@ 1000
+
+build/images/emt_top_gds.png.sum: build/emt_top/6_final.gds scripts/picture_gds.py FORCE
 	$(stamp)
 
 runs/images/%_routed.png: build/images/%_routed.png.sum
