@@ -4,10 +4,22 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
-power plans, and the design's own hazards. A second reading of the plan added
-S1 to S3. Every finding below was fixed in the plan before the RTL was
-written. The last column names the test or run that covers it, and says so
-where that has not been run yet.
+power plans, and the design's own hazards. R1 to R15 were fixed in the plan
+before design work began. A second reading of the plan added S1 to S3, whose
+fixes are all in the interface specification of the first commit (1d6aea4),
+which holds the package and the wrappers but no other RTL. The plan itself was
+committed together with the way's RTL (3681957), and this table after the RTL
+of every level (01f59ef). The last column names the test or run that covers
+each finding.
+
+- S1: ``CTRL.ENABLE`` and the seed-write rule are in the interface
+  specification from 1d6aea4, in the plan from 3681957, and in the top's RTL
+  from 10370a1.
+- S2: the mirror check on every eighth lookup is in the interface
+  specification from 1d6aea4, and in the plan and the way's RTL from 3681957.
+- S3: the three-edge wait and cancel of the APB slave is in the interface
+  specification from 1d6aea4, in the plan from 3681957, and in the top's RTL
+  from 10370a1.
 
 .. list-table::
    :header-rows: 1
