@@ -261,19 +261,24 @@ function: partition-views
 # Every level to GDS and its views, the sign-off command on each level in turn (the
 # partitions first, since the top takes their runs), then the project's own checks on the
 # final databases: flat timing, insertion and skew, the H-tree taps, the targets, the scan
-# shift through the final netlists and the four-state run. All of them run, and any miss
-# fails the target at the end.
+# shift through the final netlists and the four-state run, and last the hand-off set. All
+# of them run, and any miss fails the target at the end. RELEASE=1 adds the sign-off
+# command's release bars.
 SIGNOFF_LEVELS := $(PARTITIONS) emt_top
 SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final scan-shift xprop
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
+                   $(foreach corner,SS TT FF,build/$(level)/$(level)_$(corner).lib) build/$(level)/6_final.v \
+                   build/$(level)/6_final.spef)
 
 .PHONY: signoff
-signoff: handoff
+signoff: $(SIGNOFF_VIEWS)
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --record > build/signoff_$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 || status=1; \
 	  tail -1 build/signoff_$$level.log; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) handoff; do \
 	  $(MAKE) --no-print-directory $$check FLAT_STAGE=6_final SCAN_STAGE=6_final \
 	    HTREE_DATABASE=build/emt_top/6_final.odb || { echo "FAIL $$check"; status=1; }; \
 	done; \

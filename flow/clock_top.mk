@@ -31,6 +31,9 @@ build/emt_top/4_cts.odb.sum: build/emt_top/4_1_htree.odb flow/cts_top.tcl flow/s
 # On the latest clock stage by default; HTREE_DATABASE names another.
 HTREE_DATABASE ?= build/emt_top/4_cts.odb
 HTREE_REPORT := build/emt_top/reports/htree_taps.txt
+# A routed database is read with its extracted parasitics.
+HTREE_PARASITICS = $(if $(filter %/6_final.odb,$(HTREE_DATABASE)),$(HTREE_DATABASE:.odb=.spef))
+export HTREE_PARASITICS
 
 htree-report: $(HTREE_DATABASE) scripts/report_htree.tcl $(CLOCK_COMMON)
 	mkdir -p $(dir $(HTREE_REPORT))
@@ -67,10 +70,22 @@ $(foreach corner,SS TT FF,build/emt_top/emt_top_$(corner).lib.sum): $(TOP_BLOCK_
 # HAND-OFF VIEWS
 # ---------------------------------------------------------------------------
 # Each level's GDS, LEF abstract, Liberty at SS, TT and FF, final netlist, SPEF and the
-# constraints of both modes, with a checksum list.
+# constraints of both modes, with a checksum list. A partition's constraints are its
+# budgets. The top's folder also takes the H-tree tap report and the flat timing, insertion
+# and skew summary of the final databases, which are made again here.
 HANDOFF_LEVELS := emt_top $(PARTITIONS)
 .PHONY: handoff
 handoff: $(foreach level,$(HANDOFF_LEVELS),build/handoff/$(level)/SHA256SUMS)
+
+define handoff_top_reports
+$(MAKE) --no-print-directory htree-report HTREE_DATABASE=build/emt_top/6_final.odb > build/emt_top/htree_handoff.log 2>&1 \
+  || { tail -30 build/emt_top/htree_handoff.log; exit 1; }
+cp $(HTREE_REPORT) $(1)/htree_taps.txt
+$(MAKE) --no-print-directory flat-timing clock-insertion FLAT_STAGE=6_final > build/flat/handoff.log 2>&1 \
+  || { tail -30 build/flat/handoff.log; exit 1; }
+grep -E '^(INPUT|PASS|FAIL|  worst)' build/flat/6_final/timing_*.log > $(1)/flat_timing.txt
+grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' build/flat/6_final/clock_insertion_SS.log build/flat/6_final/clock_insertion_FF.log > $(1)/clock_insertion.txt
+endef
 
 build/handoff/%/SHA256SUMS: build/%/6_final.gds build/$$*/$$*.lef $(foreach corner,SS TT FF,build/$$*/$$*_$(corner).lib) build/%/6_final.v build/%/6_final.spef constraints/%.func.sdc constraints/%.shift.sdc
 	rm -rf $(@D)
@@ -80,5 +95,6 @@ build/handoff/%/SHA256SUMS: build/%/6_final.gds build/$$*/$$*.lef $(foreach corn
 	cp build/$*/6_final.v $(@D)/$*.v
 	cp build/$*/6_final.spef $(@D)/$*.spef
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(@D)/
-	cd $(@D) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc > SHA256SUMS
+	$(if $(filter emt_top,$*),$(call handoff_top_reports,$(@D)))
+	cd $(@D) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS
 	cat $@

@@ -52,10 +52,15 @@ flat-timing: flat-inputs scripts/flat_timing.tcl $(FLAT_SCRIPTS)
 	grep '^INPUT' $(FLAT_RUN)/timing_func_SS.log; \
 	exit $$status
 
+# The limits are judged at SS, and the FF session gives the range that the chip sees there.
 clock-insertion: flat-inputs scripts/clock_insertion.tcl $(FLAT_SCRIPTS) flow/settings/clock_top.tcl
-	$(call flat_session,scripts/clock_insertion.tcl,func,SS,$(FLAT_INPUTS),$(FLAT_RUN)/reports,$(FLAT_RUN)/clock_insertion.log) \
-	  || { grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' $(FLAT_RUN)/clock_insertion.log || tail -20 $(FLAT_RUN)/clock_insertion.log; exit 1; }
-	grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' $(FLAT_RUN)/clock_insertion.log
+	status=0; \
+	for corner in SS FF; do \
+	  log=$(FLAT_RUN)/clock_insertion_$$corner.log; \
+	  $(call flat_session,scripts/clock_insertion.tcl,func,$$corner,$(FLAT_INPUTS),$(FLAT_RUN)/reports,$$log) || status=1; \
+	  grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
 
 # CHECKS SEEN TO FAIL
 # Each check runs on a copy of one level's netlist with a deliberate fault, and on inputs

@@ -125,6 +125,23 @@ report [expr {$spread <= $htree_spread_limit}] spread [format "%.1f ps on placem
 lappend lines [format "spread on global routes %.1f ps, not judged: the long folds move by several ps from one route to the next" \
   [spread_of $routed]]
 
+# EXTRACTED WIRES
+# A routed database comes with its extracted parasitics, and the spread on them is judged too.
+if {[info exists ::env(HTREE_PARASITICS)] && $::env(HTREE_PARASITICS) ne ""} {
+  if {![file exists $::env(HTREE_PARASITICS)]} {
+    report 0 inputs "missing parasitics $::env(HTREE_PARASITICS)"
+    finish
+  }
+  read_spef $::env(HTREE_PARASITICS)
+  set extracted [arrivals]
+  dict for {name pin} $taps {
+    lappend lines [format "%-10s %-24s %11.1f ps extracted" $name $pin [dict get $extracted $name]]
+  }
+  set spread [spread_of $extracted]
+  report [expr {$spread <= $htree_spread_limit}] spread-extracted \
+    [format "%.1f ps on the extracted wires of %s, limit %.0f ps" $spread $::env(HTREE_PARASITICS) $htree_spread_limit]
+}
+
 # LAYERS
 # Below M6 a tree net may reach down to its pins, and hop under the grid's via stacks for a
 # few microns. Its guides there that lie farther than a few gcells from its pins are added
