@@ -548,9 +548,10 @@ Scan
 
 The design has full scan with mux-D flip-flops, one set of chains for each
 clock domain, none longer than 600 flip-flops. ``scan_en`` high shifts every
-chain by one bit at each edge of its clock. Chains invert, because the scan
-flip-flop has only an inverted output. ``scan_in`` and ``scan_out`` bits are
-assigned as follows.
+chain by one bit at each edge of its clock. Every stage of a chain inverts,
+because the scan flip-flop has only an inverted output, so a chain of an odd
+number of flip-flops shifts out the complement of what was shifted in.
+``scan_in`` and ``scan_out`` bits are assigned as follows.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,801 @@
+Briarpatch-EMT integration notes
+================================
+
+Briarpatch-EMT is placed in the chip as one hard block of 770 x 154 um, in the strip between
+the packet parser (north) and the action stage (south). It contains four copies of the way
+partition (``emt_way``, eight SRAMs each), one repair partition (``emt_repair``) and the top
+logic in the channels and the centre column. The block runs one core clock (``clk``,
+1.06 GHz, 943 ps) and one APB clock (``apb_pclk``, 250 MHz, asynchronous to the core). It
+routes and draws its power grid on every metal layer from M1 to M9, so the chip reaches it
+only at its pins and from above M9 at its supply straps.
+
+These notes give what the chip needs to place, clock, supply and test the block. Every
+figure names the run that gave it. The figures are from run r15 (``make signoff`` from a
+clean checkout) and are kept in tables so that a later run can replace them. The SRAM
+(``fakeram_256x128``) has a typical timing view only, which the constraints derate by 10% at
+every corner, so every timing figure below is an estimate.
+
+Hand-off set
+------------
+
+``make handoff`` writes one folder per level, ``build/handoff/emt_top``,
+``build/handoff/emt_way`` and ``build/handoff/emt_repair``. ``make signoff`` runs it too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - File
+     - Contents
+     - Kind
+   * - ``LEVEL.gds``
+     - final layout. The top's file takes in the partitions' layouts. The SRAM
+       ``fakeram_256x128`` is an empty cell in it.
+     - full layout
+   * - ``LEVEL.lef``
+     - outline, signal and supply pins, and an obstruction over the whole outline on every
+       layer that the level uses
+     - abstract
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+     - abstract
+   * - ``LEVEL.v``
+     - final netlist of the level, one module. The top instantiates ``emt_way`` and
+       ``emt_repair``, and the way instantiates ``fakeram_256x128``.
+     - full
+   * - ``LEVEL.spef``
+     - parasitics extracted from the level's final layout, the level alone
+     - full
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the scan shift mode. The partitions' files are
+       the per-partition budgets.
+     - constraints
+   * - ``SHA256SUMS``
+     - checksums of the files above
+     -
+   * - ``htree_taps.txt`` (top only)
+     - the H-tree tap report on the final database and its extracted parasitics
+     - report
+   * - ``flat_timing.txt`` (top only)
+     - flat timing of the final databases of all levels with their extracted parasitics,
+       both modes, setup at SS and hold at SS and FF
+     - report
+   * - ``clock_insertion.txt`` (top only)
+     - insertion delay and skew over all flip-flops of each clock, and the tap arrivals, at
+       SS and FF in flat timing
+     - report
+
+The LEF and Liberty files are abstracts. Each Liberty model is written from the level's final
+database and extracted parasitics, one corner in a session of its own, so that no corner takes
+another's clock-to-output. The constraints for the models are the level's functional ones
+without their ``set_driving_cell`` lines, because a driver on the clock port would be counted
+into every arc of the model. The top's models take the partitions' models of the same corner.
+Every timing figure and every Liberty arc that passes an SRAM rests on the SRAM's typical view.
+
+The constraints source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for
+``at_mean_arrival``, which is not part of the hand-off set. We read them with
+``::clock_tree_built`` set to 1 and propagated clocks, so that each budget takes as its
+reference the register clock pin nearest the mean arrival. Without that variable the budgets
+count from the ideal clock edge. The input driver that they name, ``BUFx4_ASAP7_75t_R``,
+needs the kit's RVT buffer library.
+
+For flat timing of the whole block we read the three netlists, the top's SPEF and each
+partition's SPEF on its instance path (``u_way0`` to ``u_way3``, ``u_repair``), with the top's
+constraints and a 10% derate on ``fakeram_256x128``. The flat timing report was made that way.
+
+Outline and floorplan
+---------------------
+
+The outlines are frozen with the RTL (the Briarpatch-EMT plan, section "RTL freeze").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Lower-left corner in the top (um)
+     - Orientation
+   * - ``emt_top``
+     - 770 x 154
+     -
+     -
+   * - ``emt_way``
+     - 166.644 x 150.93
+     - ``u_way0`` (4.704, 1.536), ``u_way1`` (183.360, 1.536), ``u_way2`` (420.000, 1.536),
+       ``u_way3`` (598.656, 1.536)
+     - R0, R0, MY, MY
+   * - ``emt_repair``
+     - 46.008 x 68.85
+     - ``u_repair`` (362.016, 42.576)
+     - R0
+
+The places are those of run r15's floorplan. The strip is symmetric about the clock pin at
+x = 385 um. The centre column runs from x = 362 to 408 um, and each channel between
+neighbours is 12 um wide. The ways leave 4.7 um at each end of the strip and 1.5 um above and
+below them. Every way's pins face the centre.
+
+Keep-outs and halos:
+
+- The top's rows keep 1 um off every partition, and row pieces narrower than 8 um are
+  dropped. So the strip's ends and the margins above and below the ways hold no cells, and
+  the top's standard cells stand only in the channels and the centre column.
+- Inside a way each SRAM has a 1 um halo, and the SRAMs block M1 to M4 over their bodies.
+- Each partition keeps its rows two rows (0.54 um) inside its edge, so that its M1 and M2
+  rails stay off the edge and only its M5 straps are supply pins.
+- The top's layout reaches 23 nm below its south edge. The M1 and M2 rails, some M3 and M5
+  shapes and the M9 straps cross the edge there, and the LEF obstruction starts at
+  y = -0.023 um to match. The partitions' layouts stay inside their outlines.
+
+Pins
+----
+
+We measured the pins from the r15 LEF abstracts, which the sign-off command compares with
+the layout. All top pins are 24 to 32 nm wide.
+
+.. list-table:: Top pins (r15)
+   :header-rows: 1
+   :widths: 44 10 8 38
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``clk``
+     - north
+     - M7
+     - x 384.960 to 384.992, the centre of the edge
+   * - ``lkp_valid``, ``lkp_ready``, ``lkp_key[103:0]``, ``lkp_ctx[11:0]`` (118 pins)
+     - north
+     - M5
+     - x 369.984 to 399.960
+   * - ``res_valid``, ``res_hit``, ``res_index[15:0]``, ``res_ctx[11:0]``,
+       ``res_uncorrectable`` (31 pins)
+     - south
+     - M5
+     - x 363.456 to 368.472
+   * - ``apb_*`` with ``apb_pclk`` and ``apb_presetn``, ``scan_in[44]``, ``scan_out[44]``
+       (85 pins)
+     - west
+     - M6
+     - y 4.608 to 49.184 (``apb_pclk`` at 47.0, ``apb_presetn`` at 43.2)
+   * - ``rst_n``, ``scan_en``, ``scan_in[43:0]``, ``scan_out[43:0]`` (90 pins)
+     - west
+     - M6
+     - y 53.888 to 98.464 (``rst_n`` at 71.6, ``scan_en`` at 85.8)
+   * - ``lrn_valid``, ``lrn_ready``, ``lrn_cmd[159:0]``, ``lrn_cpl_valid``,
+       ``lrn_cpl[15:0]`` (179 pins)
+     - west
+     - M6
+     - y 103.168 to 149.280
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9, M8
+     - M9 straps over the full height, M8 strap ends on the west edge (see Power)
+
+The west-edge pins are on M6, which crosses ``u_way0`` to reach the channel beside it. The
+APB clock's wire from its pin to its tree's root buffer in the channel between ``u_way0`` and
+``u_way1`` (x = 173.6 um) is about 174 um long. The pin capacitances in the r15 SS view are
+2.41 fF on ``clk``, 24.96 fF on ``apb_pclk``, 17.51 fF on ``rst_n``, 23.66 fF on
+``apb_presetn`` and 20.52 fF on ``scan_en``.
+
+.. list-table:: Partition pins (r15, at R0)
+   :header-rows: 1
+   :widths: 16 44 10 8 22
+
+   * - Level
+     - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``emt_way``
+     - ``clk``
+     - east
+     - M4
+     - y 32.46, top of the request band
+   * - ``emt_way``
+     - ``req_*``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``
+     - east
+     - M4
+     - y 1.056 to 31.416, south of the SRAM row
+   * - ``emt_way``
+     - ``rsp_*``, ``scan_out[7:0]``
+     - east
+     - M4
+     - y 119.520 to 135.672, north of the SRAM row
+   * - ``emt_way``
+     - ``VDD``, ``VSS``
+     - top face
+     - M5
+     - 93 straps of each net
+   * - ``emt_repair``
+     - ``clk``
+     - north
+     - M5
+     - x 22.19, middle of the edge
+   * - ``emt_repair``
+     - ``wr_*``
+     - north
+     - M5
+     - x 8.928 to 41.496
+   * - ``emt_repair``
+     - ``cfg_seed[63:0]``
+     - east
+     - M4
+     - y 48.960 to 59.064
+   * - ``emt_repair``
+     - ``lrn_cmd``, ``lrn_valid``, ``lrn_credit``, ``cpl_*``, ``rst_n``, ``scan_en``,
+       ``scan_in[5:0]``, ``scan_out[5:0]``
+     - west
+     - M4
+     - y 0.720 to 67.992
+   * - ``emt_repair``
+     - ``rep_*``, ``evt_*``
+     - south
+     - M5
+     - x 5.184 to 43.800
+   * - ``emt_repair``
+     - ``VDD``, ``VSS``
+     - top face
+     - M5
+     - 27 straps of each net
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+     - Blocked in its LEF over the whole outline
+   * - ``emt_way``, ``emt_repair``
+     - M1 to M5 (M1 only inside cells)
+     - M1 and M2 rails, M5 straps (the supply pins)
+     - M1 to M5
+   * - ``emt_top``
+     - M1 to M7, with the H-tree on M6 and M7
+     - M1, M2 and M5 in the channels and the centre column, M8 and M9 over all of it
+     - M1 to M9
+
+The top crosses the partitions on M6 (east to west) and M7, and in r15 it laid 230,728 um of
+its 415,341 um of signal wire on M6. M8 and M9 carry its power grid. So no routing layer of the
+kit is left to the chip over the block. Chip wires go around the strip, and the chip reaches the
+block's supply through V9 to the M9 straps.
+
+Clocking
+--------
+
+The constraints put the clock edge at the ``clk`` pin at time zero, with no source latency,
+and time the block with propagated clocks from there. The block brings its own insertion.
+A scripted H-tree on M6 and M7 takes the clock from the pin to six taps (the four ways' clock
+pins, a line of six buffers ahead of the repair partition's clock pin, and the root of the top
+logic's tree), and each level's own tree matches the ways' mean arrival at its flip-flops.
+
+The port budgets count from the mean clock arrival at the block's registers, so the chip
+clocks the registers that talk to the block's ports at that mean arrival, measured from its
+edge at the ``clk`` pin. Any offset from it comes out of the port budgets. The block's port
+registers lie within a few ps of that mean (port skew below). The sign-off command reports
+the mean as 432.8 ps at SS. The late arrivals of the top's flip-flops in flat timing average
+457.3 ps, and under the 5% derate their early arrivals lie about 60 ps lower, so the reference
+lies between the two. For the chip's own timing the Liberty views give the exact setup and
+hold arcs of every port against the ``clk`` pin.
+
+.. list-table:: Core clock (r15)
+   :header-rows: 1
+   :widths: 46 14 12 12 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - mean clock arrival that the top's port budgets take as reference
+     - 432.8 ps
+     - 338.4 ps
+     - 286.2 ps
+     - sign-off of ``emt_top``
+   * - port registers from that mean, greatest
+     - 8.8 ps
+     - 12.1 ps
+     - 13.9 ps
+     - sign-off of ``emt_top``
+   * - insertion to the flip-flops, all levels (16,987 flip-flops)
+     - 440.6 to 501.1 ps (limit 595)
+     - not measured
+     - 286.8 to 323.2 ps
+     - clock insertion, flat
+   * - skew over the same flip-flops
+     - 60.5 ps (limit 100)
+     - not measured
+     - 36.4 ps
+     - clock insertion, flat
+   * - tap arrival spread, extracted
+     - 12.6 ps (limit 20), ``u_way3`` at 181.3 ps to ``u_way2`` at 193.9 ps
+     -
+     - 10.4 ps
+     - clock insertion, flat
+   * - worst slew at a clock pin of a register
+     -
+     - 36.1 ps (limit 60)
+     -
+     - sign-off of ``emt_top``
+   * - clock tree path in the top's Liberty view, at zero input slew, min to max
+     - 360.5 to 467.0 ps
+     - 282.5 to 363.0 ps
+     - 237.7 to 303.0 ps
+     - r15 views
+   * - minimum period in the Liberty views, greatest of the three levels
+     - 932.7 ps (top)
+     - 699.8 ps (way)
+     - 654.3 ps (way)
+     - r15 views
+
+The top's own Liberty views give a minimum period of 674.0 ps at TT and 535.3 ps at FF, below
+the way's views (699.8 ps and 654.3 ps), so the chip takes the greatest over the three levels'
+views, as the table does.
+
+Per level at SS in flat timing (run r15), the flip-flops' late arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flip-flops
+     - Least
+     - Mean
+     - Greatest
+     - SRAM clock pins
+   * - top
+     - 2,655
+     - 440.6 ps
+     - 457.3 ps
+     - 476.3 ps
+     -
+   * - ``u_way0``
+     - 2,765
+     - 451.4 ps
+     - 466.2 ps
+     - 489.8 ps
+     - 404.3 to 426.8 ps
+   * - ``u_way1``
+     - 2,765
+     - 459.0 ps
+     - 473.8 ps
+     - 497.4 ps
+     - 411.9 to 434.4 ps
+   * - ``u_way2``
+     - 2,765
+     - 462.7 ps
+     - 477.5 ps
+     - 501.1 ps
+     - 415.6 to 438.1 ps
+   * - ``u_way3``
+     - 2,765
+     - 450.3 ps
+     - 465.2 ps
+     - 488.8 ps
+     - 403.3 to 425.7 ps
+   * - ``u_repair``
+     - 3,272
+     - 454.8 ps
+     - 461.8 ps
+     - 467.9 ps
+     -
+
+The SRAM clock pins are tapped ahead of the way's flip-flops on purpose (44.1 ps at SS and
+27.6 ps at FF in the way's own r15 clock report), so that the SRAMs' input hold is met by the
+clock. Insertion and skew leave them out. The H-tree report on the final database judges the
+tap spread on placement estimates (3.6 ps in r15) and on the top's extracted parasitics
+(12.7 ps on the r15 top), and shows the spread on fresh global routes beside them without
+judging it (22.1 ps in r15). The flat figure above, with every level's parasitics, is the one
+that counts.
+
+The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing (r15) it reaches
+its 75 flip-flops at 229.0 to 232.2 ps at SS, with 3.2 ps of skew, and the sign-off of
+``emt_top`` gives its mean arrival at the APB port registers as 226.1 ps at SS, 175.1 ps at TT
+and 148.7 ps at FF. The APB budgets count from that mean. Every transfer between the two clocks
+passes two-stage synchronizers or is held stable until a synchronized handshake, and the
+constraints bound those paths by one core period, so the chip need not relate the phases of
+the two clocks.
+
+What the chip's clock must give at the pins:
+
+- an edge at ``clk`` whose slew is close to what the block was closed with. The constraints
+  drive every input, ``clk`` included, with ``BUFx4_ASAP7_75t_R``. On the r15 hand-off netlist
+  and parasitics this gives 19.1 ps of slew at the H-tree's root buffer at SS (13.0 ps at TT,
+  9.8 ps at FF). The Liberty views take other slews through their tables, up to 319 ps on
+  ``clk``.
+- an edge at ``apb_pclk`` from a strong driver, because of its long wire. The same driver gives
+  130.2 ps of slew at the APB tree's root buffer at SS (r15 hand-off views).
+- jitter and the chip's own clock error towards the block within the uncertainty that the block
+  was closed with, 28 ps for setup and 8 ps for hold. Anything beyond it comes out of small
+  margins (setup +10.5 ps at SS and hold +3.9 ps at FF in flat timing, r15).
+- no latency at the pin beyond the block's own. The block assumes none, so the chip balances
+  its registers against the block's mean register arrival above, not against the pin.
+
+Port budgets of the block
+-------------------------
+
+These are the block's constraints as the chip sees them. A maximum is the time that the chip
+takes outside the pin, counted from the mean clock arrival at the block's registers, and a
+minimum of zero means that the chip's data must not change before that mean arrival. The
+specification's limits for the top hold the same figures. Every input is driven by
+``BUFx4_ASAP7_75t_R`` in the analysis, and every output drives 5 fF (10 fF on ``lrn_``
+outputs).
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 30 14 12 16 16 12
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input max / min
+     - Output max / min
+     - Load
+   * - ``lkp_valid``, ``lkp_key``, ``lkp_ctx`` in, ``lkp_ready`` out
+     - north
+     - ``clk``
+     - 380 / 0 ps
+     - 380 / 0 ps
+     - 5 fF
+   * - ``res_*`` out
+     - south
+     - ``clk``
+     -
+     - 420 / 0 ps
+     - 5 fF
+   * - ``lrn_valid``, ``lrn_cmd`` in, ``lrn_ready``, ``lrn_cpl_valid``, ``lrn_cpl`` out
+     - west
+     - ``clk``
+     - 515 / 0 ps
+     - 515 / 0 ps
+     - 10 fF
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` in,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
+     - west
+     - ``apb_pclk``
+     - 2,000 / 0 ps
+     - 2,000 / 0 ps
+     - 5 fF
+   * - ``scan_in[43:0]``, ``scan_out[43:0]``
+     - west
+     - ``clk``
+     - 283 / 0 ps (30%)
+     - 283 / 0 ps (30%)
+     - 5 fF
+   * - ``scan_in[44]``, ``scan_out[44]``
+     - west
+     - ``apb_pclk``
+     - 1,200 / 0 ps (30%)
+     - 1,200 / 0 ps (30%)
+     - 5 fF
+   * - ``rst_n``
+     - west
+     - ``clk``
+     - at most 943 ps from the pin to the first synchronizer stage, no hold check
+     -
+     -
+   * - ``apb_presetn``
+     - west
+     - ``apb_pclk``
+     - at most 4,000 ps from the pin to the first synchronizer stage, no hold check
+     -
+     -
+
+``scan_en`` is held low in the functional mode and carries no budget. In the shift mode every
+port has 30% of the 10 ns shift period (3,000 ps in and out, with a minimum of zero) on the
+clock of the logic behind it, ``apb_pclk`` for the APB ports and ``scan_in[44]`` and
+``scan_out[44]``, and ``clk`` for the others. ``scan_en`` is high and both resets are held
+inactive there.
+
+The lookup and learn ports are handshakes (valid and ready), and every output comes straight
+from a register. The first learn and completion registers stand in the channel between
+``u_way0`` and ``u_way1``, about 170 um from the west pins, which the 515 ps budget allows.
+
+Partition budgets
+-----------------
+
+Each partition's constraints carry its port budgets, so that a partition can be rebuilt or
+re-timed alone against them. The budgets are derived in the Briarpatch-EMT plan, section
+"Partition budgets", and each figure is worked out beside it in the partition's functional
+constraints. A maximum is the time that the top takes outside the pin, from the mean clock
+arrival at the partition's registers. A negative minimum is the interface hold need (about
+85 ps at SS and 60 ps at FF, from the plan's section "Clock tree") that the partition carries,
+so that its delay cells are placed inside it and not in the top's channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - Partition
+     - Ports
+     - Input max / min
+     - Output max / min
+   * - ``emt_way``
+     - ``req_*`` in, ``rsp_*`` out
+     - 180 / -20 ps
+     - 140 / -77 ps
+   * - ``emt_way``
+     - ``rst_n``
+     - 300 / -20 ps
+     -
+   * - ``emt_way``
+     - ``scan_in``, ``scan_out``, functional mode
+     - 680 / -20 ps
+     - 680 / -77 ps
+   * - ``emt_way``
+     - ``scan_in``, ``scan_out``, shift mode
+     - 3,400 / -20 ps
+     - 3,400 / -77 ps
+   * - ``emt_repair``
+     - ``lrn_*``, ``cfg_*``, ``rep_*`` in, ``lrn_*``, ``cpl_*``, ``wr_*``, ``evt_*`` out
+     - 180 / -20 ps
+     - 140 / -77 ps
+   * - ``emt_repair``
+     - ``rst_n``
+     - 200 / -20 ps
+     -
+   * - ``emt_repair``
+     - ``scan_in``, ``scan_out``, functional mode
+     - 560 / -20 ps
+     - 560 / -77 ps
+   * - ``emt_repair``
+     - ``scan_in``, ``scan_out``, shift mode
+     - 3,300 / -20 ps
+     - 3,300 / -77 ps
+
+In the shift mode the functional ports keep their functional budgets. Every input is driven
+by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. Both partitions are closed at 943 ps
+with 28 ps and 8 ps of uncertainty and 5% OCV, and the way derates its SRAMs by 10%.
+
+The partition's port budgets are not all that the top relies on. A rebuilt partition must also
+keep:
+
+- its outline, pin edges and layers, and its M5 supply straps at 5.4 um pitch (0.12 um wide,
+  offset 0.3 um), where the top's M5 to M8 via stacks land.
+- its clock tree depth. The ways' trees reached their flip-flops at a mean of 271.7 ps from the
+  clock pin at SS (257.3 to 294.0 ps) and the repair partition's at 159.9 ps (153.3 to
+  165.4 ps) in r15. The top sizes the repair partition's delay line (six buffers, 108.4 ps at
+  SS) and its own (two buffers) from these reports, so a rebuilt partition with another depth
+  means rebuilding the top's clock stages and timing the top and the flat design again.
+- its static IR drop within 1.0% of the supply, and hold buffers under 10% of its cell area.
+
+Power
+-----
+
+The top's grid runs M8 along the strip and M9 across it:
+
+- M8 carries 14 VDD and 14 VSS straps, 1.6 um wide, from x = 0 to 767.16 um. A VDD strap
+  stands at y = 2.5 to 4.1 um and every 10.8 um above it, and each VSS strap 5.4 um above its
+  VDD strap. The pair pitch is twice the partitions' M5 strap pitch, so every pair crosses every
+  partition strap, where stacks with four rows of cuts join M5 to M8.
+- M9 carries four 1.6 um straps of one net under each bump column, at 4 um pitch, over the
+  full height. Their east edges lie 6 um and 2 um either side of the column's centre.
+- The top's own cells get M1 and M2 rails and M5 straps (0.12 um at 5.4 um pitch) in the
+  channels and the centre column. M6 and M7 carry no supply.
+
+The IR runs assume bumps at 50 um pitch on each rail, in columns that alternate VDD and VSS
+every 25 um. VDD columns stand at x = 35, 85 and so on to 735 um (15 columns), VSS columns at
+x = 10, 60 and so on to 760 um (16 columns), and both in rows at y = 27, 77 and 127 um. Each
+bump has a 16 um pad over its four M9 straps and gives the grid 16 points, where those straps
+cross four lines across the pad. That makes 720 VDD points and 768 VSS points, which the IR
+run takes as ideal supplies. A chip whose bumps stand elsewhere, or whose package adds
+resistance, needs the IR run again with its own supply points.
+
+The specification limits static IR drop to 3% per rail, split as 2.0% in the top (from the
+bumps to the partition pins) and 1.0% in each partition, because the drops of the two levels
+add. The IR runs take every SRAM at no less than 2 mW. The SRAM's Liberty view already gives
+each SRAM about 3 mW in the workload, mirrors included, so no power is added for the SRAMs
+(the Briarpatch-EMT plan, section "Power", derives ``macro_mw`` as zero).
+
+.. list-table:: Power and IR drop (r15, workload run at TT, 943 ps)
+   :header-rows: 1
+   :widths: 18 26 18 10 14 14
+
+   * - Level
+     - Power
+     - SRAMs
+     - IR share
+     - Drop on VDD
+     - Drop on VSS
+   * - ``emt_way``, each
+     - 28.6 mW
+     - 23.9 mW (8 SRAMs)
+     - 1.0%
+     - 0.66% (4.64 mV)
+     - 0.53% (3.72 mV)
+   * - ``emt_repair``
+     - 1.49 mW
+     -
+     - 1.0%
+     - 0.26% (1.81 mV)
+     - 0.26% (1.83 mV)
+   * - ``emt_top``
+     - 122.5 mW, of which 6.6 mW in the top's own cells
+     - 95.8 mW
+     - 2.0%
+     - 1.32% (9.26 mV)
+     - 1.42% (9.96 mV)
+
+Through the top and a way the drops add to 1.99% on VDD and 1.95% on VSS, under the 3% per
+rail. The top's 122.5 mW counts each partition with the power of its own run, and the block
+draws about 175 mA at 0.70 V. The activity comes from a simulation without cell delays, so
+glitch power is left out, and the SRAM power is what its Liberty view states. Both power and
+IR drop are estimates.
+
+Resets
+------
+
+Both resets are asynchronous inputs, active low. Each passes a two-stage synchronizer in its
+own clock domain, and every flip-flop is reset synchronously, so each reset needs its clock
+running. They may be asserted at any time and in any order. The minimum lengths are specified
+in the Briarpatch-EMT interface note, section "Clocks and resets", and derived in the plan's
+section "Clocks, resets and modes".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles, with ``clk`` running
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 4 ``apb_pclk`` cycles, with ``apb_pclk`` running
+
+A core reset alone (``rst_n``):
+
+- holds ``lkp_ready``, ``lrn_ready``, ``res_valid`` and ``lrn_cpl_valid`` low from the sixth
+  ``clk`` edge after ``rst_n`` falls until the reset ends. Before that edge the outputs may
+  still move, and a transfer accepted there is discarded.
+- discards every lookup and learn command in flight, without a result or a completion.
+- empties the table with a sweep of every SRAM address after the reset. ``lkp_ready`` rises
+  256 to 300 cycles after ``rst_n`` rises. ``lrn_ready`` rises only after software has
+  restored the seeds and set ``CTRL.ENABLE``.
+- leaves the APB side running. Core register accesses during the reset and the sweep complete
+  with ``apb_pslverr``.
+
+An APB reset alone (``apb_presetn``) returns the APB slave to idle and leaves the core's
+registers and the lookup and learn traffic untouched. An access to a core register is carried
+out only if ``apb_presetn`` stays high from its setup phase until three ``apb_pclk`` edges after
+the slave captured it.
+
+Scan and test
+-------------
+
+The block has full scan with mux-D flip-flops, one set of chains per clock domain, on
+``scan_en``, ``scan_in[44:0]`` and ``scan_out[44:0]`` at the west edge. The scan flip-flop has
+only an inverted output, so a chain with an odd number of flip-flops inverts and one with an
+even number does not. No chain is longer than 600 flip-flops or ends on the first stage of a
+synchronizer.
+
+.. list-table:: Chains (r15 scan shift simulation through the final netlists)
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Clock
+     - Flip-flops
+     - Inverting
+   * - 8w to 8w+6 (w = 0 to 3)
+     - ``u_way<w>``
+     - ``clk``
+     - 346 each
+     - no
+   * - 8w+7
+     - ``u_way<w>``
+     - ``clk``
+     - 343
+     - yes
+   * - 32 to 36
+     - ``u_repair``
+     - ``clk``
+     - 546 each
+     - no
+   * - 37
+     - ``u_repair``
+     - ``clk``
+     - 542
+     - no
+   * - 38 to 42
+     - top logic
+     - ``clk``
+     - 443 each
+     - yes
+   * - 43
+     - top logic
+     - ``clk``
+     - 440
+     - no
+   * - 44
+     - APB slave
+     - ``apb_pclk``
+     - 75
+     - yes
+
+That is 45 chains of 75 to 546 flip-flops, 17,062 in all.
+
+Shift mode:
+
+- ``scan_en`` high. The clock gates take ``scan_en`` as their test enable, so they are open.
+- ``clk`` and ``apb_pclk`` pulsed together at 10 ns (100 MHz).
+- ``rst_n`` and ``apb_presetn`` held high.
+- each chain shifts one bit at each rising edge of its clock.
+
+In flat timing of the shift mode (r15) setup has +377.4 ps at SS and hold +14.7 ps at SS and
++3.9 ps at FF.
+
+The functional mode needs ``scan_en`` low, which its constraints assume and under which the
+equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be tied or driven
+in functional operation, and the ``scan_out`` bits then toggle with the logic and carry no
+meaning. There is no separate capture mode in the constraints, so capture at speed is the
+functional mode.
+
+Timing at sign-off
+------------------
+
+.. list-table:: r15, estimates
+   :header-rows: 1
+
+   * - Figure
+     - ``emt_way``
+     - ``emt_repair``
+     - ``emt_top``
+     - Flat
+   * - setup, functional, SS
+     - +9.5 ps
+     - +100.6 ps
+     - +18.9 ps
+     - +10.5 ps
+   * - hold, functional, SS
+     - +21.5 ps
+     - +18.7 ps
+     - +19.0 ps
+     - +14.7 ps
+   * - hold, functional, FF
+     - +2.7 ps
+     - +1.8 ps
+     - +9.4 ps
+     - +3.9 ps
+
+The top is timed at sign-off with its partitions' Liberty views, and flat timing reads every
+level's netlist and extracted parasitics. Flat timing checks setup at SS only and hold at SS and
+FF.
+
+Not delivered or not checked
+----------------------------
+
+- The SRAM layout. ``fakeram_256x128`` is an empty cell in the GDS, the way's DRC takes it as
+  its LEF pins, and the chip must merge its layout.
+- Timing on a real SRAM model. The SRAM has a typical view only, derated by 10%, and the way's
+  SS and FF views and every timing figure here rest on it.
+- DRC of every window. In r15 the sign-off deck ran on 247 of the top's 1,232 windows and on 55
+  of the way's 272 windows. Markers in rules that stock blocks break too were not judged
+  (65,812 in 13 rules at the top, 12,221 in 9 at the way, 14,010 in 9 at the repair partition).
+- LVS against devices. The kit has no LVS deck, so the layout's metal and vias were traced to
+  the cells' pins and no device was extracted. At the top the partitions were traced to their
+  pins only.
+- Antenna rules, which the kit does not have.
+- Timing at the fast corner with its own wire model. One set of RC rules serves the slow and
+  the fast corner.
+- Insertion delay, skew and tap spread at TT. The clock insertion check runs at SS and FF.
+- The tap spread on fresh global routes of the final database, which the H-tree report shows
+  but does not judge (22.1 ps in r15, over the 20 ps limit). The extracted figures (12.6 ps
+  flat, 12.7 ps on the top alone) and the placement figure (3.6 ps) are within it.
+- Dynamic IR drop and electromigration. The IR runs are static with ideal supplies at the
+  assumed bumps.
+- Glitch power, because the activity comes from a simulation without cell delays.
+- Equivalence in the shift mode. Each netlist was proved equal to the RTL with ``scan_en`` low,
+  and the scan outputs were not compared.
+- Test patterns, fault coverage and a scan chain order file. The chains were shifted through
+  the final netlists in simulation, and nothing more.
+- Thin hold margins at FF, with +1.8 ps in the repair partition, +2.7 ps in the way and +3.9 ps
+  in flat timing (r15).
+- Both resets are timed by their maximum delays alone, with no port budget.
+- The protocol models (``make model``) were not run in r15.
+- Constraints that stand alone. They source the sign-off command's SDC procedures, which are not
+  in the hand-off set.
