@@ -53,6 +53,64 @@ The way and the repair partition are hardened blocks, so their sizes are
 package constants and never parameters of an instance. Slots per bucket
 (``SLOTS``) is 4.
 
+The cell counts above are the estimates that the floorplan started from. The
+measured counts are below: logic cells after synthesis (buffers and ties
+aside, as the sign-off size check counts them), and standard cells with a
+signal pin in the placed and in the final database (fillers, taps and decaps
+aside), from ``make check-targets check-targets-final``.
+
+.. list-table:: Measured size (run r15)
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Flip-flops
+     - Synthesis
+     - Placed
+     - Final
+     - SRAMs
+   * - ``emt_top``
+     - 1
+     - 2,730
+     - 8,122
+     - 11,463
+     - 14,294
+     - 0
+   * - ``emt_way``
+     - 4
+     - 2,765
+     - 8,760
+     - 9,989
+     - 11,869
+     - 8
+   * - ``emt_repair``
+     - 1
+     - 3,272
+     - 8,011
+     - 8,394
+     - 11,750
+     - 0
+   * - whole block
+     -
+     - 17,062
+     - 51,173
+     - 59,813
+     - 73,520
+     - 32
+
+The block is about two thirds of the 112,000 cells estimated as placed, and
+each level under half of its estimate at synthesis. About a third of every
+level's cells are flip-flops, and the logic between them is shallow. The way
+holds its read, compare and response registers, and its parity checks and key
+compares map onto 431 full adders, 657 XOR cells and 1,247 AOI, OAI and
+multiplexer cells. The repair partition is mostly queue entries, registers
+behind 2,216 AOI, OAI and multiplexer cells that select and shift them, and
+its four hashes and the hazard compare are small beside them. The top's
+stations and delay lines are registers with little logic between them. The
+function is complete at four slots, the largest accepted, and no logic is
+added to reach the estimate. Placement adds buffers, and the clock trees and
+hold repair add the rest up to the final counts.
+
 Lookup pipeline
 ---------------
 
