@@ -24,7 +24,7 @@ Levels
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells, final (estimate)
      - SRAMs
    * - ``emt_top``
      - 1
@@ -33,28 +33,28 @@ Levels
        delay line, hit merge, result register, APB slave with synchronizers,
        configuration, error-injection and counter registers, learn port
        stations and credits
-     - 12,000
+     - 14,294 (12,000)
      - 0
    * - ``emt_way``
      - 4
      - request register, SRAM control, read registers, parity check and key
        compare per slot, retry control, write data path, slot merge,
        response register, clear sweep
-     - 20,000
+     - 11,869 (20,000)
      - 8
    * - ``emt_repair``
      - 1
      - learn command queue, repair queue, hazard buffer of 12 writes, write
        sequencer with its own four CRC-16s, completion return
-     - 20,000
+     - 11,750 (20,000)
      - 0
 
 The way and the repair partition are hardened blocks, so their sizes are
 package constants and never parameters of an instance. Slots per bucket
 (``SLOTS``) is 4.
 
-The cell counts above are the estimates that the floorplan started from. The
-measured counts are below: logic cells after synthesis (buffers and ties
+The table gives each level's final cell count with, in brackets, the estimate
+that the floorplan started from. The measured counts in full are below: logic cells after synthesis (buffers and ties
 aside, as the sign-off size check counts them), and standard cells with a
 signal pin in the placed and in the final database (fillers, taps and decaps
 aside), from ``make check-targets check-targets-final``.
