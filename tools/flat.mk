@@ -16,3 +16,10 @@ define flat_session
 FLAT_INPUTS="$(4)" FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(5) FLAT_THREADS=$(FLAT_THREADS) \
   FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) timeout $(FLAT_TIME_LIMIT_S) $(LAYPNR) -exit $(1) > $(6) 2>&1
 endef
+
+# $(call worst_session,LEVEL,MODE,CORNER,ENVIRONMENT,LOG): worst paths of one level, or of the
+# flat design, in one mode and corner
+define worst_session
+env $(4) WORST_LEVEL=$(1) WORST_MODE=$(2) WORST_CORNER=$(3) FLOW_THREADS=$(FLAT_THREADS) \
+  timeout $(FLAT_TIME_LIMIT_S) $(LAYPNR) -exit scripts/worst_paths.tcl > $(5) 2>&1
+endef
