@@ -101,3 +101,62 @@ clock-insertion-fault-missing: scripts/clock_insertion.tcl $(FLAT_SCRIPTS)
 	rm -f $(FLAT_CASES)/missing/inputs
 	! $(call flat_session,scripts/clock_insertion.tcl,func,SS,$(call flat_inputs_with,emt_top,$(FLAT_CASES)/missing/inputs),$(FLAT_CASES)/missing/reports,$(FLAT_CASES)/missing/clock_insertion.log)
 	grep '^FAIL inputs:' $(FLAT_CASES)/missing/clock_insertion.log
+
+# ---------------------------------------------------------------------------
+# WORST PATHS OF THE FINAL DATABASES
+# ---------------------------------------------------------------------------
+# The five worst setup paths at SS and hold paths at FF of each level and of the flat design,
+# in each mode, with the stages that take their time. It is a report and judges nothing, but
+# fails where it cannot open a database or its parasitics or finds no path. The fast corner
+# runs first, so that the slow session can report setup on the hold paths. WORST_RUN names
+# the run of the databases in every report, and their checksums are kept beside them.
+# WORST_PARASITICS_<level> times a level with other parasitics than its own extraction.
+WORST_RUN ?= unnamed
+WORST_DIR := build/worst
+WORST_LEVELS := emt_way emt_repair emt_top
+WORST_MODES := func shift
+WORST_STAGE := 6_final
+worst_parasitics = $(or $(WORST_PARASITICS_$(1)),build/$(1)/$(WORST_STAGE).spef)
+
+.PHONY: worst-paths $(addprefix worst-paths-,$(WORST_LEVELS) flat) worst-paths-fault-missing
+worst-paths: $(addprefix worst-paths-,$(WORST_LEVELS) flat)
+	cat $(addsuffix /summary.txt,$(addprefix $(WORST_DIR)/,$(WORST_LEVELS) flat)) > $(WORST_DIR)/summary.txt
+	cat $(WORST_DIR)/summary.txt
+
+$(addprefix worst-paths-,$(WORST_LEVELS)): worst-paths-%: scripts/worst_paths.tcl
+	mkdir -p $(WORST_DIR)/$*
+	sha256sum build/$*/$(WORST_STAGE).odb $(call worst_parasitics,$*) | sed 's/^/$(WORST_RUN) /' > $(WORST_DIR)/$*/databases.txt
+	status=0; \
+	for mode in $(WORST_MODES); do \
+	  for corner in FF SS; do \
+	    log=$(WORST_DIR)/$*/$${mode}_$$corner.log; \
+	    $(call worst_session,$*,$$mode,$$corner,WORST_RUN=$(WORST_RUN) WORST_REPORTS=$(WORST_DIR)/$* \
+	      WORST_DATABASE=build/$*/$(WORST_STAGE).odb WORST_PARASITICS=$(call worst_parasitics,$*),$$log) \
+	      || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	grep -h -E '^(WORST|FAIL)' $(WORST_DIR)/$*/*.log > $(WORST_DIR)/$*/summary.txt; \
+	exit $$status
+
+worst-paths-flat: flat-inputs scripts/worst_paths.tcl $(FLAT_SCRIPTS)
+	mkdir -p $(WORST_DIR)/flat
+	sha256sum $(foreach level,$(FLAT_LEVELS),build/$(level)/$(FLAT_STAGE_$(level)).odb) | sed 's/^/$(WORST_RUN) /' \
+	  > $(WORST_DIR)/flat/databases.txt
+	status=0; \
+	for mode in $(WORST_MODES); do \
+	  for corner in FF SS; do \
+	    log=$(WORST_DIR)/flat/$${mode}_$$corner.log; \
+	    $(call worst_session,flat,$$mode,$$corner,WORST_RUN=$(WORST_RUN) WORST_REPORTS=$(WORST_DIR)/flat \
+	      WORST_INPUTS="$(FLAT_INPUTS)",$$log) || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	grep -h -E '^(WORST|FAIL)' $(WORST_DIR)/flat/*.log > $(WORST_DIR)/flat/summary.txt; \
+	exit $$status
+
+# SEEN TO FAIL
+# The way's final database with parasitics that are not there must stop the report.
+worst-paths-fault-missing: scripts/worst_paths.tcl
+	mkdir -p $(WORST_DIR)/cases
+	! $(call worst_session,emt_way,func,SS,WORST_RUN=case WORST_REPORTS=$(WORST_DIR)/cases \
+	  WORST_DATABASE=build/emt_way/$(WORST_STAGE).odb WORST_PARASITICS=$(WORST_DIR)/cases/missing.spef,$(WORST_DIR)/cases/missing.log)
+	grep '^FAIL worst paths emt_way func SS: cannot read' $(WORST_DIR)/cases/missing.log
