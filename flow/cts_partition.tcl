@@ -27,6 +27,11 @@ set_wire_rc -clock -layers $clock_wire_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(FLOW_TREE_LIMITS)
 report_cts
 
+# SCAN CHAINS ALONG THE TREE
+# The chains are stitched again so that each link's flops share a leaf buffer where they
+# can. Chain lengths and scan ports stay as the placement's stitch left them.
+source flow/scan_restitch.tcl
+
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the flip-flops' mean clock arrival, which exists only now.
 set ::clock_tree_built 1

@@ -7,9 +7,9 @@ route_clean
 
 # TIMING ON EXTRACTED WIRES
 # The global routes' estimates put the clock late and leave some hold checks a few ps short
-# once the wires are extracted, and detours can break a slew limit. Only those misses are
-# repaired now: a hold margin just under zero pads no check that meets, and these keep what
-# the repair on the global routes gave them. The changed nets are then routed again.
+# once the wires are extracted, and detours can break a slew limit. Hold is repaired again to
+# the full margin, which sign-off must see on the extracted wires. The changed nets are then
+# routed again.
 time_extracted 5_2_route
 report_stage 5_2_route_first
 
@@ -17,7 +17,7 @@ global_route -start_incremental
 remove_fillers
 repair_design_nets
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin -0.1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 filler_placement $fill_cells
 global_connect

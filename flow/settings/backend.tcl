@@ -22,9 +22,10 @@ set sram_feed_delay 30                      ;# the feed buffer and its wires to 
 
 # TIMING REPAIR
 # The port budgets already carry the interface hold need, so the hold margin covers only
-# what flat timing across the levels finds worse inside a block than alone (4 to 6 ps).
+# what flat timing across the levels finds worse inside a block than alone (4 to 6 ps), and
+# the flow's extraction reading hold at FF about 1 ps better than sign-off's.
 set setup_margin 10
-set hold_margin 6
+set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # FILLER

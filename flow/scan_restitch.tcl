@@ -1,0 +1,411 @@
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc is_scan_flop {inst} {
+  string match SDF* [[$inst getMaster] getName]
+}
+
+proc point_of {inst} {
+  set box [$inst getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+proc point_of_port {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+# The clock gate above a leaf buffer, or the root for an ungated leaf
+proc clock_gate_of {inst} {
+  while {![string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return root
+    }
+    set driver [driver_of [$input getNet]]
+    if {$driver eq {}} {
+      return root
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# CHAINS AS STITCHED
+# Each chain is followed from its scan_in port through buffers to the first SI pin, from flop
+# to flop, and through buffers again to its scan_out port. The net on the first SI pin and the
+# load that leads to scan_out are kept, so that the port buffers stay in place.
+proc next_scan_input {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [driver_of_inst $inst]
+        if {$output ne {}} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# The load on a flop's output net that leads to a port, itself a port or a buffer's input
+proc port_load {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [driver_of_inst $inst]
+    if {$output ne {} && [port_load [$output getNet] $port] ne {}} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set scan_chains [llength [get_ports scan_in*]]
+set heads {}
+set tails {}
+set lengths {}
+set chained {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set input [next_scan_input [$port getNet]]
+  lappend heads [$input getNet]
+  set length 0
+  while {$input ne {}} {
+    set flop [$input getInst]
+    lappend chained $flop
+    incr length
+    set output [$flop findITerm QN]
+    set input [next_scan_input [$output getNet]]
+  }
+  set tail [port_load [$output getNet] "scan_out\[$chain\]"]
+  if {$tail eq {}} {
+    error "chain $chain does not reach scan_out\[$chain\]"
+  }
+  lappend tails $tail
+  lappend lengths $length
+}
+set flop_count [llength [lmap inst [$block getInsts] {expr {[is_scan_flop $inst] ? 1 : [continue]}}]]
+if {[llength $chained] != $flop_count} {
+  error "[llength $chained] of $flop_count scan flops are on chains"
+}
+
+# CHAIN STARTS
+# The scan_in budgets leave a narrow window between setup at SS and hold at FF, so each chain
+# starts on the flop nearest its scan_in port, and these flops stay out of the walk along the
+# tree. Each chain ends where its segment ends, which the assignment below brings near scan_out.
+proc nearest_flop {point flops} {
+  set best {}
+  set best_distance inf
+  foreach flop $flops {
+    set gap [distance $point [point_of $flop]]
+    if {$gap < $best_distance} {
+      set best $flop
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+set first_flops {}
+set free $chained
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set flop [nearest_flop [point_of_port [$block findBTerm "scan_in\[$chain\]"]] $free]
+  lappend first_flops $flop
+  set free [lsearch -all -inline -exact -not $free $flop]
+  set fixed([$flop getName]) 1
+}
+
+# ORDER ALONG THE TREE
+# A link between flops of different clock gates loses the common path pessimism credit
+# below the branch point, so at FF it needs a hold buffer, and chains stitched by place make
+# such links often. The tree is therefore walked from the clock port. At each net the flops
+# on it form one group and each buffer or gate below it one more, and the walk takes the
+# group nearest to where it stands next. Inside a group each next flop is the nearest one left.
+proc tree_flops {net} {
+  global subtree_flops fixed
+  set name [$net getName]
+  if {[info exists subtree_flops($name)]} {
+    return $subtree_flops($name)
+  }
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![info exists fixed([$inst getName])]} {
+        lappend flops $inst
+      }
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      set output [driver_of_inst $inst]
+      if {$output ne {}} {
+        lappend flops {*}[tree_flops [$output getNet]]
+      }
+    }
+  }
+  set subtree_flops($name) $flops
+  return $flops
+}
+
+proc centroid {flops} {
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [point_of $flop] fx fy
+    set x [expr {$x + $fx}]
+    set y [expr {$y + $fy}]
+  }
+  list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+proc walk_tree {net} {
+  global tour point fixed
+  set groups {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_scan_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![info exists fixed([$inst getName])]} {
+        lappend own $inst
+      }
+    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      set output [driver_of_inst $inst]
+      if {$output ne {} && [llength [tree_flops [$output getNet]]] > 0} {
+        lappend groups [list net [$output getNet] [centroid [tree_flops [$output getNet]]]]
+      }
+    }
+  }
+  if {[llength $own] > 0} {
+    lappend groups [list flops $own [centroid $own]]
+  }
+
+  while {[llength $groups] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach group $groups {
+      set gap [distance $point [lindex $group 2]]
+      if {$gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    lassign [lindex $groups $best] kind item
+    set groups [lreplace $groups $best $best]
+    if {$kind eq "net"} {
+      walk_tree $item
+      continue
+    }
+    set left $item
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach flop $left {
+        set gap [distance $point [point_of $flop]]
+        if {$gap < $best_distance} {
+          set best $index
+          set best_distance $gap
+        }
+        incr index
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend tour $flop
+      set point [point_of $flop]
+    }
+  }
+}
+
+set tour {}
+set point [point_of_port [$block findBTerm "scan_in\[0\]"]]
+walk_tree [[$block findBTerm clk] getNet]
+if {[llength $tour] != $flop_count - $scan_chains} {
+  error "the clock tree reaches [expr {[llength $tour] + $scan_chains}] of $flop_count scan flops"
+}
+
+# SEGMENTS TO CHAINS
+# The tour is cut into segments of the old chain lengths less their first flops, one segment
+# a chain. Every order of the chains along the tour is tried, each segment in either
+# direction, and the one kept has the shortest total of links from the chains' first flops to
+# their segments and from the segments' ends to the scan_out ports. Only the first link of a
+# chain may then cross clock gate branches.
+set tour_points [lmap flop $tour {point_of $flop}]
+set first_points [lmap flop $first_flops {point_of $flop}]
+set port_points {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend port_points [point_of_port [$block findBTerm "scan_out\[$chain\]"]]
+}
+
+# Cost and direction of a chain's segment from tour index start to end
+proc segment_cost {chain start end} {
+  global tour_points first_points port_points
+  set head [lindex $first_points $chain]
+  set tail [lindex $port_points $chain]
+  set front [lindex $tour_points $start]
+  set back [lindex $tour_points $end]
+  set forward [expr {[distance $head $front] + [distance $back $tail]}]
+  set backward [expr {[distance $head $back] + [distance $front $tail]}]
+  if {$forward <= $backward} {
+    return [list $forward 1]
+  }
+  list $backward -1
+}
+
+# Branch and bound over the order of the chains
+proc assign_segments {start cost order directions} {
+  global lengths scan_chains best_assignment
+  if {$cost >= [lindex $best_assignment 0]} {
+    return
+  }
+  if {[llength $order] == $scan_chains} {
+    set best_assignment [list $cost $order $directions]
+    return
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain in $order} continue
+    set end [expr {$start + [lindex $lengths $chain] - 2}]
+    lassign [segment_cost $chain $start $end] link_cost direction
+    assign_segments [expr {$end + 1}] [expr {$cost + $link_cost}] \
+      [concat $order $chain] [concat $directions $direction]
+  }
+}
+
+set best_assignment {inf {} {}}
+assign_segments 0 0 {} {}
+lassign $best_assignment cost order directions
+set start 0
+foreach chain $order direction $directions {
+  set end [expr {$start + [lindex $lengths $chain] - 2}]
+  set segment [lrange $tour $start $end]
+  if {$direction < 0} {
+    set segment [lreverse $segment]
+  }
+  set segments($chain) $segment
+  set start [expr {$end + 1}]
+}
+
+# STITCH AGAIN
+# A chain that would end on a synchronizer's first stage ends on the last flop before it
+# instead. SI pins are joined straight to the QN net of the flop before them, and buffers
+# that then drive nothing go.
+set loose {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in_point [point_of_port [$block findBTerm "scan_in\[$chain\]"]]
+  set scan_out_point [point_of_port [$block findBTerm "scan_out\[$chain\]"]]
+  set members [concat [lindex $first_flops $chain] $segments($chain)]
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [regexp $sync_first_stage_pattern [[lindex $members $last] getName]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    error "chain $chain holds only first stages of synchronizers"
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+  set previous [lindex $heads $chain]
+  set same_leaf 0
+  set across 0
+  set before {}
+  foreach flop $members {
+    set input [$flop findITerm SI]
+    set old [$input getNet]
+    if {$old ne "NULL" && $old ne $previous} {
+      set driver [driver_of $old]
+      if {$driver ne {} && ![is_scan_flop [$driver getInst]]} {
+        lappend loose [[$driver getInst] getName]
+      }
+      $input disconnect
+    }
+    if {$old ne $previous} {
+      $input connect $previous
+    }
+    if {$before ne {}} {
+      set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+      set leaf_before [[driver_of [[$before findITerm CLK] getNet]] getInst]
+      if {$leaf eq $leaf_before} {
+        incr same_leaf
+      }
+      if {[clock_gate_of $leaf] ne [clock_gate_of $leaf_before]} {
+        incr across
+      }
+    }
+    set before $flop
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_[$flop getId]_QN"]
+      $output connect $previous
+    }
+  }
+
+  set tail [lindex $tails $chain]
+  set old [$tail getNet]
+  if {$old ne $previous} {
+    $tail disconnect
+    $tail connect $previous
+  }
+  puts [format "SCAN chain %d (tree): %d flops, %d links on one leaf buffer, %d across clock gate branches, ends %.1f and %.1f um from the ports" \
+    $chain [llength $members] $same_leaf $across \
+    [ord::dbu_to_microns [distance $scan_in_point [point_of [lindex $members 0]]]] \
+    [ord::dbu_to_microns [distance [point_of [lindex $members end]] $scan_out_point]]]
+}
+
+while {[llength $loose] > 0} {
+  set inst [$block findInst [lindex $loose 0]]
+  set loose [lrange $loose 1 end]
+  if {$inst eq "NULL"} continue
+  set output [driver_of_inst $inst]
+  if {$output eq {}} continue
+  set net [$output getNet]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne {} && ![is_scan_flop [$driver getInst]]} {
+        lappend loose [[$driver getInst] getName]
+      }
+    }
+  }
+  puts "SCAN removed [$inst getName], which drove only a scan input"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
