@@ -80,12 +80,12 @@ set way_taps [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "emt_way"} continue
   get_property [get_pins [$inst getName]/clk] arrival_max_rise
 }]
-set way_mean [expr {[tcl::mathop::+ {*}$way_taps] / [llength $way_taps] + $way_depth}]
+set top_target [expr {[tcl::mathop::+ {*}$way_taps] / [llength $way_taps] + $way_depth + $top_line_offset}]
 set root [$block findInst clock_top_root]
 set root_net [[$root findITerm Y] getNet]
 set top_mean [top_flop_mean]
 set line 0
-while {$top_mean < $way_mean - $delay_line_step / 2} {
+while {$top_mean < $top_target - $delay_line_step / 2} {
   set before $top_mean
   set name clock_top_delay$line
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $top_root_buffer] $name]
@@ -104,7 +104,7 @@ while {$top_mean < $way_mean - $delay_line_step / 2} {
   incr line
   estimate_parasitics -placement
   set top_mean [top_flop_mean]
-  if {abs($top_mean - $way_mean) > abs($before - $way_mean)} {
+  if {abs($top_mean - $top_target) > abs($before - $top_target)} {
     unset_dont_touch [get_cells $name]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -123,8 +123,8 @@ while {$top_mean < $way_mean - $delay_line_step / 2} {
 for {set index 0} {$index < $line} {incr index} {
   set_dont_touch [get_cells clock_top_delay$index]
 }
-puts [format "CTS top delay line: %d buffers, top flip-flops at %.1f ps, ways' at %.1f ps (tree %.1f ps below the taps)" \
-  $line $top_mean $way_mean $way_depth]
+puts [format "CTS top delay line: %d buffers, top flip-flops at %.1f ps, aimed at %.1f ps (ways' tree %.1f ps below the taps, offset %.1f ps)" \
+  $line $top_mean $top_target $way_depth $top_line_offset]
 
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean clock arrival at the registers, which exists only

@@ -28,6 +28,13 @@ set top_root_buffer BUFx16f_ASAP7_75t_L
 set delay_line_buffer BUFx4f_ASAP7_75t_L
 set delay_line_step 10.0                    ;# ps at SS, no line for less
 
+# The top's line is sized on placement estimates against each way's final report, and both
+# leave the top early in flat timing: a way's tree runs about 12 ps deeper in the block,
+# where the tap driver feeds its clock pin, than alone, and the top's own tree comes out
+# about 10 ps faster on extracted wires than estimated. In runs r15 and r16 the top's
+# flip-flops ended 13 and 21 ps ahead of the ways' mean, so the line aims this far behind it.
+set top_line_offset 20.0                    ;# ps at SS
+
 # Mean clock arrival in ps at SS at the flip-flops of a partition, from its clock pin, as
 # its final timing reports it
 proc tree_depth {master} {
