@@ -17,7 +17,8 @@ Files
      - Contents
    * - ``tb/emt_ref_pkg.sv``
      - Reference model: hash, parity, the table of 4 ways by 256 buckets by 4 slots with the state of
-       both copies of every slot, learn writes in command order, and the fill test.
+       both copies of every slot, learn writes in command order, the check of the SRAM contents, and
+       the fill test.
    * - ``tb/emt_bench_pkg.sv``
      - The bench object: drivers, monitors, the learn engine, the APB master and the runs.
    * - ``tb/emt_bench_if.sv``
@@ -26,7 +27,8 @@ Files
      - Clocks, the design instance and the start of the selected run.
    * - ``tb/fakeram_256x128.sv``
      - SRAM model with the kit's ports: registered read of the old word, and a write that replaces
-       the word. The read data goes unknown when ``ce_in`` is low, as in the kit's model.
+       the word. The read data goes unknown when ``ce_in`` is low, as in the kit's model. The
+       bench turns on a record of every write, with the way and SRAM taken from the instance name.
    * - ``tb/bench.f``
      - The bench files, to follow the RTL files.
 
@@ -54,6 +56,34 @@ Each result is checked against the shortest prefix in that window that gives the
 and uncorrectable flag, which keeps the most freedom for later lookups. The error counts of a
 lookup are bounded over every matching prefix, and the counters are checked against these bounds.
 
+SRAM contents
+-------------
+
+The bench also checks every word that any write puts into an SRAM against the word that the
+interface specification says that write stores, key, index, valid bit, version and parity
+included. The SRAM model records each write with its way, SRAM number, address and word, and the
+bench takes the records in every cycle.
+
+- A learn write is known from its command when the command is accepted, in command order within
+  each way. Its word must reach both copies of its slot, with parity bit 124 flipped in each copy
+  that the injection of that write names.
+- A write-back is only known when it lands. It must rewrite a slot that has exactly one copy
+  failing parity, in both copies, with the word of the copy that passes.
+- Both copies of a way must take the same writes in the same order.
+- From the fall of ``rst_n`` until ``lkp_ready`` rises any word may be written. When
+  ``lkp_ready`` rises, every address of all 32 SRAMs must hold an empty word (valid low, correct
+  parity) written since ``rst_n`` fell.
+- At every quiet point each accepted learn write must have reached both copies, and the contents of
+  all 32 SRAMs must equal the model's table. A slot written since the core reset holds its word in
+  both copies, with bit 124 flipped in a copy that the model has as bad (either word where a lookup
+  may have asked for its repair). Any other slot holds an empty word. At the end of a run every
+  write-back must also have reached both copies.
+- Every SRAM must have exactly one model instance whose name gives its way and number.
+
+A write that fits none of these rules fails the run with its place, the word written and the word
+expected. The order of the sweep, which copy is written first, and the key, index and version of an
+empty word are free, so the check takes any.
+
 Checks in every run
 -------------------
 
@@ -74,6 +104,7 @@ Checks in every run
 - Core registers read back as the model holds them, and counters at quiet points lie within the
   model's bounds. Written, dropped and lost repair requests add up to the requests that the model
   says were raised.
+- Every SRAM write, and the SRAM contents at quiet points, as described under "SRAM contents".
 
 Runs
 ----
@@ -239,7 +270,15 @@ models found. The bench covers them as follows.
      - ``repair``
      - 7, 8 and 9 requests, with the commands accepted 0 to 8 cycles after the last lookup, the
        first of them rewriting the last key's slot with a new index. The last request is dropped by
-       the hazard match, by its age or by both, and the old index must never return.
+       the hazard match, by its age or by both, and the old index must never return. Eleven more
+       trials start the commands 0 to 4 cycles before the last lookup, so that the rewrite is the
+       first write after it and has left the hazard buffer when the last request is decided. In
+       seven a younger request is looked up 32 to 56 cycles after the last one and arrives while
+       the last request waits in a middle entry of the queue. In four a later command rewrites the
+       slot of the request just ahead of the last one, which the hazard match then drops between
+       two writes, so that the last request reaches the head 13 writes after its lookup with no
+       write before its decision. Only an age counted from the request's own lookup, and raised
+       by every write, drops it, and a write-back of the old word fails the SRAM check at once.
    * - ``lookup_after_write_retry``
      - ``repair``
      - In each way, lookups of K every cycle from 5 cycles before the insert's acceptance to 20
@@ -266,11 +305,15 @@ Where the specification left a choice, the bench takes the following readings.
 - A transfer is "accepted in a cycle" at the edge that samples valid and ready high, and a completion
   is "presented in a cycle" at the edge that samples ``lrn_cpl_valid`` high. A lookup and a
   completion sampled at the same edge count as the lookup accepted in the completion's cycle.
-- A write-back never changes what a lookup returns, so its timing is only seen in the counters.
+- A write-back never changes what a lookup returns, so its timing is only seen in the counters and
+  in the SRAM check.
 - The scrub count starts at the first lookup accepted after the sweep. Lookups accepted in the six
   edges after ``rst_n`` falls are discarded, and results and completions there are not checked.
 - ``INJECT`` is only written while no learn command is outstanding or offered, so the learn write
-  that takes it is known.
+  that takes it is known. The one exception is the both-resets run, which writes ``INJECT`` as the
+  register under test with learn traffic running, just before the resets. Learn writes issued from
+  the start of that access until the core reset may carry the old or the new injection, so the SRAM
+  check does not check parity bit 124 of those words.
 - An APB access is captured at the first edge that samples ``apb_psel`` and ``apb_penable`` high. A
   reset that falls before the third edge after that must leave the register unchanged; a later one
   may leave either value. The bench master leaves the bus at once when ``apb_presetn`` falls, and
@@ -304,22 +347,36 @@ Status
 Every run passes in Verilator through the sign-off command's bench check
 (``signoff run signoff/emt_top.toml --only bench,coverage``), and in the four-state simulator.
 Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13 cycles, and
-the fill reaches 3,461 entries. In two such checks the twelve runs took 8.6 s and 11.5 s of
-simulation together, and the bench check about 30 s with the build. Coverage reaches 100% of lines
-and 99.6% of branches. From RTL freeze on, CI runs the coverage check beside the bench and mutant
-checks, and the whole sign-off runs of every level passed it (run r14).
+the fill reaches 3,461 entries. Coverage reaches 100% of lines and 99.6% of branches. From RTL
+freeze on, CI runs the coverage check beside the bench and mutant checks, and the whole sign-off
+runs of every level passed it (run r14).
 
-The mutant check (``--only mutants``) catches 30 of 30 mutants and 20 of 20 in control logic in its default draw, and
-27 of 30 and 20 of 20 in the draw with ``--seed 2``. With the reserved-command, merge, exact-turn and
-drop-arrival cases and the wider deep-queue sweep, the twelve runs took 7.9 s of simulation together
-and the bench check 25 s with the build. In those runs the repair partition's own draw catches 27 of 30,
-the top's draw passes both bars with every mutant caught, proved equivalent or set aside, and the
-way's draw catches 29 of 30 (the same survivors as before). The three left in the repair
-partition's draw are listed under "Not covered". The three left in the second draw cannot be
-seen at any port. One stops the request fields of a way's request station from being reset, and
-those fields are only read together with the station's valid bit, which is reset. The other two
-leave the clock gate of the issue stage's context and tag open in every cycle, and those values are
-only used with a lookup's valid bit or a repair request.
+With the SRAM check and the window-edge trials that start the commands before the last lookup, the
+twelve runs took 9.9 s of simulation together in that check and the bench check 47 s with the
+build, on a machine shared with other runs. Run one after another on that machine, twice in turn
+with the bench before these additions, they took 10.4 s and 12.3 s of processor time against
+8.6 s and 10.4 s. The SRAM check acts in every run that writes. In the repair run, for example, it
+checks 1,969 learn writes, 838 write-backs and the sweep of 8,192 words. The sign-off command's
+gate-level check was not run with this bench. Built the same way by hand on the final netlists of
+the way and of the top from the last full sign-off run, from random and all-ones starts, the
+repair, workload and reset runs pass, and every SRAM model finds its way and number in the
+netlist's instance names.
+
+The mutant checks were run on this bench with ``--only bench,mutants`` on the configuration of
+each level (for example ``signoff run signoff/emt_repair.toml --only bench,mutants``). The repair
+partition's draw catches 29 of 30, and 17 of 20 in control logic (before, 27 of 30). The way's draw
+catches 29 of 30, and 18 of 20 in control logic, with the same survivors as before. The top's draw
+catches 30 of 30 and 20 of 20. Equivalent and set-aside mutants are redrawn. The SRAM check catches
+the stored version's bit 1 stuck at 1 at the first learn write of every run that writes. Three
+repair queue faults let a stale write-back through: an age in entry 3 taken from the newest
+arrival, an age in entry 4 taken from any arrival, and an age in entry 3 that a learn write does
+not raise. The window-edge trials catch all three, by the write-back of an old word into a
+rewritten slot, and the first also fails the workload run. The survivors are explained under "Not
+covered". The top's draw with ``--seed 2`` still catches 27 of 30 and 20 of 20. Its three
+survivors cannot be seen at any port. One stops the request fields of a way's request station from
+being reset, and those fields are only read together with the station's valid bit, which is reset.
+The other two leave the clock gate of the issue stage's context and tag open in every cycle, and
+those values are only used with a lookup's valid bit or a repair request.
 
 The ports are driven from copies that the testbench module takes at each falling edge of ``clk``.
 The sequences write the port signals through a virtual interface, and Verilator does not evaluate
@@ -333,6 +390,12 @@ The bench was also run against a behavioural model of the block, and deliberate 
 write-backs always ahead of learn writes, with no hazard match, or with no age limit each fail the
 repair run. The turn fault also fails the completion-gap check when that case runs first, and
 the age fault fails the aged-out case.
+
+The new check was seen to fail on bad inputs. A copy of the RTL whose learn writes store the
+version with bit 1 set fails every run that writes (eleven of the twelve) at the first learn
+write, with the place, the word written and the word expected. Copies with a sweep that stops one
+address short, with injection on write-backs, with the primary's injection taken from the mirror
+bit, and with no hazard match each fail the SRAM check as well.
 
 Not covered
 -----------
@@ -348,21 +411,65 @@ Not covered
   request required to be written back.
 - Writes to the read-only ``ID`` and ``STATUS``, which the specification does not define.
 - Counter wrap at 32 bits.
-- The stored version. A write stores the version that it carries, with parity formed over the
-  stored word, and no lookup compares it. A write-back carries the word that it read, version
-  included, so a version bit stuck in the write path changes no result, error flag or counter.
-- A request's age taken from the newest arrival while it waits in a middle entry and a learn write
-  goes out. The newest arrival is never older, and under the turn rule a request leaves each entry
-  after at most one learn write, so the age is understated by at most the writes between the two
-  lookups. Only a request right at the 12-write edge would change, and the ports fix no exact
-  outcome there. A window-edge variant with a younger request looked up 8 to 24 cycles behind the
-  target was tried against a copy of the RTL with this fault and passed, so it was not kept.
-- A request's age in the tail entry of the repair queue reaching the limit. A request can only
-  stay in the tail entry until the next head leaves, which under the turn rule is at most one
-  learn write, so its age there stays far below 12 writes.
 - The saturation of a request's age. Along the repair queue the ages never rise from head to tail,
   so the head is the first to reach the limit and is dropped before the next write. An age that
   wraps past the limit therefore changes nothing at the ports, as the protocol models also found.
-  A copy of the RTL without saturation passes every run.
+  A copy of the RTL without saturation passes every run, and no age in it passes 13.
 - Reset values of registers that are only read together with a valid bit (a way's request fields,
   the issue stage's context and tag). No port shows them.
+
+The mutants that survive the draws above change no port and no SRAM word, for the reasons below. A
+copy of the RTL with each change passes every run.
+
+- Bit 7 of the clear sweep's address inverted at its register (way, survivor 9). The address then
+  runs 0x80, 0x01, 0x82, 0x03 and so on, and from the 129th step 0x00, 0x81, 0x02, so the sweep
+  still writes each of the 256 addresses once and ends after the same 256 cycles. Lookups and learn
+  commands wait until it ends and it leaves the same words, so only the order of the sweep changes,
+  which the specification leaves free. This logic does serve a function.
+- The reset of the way's lookup flag of cycle 8, ``lookup_c8`` (way, survivor 95). The flag takes
+  the flag of cycle 7 at every edge, which is reset, so it is low from the second edge of the way's
+  reset on, with or without its own reset. The way's reset follows ``rst_n``, which stays low for at
+  least 32 cycles.
+- The way's ``rsp_valid`` stuck high (way, survivor 98). The top reads it only as the enable of the
+  clock gates in the way's response station, for the lookup fields and, with ``rsp_repair_valid``,
+  for the repair fields. The hit merge takes the station's fields only in the cycle that the context
+  delay line marks, the cycle after ``rsp_valid``. A way sets ``rsp_repair_valid`` only with
+  ``rsp_valid``, because every slot error flag comes from a lookup's flags. With ``rsp_valid`` high
+  the station also loads in the other cycles, and nothing reads those fields.
+- The limit on a request's age when it arrives in the repair queue (repair, survivor 96,
+  ``arrive_distance > 12`` stuck at 0). A request enters the queue 12 edges after its lookup is
+  issued, and the lookup's tag counts every write sent two edges or more before the issue. Writes
+  are at least 8 cycles apart, so at most 2 writes fall in the 14 edges between, and the distance on
+  arrival never exceeds 2 (2 is the largest seen in the twelve runs).
+- The age of a request in the last queue entry, entry 7 (repair, survivors 22 and 97). A request
+  enters entry 7 only on arrival, with an age of at most 2. Entries 0 to 6 are then valid, and after
+  a learn write the sequencer's next slot writes back the head, unless the head was dropped before,
+  so at most one learn write is sent between two pops, and a pop moves the request to entry 6. Its
+  age in entry 7 therefore never exceeds 3 (the largest seen is 3), and neither the compare with the
+  stale value 13 in its ageing nor the compare with 12 that survivor 22 makes of it is ever true.
+  After a pop entry 7 is always empty, because an arrival at a full queue is lost even when the head
+  leaves, so the age that entry 7 forms in a cycle with a pop (survivor 97) is never used.
+- The sequencer's write fields between writes (repair, survivor 105). With the learn-write condition
+  stuck high for ``wr_index``, the index follows the command register in cycles without a write. The
+  issue stage, the configuration registers and the hazard buffer read the ``wr_`` fields only
+  together with ``wr_valid``, in the cycle after a write is sent, when both hold that write's
+  fields.
+
+Logic that serves no function
+-----------------------------
+
+The arguments above show logic that can never change an outcome. We propose the following RTL
+changes for after release 1.0. None is made now, because the RTL is frozen.
+
+- Way pipeline: take ``lookup_c8`` out of the reset branch. The same holds for the flags of cycles 4
+  to 7, which each follow a reset flag. The interface specification's statement under "Clocks and
+  resets" that every register is reset synchronously would then name these flags as an exception.
+- Way: remove ``rsp_valid`` and its register in the merge. The response station's gate for the
+  lookup fields can take the context delay line's mark of cycle 9, one stage before
+  ``lookup_valid``, and its gate for the repair fields ``rsp_repair_valid`` alone.
+- Repair queue: drop the compares with 12 from ``arrive_age`` and ``arrive_age_after``, which become
+  the 4-bit distances.
+- Repair queue: let entry 7 age by a plain increment, without the cases of a pop. By the saturation
+  entry above, the saturation could leave the other entries too.
+- Write sequencer: load the learn fields into the write registers whenever no write-back is sent
+  (``else`` in place of ``else if (learn_write)``).

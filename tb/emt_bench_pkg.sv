@@ -68,6 +68,7 @@ package emt_bench_pkg;
     real period_ns = 0.943;
     real apb_period_ns = 4.0;
     emt_model model;
+    emt_memory memory;
     string test_name = "";
     int errors = 0;
     longint first_error_cycle = 0;
@@ -155,6 +156,7 @@ package emt_bench_pkg;
     function new(virtual emt_bench_if bench_if);
       vif = bench_if;
       model = new();
+      memory = new();
     endfunction
 
     // SAMPLING AND DRIVING
@@ -224,7 +226,32 @@ package emt_bench_pkg;
       $display("BENCH FAIL %s %0.3f ns cycle %0d: %s", test_name, $realtime, cycle, text);
     endfunction
 
+    // SRAM WRITES
+    // Takes the writes that the SRAM models recorded since the last call, in order.
+    function automatic void take_writes();
+      while (emt_sram_record::writes.size() > 0) begin
+        emt_sram_record::write_t write;
+        write = emt_sram_record::writes.pop_front();
+        memory.write(write.number, write.address, write.word, write.whole);
+      end
+      report_memory();
+    endfunction
+
+    function automatic void report_memory();
+      while (memory.problems.size() > 0) begin
+        fail(memory.problems.pop_front());
+      end
+    endfunction
+
     task automatic finish_run();
+      if (phase == RUNNING && errors == 0) begin
+        take_writes();
+        model.commit_all();
+        memory.settled(model.base, 1'b1);
+        report_memory();
+      end
+      $display("SRAM writes checked: %0d learn writes, %0d write-backs, %0d empty words after core resets",
+               memory.learn_writes, memory.write_backs, memory.empty_words);
       if (windows_seen) begin
         $display("FIGURE lookups_per_8_cycles %0d", min_per8);
       end
@@ -296,6 +323,8 @@ package emt_bench_pkg;
     task automatic watch_reset_fall();
       forever begin
         @(negedge vif.rst_n);
+        take_writes();
+        memory.reset_fall();
         fall_cycle = cycle;
         fall_time = $realtime;
         phase = RESETTING;
@@ -324,6 +353,7 @@ package emt_bench_pkg;
         @(posedge vif.clk);
         cycle++;
         since_fall = cycle - fall_cycle;
+        take_writes();
 
         // OUTPUT RULES
         if (outputs_checked) begin
@@ -364,6 +394,8 @@ package emt_bench_pkg;
             end
             phase = RUNNING;
             running_time = $realtime;
+            memory.sweep_done();
+            report_memory();
           end
         end
 
@@ -479,6 +511,7 @@ package emt_bench_pkg;
               for (int i = 0; i < command.writes; i++) begin
                 command.write[i].bucket = model.bucket(command.write[i].way, command.write[i].key);
                 model.accept(command.write[i]);
+                memory.learn(model.pending[$]);
               end
               if (model.inject_continuous == 1'b0) begin
                 reg_value[5] = {29'h0, model.inject_continuous, model.inject_bits};
@@ -1001,6 +1034,10 @@ package emt_bench_pkg;
         enable_write_cycle = cycle;
       end
       old_value = (number >= 0) ? reg_value[number] : 32'h0;
+      // Learn writes that may issue during this access take the old or the new injection.
+      if (number == 5 && (learn_traffic || outstanding.size() > 0 || (commands.size() > 0 && !learn_pause))) begin
+        memory.inject_free = 1'b1;
+      end
       apb_access(1'b1, address, data, ignored, status, waits, capture);
       if (core_resets != resets) begin
         return;
@@ -1240,6 +1277,11 @@ package emt_bench_pkg;
       wait_lookups_done();
       wait_cycles(drain);
       model.commit_all();
+      if (phase == RUNNING) begin
+        take_writes();
+        memory.settled(model.base, 1'b0);
+        report_memory();
+      end
     endtask
 
     task automatic set_inject(logic [2:0] value);
@@ -1249,6 +1291,7 @@ package emt_bench_pkg;
         @(monitor_done);
       end
       expect_write(ADDR_INJECT, {29'h0, value}, APB_OKAY);
+      memory.inject_free = 1'b0;
       learn_pause = 1'b0;
     endtask
 
@@ -2564,49 +2607,99 @@ package emt_bench_pkg;
     // between the last lookup and its decision then lies around 12 and 13, and the rewrite sits
     // at either end of the buffered writes or has just left it, so the last request must be
     // dropped by the hazard match or by its age. Its old word must never come back.
+    //
+    // Further trials start the commands 0 to 4 cycles before the last lookup, so that the rewrite
+    // is the first write after it and has left the buffer when the last request is decided. In
+    // seven of them a younger request is looked up 32 to 56 cycles after the last one and
+    // arrives while the last request waits in a middle entry of the queue. In four a later
+    // command rewrites the slot of the request just ahead of the last one, which is then dropped
+    // by the hazard match between two writes, so that the last request reaches the head 13
+    // writes after its lookup and no write comes before its decision. Only an age counted from
+    // its own lookup, and raised by every write, drops it.
     task automatic window_edge();
-      longint delta [COUNTERS];
       for (int requests = 7; requests <= 9; requests++) begin
         for (int offset = 0; offset <= 8; offset++) begin
-          key_t keys [$];
-          int ways [$];
-          int way;
-          int slot;
-          logic [7:0] bucket;
-          string name;
-          name = $sformatf("window edge, %0d requests, commands %0d cycles after", requests, offset);
-          clear_reservations();
-          for (int i = 0; i < requests; i++) begin
-            keys.push_back(fresh_key());
-            ways.push_back(-1);
-          end
-          insert_bad(keys, ways);
-          quiet(40);
-          read_counters(delta);
-          learn_pause = 1'b1;
-          void'(locate(keys[requests - 1], way, bucket, slot));
-          void'(plan_insert(keys[requests - 1], random_index(), way, slot));
-          for (int i = 0; i < 15; i++) begin
-            void'(plan_insert(fresh_key(), random_index()));
-          end
-          foreach (keys[i]) begin
-            push_lookup(keys[i]);
-          end
-          wait_cycles(requests - 1 + offset);
-          learn_pause = 1'b0;
-          wait_learn_idle();
-          for (int i = 0; i < 4; i++) begin
-            push_lookup(keys[requests - 1]);
-          end
-          quiet(60);
-          expect_counters(name, requests, 0, 0, -1, -1, (requests <= 8) ? 0 : -1, delta);
-          if (delta[REPAIR_WRITTEN] + delta[REPAIR_DROPPED] + delta[REPAIR_LOST] != requests) begin
-            fail($sformatf("%s: %0d written, %0d dropped and %0d lost of %0d", name, delta[REPAIR_WRITTEN],
-                           delta[REPAIR_DROPPED], delta[REPAIR_LOST], requests));
-          end
+          edge_trial(requests, offset, -1);
         end
       end
+      for (int delay = 32; delay <= 44; delay += 4) begin
+        edge_trial(8, -2, delay);
+      end
+      for (int delay = 48; delay <= 56; delay += 4) begin
+        edge_trial(9, -2, delay);
+      end
+      edge_trial(8, -4, -1, 6, 5);
+      edge_trial(8, -2, -1, 7, 5);
+      edge_trial(8, 0, -1, 8, 5);
+      edge_trial(9, -2, -1, 4, 1);
       settle("window edge");
+    endtask
+
+    // younger: cycles from the last lookup to that of a younger request, or -1 for none
+    // commands: learn commands after the rewrite, besides a second rewrite
+    // ahead: the command before which the slot of the request ahead of the last one is
+    // rewritten, or -1 for none
+    task automatic edge_trial(int requests, int offset, int younger, int commands = 15, int ahead = -1);
+      longint delta [COUNTERS];
+      key_t keys [$];
+      int ways [$];
+      key_t extra;
+      int raised;
+      int way;
+      int slot;
+      logic [7:0] bucket;
+      string name;
+      name = $sformatf("window edge, %0d requests, commands %0d cycles after", requests, offset);
+      if (offset < 0) begin
+        name = $sformatf("window edge, %0d requests, commands %0d cycles before", requests, -offset);
+      end
+      if (younger >= 0) begin
+        name = $sformatf("%s, a younger request %0d cycles after", name, younger);
+      end
+      if (ahead >= 0) begin
+        name = $sformatf("%s, %0d commands, the request ahead rewritten before command %0d", name, commands, ahead);
+      end
+      raised = (younger >= 0) ? requests + 1 : requests;
+      clear_reservations();
+      for (int i = 0; i < raised; i++) begin
+        keys.push_back(fresh_key());
+        ways.push_back(-1);
+      end
+      insert_bad(keys, ways);
+      if (younger >= 0) begin
+        extra = keys.pop_back();
+      end
+      quiet(40);
+      read_counters(delta);
+      learn_pause = 1'b1;
+      void'(locate(keys[requests - 1], way, bucket, slot));
+      void'(plan_insert(keys[requests - 1], random_index(), way, slot));
+      for (int i = 0; i < commands; i++) begin
+        if (i == ahead) begin
+          void'(locate(keys[requests - 2], way, bucket, slot));
+          void'(plan_insert(keys[requests - 2], random_index(), way, slot));
+        end
+        void'(plan_insert(fresh_key(), random_index()));
+      end
+      foreach (keys[i]) begin
+        push_lookup(keys[i]);
+      end
+      wait_cycles(requests - 1 + offset);
+      learn_pause = 1'b0;
+      if (younger >= 0) begin
+        wait_cycles(younger - offset);
+        push_lookup(extra);
+      end
+      wait_learn_idle();
+      for (int i = 0; i < 4; i++) begin
+        push_lookup(keys[requests - 1]);
+      end
+      quiet(60);
+      expect_counters(name, raised, 0, 0, -1, -1, (raised <= 8) ? 0 : -1, delta);
+      if (delta[REPAIR_WRITTEN] + delta[REPAIR_DROPPED] + delta[REPAIR_LOST] != raised) begin
+        fail($sformatf("%s: %0d written, %0d dropped and %0d lost of %0d", name, delta[REPAIR_WRITTEN],
+                       delta[REPAIR_DROPPED], delta[REPAIR_LOST], raised));
+      end
     endtask
 
     // LEARN WRITES AND WRITE-BACKS IN TURN
@@ -3014,6 +3107,7 @@ package emt_bench_pkg;
       void'($value$plusargs("apb_ns=%f", apb_period_ns));
       void'($value$plusargs("trace=%d", trace));
       reset_bench_state();
+      emt_sram_record::enabled = 1'b1;
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));

@@ -61,6 +61,7 @@ package emt_ref_pkg;
     logic [2:0] version;
     health_t health;
     bit unsure;
+    bit written;             // written since the core reset
   } slot_t;
 
   typedef struct {
@@ -113,6 +114,7 @@ package emt_ref_pkg;
       empty.version = '0;
       empty.health = CLEAN;
       empty.unsure = 1'b0;
+      empty.written = 1'b0;
       foreach (slots[w, b, s]) begin
         slots[w][b][s] = empty;
       end
@@ -126,6 +128,7 @@ package emt_ref_pkg;
       word.version = write.version;
       word.health = health_of(write.inject);
       word.unsure = write.unsure && word.health != BOTH_BAD;
+      word.written = 1'b1;
       slots[write.way][write.bucket][write.slot] = word;
     endfunction
 
@@ -398,6 +401,381 @@ package emt_ref_pkg;
         end
       end
       return count;
+    endfunction
+  endclass
+
+  // SRAM CONTENTS
+  // Every write that the SRAM models record is checked against the word that the interface
+  // specification says it stores. Learn writes are known from their commands, in command
+  // order within each way, with the injected parity flips. A write-back is known only when it
+  // lands, and must rewrite a slot that has exactly one copy failing parity with the word of
+  // the other copy. Both copies of a way must take the same writes in the same order. After a
+  // core reset every address of every SRAM must take an empty word (valid low, parity right)
+  // before lkp_ready rises, in any order.
+  localparam int SRAMS = WAYS * 2 * SLOTS;
+
+  typedef struct {
+    bit learn;
+    bit parity_free;             // taken while inject_free was set
+    int slot;
+    logic [7:0] bucket;
+    logic [127:0] primary;
+    logic [127:0] mirror;
+  } issued_t;
+
+  localparam logic [127:0] INJECTED_BIT = {4'b0001, 124'h0};
+
+  class emt_memory;
+    logic [127:0] contents [SRAMS][BUCKETS];
+    bit cleared [SRAMS][BUCKETS];                  // an empty word since the core reset fell
+    bit clearing;                                  // from the fall of rst_n until lkp_ready rises
+    bit enrolled;
+    bit inject_free;                               // INJECT written while learn writes may issue
+    logic [127:0] copies [WAYS][BUCKETS][SLOTS][2];  // each copy's word after the writes issued so far
+    issued_t writes [WAYS][$];                     // issue order, until both copies have taken them
+    int taken [WAYS][2];                           // writes of the list taken by each copy
+    string problems [$];
+    longint learn_writes;
+    longint write_backs;
+    longint empty_words;
+    logic [123:0] group_mask [4];
+
+    function new();
+      for (int g = 0; g < 4; g++) begin
+        group_mask[g] = '0;
+        for (int i = g; i < 124; i += 4) begin
+          group_mask[g][i] = 1'b1;
+        end
+      end
+      enrolled = 1'b0;
+      learn_writes = 0;
+      write_backs = 0;
+      empty_words = 0;
+      foreach (contents[n, a]) begin
+        contents[n][a] = 'x;
+      end
+      reset_fall();
+    endfunction
+
+    // WORDS
+    function automatic bit parity_ok(logic [127:0] word);
+      logic [3:0] groups;
+      for (int g = 0; g < 4; g++) begin
+        groups[g] = ^(word[123:0] & group_mask[g]);
+      end
+      return groups === word[127:124];
+    endfunction
+
+    function automatic logic [127:0] good_word(logic [123:0] entry);
+      logic [3:0] groups;
+      for (int g = 0; g < 4; g++) begin
+        groups[g] = ^(entry & group_mask[g]);
+      end
+      return {groups, entry};
+    endfunction
+
+    function automatic string describe(logic [127:0] word);
+      return $sformatf("key %h index %h valid %b version %0d parity %b", word[103:0], word[119:104], word[120],
+                       word[123:121], word[127:124]);
+    endfunction
+
+    function automatic string kind(issued_t item);
+      if (item.learn) begin
+        return "learn write";
+      end
+      return "write-back";
+    endfunction
+
+    function automatic string place(int number, logic [7:0] address);
+      string copy;
+      copy = "primary";
+      if (number % 2 == 1) begin
+        copy = "mirror";
+      end
+      return $sformatf("way %0d %s SRAM %0d address %h", number / 8, copy, number % 8, address);
+    endfunction
+
+    // CORE RESET AND SWEEP
+    function void reset_fall();
+      clearing = 1'b1;
+      inject_free = 1'b0;
+      foreach (cleared[n, a]) begin
+        cleared[n][a] = 1'b0;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        writes[w].delete();
+        taken[w][0] = 0;
+        taken[w][1] = 0;
+      end
+    endfunction
+
+    // Called when lkp_ready rises: every word must have been cleared since the reset fell.
+    function void sweep_done();
+      int missing;
+      int first;
+      if (!enrolled) begin
+        check_enrolment();
+      end
+      missing = 0;
+      first = -1;
+      foreach (cleared[n, a]) begin
+        if (!cleared[n][a]) begin
+          if (missing == 0) begin
+            first = n * BUCKETS + a;
+          end
+          missing++;
+        end
+      end
+      if (missing > 0) begin
+        problems.push_back($sformatf("%0d SRAM words were not cleared after the core reset, the first at %s holding %s",
+                                     missing, place(first / BUCKETS, 8'(first % BUCKETS)),
+                                     describe(contents[first / BUCKETS][first % BUCKETS])));
+      end
+      clearing = 1'b0;
+      foreach (copies[w, b, s]) begin
+        copies[w][b][s][0] = contents[8 * w + 2 * s][b];
+        copies[w][b][s][1] = contents[8 * w + 2 * s + 1][b];
+      end
+    endfunction
+
+    // Every SRAM of the design must have one model instance that knows its way and number.
+    function void check_enrolment();
+      int count [SRAMS];
+      enrolled = 1'b1;
+      foreach (count[n]) begin
+        count[n] = 0;
+      end
+      foreach (emt_sram_record::numbers[i]) begin
+        if (emt_sram_record::numbers[i] < 0) begin
+          problems.push_back($sformatf("SRAM model %s: no way and SRAM number in its instance name",
+                                       emt_sram_record::names[i]));
+        end else begin
+          count[emt_sram_record::numbers[i]]++;
+        end
+      end
+      foreach (count[n]) begin
+        if (count[n] != 1) begin
+          problems.push_back($sformatf("%0d SRAM models enrolled as way %0d SRAM %0d, not one", count[n], n / 8, n % 8));
+        end
+      end
+    endfunction
+
+    // LEARN WRITES
+    // Taken in command order when the command is accepted, with the injection it carries.
+    function void learn(write_t write);
+      issued_t item;
+      logic [127:0] good;
+      good = good_word({write.version, write.valid, write.index, write.key});
+      item.learn = 1'b1;
+      item.parity_free = 1'b0;
+      item.slot = write.slot;
+      item.bucket = write.bucket;
+      item.primary = write.inject[0] ? good ^ INJECTED_BIT : good;
+      item.mirror = write.inject[1] ? good ^ INJECTED_BIT : good;
+      writes[write.way].push_back(item);
+    endfunction
+
+    // ONE RECORDED WRITE
+    function void write(int number, logic [7:0] address, logic [127:0] word, bit whole);
+      int way;
+      int copy;
+      int slot;
+      int position;
+      logic [127:0] expected;
+      if (number < 0) begin
+        problems.push_back("write to an SRAM model that has no way and SRAM number");
+        return;
+      end
+      if (whole) begin
+        for (int a = 0; a < BUCKETS; a++) begin
+          contents[number][a] = 'x;
+          cleared[number][a] = 1'b0;
+        end
+        if (!clearing) begin
+          problems.push_back($sformatf("%s: every word lost to an unknown address or write enable", place(number, address)));
+        end
+        return;
+      end
+      contents[number][address] = word;
+      if (clearing) begin
+        cleared[number][address] = !$isunknown(word) && word[120] === 1'b0 && parity_ok(word);
+        empty_words += longint'(cleared[number][address]);
+        return;
+      end
+
+      way = number / 8;
+      copy = number % 2;
+      slot = (number % 8) / 2;
+      position = taken[way][copy];
+      if (position < taken[way][1 - copy]) begin
+        // The other copy has taken this write already, so its place and word are fixed.
+        expected = (copy == 1) ? writes[way][position].mirror : writes[way][position].primary;
+        if (writes[way][position].parity_free) begin
+          expected[124] = word[124];
+          copies[way][address][slot][copy] = word;
+        end
+        if (writes[way][position].slot != slot || writes[way][position].bucket != address || word !== expected) begin
+          problems.push_back($sformatf("%s: wrote %s, expected the %s at bucket %h slot %0d, %s",
+                                       place(number, address), describe(word),
+                                       kind(writes[way][position]),
+                                       writes[way][position].bucket, writes[way][position].slot, describe(expected)));
+        end
+        taken[way][copy]++;
+      end else if (position < writes[way].size() && writes[way][position].slot == slot &&
+                   writes[way][position].bucket == address && learn_word(writes[way][position], copy, word)) begin
+        copies[way][address][slot][0] = writes[way][position].primary;
+        copies[way][address][slot][1] = writes[way][position].mirror;
+        if (inject_free) begin
+          writes[way][position].parity_free = 1'b1;
+          copies[way][address][slot][copy] = word;
+        end
+        taken[way][copy]++;
+        learn_writes++;
+      end else if (write_back(way, address, slot, word)) begin
+        issued_t item;
+        item.learn = 1'b0;
+        item.slot = slot;
+        item.bucket = address;
+        item.primary = word;
+        item.mirror = word;
+        writes[way].insert(position, item);
+        copies[way][address][slot][0] = word;
+        copies[way][address][slot][1] = word;
+        taken[way][copy]++;
+        write_backs++;
+      end else begin
+        if (position < writes[way].size()) begin
+          expected = (copy == 1) ? writes[way][position].mirror : writes[way][position].primary;
+          problems.push_back($sformatf("%s: wrote %s, expected the learn write at bucket %h slot %0d, %s, or a write-back of a slot with one bad copy",
+                                       place(number, address), describe(word), writes[way][position].bucket,
+                                       writes[way][position].slot, describe(expected)));
+          // A wrong word at the predicted place still takes that write, so later ones line up.
+          if (writes[way][position].slot == slot && writes[way][position].bucket == address) begin
+            copies[way][address][slot][0] = writes[way][position].primary;
+            copies[way][address][slot][1] = writes[way][position].mirror;
+            taken[way][copy]++;
+          end
+        end else begin
+          problems.push_back($sformatf("%s: wrote %s with no learn write due and no slot with one bad copy there",
+                                       place(number, address), describe(word)));
+        end
+      end
+
+      // Writes that both copies have taken leave the list.
+      while (taken[way][0] > 0 && taken[way][1] > 0) begin
+        void'(writes[way].pop_front());
+        taken[way][0]--;
+        taken[way][1]--;
+      end
+    endfunction
+
+    // The predicted word of a learn write, where an INJECT write of unknown timing may have
+    // flipped parity bit 124.
+    function automatic bit learn_word(issued_t item, int copy, logic [127:0] word);
+      logic [127:0] expected;
+      expected = (copy == 1) ? item.mirror : item.primary;
+      if (inject_free) begin
+        expected[124] = word[124];
+      end
+      return word === expected;
+    endfunction
+
+    // A write-back rewrites a slot that has exactly one copy failing parity with the good copy's word.
+    function automatic bit write_back(int way, logic [7:0] bucket, int slot, logic [127:0] word);
+      bit primary_ok;
+      bit mirror_ok;
+      primary_ok = parity_ok(copies[way][bucket][slot][0]);
+      mirror_ok = parity_ok(copies[way][bucket][slot][1]);
+      if (primary_ok == mirror_ok) begin
+        return 1'b0;
+      end
+      return word === copies[way][bucket][slot][primary_ok ? 0 : 1];
+    endfunction
+
+    // QUIET POINT
+    // Every learn write of an accepted command must have reached both copies, and the SRAMs
+    // must hold the table of the model. A single bad copy that a lookup may have asked to
+    // repair may hold either word. With all_done, write-backs must have reached both copies too.
+    function void settled(emt_table model_table, bit all_done);
+      int wrong;
+      for (int w = 0; w < WAYS; w++) begin
+        foreach (writes[w][i]) begin
+          if (writes[w][i].learn || all_done) begin
+            string missing;
+            missing = "mirror";
+            if (i >= taken[w][0]) begin
+              missing = "primary";
+            end
+            if (i >= taken[w][0] && i >= taken[w][1]) begin
+              missing = "primary or the mirror";
+            end
+            problems.push_back($sformatf("way %0d: the %s to bucket %h slot %0d has not reached the %s", w,
+                                         kind(writes[w][i]), writes[w][i].bucket, writes[w][i].slot, missing));
+            break;
+          end
+        end
+      end
+      wrong = 0;
+      foreach (model_table.slots[w, b, s]) begin
+        slot_t entry;
+        logic [127:0] good;
+        logic [127:0] flipped;
+        logic [127:0] primary;
+        logic [127:0] mirror;
+        bit primary_right;
+        bit mirror_right;
+        entry = model_table.slots[w][b][s];
+        primary = contents[8 * w + 2 * s][b];
+        mirror = contents[8 * w + 2 * s + 1][b];
+        if (inject_free && entry.written) begin
+          good = good_word({entry.version, entry.valid, entry.index, entry.key});
+          primary_right = primary === good || primary === (good ^ INJECTED_BIT);
+          mirror_right = mirror === good || mirror === (good ^ INJECTED_BIT);
+        end else if (!entry.written) begin
+          primary_right = primary[120] === 1'b0 && parity_ok(primary);
+          mirror_right = mirror[120] === 1'b0 && parity_ok(mirror);
+          good = '0;
+        end else begin
+          good = good_word({entry.version, entry.valid, entry.index, entry.key});
+          flipped = good ^ INJECTED_BIT;
+          case (entry.health)
+            PRIMARY_BAD: begin
+              primary_right = primary === flipped || (entry.unsure && primary === good);
+              mirror_right = mirror === good;
+            end
+            MIRROR_BAD: begin
+              primary_right = primary === good;
+              mirror_right = mirror === flipped || (entry.unsure && mirror === good);
+            end
+            BOTH_BAD: begin
+              primary_right = primary === flipped;
+              mirror_right = mirror === flipped;
+            end
+            default: begin
+              primary_right = primary === good;
+              mirror_right = mirror === good;
+            end
+          endcase
+        end
+        if (!primary_right || !mirror_right) begin
+          if (wrong < 3) begin
+            string expected;
+            expected = "an empty word";
+            if (entry.written) begin
+              expected = $sformatf("%s, %s", describe(good), entry.health.name());
+            end
+            if (entry.unsure) begin
+              expected = {expected, ", a repair may have landed"};
+            end
+            problems.push_back($sformatf("way %0d bucket %h slot %0d holds %s in the primary and %s in the mirror, expected %s",
+                                         w, 8'(b), s, describe(primary), describe(mirror), expected));
+          end
+          wrong++;
+        end
+      end
+      if (wrong > 3) begin
+        problems.push_back($sformatf("%0d slots in all differ from the model", wrong));
+      end
     endfunction
   endclass
 
