@@ -262,11 +262,12 @@ function: partition-views
 # partitions first, since the top takes their runs), then the project's own checks on the
 # final databases: flat timing, insertion and skew, the H-tree taps, the targets, the scan
 # shift through the final netlists and the four-state run, and last the hand-off set. All
-# of them run, and any miss fails the target at the end. RELEASE=1 adds the sign-off
-# command's release bars.
+# of them run, and any miss fails the target at the end. A run writes the sign-off figures
+# to the record in runs/. RELEASE=1 runs the sign-off command's release bars instead, which
+# compare the figures with that record.
 SIGNOFF_LEVELS := $(PARTITIONS) emt_top
 SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final scan-shift xprop
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
                    $(foreach corner,SS TT FF,build/$(level)/$(level)_$(corner).lib) build/$(level)/6_final.v \
                    build/$(level)/6_final.spef)
