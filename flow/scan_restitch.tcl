@@ -78,7 +78,19 @@ proc driver_of_inst {inst} {
   return {}
 }
 
-# The load on a flop's output net that leads to a port, itself a port or a buffer's input
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The load on a flop's output net that leads to a port, itself a port or a buffer's input.
+# A buffer whose output also feeds logic must keep its input, or that logic would follow the
+# new last flop of the chain, so the load on its output net is taken instead.
 proc port_load {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -90,9 +102,13 @@ proc port_load {net port} {
     set inst [$iterm getInst]
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     set output [driver_of_inst $inst]
-    if {$output ne {} && [port_load [$output getNet] $port] ne {}} {
+    if {$output eq {}} continue
+    set load [port_load [$output getNet] $port]
+    if {$load eq {}} continue
+    if {[load_count [$output getNet]] == 1} {
       return $iterm
     }
+    return $load
   }
   return {}
 }
