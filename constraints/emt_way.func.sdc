@@ -55,7 +55,10 @@ set_input_delay {*}$core -min -20 [get_ports rst_n]
 # scan chain ends
 # They are wired straight to the top's west-edge pins, up to about 620 um (310 ps) from the
 # far way: the top pin's 283 ps (30% of the period) + 310 + 72 = 665 ps, budget 680.
+# No station register meets them in the top, so they carry no interface hold need: the
+# top's pin has a minimum of 0 from the mean arrival, and the top's wire to it only adds
+# delay, so -min is 0.
 set_input_delay {*}$core -max 680 [get_ports scan_in*]
-set_input_delay {*}$core -min -20 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 680 [get_ports scan_out*]
-set_output_delay {*}$core -min -77 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -523,12 +523,12 @@ so that its delay cells are placed inside it and not in the top's channels.
      -
    * - ``emt_way``
      - ``scan_in``, ``scan_out``, functional mode
-     - 680 / -20 ps
-     - 680 / -77 ps
+     - 680 / 0 ps
+     - 680 / 0 ps
    * - ``emt_way``
      - ``scan_in``, ``scan_out``, shift mode
-     - 3,400 / -20 ps
-     - 3,400 / -77 ps
+     - 3,400 / 0 ps
+     - 3,400 / 0 ps
    * - ``emt_repair``
      - ``lrn_*``, ``cfg_*``, ``rep_*`` in, ``lrn_*``, ``cpl_*``, ``wr_*``, ``evt_*`` out
      - 180 / -20 ps
@@ -539,12 +539,12 @@ so that its delay cells are placed inside it and not in the top's channels.
      -
    * - ``emt_repair``
      - ``scan_in``, ``scan_out``, functional mode
-     - 560 / -20 ps
-     - 560 / -77 ps
+     - 560 / 0 ps
+     - 560 / 0 ps
    * - ``emt_repair``
      - ``scan_in``, ``scan_out``, shift mode
-     - 3,300 / -20 ps
-     - 3,300 / -77 ps
+     - 3,300 / 0 ps
+     - 3,300 / 0 ps
 
 In the shift mode the functional ports keep their functional budgets. Every input is driven
 by ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. Both partitions are closed at 943 ps

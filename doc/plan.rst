@@ -462,7 +462,9 @@ Each partition's port budgets count from the mean clock arrival at its
 registers, in its functional constraints. A maximum is the time that the top
 takes outside the pin, and a negative minimum is the interface hold need that
 the partition carries (about 85 ps at SS and 60 ps at FF, less what the
-station's clock-to-output gives). The constraint files derive each figure.
+station's clock-to-output gives). The scan ports are wired straight to the
+top's pins, where no station register meets them, so they carry no hold need
+and their minimum is zero. The constraint files derive each figure.
 
 .. list-table::
    :header-rows: 1
@@ -481,8 +483,8 @@ station's clock-to-output gives). The constraint files derive each figure.
      -
    * - ``emt_way``
      - ``scan_in``, ``scan_out``
-     - 680 / -20
-     - 680 / -77
+     - 680 / 0
+     - 680 / 0
    * - ``emt_repair``
      - ``lrn_*``, ``cfg_*``, ``rep_*`` in; ``lrn_*``, ``cpl_*``, ``wr_*``,
        ``evt_*`` out
@@ -494,8 +496,8 @@ station's clock-to-output gives). The constraint files derive each figure.
      -
    * - ``emt_repair``
      - ``scan_in``, ``scan_out``
-     - 560 / -20
-     - 560 / -77
+     - 560 / 0
+     - 560 / 0
 
 Below its tap every partition's tree matches the way's, about 272 ps at SS
 (see the clock tree budgets above), and the IR drop inside a partition is

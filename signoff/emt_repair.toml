@@ -38,16 +38,16 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.020, 0.560]
-output_ns = [-0.077, 0.560]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [-0.020, 3.300]
-output_ns = [-0.077, 3.300]
+input_ns = [0.0, 3.300]
+output_ns = [0.0, 3.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -46,16 +46,16 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.020, 0.680]
-output_ns = [-0.077, 0.680]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [-0.020, 3.400]
-output_ns = [-0.077, 3.400]
+input_ns = [0.0, 3.400]
+output_ns = [0.0, 3.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
