@@ -164,6 +164,15 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level, every own check passed, 23 min 48 s
+   * - r16
+     - all
+     - ``make signoff`` in the working tree (0872f8d), chains along the tree, scan port budgets
+     - way +25.1, repair +180.0, top +28.7; flat +21.2
+     - 0
+     - FF: way +12.9, repair +9.4, top +12.4; flat +5.9
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level; hold buffers 7.22%, 5.12%, 5.52%
 
 Records
 -------
@@ -183,3 +192,5 @@ Records
 - ``r13_top_route.rst``: the matched clock trees, the top's route and the repair partition's pins.
 - ``r14_whole_signoff.rst``: whole sign-off of every level, and the flat timing beside it.
 - ``r15_release_signoff.rst``: ``make signoff`` from a clean checkout.
+- ``r16_scan_chains_and_budgets.rst``: scan chains along the clock tree, the hold margin on
+  extracted wires, the scan port budgets and the top's delay line.
