@@ -10,8 +10,10 @@ routes and draws its power grid on every metal layer from M1 to M9, so the chip 
 only at its pins and from above M9 at its supply straps.
 
 These notes give what the chip needs to place, clock, supply and test the block. Every
-figure names the run that gave it. The figures are from run r15 (``make signoff`` from a
-clean checkout) and are kept in tables so that a later run can replace them. The SRAM
+figure names the run that gave it. Most figures are from run r16 (``make signoff`` at commit
+0872f8d). A few were measured by hand on the r15 hand-off views and name run r15: the slews
+and capacitances at the clock and reset pins, the top's wire on M6 and the Liberty views'
+clock paths and minimum periods. The SRAM
 (``fakeram_256x128``) has a typical timing view only, which the constraints derate by 10% at
 every corner, so every timing figure below is an estimate.
 
@@ -109,7 +111,7 @@ The outlines are frozen with the RTL (the Briarpatch-EMT plan, section "RTL free
      - ``u_repair`` (362.016, 42.576)
      - R0
 
-The places are those of run r15's floorplan. The strip is symmetric about the clock pin at
+The places are those of run r16's floorplan. The strip is symmetric about the clock pin at
 x = 385 um. The centre column runs from x = 362 to 408 um, and each channel between
 neighbours is 12 um wide. The ways leave 4.7 um at each end of the strip and 1.5 um above and
 below them. Every way's pins face the centre.
@@ -129,10 +131,10 @@ Keep-outs and halos:
 Pins
 ----
 
-We measured the pins from the r15 LEF abstracts, which the sign-off command compares with
+We measured the pins from the r16 LEF abstracts, which the sign-off command compares with
 the layout. All top pins are 24 to 32 nm wide.
 
-.. list-table:: Top pins (r15)
+.. list-table:: Top pins (r16)
    :header-rows: 1
    :widths: 44 10 8 38
 
@@ -147,21 +149,21 @@ the layout. All top pins are 24 to 32 nm wide.
    * - ``lkp_valid``, ``lkp_ready``, ``lkp_key[103:0]``, ``lkp_ctx[11:0]`` (118 pins)
      - north
      - M5
-     - x 369.984 to 399.960
+     - x 368.928 to 399.960
    * - ``res_valid``, ``res_hit``, ``res_index[15:0]``, ``res_ctx[11:0]``,
        ``res_uncorrectable`` (31 pins)
      - south
      - M5
-     - x 363.456 to 368.472
+     - x 363.456 to 368.088
    * - ``apb_*`` with ``apb_pclk`` and ``apb_presetn``, ``scan_in[44]``, ``scan_out[44]``
        (85 pins)
      - west
      - M6
-     - y 4.608 to 49.184 (``apb_pclk`` at 47.0, ``apb_presetn`` at 43.2)
+     - y 4.608 to 49.184 (``apb_pclk`` at 47.9, ``apb_presetn`` at 43.2)
    * - ``rst_n``, ``scan_en``, ``scan_in[43:0]``, ``scan_out[43:0]`` (90 pins)
      - west
      - M6
-     - y 53.888 to 98.464 (``rst_n`` at 71.6, ``scan_en`` at 85.8)
+     - y 53.888 to 98.464 (``rst_n`` at 65.2, ``scan_en`` at 85.5)
    * - ``lrn_valid``, ``lrn_ready``, ``lrn_cmd[159:0]``, ``lrn_cpl_valid``,
        ``lrn_cpl[15:0]`` (179 pins)
      - west
@@ -174,11 +176,11 @@ the layout. All top pins are 24 to 32 nm wide.
 
 The west-edge pins are on M6, which crosses ``u_way0`` to reach the channel beside it. The
 APB clock's wire from its pin to its tree's root buffer in the channel between ``u_way0`` and
-``u_way1`` (x = 173.6 um) is about 174 um long. The pin capacitances in the r15 SS view are
+``u_way1`` (x = 173.6 um) is about 174 um long. The pin capacitances in the r15 SS view were
 2.41 fF on ``clk``, 24.96 fF on ``apb_pclk``, 17.51 fF on ``rst_n``, 23.66 fF on
 ``apb_presetn`` and 20.52 fF on ``scan_en``.
 
-.. list-table:: Partition pins (r15, at R0)
+.. list-table:: Partition pins (r16, at R0)
    :header-rows: 1
    :widths: 16 44 10 8 22
 
@@ -276,12 +278,12 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 clocks the registers that talk to the block's ports at that mean arrival, measured from its
 edge at the ``clk`` pin. Any offset from it comes out of the port budgets. The block's port
 registers lie within a few ps of that mean (port skew below). The sign-off command reports
-the mean as 432.8 ps at SS. The late arrivals of the top's flip-flops in flat timing average
-457.3 ps, and under the 5% derate their early arrivals lie about 60 ps lower, so the reference
-lies between the two. For the chip's own timing the Liberty views give the exact setup and
+the mean as 445.2 ps at SS (r16). The late arrivals of the top's flip-flops in flat timing
+average 469.1 ps, and under the 5% derate their early arrivals lie lower, so the reference lies
+between the two. For the chip's own timing the Liberty views give the exact setup and
 hold arcs of every port against the ``clk`` pin.
 
-.. list-table:: Core clock (r15)
+.. list-table:: Core clock (r16)
    :header-rows: 1
    :widths: 46 14 12 12 16
 
@@ -291,33 +293,33 @@ hold arcs of every port against the ``clk`` pin.
      - FF
      - Source
    * - mean clock arrival that the top's port budgets take as reference
-     - 432.8 ps
-     - 338.4 ps
-     - 286.2 ps
+     - 445.2 ps
+     - 348.5 ps
+     - 294.6 ps
      - sign-off of ``emt_top``
    * - port registers from that mean, greatest
-     - 8.8 ps
-     - 12.1 ps
-     - 13.9 ps
+     - 20.5 ps
+     - 17.2 ps
+     - 15.2 ps
      - sign-off of ``emt_top``
    * - insertion to the flip-flops, all levels (16,987 flip-flops)
-     - 440.6 to 501.1 ps (limit 595)
+     - 450.5 to 514.2 ps (limit 595)
      - not measured
-     - 286.8 to 323.2 ps
+     - 292.1 to 332.8 ps
      - clock insertion, flat
    * - skew over the same flip-flops
-     - 60.5 ps (limit 100)
+     - 63.7 ps (limit 100)
      - not measured
-     - 36.4 ps
+     - 40.7 ps
      - clock insertion, flat
    * - tap arrival spread, extracted
-     - 12.6 ps (limit 20), ``u_way3`` at 181.3 ps to ``u_way2`` at 193.9 ps
+     - 17.4 ps (limit 20), ``u_way0`` at 185.5 ps to ``u_way2`` at 202.9 ps
      -
-     - 10.4 ps
+     - 13.8 ps
      - clock insertion, flat
    * - worst slew at a clock pin of a register
      -
-     - 36.1 ps (limit 60)
+     - 35.4 ps (limit 60)
      -
      - sign-off of ``emt_top``
    * - clock tree path in the top's Liberty view, at zero input slew, min to max
@@ -335,7 +337,7 @@ The top's own Liberty views give a minimum period of 674.0 ps at TT and 535.3 ps
 the way's views (699.8 ps and 654.3 ps), so the chip takes the greatest over the three levels'
 views, as the table does.
 
-Per level at SS in flat timing (run r15), the flip-flops' late arrivals are:
+Per level at SS in flat timing (run r16), the flip-flops' late arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -348,53 +350,53 @@ Per level at SS in flat timing (run r15), the flip-flops' late arrivals are:
      - SRAM clock pins
    * - top
      - 2,655
-     - 440.6 ps
-     - 457.3 ps
-     - 476.3 ps
+     - 450.5 ps
+     - 469.1 ps
+     - 481.1 ps
      -
    * - ``u_way0``
      - 2,765
-     - 451.4 ps
-     - 466.2 ps
-     - 489.8 ps
-     - 404.3 to 426.8 ps
+     - 455.5 ps
+     - 470.0 ps
+     - 497.3 ps
+     - 409.4 to 434.2 ps
    * - ``u_way1``
      - 2,765
-     - 459.0 ps
-     - 473.8 ps
-     - 497.4 ps
-     - 411.9 to 434.4 ps
+     - 461.9 ps
+     - 476.4 ps
+     - 503.6 ps
+     - 415.7 to 440.5 ps
    * - ``u_way2``
      - 2,765
-     - 462.7 ps
-     - 477.5 ps
-     - 501.1 ps
-     - 415.6 to 438.1 ps
+     - 472.5 ps
+     - 486.9 ps
+     - 514.2 ps
+     - 426.3 to 451.1 ps
    * - ``u_way3``
      - 2,765
-     - 450.3 ps
-     - 465.2 ps
-     - 488.8 ps
-     - 403.3 to 425.7 ps
+     - 459.0 ps
+     - 473.5 ps
+     - 500.7 ps
+     - 412.8 to 437.7 ps
    * - ``u_repair``
      - 3,272
-     - 454.8 ps
-     - 461.8 ps
-     - 467.9 ps
+     - 464.8 ps
+     - 472.1 ps
+     - 478.9 ps
      -
 
-The SRAM clock pins are tapped ahead of the way's flip-flops on purpose (44.1 ps at SS and
-27.6 ps at FF in the way's own r15 clock report), so that the SRAMs' input hold is met by the
+The SRAM clock pins are tapped ahead of the way's flip-flops on purpose (42.7 ps at SS and
+26.7 ps at FF in the way's own r16 clock report), so that the SRAMs' input hold is met by the
 clock. Insertion and skew leave them out. The H-tree report on the final database judges the
-tap spread on placement estimates (3.6 ps in r15) and on the top's extracted parasitics
-(12.7 ps on the r15 top), and shows the spread on fresh global routes beside them without
-judging it (22.1 ps in r15). The flat figure above, with every level's parasitics, is the one
+tap spread on placement estimates (0.6 ps in r16) and on the top's extracted parasitics
+(17.2 ps on the r16 top), and shows the spread on fresh global routes beside them without
+judging it (26.6 ps in r16). The flat figure above, with every level's parasitics, is the one
 that counts.
 
-The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing (r15) it reaches
-its 75 flip-flops at 229.0 to 232.2 ps at SS, with 3.2 ps of skew, and the sign-off of
-``emt_top`` gives its mean arrival at the APB port registers as 226.1 ps at SS, 175.1 ps at TT
-and 148.7 ps at FF. The APB budgets count from that mean. Every transfer between the two clocks
+The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing (r16) it reaches
+its 75 flip-flops at 225.5 to 228.9 ps at SS, with 3.5 ps of skew, and the sign-off of
+``emt_top`` gives its mean arrival at the APB port registers as 227.4 ps at SS, 179.1 ps at TT
+and 154.3 ps at FF. The APB budgets count from that mean. Every transfer between the two clocks
 passes two-stage synchronizers or is held stable until a synchronized handshake, and the
 constraints bound those paths by one core period, so the chip need not relate the phases of
 the two clocks.
@@ -410,7 +412,7 @@ What the chip's clock must give at the pins:
   130.2 ps of slew at the APB tree's root buffer at SS (r15 hand-off views).
 - jitter and the chip's own clock error towards the block within the uncertainty that the block
   was closed with, 28 ps for setup and 8 ps for hold. Anything beyond it comes out of small
-  margins (setup +10.5 ps at SS and hold +3.9 ps at FF in flat timing, r15).
+  margins (setup +21.2 ps at SS and hold +5.9 ps at FF in flat timing, r16).
 - no latency at the pin beyond the block's own. The block assumes none, so the chip balances
   its registers against the block's mean register arrival above, not against the pin.
 
@@ -555,10 +557,10 @@ keep:
 
 - its outline, pin edges and layers, and its M5 supply straps at 5.4 um pitch (0.12 um wide,
   offset 0.3 um), where the top's M5 to M8 via stacks land.
-- its clock tree depth. The ways' trees reached their flip-flops at a mean of 271.7 ps from the
-  clock pin at SS (257.3 to 294.0 ps) and the repair partition's at 159.9 ps (153.3 to
-  165.4 ps) in r15. The top sizes the repair partition's delay line (six buffers, 108.4 ps at
-  SS) and its own (two buffers) from these reports, so a rebuilt partition with another depth
+- its clock tree depth. The ways' trees reached their flip-flops at a mean of 271.9 ps from the
+  clock pin at SS (257.9 to 297.8 ps) and the repair partition's at 160.8 ps (153.9 to
+  167.0 ps) in r16. The top sizes the repair partition's delay line (six buffers, 108.4 ps at
+  SS) and its own (three buffers, aimed 20 ps behind the ways' mean) from these reports, so a rebuilt partition with another depth
   means rebuilding the top's clock stages and timing the top and the flat design again.
 - its static IR drop within 1.0% of the supply, and hold buffers under 10% of its cell area.
 
@@ -590,7 +592,7 @@ add. The IR runs take every SRAM at no less than 2 mW. The SRAM's Liberty view a
 each SRAM about 3 mW in the workload, mirrors included, so no power is added for the SRAMs
 (the Briarpatch-EMT plan, section "Power", derives ``macro_mw`` as zero).
 
-.. list-table:: Power and IR drop (r15, workload run at TT, 943 ps)
+.. list-table:: Power and IR drop (r16, workload run at TT, 943 ps)
    :header-rows: 1
    :widths: 18 26 18 10 14 14
 
@@ -604,23 +606,23 @@ each SRAM about 3 mW in the workload, mirrors included, so no power is added for
      - 28.6 mW
      - 23.9 mW (8 SRAMs)
      - 1.0%
-     - 0.66% (4.64 mV)
-     - 0.53% (3.72 mV)
+     - 0.67% (4.67 mV)
+     - 0.53% (3.73 mV)
    * - ``emt_repair``
      - 1.49 mW
      -
      - 1.0%
-     - 0.26% (1.81 mV)
-     - 0.26% (1.83 mV)
+     - 0.26% (1.82 mV)
+     - 0.26% (1.85 mV)
    * - ``emt_top``
-     - 122.5 mW, of which 6.6 mW in the top's own cells
+     - 122.7 mW, of which 6.8 mW in the top's own cells
      - 95.8 mW
      - 2.0%
      - 1.32% (9.26 mV)
      - 1.42% (9.96 mV)
 
-Through the top and a way the drops add to 1.99% on VDD and 1.95% on VSS, under the 3% per
-rail. The top's 122.5 mW counts each partition with the power of its own run, and the block
+Through the top and a way the drops add to 1.99% on VDD and 1.96% on VSS, under the 3% per
+rail. The top's 122.7 mW counts each partition with the power of its own run, and the block
 draws about 175 mA at 0.70 V. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM power is what its Liberty view states. Both power and
 IR drop are estimates.
@@ -673,7 +675,7 @@ only an inverted output, so a chain with an odd number of flip-flops inverts and
 even number does not. No chain is longer than 600 flip-flops or ends on the first stage of a
 synchronizer.
 
-.. list-table:: Chains (r15 scan shift simulation through the final netlists)
+.. list-table:: Chains (r16 scan shift simulation through the final netlists)
    :header-rows: 1
 
    * - Bits
@@ -726,8 +728,8 @@ Shift mode:
 - ``rst_n`` and ``apb_presetn`` held high.
 - each chain shifts one bit at each rising edge of its clock.
 
-In flat timing of the shift mode (r15) setup has +377.4 ps at SS and hold +14.7 ps at SS and
-+3.9 ps at FF.
+In flat timing of the shift mode (r16) setup has +394.0 ps at SS and hold +30.7 ps at SS and
++5.9 ps at FF.
 
 The functional mode needs ``scan_en`` low, which its constraints assume and under which the
 equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be tied or driven
@@ -738,7 +740,7 @@ functional mode.
 Timing at sign-off
 ------------------
 
-.. list-table:: r15, estimates
+.. list-table:: r16, estimates
    :header-rows: 1
 
    * - Figure
@@ -747,20 +749,20 @@ Timing at sign-off
      - ``emt_top``
      - Flat
    * - setup, functional, SS
-     - +9.5 ps
-     - +100.6 ps
-     - +18.9 ps
-     - +10.5 ps
+     - +25.1 ps
+     - +180.0 ps
+     - +28.7 ps
+     - +21.2 ps
    * - hold, functional, SS
-     - +21.5 ps
-     - +18.7 ps
-     - +19.0 ps
-     - +14.7 ps
+     - +35.3 ps
+     - +32.3 ps
+     - +29.5 ps
+     - +30.7 ps
    * - hold, functional, FF
-     - +2.7 ps
-     - +1.8 ps
+     - +12.9 ps
      - +9.4 ps
-     - +3.9 ps
+     - +12.4 ps
+     - +5.9 ps
 
 The top is timed at sign-off with its partitions' Liberty views, and flat timing reads every
 level's netlist and extracted parasitics. Flat timing checks setup at SS only and hold at SS and
@@ -773,9 +775,9 @@ Not delivered or not checked
   its LEF pins, and the chip must merge its layout.
 - Timing on a real SRAM model. The SRAM has a typical view only, derated by 10%, and the way's
   SS and FF views and every timing figure here rest on it.
-- DRC of every window. In r15 the sign-off deck ran on 247 of the top's 1,232 windows and on 55
+- DRC of every window. In r16 the sign-off deck ran on 247 of the top's 1,232 windows and on 55
   of the way's 272 windows. Markers in rules that stock blocks break too were not judged
-  (65,812 in 13 rules at the top, 12,221 in 9 at the way, 14,010 in 9 at the repair partition).
+  (64,809 in 13 rules at the top, 12,260 in 8 at the way, 14,104 in 9 at the repair partition).
 - LVS against devices. The kit has no LVS deck, so the layout's metal and vias were traced to
   the cells' pins and no device was extracted. At the top the partitions were traced to their
   pins only.
@@ -784,8 +786,9 @@ Not delivered or not checked
   the fast corner.
 - Insertion delay, skew and tap spread at TT. The clock insertion check runs at SS and FF.
 - The tap spread on fresh global routes of the final database, which the H-tree report shows
-  but does not judge (22.1 ps in r15, over the 20 ps limit). The extracted figures (12.6 ps
-  flat, 12.7 ps on the top alone) and the placement figure (3.6 ps) are within it.
+  but does not judge (26.6 ps in r16, over the 20 ps limit). The extracted figures (17.4 ps
+  flat, 17.2 ps on the top alone) and the placement figure (0.6 ps) are within it, the
+  extracted ones with little room.
 - Dynamic IR drop and electromigration. The IR runs are static with ideal supplies at the
   assumed bumps.
 - Glitch power, because the activity comes from a simulation without cell delays.
@@ -793,9 +796,9 @@ Not delivered or not checked
   and the scan outputs were not compared.
 - Test patterns, fault coverage and a scan chain order file. The chains were shifted through
   the final netlists in simulation, and nothing more.
-- Thin hold margins at FF, with +1.8 ps in the repair partition, +2.7 ps in the way and +3.9 ps
-  in flat timing (r15).
+- Spare cells. No final database holds any, so a change after release needs a placement ECO
+  and a new sign-off, not a metal-only one.
 - Both resets are timed by their maximum delays alone, with no port budget.
-- The protocol models (``make model``) were not run in r15.
+- The protocol models (``make model``) were not run in r16.
 - Constraints that stand alone. They source the sign-off command's SDC procedures, which are not
   in the hand-off set.

@@ -33,20 +33,20 @@ Levels
        delay line, hit merge, result register, APB slave with synchronizers,
        configuration, error-injection and counter registers, learn port
        stations and credits
-     - 14,294 (12,000)
+     - 15,142 (12,000)
      - 0
    * - ``emt_way``
      - 4
      - request register, SRAM control, read registers, parity check and key
        compare per slot, retry control, write data path, slot merge,
        response register, clear sweep
-     - 11,869 (20,000)
+     - 11,794 (20,000)
      - 8
    * - ``emt_repair``
      - 1
      - learn command queue, repair queue, hazard buffer of 12 writes, write
        sequencer with its own four CRC-16s, completion return
-     - 11,750 (20,000)
+     - 10,330 (20,000)
      - 0
 
 The way and the repair partition are hardened blocks, so their sizes are
@@ -59,7 +59,7 @@ aside, as the sign-off size check counts them), and standard cells with a
 signal pin in the placed and in the final database (fillers, taps and decaps
 aside), from ``make check-targets check-targets-final``.
 
-.. list-table:: Measured size (run r15)
+.. list-table:: Measured size (run r16)
    :header-rows: 1
 
    * - Level
@@ -72,30 +72,30 @@ aside), from ``make check-targets check-targets-final``.
    * - ``emt_top``
      - 1
      - 2,730
-     - 8,122
-     - 11,463
-     - 14,294
+     - 8,094
+     - 11,615
+     - 15,142
      - 0
    * - ``emt_way``
      - 4
      - 2,765
      - 8,760
      - 9,989
-     - 11,869
+     - 11,794
      - 8
    * - ``emt_repair``
      - 1
      - 3,272
      - 8,011
      - 8,394
-     - 11,750
+     - 10,330
      - 0
    * - whole block
      -
      - 17,062
-     - 51,173
-     - 59,813
-     - 73,520
+     - 51,145
+     - 59,965
+     - 72,648
      - 32
 
 The block is about two thirds of the 112,000 cells estimated as placed, and
