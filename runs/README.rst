@@ -173,6 +173,15 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level; hold buffers 7.22%, 5.12%, 5.52%
+   * - r17
+     - all
+     - ``make worst-paths`` on the r16 databases
+     - way +2.0, repair +175.2, top +20.5 (flow's own timer); flat +21.2
+     - 0
+     - FF: way +13.4, repair +9.8, top +12.5; flat +5.9
+     - n/a
+     - n/a
+     - five worst paths per level, mode and corner
 
 Records
 -------
@@ -194,3 +203,5 @@ Records
 - ``r15_release_signoff.rst``: ``make signoff`` from a clean checkout.
 - ``r16_scan_chains_and_budgets.rst``: scan chains along the clock tree, the hold margin on
   extracted wires, the scan port budgets and the top's delay line.
+- ``r17_worst_paths.rst``: the worst paths of the r16 databases, what takes their time and
+  what would give margin, and the hold buffer ECO question.
