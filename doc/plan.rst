@@ -419,7 +419,12 @@ the top logic's own tree at about 160 ps the flip-flops spread over 150 ps
 - The top logic's tree is built in two steps. The trees behind the clock gates
   come first, and then the tree from the top tap, which balances each gate and
   its tree against the flip-flops that it reaches directly. A line of buffers
-  after the root buffer then brings the top's mean arrival to the way's.
+  after the root buffer then brings the top's mean arrival to the way's. The
+  line is sized on placement estimates, against each way's own final report,
+  and both leave the top early in the block: a way's tree runs about 12 ps
+  deeper behind the tap driver than alone, and the top's own tree is about
+  10 ps faster extracted than estimated. The line therefore aims 20 ps behind
+  the ways' mean (runs r15 and r16).
 
 Each line's length comes from the partitions' final clock reports, so a
 rebuilt partition changes it. The insertion budget adds up as about 200 ps to
