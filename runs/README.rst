@@ -182,6 +182,15 @@ derate, so they are estimates.
      - n/a
      - n/a
      - five worst paths per level, mode and corner
+   * - r18
+     - all
+     - release 1.0: ``make signoff RELEASE=1`` from a clean checkout of 7993a61
+     - as r16
+     - 0
+     - as r16
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level under the release bars, 27 min 27 s, databases equal to r16
 
 Records
 -------
@@ -205,3 +214,4 @@ Records
   extracted wires, the scan port budgets and the top's delay line.
 - ``r17_worst_paths.rst``: the worst paths of the r16 databases, what takes their time and
   what would give margin, and the hold buffer ECO question.
+- ``r18_release_1_0.rst``: release 1.0, with the verdicts and the hand-off set's checksums.
