@@ -956,6 +956,7 @@ Not run or not checked
   sign-off command also timed both, and passed them (hold at SS +29.5 ps or more, TT
   +18.0 ps or more), but their paths are not taken up here.
 - This report on the sign-off command's parasitics, at any level or in flat timing.
-- The report's failure on a missing parasitics file (``make worst-paths-fault-missing``)
-  was not run for this record.
+- The report's failure on a missing parasitics file (``make worst-paths-fault-missing``) was
+  run on the r16 way afterwards and stopped the report as it should:
+  ``FAIL worst paths emt_way func SS: cannot read build/worst/cases/missing.spef``.
 - No change was made to any database, and no hold buffer was placed.
