@@ -7,7 +7,7 @@
 
 include tools/backend.mk
 
-BACKEND_COMMON := flow/open_corners.tcl flow/settings/kit.tcl flow/settings/backend.tcl flow/settings/$$*.tcl $$($$*_SDC)
+BACKEND_COMMON := flow/open_corners.tcl flow/htree_wires.tcl flow/settings/kit.tcl flow/settings/backend.tcl flow/settings/$$*.tcl $$($$*_SDC)
 
 .PHONY: backend $(addprefix backend-,$(PARTITIONS))
 backend: $(addprefix backend-,$(PARTITIONS))

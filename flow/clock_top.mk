@@ -12,18 +12,22 @@ TOP_BLOCK_CLOCKS = $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.clock)
 .PHONY: top-clock htree-report htree-report-fault
 top-clock: build/emt_top/4_cts.def
 
-build/emt_top/4_1_htree.odb: build/emt_top/4_1_htree.odb.sum
+# The tree's wires are drawn before the other nets are routed, so their extraction passes
+# over the other nets' opens. An open on a net of the tree itself fails the stage.
+build/emt_top/4_1_htree.odb build/emt_top/4_1_htree.spef &: build/emt_top/4_1_htree.odb.sum
 	$(call top_layout,flow/htree_top.tcl,4_1_htree)
-	grep -E '^HTREE (u_|top)' build/emt_top/4_1_htree.log
+	! grep -E '$(HTREE_OPEN_WARNING).* (clk|clock_htree_[a-z0-9_]*) is open' build/emt_top/4_1_htree.log
+	grep -E '^HTREE (u_|top|balanced)' build/emt_top/4_1_htree.log
 
-build/emt_top/4_1_htree.odb.sum: build/emt_top/3_3_place.odb flow/htree_top.tcl $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS) FORCE
+build/emt_top/4_1_htree.odb.sum: build/emt_top/3_3_place.odb flow/htree_top.tcl flow/htree_wires.tcl $(CLOCK_COMMON) $(TOP_COMMON) \
+    $(TOP_BLOCK_LIBS) $(TOP_BLOCK_CLOCKS) FORCE
 	$(stamp)
 
 build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_cts.odb.sum
 	$(call top_layout,flow/cts_top.tcl,4_cts)
 	cat build/emt_top/reports/4_cts_timing.txt
 
-build/emt_top/4_cts.odb.sum: build/emt_top/4_1_htree.odb flow/cts_top.tcl flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) \
+build/emt_top/4_cts.odb.sum: build/emt_top/4_1_htree.odb build/emt_top/4_1_htree.spef flow/htree_wires.tcl flow/cts_top.tcl flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) \
     $(TOP_BLOCK_CLOCKS) FORCE
 	$(stamp)
 
@@ -58,7 +62,7 @@ htree-report-fault: build/emt_top/4_1_htree.odb tests/cases/htree_short_fold.tcl
 backend-emt_top: build/emt_top/6_final.gds build/emt_top/6_final.v
 
 build/emt_top/4_1_global_route.odb.sum build/emt_top/5_1_global_route.odb.sum build/emt_top/5_2_route.odb.sum \
-    build/emt_top/6_final.odb.sum: $(TOP_BLOCK_LIBS)
+    build/emt_top/6_final.odb.sum: $(TOP_BLOCK_LIBS) build/emt_top/4_1_htree.spef
 build/emt_top/6_final.gds.sum: $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.gds)
 
 # TOP VIEWS

@@ -4,6 +4,7 @@ source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 source flow/settings/backend.tcl
 source flow/settings/clock_top.tcl
+source flow/htree_wires.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES AT THE SLOW AND FAST CORNERS
@@ -75,6 +76,8 @@ proc top_flop_mean {} {
 }
 
 estimate_parasitics -placement
+
+htree_time
 set way_depth [tree_depth emt_way]
 set way_taps [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "emt_way"} continue
@@ -103,6 +106,7 @@ while {$top_mean < $top_target - $delay_line_step / 2} {
   [$buffer findITerm A] connect $root_net
   incr line
   estimate_parasitics -placement
+  htree_time
   set top_mean [top_flop_mean]
   if {abs($top_mean - $top_target) > abs($before - $top_target)} {
     unset_dont_touch [get_cells $name]
@@ -116,6 +120,7 @@ while {$top_mean < $top_target - $delay_line_step / 2} {
     odb::dbNet_destroy $net
     incr line -1
     estimate_parasitics -placement
+    htree_time
     set top_mean [top_flop_mean]
     break
   }
@@ -137,6 +142,7 @@ set_propagated_clock [all_clocks]
 # Setup at the slow corner and hold at both, on placement estimates
 detailed_placement
 estimate_parasitics -placement
+htree_time
 repair_design
 repair_timing -setup
 repair_timing -hold
@@ -151,6 +157,7 @@ foreach net {VDD VSS} {
 
 # REPORTS
 estimate_parasitics -placement
+htree_time
 file mkdir $out/reports
 set summary [open $out/reports/4_cts_timing.txt w]
 foreach {check corner} {max SS min SS min FF} {

@@ -1,5 +1,6 @@
 source flow/open_corners.tcl
 open_stage 5_2_route
+htree_release
 
 # CHECKS
 check_placement

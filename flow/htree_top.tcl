@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/settings/clock_top.tcl
+source flow/htree_wires.tcl
 foreach file [block_libraries SS] {
   read_liberty $file
 }
@@ -8,9 +9,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # TREE LAYERS
-# The router keeps clock nets that reach no register or partition on the tree's layers,
-# which holds every net of the H-tree but the short ones from the tap drivers into their
-# taps. The estimates then price those nets on the same layers.
+# Delay lines are sized on placement estimates, which price the tree's nets on its layers.
+# The folds are balanced on the drawn wires.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $htree_layers -]
 clock_wire_rc
 
@@ -114,20 +114,102 @@ puts [format "HTREE %d top registers of %s, centred at %.1f %.1f um, root buffer
   $top_registers $clock_name {*}$top_centre {*}$top_root_point]
 
 # BUFFERS
-proc new_buffer {name master point} {
-  global block db
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  place_buffer $inst $point
-  return $inst
+# Every buffer of the tree takes a legal place of its own, FIRM, where no fixed cell lies and
+# where its pins can be reached by a via stack clear of the power grid. Cells placed there
+# before are moved off by the next legalisation.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box dy]]
+}
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+  set box [$inst getBBox]
+  lappend fixed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+}
+htree_index_fixed
+set fixed_index $htree_index
+
+# A cell of the tree also keeps the given clearance from the tree's other cells, so that
+# their stacks and wires do not crowd each other.
+proc overlaps_fixed {inst clearance} {
+  global fixed_cells
+  set box [$inst getBBox]
+  set name [$inst getName]
+  foreach other $fixed_cells {
+    lassign $other x0 y0 x1 y1 other_name
+    set gap [expr {[string match clock_* $other_name] ? $clearance : 0}]
+    if {$other_name ne $name && $x0 < [$box xMax] + $gap && $x1 > [$box xMin] - $gap && $y0 < [$box yMax] + $gap && $y1 > [$box yMin] - $gap} {
+      return 1
+    }
+  }
+  return 0
 }
 
-proc place_buffer {inst point} {
+# Every signal pin of the cell has a point from which a stack reaches M7
+proc pins_reachable {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set reachable 0
+    foreach terminal [htree_terminals $iterm] {
+      lassign $terminal x y layer
+      if {[htree_conflict [htree_piece_boxes [htree_stack $x $y $layer M7]] [$inst getName]] eq ""} {
+        set reachable 1
+        break
+      }
+    }
+    if {!$reachable} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Puts a cell at the legal place nearest to a point, its centre there, turned so that pin A
+# faces east when flipped is 1.
+proc settle {inst point {flipped 0} {clearance 0}} {
+  global rows fixed_cells htree_index fixed_index
+  set htree_index $fixed_index
   lassign $point x y
-  set master [$inst getMaster]
-  set x [expr {$x - [to_microns [$master getWidth]] / 2}]
-  set y [expr {$y - [to_microns [$master getHeight]] / 2}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
+  set width [[$inst getMaster] getWidth]
+  set want_x [expr {[ord::microns_to_dbu $x] - $width / 2}]
+  set want_y [expr {[ord::microns_to_dbu $y] - [[$inst getMaster] getHeight] / 2}]
+  set places {}
+  foreach row $rows {
+    lassign $row row_y row_x0 row_x1 orient site
+    if {abs($row_y - $want_y) > 5000} continue
+    set column [expr {round(double($want_x - $row_x0) / $site)}]
+    for {set step 0} {$step <= 60} {incr step} {
+      foreach sign [expr {$step ? {1 -1} : {1}}] {
+        set place_x [expr {$row_x0 + ($column + $sign * $step) * $site}]
+        if {$place_x < $row_x0 || $place_x + $width > $row_x1} continue
+        lappend places [list [expr {abs($place_x - $want_x) + abs($row_y - $want_y)}] $place_x $row_y $orient]
+      }
+    }
+  }
+  foreach place [lsort -integer -index 0 $places] {
+    lassign $place cost place_x place_y orient
+    if {$flipped} {
+      set orient [dict get {R0 MY MX R180} $orient]
+    }
+    $inst setOrient $orient
+    $inst setLocation $place_x $place_y
+    if {[overlaps_fixed $inst [ord::microns_to_dbu $clearance]] || ![pins_reachable $inst]} continue
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set fixed_cells [lsearch -all -inline -not -exact -index 4 $fixed_cells [$inst getName]]
+    lappend fixed_cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+    return
+  }
+  error "no legal place for [$inst getName] near $x $y um"
+}
+
+proc new_buffer {name master point {flipped 0} {clearance 0}} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  settle $inst $point $flipped $clearance
+  return $inst
 }
 
 # A net is never named as its driver, because the netlist keeps instances and nets in one
@@ -144,10 +226,32 @@ proc new_net {name driver loads} {
   return $net
 }
 
-# Root under the clock pin, and the branch buffers side by side at the centre, level with
-# the way taps, so that every branch leaves from one point.
+# SPINE
+# The branch buffers stand one to a row, two rows apart, in a column at the centre level
+# with the way taps. Their inputs join an M7 spine down the column, which the root under the
+# clock pin feeds. The spine takes the first M7 line from the clock pin that no power via
+# crosses.
 set way_ys [lmap {name tap} $taps {lindex $tap 1 1}]
 set centre_point [nearest_space [list [lindex $port_point 0] [expr {[tcl::mathop::+ {*}$way_ys] / [llength $way_ys]}]]]
+set spine_bottom [ord::microns_to_dbu [expr {[lindex $centre_point 1] - 4.0}]]
+set spine_top [ord::microns_to_dbu [expr {[lindex $port_point 1] - 1.0}]]
+set spine_x ""
+set steps {0}
+for {set step 1} {$step <= 100} {incr step} {
+  lappend steps $step -$step
+}
+foreach step $steps {
+  set x [expr {[ord::microns_to_dbu [lindex $port_point 0]] + $step * 64}]
+  if {[htree_conflict [htree_piece_boxes [htree_wire M7 $x $spine_bottom $x $spine_top]] spine] eq ""} {
+    set spine_x $x
+    break
+  }
+}
+if {$spine_x eq ""} {
+  error "no M7 line for the spine near the clock pin"
+}
+puts [format "HTREE spine on M7 at x %.3f um" [ord::dbu_to_microns $spine_x]]
+
 set root [new_buffer clock_htree_root $htree_buffer [nearest_space $port_point]]
 [$root findITerm A] connect $clock_net
 
@@ -166,20 +270,107 @@ set trunk [odb::dbNet_create $block clock_htree_trunk]
 $trunk setSigType CLOCK
 [$root findITerm Y] connect $trunk
 
+# Branches whose taps lie west of the spine stand west of it, flipped, so that every input
+# faces the spine and every output faces away from it.
+proc column_point {master slot west} {
+  global db spine_x centre_point row_height
+  set half_width [expr {[to_microns [[$db findMaster $master] getWidth]] / 2}]
+  list [expr {[ord::dbu_to_microns $spine_x] + ($west ? -1 : 1) * ($half_width + 0.3)}] \
+    [expr {[lindex $centre_point 1] + ($slot - 2.5) * 2 * $row_height}]
+}
+
 set branches [dict create]
-dict for {name tap} $taps {
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
+set slot 0
+dict for {name tap} [lsort -stride 2 -index 0 $taps] {
   lassign $tap pin point
   set label [string map {u_ ""} $name]
-  set branch [new_buffer clock_htree_${label}_branch [lindex $htree_branch_buffers 0] $centre_point]
+  set west [expr {[lindex $point 0] < [ord::dbu_to_microns $spine_x]}]
+  set master [lindex $htree_branch_buffers 0]
+  set branch [new_buffer clock_htree_${label}_branch $master [column_point $master $slot $west] $west]
   [$branch findITerm A] connect $trunk
   set drive_point [nearest_space $point]
-  set drive [new_buffer clock_htree_${label}_drive $htree_drive_buffer $drive_point]
-  set fold [new_buffer clock_htree_${label}_fold $htree_buffer $drive_point]
+  set drive_flipped [expr {[lindex $point 0] < [lindex $drive_point 0]}]
+  set drive [new_buffer clock_htree_${label}_drive $htree_drive_buffer $drive_point $drive_flipped $htree_cell_clearance]
+  set fold [new_buffer clock_htree_${label}_fold $htree_buffer $drive_point 0 $htree_cell_clearance]
   new_net clock_htree_${label}_branch_out $branch [list [$fold findITerm A]]
   new_net clock_htree_${label}_fold_out $fold [list [$drive findITerm A]]
   new_net clock_htree_${label}_tap $drive [list $pin]
   set natural [distance $centre_point $drive_point]
-  dict set branches $name [dict create pin $pin drive $drive_point branch $branch fold $fold natural $natural]
+  dict set branches $name [dict create pin $pin drive $drive_point branch $branch fold $fold natural $natural west $west slot $slot]
+  incr slot
+}
+
+# WIRES
+# Every net of the tree is drawn again from the cells' places, in one order: the clock
+# port's net, the spine with the root and the branch inputs, and each branch from its
+# branch buffer to its tap.
+proc load_pins {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc draw_tree {} {
+  global block clock_net trunk root spine_x spine_top fixed_index htree_index branches
+  set htree_index $fixed_index
+
+  # Each pin of the tree keeps the place of its first stack, so that no other net of the
+  # tree passes over it.
+  foreach net [concat [list $trunk] [lmap inst [$block getInsts] {
+      if {![string match clock_htree_* [$inst getName]]} continue
+      [$inst findITerm Y] getNet
+    }]] {
+    foreach iterm [$net getITerms] {
+      set terminal [lindex [htree_terminals $iterm] 0]
+      foreach box [htree_piece_boxes [htree_reach $terminal M7]] {
+        htree_index_add {*}$box [$net getName]
+      }
+    }
+  }
+
+  set port_box [lindex [[lindex [[$block findBTerm [$clock_net getName]] getBPins] 0] getBoxes] 0]
+  set port_terminal [list [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] \
+    M7 {} [list [list pin [$clock_net getName]]]]]
+  htree_keep $clock_net [htree_route [$clock_net getName] $port_terminal [htree_terminals [$root findITerm A]]]
+
+  set ys {}
+  foreach load [load_pins $trunk] {
+    lappend ys [lindex [htree_terminals $load] 0 1]
+  }
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set pieces [htree_wire M7 $spine_x $low $spine_x $high]
+  foreach box [htree_piece_boxes $pieces] {
+    htree_index_add {*}$box [$trunk getName]
+  }
+  lappend pieces {*}[htree_route [$trunk getName] [htree_terminals [$root findITerm Y]] [htree_point_terminal $spine_x $high]]
+  foreach load [load_pins $trunk] {
+    set y [lindex [htree_terminals $load] 0 1]
+    lappend pieces {*}[htree_route [$trunk getName] [htree_terminals $load] [htree_point_terminal $spine_x $y]]
+  }
+  htree_keep $trunk $pieces
+
+  dict for {name branch} $branches {
+    set driver [dict get $branch branch]
+    while {1} {
+      set net [[$driver findITerm Y] getNet]
+      set load [lindex [load_pins $net] 0]
+      htree_keep $net [htree_route [$net getName] [htree_terminals [$driver findITerm Y]] [htree_terminals $load]]
+      set driver [$load getInst]
+      if {![string match clock_htree_* [$driver getName]]} break
+    }
+  }
+}
+
+# Late arrivals at the taps on the drawn wires' extracted parasitics
+proc extract_tree {} {
+  global out
+  htree_extract $out/4_1_htree.spef
 }
 
 # DELAY LINES
@@ -205,8 +396,11 @@ dict for {name depth} $depths {
   set label [string map {u_ ""} $name]
   set line {}
   set delay 0.0
+  lassign [dict get $branch drive] drive_x drive_y
+  set away [expr {$drive_x < [ord::dbu_to_microns $spine_x] ? 1 : -1}]
   while {$delay < $wanted - $delay_line_step / 2} {
-    set buffer [new_buffer clock_htree_${label}_delay[llength $line] $delay_line_buffer [dict get $branch drive]]
+    set point [list [expr {$drive_x + $away * $delay_line_pitch * ([llength $line] + 2)}] $drive_y]
+    set buffer [new_buffer clock_htree_${label}_delay[llength $line] $delay_line_buffer $point]
     [$buffer findITerm A] connect [$pin getNet]
     new_net [$buffer getName]_out $buffer [list $pin]
     lappend line $buffer
@@ -223,12 +417,16 @@ detailed_placement
 # A branch's length runs from the centre to its fold buffer and on to its tap driver. The
 # fold buffer takes the point of the buffer space whose two distances add up to the length,
 # and of those the one nearest the tap driver, so that the extra wire stays beside the tap.
+# Folds keep clear of the spine's line and of the root's rows, where the trunk runs.
 set grid_step 1.0
 set grid_points {}
+set root_y [lindex [centre_of [$root getBBox]] 1]
 foreach rectangle $buffer_space {
   lassign $rectangle x0 y0 x1 y1
   for {set x [expr {$x0 + 1.0}]} {$x <= $x1 - 1.0} {set x [expr {$x + $grid_step}]} {
+    if {abs($x - [ord::dbu_to_microns $spine_x]) < $fold_clearance} continue
     for {set y [expr {$y0 + 1.0}]} {$y <= $y1 - 1.0} {set y [expr {$y + $grid_step}]} {
+      if {abs($y - $root_y) < $fold_clearance} continue
       lappend grid_points [list $x $y]
     }
   }
@@ -274,8 +472,7 @@ proc tap_arrivals {} {
 # sees the far taps' arrival; the slope of arrival over length comes from the last two
 # rounds of each branch. A branch whose fold cannot grow any more, because no buffer space
 # lies farther out near its tap, gets a weaker branch buffer and is folded again. Arrivals
-# are timed on placement estimates, which are steady from round to round; global routes
-# move the long folds' arrivals by several ps from one route to the next.
+# are timed on the extracted parasitics of the wires as drawn in that round.
 set far_length [tcl::mathfunc::max {*}[lmap {name branch} $branches {dict get $branch natural}]]
 set asked [dict create]
 set lengths [dict create]
@@ -288,16 +485,40 @@ dict for {name branch} $branches {
   dict set branch_sizes $name 0
 }
 
+# Places a branch's fold buffer and sizes and turns its branch buffer
+proc shape_branch {name point size} {
+  global branches htree_branch_buffers htree_cell_clearance spine_x db
+  set branch [dict get $branches $name]
+  set drive [dict get $branch drive]
+  set fold [dict get $branch fold]
+  $fold setPlacementStatus PLACED
+  settle $fold $point [expr {[lindex $drive 0] < [lindex $point 0]}] $htree_cell_clearance
+  set buffer [dict get $branch branch]
+  set master [lindex $htree_branch_buffers $size]
+  set west [expr {[lindex $point 0] < [ord::dbu_to_microns $spine_x]}]
+  if {[[$buffer getMaster] getName] ne $master || $west != [dict get $branch west]} {
+    $buffer swapMaster [$db findMaster $master]
+    $buffer setPlacementStatus PLACED
+    settle $buffer [column_point $master [dict get $branch slot] $west] $west
+    dict set branches $name west $west
+  }
+}
+
+# The folding keeps the best round, since the last rounds can swing between two shapes a
+# grid step apart.
+set best_spread ""
 for {set round 1} {$round <= $htree_fold_rounds} {incr round} {
+  set shapes [dict create]
   dict for {name branch} $branches {
     set drive [dict get $branch drive]
     set point [fold_point $drive [dict get $asked $name]]
-    place_buffer [dict get $branch fold] $point
+    dict set shapes $name [list $point [dict get $branch_sizes $name]]
+    shape_branch $name $point [dict get $branch_sizes $name]
     dict set lengths $name [expr {[distance $centre_point $point] + [distance $point $drive]}]
-    [dict get $branch branch] swapMaster [$db findMaster [lindex $htree_branch_buffers [dict get $branch_sizes $name]]]
   }
   detailed_placement
-  estimate_parasitics -placement
+  draw_tree
+  extract_tree
   set arrivals [tap_arrivals]
 
   set unfolded {}
@@ -311,6 +532,12 @@ for {set round 1} {$round <= $htree_fold_rounds} {incr round} {
   set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
   puts [format "HTREE round %d: spread %.1f ps, %s" $round $spread \
     [join [lmap {name arrival} $arrivals {format "%s %.1f ps at %.0f um" $name $arrival [dict get $lengths $name]}] ", "]]
+  if {$best_spread eq "" || $spread < $best_spread} {
+    set best_spread $spread
+    set best_round $round
+    set best_shapes $shapes
+    set best_lengths $lengths
+  }
   if {$spread <= $htree_balance_tolerance} break
 
   dict for {name branch} $branches {
@@ -335,28 +562,40 @@ for {set round 1} {$round <= $htree_fold_rounds} {incr round} {
     dict set asked $name [expr {max([dict get $branch natural], $length + $early / [dict get $slopes $name])}]
   }
 }
+if {$spread > $best_spread} {
+  dict for {name shape} $best_shapes {
+    shape_branch $name {*}$shape
+  }
+  set lengths $best_lengths
+  detailed_placement
+  draw_tree
+  extract_tree
+  set arrivals [tap_arrivals]
+  set values [dict values $arrivals]
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts [format "HTREE round %d taken again: spread %.1f ps" $best_round $spread]
+}
 if {$spread > $htree_spread_limit} {
   error [format "tap spread %.1f ps after %d rounds is over the %.0f ps limit" $spread $htree_fold_rounds $htree_spread_limit]
 }
 
 # HOLDING THE TREE
-# The buffers keep their places and cells through the later repairs, and double spacing
-# keeps the coupling of the tree's nets down.
-create_ndr -name clock_htree -spacing *2
+# The buffers keep their places and cells through the later repairs. The wires get their
+# keep-out strips and are held as special wiring, and their parasitics as balanced stay
+# beside the database for the stages that time the tree before extraction.
 foreach inst [$block getInsts] {
-  if {[string match clock_htree_* [$inst getName]]} {
+  if {[string match clock_htree_* [$inst getName]] || [$inst getName] eq "clock_top_root"} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-foreach net [$block getNets] {
-  if {[string match clock_htree_* [$net getName]]} {
-    assign_ndr -ndr clock_htree -net [$net getName]
-    set_dont_touch [get_nets [$net getName]]
-  }
+foreach net [htree_nets] {
+  set_dont_touch [get_nets [$net getName]]
 }
-set_dont_touch [get_cells clock_top_root]
-set_dont_touch [get_nets [$clock_net getName]]
+htree_keepouts
+htree_hold
+puts [format "HTREE balanced spread %.1f ps on the drawn wires, %d nets drawn, %.0f um of wire" $spread \
+  [llength [htree_nets]] [ord::dbu_to_microns [tcl::mathop::+ {*}[lmap net [htree_nets] {htree_length [htree_pieces $net]}]]]]
 
 dict for {name branch} $branches {
   set fold [dict get $branch fold]

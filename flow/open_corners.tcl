@@ -3,6 +3,7 @@ set out $::env(FLOW_OUT)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 source flow/settings/backend.tcl
+source flow/htree_wires.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES AT THE SLOW AND FAST CORNERS

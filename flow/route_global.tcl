@@ -9,6 +9,7 @@ global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 # TIMING REPAIR ON THE ROUTES
 # Changed nets are routed again at the end of the incremental session.
 estimate_parasitics -global_routing
+htree_time
 global_route -start_incremental
 repair_design_nets
 repair_timing -setup -setup_margin $setup_margin
@@ -17,6 +18,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+htree_time
 
 # ANTENNAS
 check_antennas -report_file $out/reports/5_1_antennas.txt

@@ -7,8 +7,10 @@ set htree_buffer BUFx16f_ASAP7_75t_L
 set htree_drive_buffer BUFx24_ASAP7_75t_L    ;# a partition's clock pin carries its view's whole clock load
 set htree_layers {M6 M7}
 set htree_spread_limit 20.0                 ;# ps at SS, the specification's tap spread
-set htree_balance_tolerance 4.0             ;# ps, where the folding stops
+set htree_balance_tolerance 1.5             ;# ps, where the folding stops
 set htree_fold_rounds 30
+set fold_clearance 3.0                      ;# um of a fold from the spine's line and the root's row
+set htree_cell_clearance 2.0                ;# um between a fold or tap driver and the tree's other cells
 set htree_off_layer_limit 5.0               ;# um of a tree net off its layers, away from its pins
 
 # Branch buffers from strong to weak. A branch that its buffer space cannot fold far enough
@@ -27,6 +29,7 @@ set top_root_buffer BUFx16f_ASAP7_75t_L
 # top's line takes the root buffer's cell, since its last buffer drives the whole tree.
 set delay_line_buffer BUFx4f_ASAP7_75t_L
 set delay_line_step 10.0                    ;# ps at SS, no line for less
+set delay_line_pitch 1.2                    ;# um between the line's buffers, room for their stacks
 
 # The top's line is sized on placement estimates against each way's final report, and both
 # leave the top early in flat timing: a way's tree runs about 12 ps deeper in the block,
