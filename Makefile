@@ -83,13 +83,14 @@ build/%/3_2_scan_stitch.odb: build/%/3_2_scan_stitch.odb.sum
 build/%/3_2_scan_stitch.odb.sum: build/%/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-build/%/3_3_place.odb build/%/3_3_place.def build/%/3_3_place.v &: build/%/3_3_place.odb.sum
+build/%/3_3_place.odb build/%/3_3_place.def build/%/3_3_place.v build/%/3_3_place.spares &: build/%/3_3_place.odb.sum
 	$(call layout,$*,flow/place_detail.tcl,3_3_place,$($*_SDC))
 	cat build/$*/reports/3_place_worst_slack.txt build/$*/reports/3_place_tns.txt
 
 # A stamp that the targets of a group share is an explicit rule for each level, because
 # make remakes the later targets of a group whose stamp it finds only through a pattern.
-$(foreach level,$(PARTITIONS),build/$(level)/3_3_place.odb.sum): build/%/3_3_place.odb.sum: build/%/3_2_scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
+$(foreach level,$(PARTITIONS),build/$(level)/3_3_place.odb.sum): build/%/3_3_place.odb.sum: build/%/3_2_scan_stitch.odb flow/place_detail.tcl flow/spares.tcl \
+    flow/settings/spares.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 # GLOBAL ROUTE

@@ -18,7 +18,7 @@ build/%/4_cts.odb: build/%/4_cts.odb.sum
 	$(call layout,$*,flow/cts_partition.tcl,4_cts,$($*_SDC))
 	grep -E '^(CLOCK|SRAM CLOCK|HOLD|SLACK)' build/$*/4_cts.log
 
-build/%/4_cts.odb.sum: build/%/3_3_place.odb flow/cts_partition.tcl flow/scan_restitch.tcl tools/backend.mk $(BACKEND_COMMON) FORCE
+build/%/4_cts.odb.sum: build/%/3_3_place.odb flow/cts_partition.tcl flow/scan_restitch.tcl flow/settings/spares.tcl tools/backend.mk $(BACKEND_COMMON) FORCE
 	$(stamp)
 
 # GLOBAL ROUTE, REPAIR ON ITS WIRES, FILLER

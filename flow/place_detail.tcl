@@ -2,6 +2,10 @@ source flow/open.tcl
 open_stage 3_2_scan_stitch
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# SPARE CELLS
+# The chains are already stitched, so the spare flip-flops stay off them.
+source flow/spares.tcl
+
 # ELECTRICAL REPAIR
 # This also builds the buffer tree of scan_en.
 estimate_parasitics -placement

@@ -11,6 +11,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # stations, so its buffers stand in the centre column; they go and are planned again.
 remove_buffers
 
+# SPARE CELLS
+# After the buffers go, so that none of the spares is taken for one. The chains are
+# already stitched, so the spare flip-flops stay off them.
+source flow/spares.tcl
+
 # ELECTRICAL REPAIR
 # This also builds the buffer tree of scan_en.
 estimate_parasitics -placement

@@ -9,8 +9,11 @@ proc driver_of {net} {
   return {}
 }
 
+# Spare flip-flops stay off the chains until an ECO stitches one in.
+source flow/settings/spares.tcl
 proc is_scan_flop {inst} {
-  string match SDF* [[$inst getMaster] getName]
+  global spare_prefix
+  expr {[string match SDF* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]}
 }
 
 proc point_of {inst} {

@@ -101,11 +101,12 @@ build/emt_top/3_2_scan_stitch.odb: build/emt_top/3_2_scan_stitch.odb.sum
 build/emt_top/3_2_scan_stitch.odb.sum: build/emt_top/3_1_global_place.odb flow/scan_stitch_top.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 
-build/emt_top/3_3_place.odb build/emt_top/3_3_place.def build/emt_top/3_3_place.v &: build/emt_top/3_3_place.odb.sum
+build/emt_top/3_3_place.odb build/emt_top/3_3_place.def build/emt_top/3_3_place.v build/emt_top/3_3_place.spares &: build/emt_top/3_3_place.odb.sum
 	$(call top_layout,flow/place_detail_top.tcl,3_3_place)
 	grep -hE '^(CELLS|SETUP)' build/emt_top/3_3_place.log
 
-build/emt_top/3_3_place.odb.sum: build/emt_top/3_2_scan_stitch.odb flow/place_detail_top.tcl $(TOP_COMMON) $(TOP_BLOCK_LIBS) FORCE
+build/emt_top/3_3_place.odb.sum: build/emt_top/3_2_scan_stitch.odb flow/place_detail_top.tcl flow/spares.tcl flow/settings/spares.tcl \
+    $(TOP_COMMON) $(TOP_BLOCK_LIBS) FORCE
 	$(stamp)
 
 # EARLY SIGN-OFF ON THE PLACED TOP

@@ -241,9 +241,17 @@ set scan_chains 0
 foreach bterm [$block getBTerms] {
   if {[string match {scan_in\[*\]} [$bterm getName]]} { incr scan_chains }
 }
+# Spare flip-flops are off the chains by design, and counted apart.
+source flow/settings/spares.tcl
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 set stitched 0
 set chain_faults {}
@@ -276,7 +284,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 if {$stitched != $scan_flops} {
   lappend chain_faults "$stitched of $scan_flops scan flops on chains"
 }
-report [expr {[llength $chain_faults] == 0}] scan-chains "$scan_chains chains of $lengths flops, limit $scan_chain_limit; faults: $chain_faults"
+report [expr {[llength $chain_faults] == 0}] scan-chains "$scan_chains chains of $lengths flops, limit $scan_chain_limit, $spare_flops spare flops off the chains; faults: $chain_faults"
 
 # ROUTING LAYERS
 # Settings, pins and supply wires stay within M1 to M5, and the supply pins are on M5.
