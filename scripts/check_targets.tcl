@@ -4,6 +4,7 @@ if {![file exists $database]} {
   puts "FAIL inputs $level: missing database $database"
   error "missing database $database"
 }
+source flow/settings/spares.tcl
 set_thread_count $::env(CHECK_THREADS)
 read_db $database
 set block [ord::get_db_block]
@@ -41,7 +42,12 @@ set utilization_tolerance 0.03
 # and partitions and SRAMs are macros.
 # A hold buffer is a cell that repair_timing -hold inserted, which it names hold<N>, or
 # any of the kit's HB delay cells.
+# Spare cells serve no function until an ECO uses them, so the size, the SLVT share and the
+# hold buffer share leave them out and count them apart. They take their area, so the
+# utilization counts them.
 set cells 0
+set spares 0
+set spare_area 0.0
 set slvt_cells 0
 set cell_area 0.0
 set hold_buffers 0
@@ -60,6 +66,11 @@ foreach inst [$block getInsts] {
   set signal_pins [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : 1}}]
   if {[llength $signal_pins] == 0} continue
 
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [area $master]}]
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + [area $master]}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -78,17 +89,19 @@ if {$cells == 0} {
 # SIZE
 # Printed beside the estimate of the level, not judged here.
 set macro_list [lmap {name count} $macros {format "%s x%d" $name $count}]
-puts [format "SIZE %s: %d standard cells, macros: %s" $level $cells [expr {[llength $macro_list] ? [join $macro_list ", "] : "none"}]]
+puts [format "SIZE %s: %d standard cells without spares, macros: %s" $level $cells [expr {[llength $macro_list] ? [join $macro_list ", "] : "none"}]]
+puts [format "SPARES %s: %d cells, %.1f um2 (%.2f%% of the other cells' area), left out of size, SLVT and hold shares" \
+  $level $spares $spare_area [expr {100 * $spare_area / $cell_area}]]
 
 # SLVT SHARE
 set share [expr {double($slvt_cells) / $cells}]
 report [expr {$share <= $slvt_limit}] slvt-share \
-  [format "%d of %d cells (%.1f%%), limit %.0f%%" $slvt_cells $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+  [format "%d of %d cells without spares (%.1f%%), limit %.0f%%" $slvt_cells $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 
 # HOLD BUFFER AREA
 set share [expr {$hold_area / $cell_area}]
 report [expr {$share < $hold_area_limit}] hold-buffer-area \
-  [format "%d hold buffers, %.1f of %.1f um2 of cells (%.2f%%), limit under %.0f%%" \
+  [format "%d hold buffers, %.1f of %.1f um2 of cells without spares (%.2f%%), limit under %.0f%%" \
     $hold_buffers $hold_area $cell_area [expr {100 * $share}] [expr {100 * $hold_area_limit}]]
 
 # PARTITION UTILIZATION
@@ -101,8 +114,8 @@ if {$target ne {}} {
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set utilization [expr {$instance_area / $core_area}]
-  set detail [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" \
-    [expr {100 * $utilization}] $core_area [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+  set detail [format "%.1f%% of %.0f um2 with %.1f um2 of spares, target %.0f%% within %.0f points" \
+    [expr {100 * $utilization}] $core_area $spare_area [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
   if {$judged} {
     report [expr {abs($utilization - $target) <= $utilization_tolerance}] utilization $detail
   } else {
