@@ -267,7 +267,7 @@ function: partition-views
 # to the record in runs/. RELEASE=1 runs the sign-off command's release bars instead, which
 # compare the figures with that record.
 SIGNOFF_LEVELS := $(PARTITIONS) emt_top
-SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final scan-shift xprop
+SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final check-spares scan-shift xprop
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
                    $(foreach corner,SS TT FF,build/$(level)/$(level)_$(corner).lib) build/$(level)/6_final.v \
@@ -287,4 +287,5 @@ signoff: $(SIGNOFF_VIEWS)
 	exit $$status
 
 .PHONY: ci
-ci: ci-flow groute-emt_way emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest function
+ci: ci-flow groute-emt_way emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest \
+    check-spares-selftest function

@@ -100,3 +100,43 @@ check-targets-fault-missing: scripts/check_targets.tcl
 	rm -f $(CHECK_DIR)/targets/cases/missing.odb
 	! $(call check_layout,emt_way,$(CHECK_DIR)/targets/cases/missing.odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/cases/missing.log)
 	grep '^FAIL inputs emt_way:' $(CHECK_DIR)/targets/cases/missing.log
+
+# SPARE CELLS
+# Each level's spares on the final database against the list that its placement wrote:
+# every one in its place and cell, FIRM, and the logic spares dont_touch.
+SPARES_STAGE ?= 6_final
+
+.PHONY: check-spares check-spares-selftest
+check-spares: scripts/check_spares.tcl $(foreach level,$(CHECK_LEVELS),build/$(level)/$(SPARES_STAGE).odb build/$(level)/3_3_place.spares)
+	mkdir -p $(CHECK_DIR)/spares
+	status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  CHECK_SPARES=build/$$level/3_3_place.spares \
+	    $(call check_layout,$$level,build/$$level/$(SPARES_STAGE).odb,scripts/check_spares.tcl,$(CHECK_DIR)/spares/$$level.log) || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(CHECK_DIR)/spares/$$level.log || { tail -5 $(CHECK_DIR)/spares/$$level.log; status=1; }; \
+	done; \
+	exit $$status
+
+# FAULTY CASES
+# A copy of the placed way with one spare moved, one resized and one removed, and a list
+# that is not there
+check-spares-selftest: check-spares-fault-changed check-spares-fault-missing
+
+.PHONY: check-spares-fault-changed check-spares-fault-missing
+check-spares-fault-changed: tests/cases/spares_changed.tcl scripts/check_spares.tcl build/emt_way/3_3_place.odb build/emt_way/3_3_place.spares
+	mkdir -p $(CHECK_DIR)/spares/cases
+	$(call case_layout,emt_way,build/emt_way/3_3_place.odb,$<,$(CHECK_DIR)/spares/cases/changed.odb)
+	! CHECK_SPARES=build/emt_way/3_3_place.spares \
+	  $(call check_layout,emt_way,$(CHECK_DIR)/spares/cases/changed.odb,scripts/check_spares.tcl,$(CHECK_DIR)/spares/cases/changed.log)
+	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/spares/cases/changed.log
+	grep -qE '^FAIL spares-kept emt_way: .*, placed at ' $(CHECK_DIR)/spares/cases/changed.log
+	grep -qE '^FAIL spares-kept emt_way: .* is PLACED' $(CHECK_DIR)/spares/cases/changed.log
+	grep -qE '^FAIL spares-kept emt_way: .* is INVx2_ASAP7_75t_L, placed as INVx1_ASAP7_75t_L' $(CHECK_DIR)/spares/cases/changed.log
+	grep -qE '^FAIL spares-kept emt_way: .* missing' $(CHECK_DIR)/spares/cases/changed.log
+
+check-spares-fault-missing: scripts/check_spares.tcl build/emt_way/3_3_place.odb
+	mkdir -p $(CHECK_DIR)/spares/cases
+	rm -f $(CHECK_DIR)/spares/cases/missing.spares
+	! CHECK_SPARES=$(CHECK_DIR)/spares/cases/missing.spares \
+	  $(call check_layout,emt_way,build/emt_way/3_3_place.odb,scripts/check_spares.tcl,$(CHECK_DIR)/spares/cases/missing.log)
+	grep '^FAIL inputs emt_way:' $(CHECK_DIR)/spares/cases/missing.log
