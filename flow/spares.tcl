@@ -105,7 +105,7 @@ dict for {group rule} [dict get $spare_groups $level] {
   lassign [anchor $rule] x y found
   dict set anchors $group [list $x $y $found]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${spare_prefix}${group}_tie]
-  set tie_net [odb::dbNet_create $block ${spare_prefix}${group}_tie]
+  set tie_net [odb::dbNet_create $block ${spare_prefix}${group}_low]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $tie_net

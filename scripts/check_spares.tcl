@@ -63,7 +63,7 @@ dict for {name place} $places {
   set tied 1
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
-    if {[$iterm getNet] eq "NULL" || ![string match ${spare_prefix}*_tie [[$iterm getNet] getName]]} {
+    if {[$iterm getNet] eq "NULL" || ![string match ${spare_prefix}*_low [[$iterm getNet] getName]]} {
       set tied 0
     }
   }
