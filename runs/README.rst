@@ -191,6 +191,15 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level under the release bars, 27 min 27 s, databases equal to r16
+   * - r19
+     - all
+     - final database with spare cells, flat timing
+     - way +43.1, repair +187.9, top +15.5, flat +16.3
+     - 0
+     - +10.2 (flat, FF)
+     - not run
+     - 0 route violations
+     - spares 1.46%, 1.42% and 1.53% of cell area
 
 Records
 -------
@@ -215,3 +224,4 @@ Records
 - ``r17_worst_paths.rst``: the worst paths of the r16 databases, what takes their time and
   what would give margin, and the hold buffer ECO question.
 - ``r18_release_1_0.rst``: release 1.0, with the verdicts and the hand-off set's checksums.
+- ``r19_spare_cells.rst``: spare cells at every level, their places, areas and checks.
