@@ -737,6 +737,67 @@ in functional operation, and the ``scan_out`` bits then toggle with the logic an
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
 
+Spare cells
+-----------
+
+From run r19 on, every level holds groups of spare cells, placed at its detailed placement
+and kept in place to its final database. The released 1.0 databases (runs r16 and r18) hold
+none. A group stands beside the logic that a fix is most likely to touch:
+
+.. list-table:: Groups (run r19)
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Level
+     - Groups
+     - Places
+   * - ``emt_way``
+     - 16
+     - in and beside each slot's pin channel: beside the primary read register
+       (``slot<s>_primary_read``), the mirror read register (``slot<s>_mirror_read``) and the
+       parity check and key compare behind each (``slot<s>_primary_check``,
+       ``slot<s>_mirror_check``)
+   * - ``emt_repair``
+     - 18
+     - on a grid of three columns by six bands over the outline (``grid_<column>_<band>``)
+   * - ``emt_top``
+     - 20
+     - in the channels, the south and north halves of each way's request station
+       (``req_station<w>_0`` and ``_1``) and response station (``rsp_station<w>_0`` and
+       ``_1``); in the centre column, beside the lookup input, issue stage, hit merge and
+       result register (``lookup_input``, ``issue``, ``hit_merge``, ``result``)
+
+Each group holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``AOI22x1``, ``AO22x1`` and ``BUFx2``, one scan flip-flop ``SDFHx1`` and one
+``TIELOx1``, and in the way also one ``XOR2x1``. All are LVT. ASAP7 has no multiplexer cell,
+so a 2:1 multiplexer is the ``AO22x1`` with one of the group's inverters on its select.
+
+A spare is named ``spare_<group>_<n>``, its tie cell ``spare_<group>_tie`` and the tie net
+``spare_<group>_low``. Every input of a spare, the flip-flop's ``SE`` and ``SI`` included, is
+on that net, and every output is open. The flip-flop's ``CLK`` is a sink of the level's
+clock tree beside its neighbours, ungated. Each placement writes the spares' cells and places
+to ``build/<level>/3_3_place.spares``. Every spare is FIRM, the logic spares and the tie nets
+are dont_touch, and ``make check-spares`` holds the final database to that list.
+
+An ECO reaches a spare in metal only:
+
+- Take the spare nearest to the fix from the list, and lift dont_touch from it and from its
+  group's tie net.
+- Disconnect each input that the fix needs from ``spare_<group>_low`` and connect it to its
+  new driver. Unused inputs stay on the tie net.
+- Connect the output to the loads, which leave their old driver.
+- For the flip-flop, connect ``D`` and the output ``QN``. Its clock is already in place. To
+  keep full scan, stitch it into the chain whose flip-flops sit beside it (``SI`` from the
+  previous flip-flop's ``QN``, ``SE`` to the ``scan_en`` net, its ``QN`` to the next ``SI``),
+  which makes that chain one flip-flop longer. Left with ``SE`` and ``SI`` tied low, it is
+  not scanned, and the ECO must say so.
+- Route on the changed nets only, and run the ECO's sign-off with a ``[frozen]`` table that
+  keeps the base layers, listing the used spares under ``except``.
+
+The spare flip-flops are off the scan chains, so the chains in the table above do not count
+them. The sign-off command's structure and equivalence checks pass on every level with the
+spares in place (run r19).
+
 Timing at sign-off
 ------------------
 
@@ -796,8 +857,9 @@ Not delivered or not checked
   and the scan outputs were not compared.
 - Test patterns, fault coverage and a scan chain order file. The chains were shifted through
   the final netlists in simulation, and nothing more.
-- Spare cells. No final database holds any, so a change after release needs a placement ECO
-  and a new sign-off, not a metal-only one.
+- Spare cells in the released databases. Release 1.0 holds none, so a change to it needs a
+  placement ECO. The spares placed from run r19 on have not yet been through a whole sign-off
+  run or used by an ECO.
 - Both resets are timed by their maximum delays alone, with no port budget.
 - The protocol models (``make model``) were not run in r16.
 - Constraints that stand alone. They source the sign-off command's SDC procedures, which are not

@@ -376,6 +376,127 @@ RTL change. The outlines are frozen with it:
 A later RTL change needs a reason from a report, a review finding or a failing
 test. From the freeze on, CI also runs the sign-off command's coverage check.
 
+Spare cells
+-----------
+
+Every level holds groups of spare cells from its placement on, so that a
+logic fix after sign-off can be made in metal only. The RTL, the outlines and
+the utilization targets stay as frozen. The groups are placed by
+``flow/spares.tcl`` at the start of the detailed placement stage, after the
+chains are stitched, at places found by query from the data flow
+(``flow/settings/spares.tcl``):
+
+- In the way, one group beside each slot's primary read register, one beside
+  its mirror read register, and one beside the logic that reads each of them
+  (the parity checks and the primary key compare). That is four groups in and
+  beside each slot's pin channel, 16 in all.
+- In the repair partition, 18 groups on a grid of three columns by six bands
+  across its rows, because its queues and sequencer fill the whole outline
+  with no single hot spot.
+- In the top, one group in the south half and one in the north half of each
+  way's request station (the key) and of its response station, all in the
+  channels, and one beside each of the lookup input, issue stage, hit merge and
+  result register in the centre column. That is 20 groups.
+
+A group stands beside the instance nearest to the centre of what its query
+finds, and is legalized with the other cells. Its cells are then FIRM, and
+all but the flip-flop are dont_touch, so no later repair moves or resizes
+them.
+
+We chose the mix of a group from the fixes that this design's logic invites: a
+signal inverted or gated (inverters, NAND2, NOR2), a term added to an enable
+or select (AOI21, OAI21, AOI22), a choice between two values, a wire that a
+fix makes longer, and a signal delayed by one cycle. ASAP7 has no multiplexer
+cell, so an AO22 with one of the group's inverters on its select stands in.
+The flip-flop is ``SDFHx1``, the cell that scan replacement uses. The way's
+logic is mostly parity trees and key compares, so its groups also take an
+XOR2. Two of each two-input gate let a fix of four or five gates stay inside
+one group.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``INVx1``
+     - 2
+     - 0.087
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0.233
+   * - ``AOI22x1``
+     - 1
+     - 0.146
+   * - ``AO22x1`` (multiplexer)
+     - 1
+     - 0.131
+   * - ``BUFx2``
+     - 1
+     - 0.073
+   * - ``SDFHx1``
+     - 1
+     - 0.365
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+   * - ``XOR2x1`` (way only)
+     - 1
+     - 0.175
+   * - group
+     - 13, or 14 in the way
+     - 1.429, or 1.604 in the way
+
+Every input, the flip-flop's scan enable and scan input included, is tied
+low through the group's ``TIELOx1``, and every output is left open. The
+flip-flop's clock pin is connected to the ungated clock net before the tree
+is built, so the tree builder clocks it with its neighbours.
+
+The spare flip-flops are off the scan chains. The chains, their lengths, the
+scan port budgets and the shift simulation stay as signed off, and an unused
+spare holds no state of the function that a chain could test. An ECO that
+uses a spare flip-flop stitches it into the chain beside it. The restitch
+after the clock tree and the floorplan check leave the spares out by name.
+
+The number of groups follows from the usual 1 to 2% of a level's cell area
+and from the places above. The utilization target is judged with the spares,
+and the size, the SLVT share and the hold buffer share leave them out and
+print them apart.
+
+.. list-table:: Spare cells at placement (run r19)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of cell area
+     - Utilization with spares
+   * - ``emt_way``
+     - 16
+     - 224
+     - 25.7
+     - 1.46% of 1,754.6 um2
+     - 52.9% (target 52%)
+   * - ``emt_repair``
+     - 18
+     - 234
+     - 25.7
+     - 1.42% of 1,805.0 um2
+     - 60.7% (target 58%)
+   * - ``emt_top``
+     - 20
+     - 260
+     - 28.6
+     - 1.53% of 1,873.2 um2
+     - no target
+
+The repair partition stands 0.3 points under the top of its 3-point band
+with the spares, against 1.1 points without them.
+
 Clock tree
 ----------
 
@@ -512,8 +633,9 @@ Other budgets
 -------------
 
 - SLVT cells are at most 32% of all cells. Synthesis maps to LVT first, and
-  timing repair may use SLVT.
-- Hold buffers stay under 10% of cell area at each level.
+  timing repair may use SLVT. Spare cells are left out of the count.
+- Hold buffers stay under 10% of cell area at each level, spare cells left out
+  of that area.
 - Each level's cell count is checked against its estimate at the first
   synthesis.
 
