@@ -93,7 +93,9 @@ proc load_count {net} {
 
 # The load on a flop's output net that leads to a port, itself a port or a buffer's input.
 # A buffer whose output also feeds logic must keep its input, or that logic would follow the
-# new last flop of the chain, so the load on its output net is taken instead.
+# new last flop of the chain, so the load on its output net is taken instead. The same holds
+# for every buffer before it, so a buffer moves only where the load found below is the one
+# load on its own output net.
 proc port_load {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -108,7 +110,7 @@ proc port_load {net port} {
     if {$output eq {}} continue
     set load [port_load [$output getNet] $port]
     if {$load eq {}} continue
-    if {[load_count [$output getNet]] == 1} {
+    if {[load_count [$output getNet]] == 1 && [$load getNet] eq [$output getNet]} {
       return $iterm
     }
     return $load
