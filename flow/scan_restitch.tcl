@@ -118,29 +118,42 @@ proc port_load {net port} {
   return {}
 }
 
-set scan_chains [llength [get_ports scan_in*]]
-set heads {}
-set tails {}
-set lengths {}
+# SCAN DOMAINS
+# Each clock port's chains, by scan bit. A level whose settings name no domains has one, of
+# the clk port and every scan_in port.
+if {![info exists scan_domains]} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
+  set scan_domains [list clk [lsort -integer $bits]]
+}
+
 set chained {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set input [next_scan_input [$port getNet]]
-  lappend heads [$input getNet]
-  set length 0
-  while {$input ne {}} {
-    set flop [$input getInst]
-    lappend chained $flop
-    incr length
-    set output [$flop findITerm QN]
-    set input [next_scan_input [$output getNet]]
+foreach {clock_port bits} $scan_domains {
+  set domain_flops($clock_port) {}
+  foreach chain $bits {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set input [next_scan_input [$port getNet]]
+    set heads($chain) [$input getNet]
+    set length 0
+    while {$input ne {}} {
+      set flop [$input getInst]
+      lappend chained $flop
+      lappend domain_flops($clock_port) $flop
+      incr length
+      set output [$flop findITerm QN]
+      set input [next_scan_input [$output getNet]]
+    }
+    set tail [port_load [$output getNet] "scan_out\[$chain\]"]
+    if {$tail eq {}} {
+      error "chain $chain does not reach scan_out\[$chain\]"
+    }
+    set tails($chain) $tail
+    set lengths($chain) $length
   }
-  set tail [port_load [$output getNet] "scan_out\[$chain\]"]
-  if {$tail eq {}} {
-    error "chain $chain does not reach scan_out\[$chain\]"
-  }
-  lappend tails $tail
-  lappend lengths $length
 }
 set flop_count [llength [lmap inst [$block getInsts] {expr {[is_scan_flop $inst] ? 1 : [continue]}}]]
 if {[llength $chained] != $flop_count} {
@@ -164,13 +177,14 @@ proc nearest_flop {point flops} {
   return $best
 }
 
-set first_flops {}
-set free $chained
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set flop [nearest_flop [point_of_port [$block findBTerm "scan_in\[$chain\]"]] $free]
-  lappend first_flops $flop
-  set free [lsearch -all -inline -exact -not $free $flop]
-  set fixed([$flop getName]) 1
+foreach {clock_port bits} $scan_domains {
+  set free $domain_flops($clock_port)
+  foreach chain $bits {
+    set flop [nearest_flop [point_of_port [$block findBTerm "scan_in\[$chain\]"]] $free]
+    set first_flops($chain) $flop
+    set free [lsearch -all -inline -exact -not $free $flop]
+    set fixed([$flop getName]) 1
+  }
 }
 
 # ORDER ALONG THE TREE
@@ -276,31 +290,11 @@ proc walk_tree {net} {
   }
 }
 
-set tour {}
-set point [point_of_port [$block findBTerm "scan_in\[0\]"]]
-walk_tree [[$block findBTerm clk] getNet]
-if {[llength $tour] != $flop_count - $scan_chains} {
-  error "the clock tree reaches [expr {[llength $tour] + $scan_chains}] of $flop_count scan flops"
-}
-
-# SEGMENTS TO CHAINS
-# The tour is cut into segments of the old chain lengths less their first flops, one segment
-# a chain. Every order of the chains along the tour is tried, each segment in either
-# direction, and the one kept has the shortest total of links from the chains' first flops to
-# their segments and from the segments' ends to the scan_out ports. Only the first link of a
-# chain may then cross clock gate branches.
-set tour_points [lmap flop $tour {point_of $flop}]
-set first_points [lmap flop $first_flops {point_of $flop}]
-set port_points {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend port_points [point_of_port [$block findBTerm "scan_out\[$chain\]"]]
-}
-
 # Cost and direction of a chain's segment from tour index start to end
 proc segment_cost {chain start end} {
   global tour_points first_points port_points
-  set head [lindex $first_points $chain]
-  set tail [lindex $port_points $chain]
+  set head $first_points($chain)
+  set tail $port_points($chain)
   set front [lindex $tour_points $start]
   set back [lindex $tour_points $end]
   set forward [expr {[distance $head $front] + [distance $back $tail]}]
@@ -313,101 +307,133 @@ proc segment_cost {chain start end} {
 
 # Branch and bound over the order of the chains
 proc assign_segments {start cost order directions} {
-  global lengths scan_chains best_assignment
+  global lengths bits best_assignment
   if {$cost >= [lindex $best_assignment 0]} {
     return
   }
-  if {[llength $order] == $scan_chains} {
+  if {[llength $order] == [llength $bits]} {
     set best_assignment [list $cost $order $directions]
     return
   }
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach chain $bits {
     if {$chain in $order} continue
-    set end [expr {$start + [lindex $lengths $chain] - 2}]
+    set end [expr {$start + $lengths($chain) - 2}]
     lassign [segment_cost $chain $start $end] link_cost direction
     assign_segments [expr {$end + 1}] [expr {$cost + $link_cost}] \
       [concat $order $chain] [concat $directions $direction]
   }
 }
 
-set best_assignment {inf {} {}}
-assign_segments 0 0 {} {}
-lassign $best_assignment cost order directions
-set start 0
-foreach chain $order direction $directions {
-  set end [expr {$start + [lindex $lengths $chain] - 2}]
-  set segment [lrange $tour $start $end]
-  if {$direction < 0} {
-    set segment [lreverse $segment]
-  }
-  set segments($chain) $segment
-  set start [expr {$end + 1}]
-}
-
-# STITCH AGAIN
-# A chain that would end on a synchronizer's first stage ends on the last flop before it
-# instead. SI pins are joined straight to the QN net of the flop before them, and buffers
-# that then drive nothing go.
+# EACH CLOCK DOMAIN
+# The walk starts at the domain's own clock port, so no chain leaves its domain.
 set loose {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set scan_in_point [point_of_port [$block findBTerm "scan_in\[$chain\]"]]
-  set scan_out_point [point_of_port [$block findBTerm "scan_out\[$chain\]"]]
-  set members [concat [lindex $first_flops $chain] $segments($chain)]
-  set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [regexp $sync_first_stage_pattern [[lindex $members $last] getName]]} {
-    incr last -1
+foreach {clock_port bits} $scan_domains {
+  set tour {}
+  set point [point_of_port [$block findBTerm "scan_in\[[lindex $bits 0]\]"]]
+  walk_tree [[$block findBTerm $clock_port] getNet]
+  set domain_count [llength $domain_flops($clock_port)]
+  if {[llength $tour] != $domain_count - [llength $bits]} {
+    error "the clock tree of $clock_port reaches [expr {[llength $tour] + [llength $bits]}] of its $domain_count scan flops"
   }
-  if {$last == 0} {
-    error "chain $chain holds only first stages of synchronizers"
+  foreach flop $domain_flops($clock_port) {
+    set in_domain([$flop getName]) 1
   }
-  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-
-  set previous [lindex $heads $chain]
-  set same_leaf 0
-  set across 0
-  set before {}
-  foreach flop $members {
-    set input [$flop findITerm SI]
-    set old [$input getNet]
-    if {$old ne "NULL" && $old ne $previous} {
-      set driver [driver_of $old]
-      if {$driver ne {} && ![is_scan_flop [$driver getInst]]} {
-        lappend loose [[$driver getInst] getName]
-      }
-      $input disconnect
+  foreach flop $tour {
+    if {![info exists in_domain([$flop getName])]} {
+      error "[$flop getName] is on the clock tree of $clock_port but on a chain of another domain"
     }
+  }
+
+  # SEGMENTS TO CHAINS
+  # The tour is cut into segments of the old chain lengths less their first flops, one segment
+  # a chain. Every order of the chains along the tour is tried, each segment in either
+  # direction, and the one kept has the shortest total of links from the chains' first flops to
+  # their segments and from the segments' ends to the scan_out ports. Only the first link of a
+  # chain may then cross clock gate branches.
+  set tour_points [lmap flop $tour {point_of $flop}]
+  foreach chain $bits {
+    set first_points($chain) [point_of $first_flops($chain)]
+    set port_points($chain) [point_of_port [$block findBTerm "scan_out\[$chain\]"]]
+  }
+
+  set best_assignment {inf {} {}}
+  assign_segments 0 0 {} {}
+  lassign $best_assignment cost order directions
+  set start 0
+  foreach chain $order direction $directions {
+    set end [expr {$start + $lengths($chain) - 2}]
+    set segment [lrange $tour $start $end]
+    if {$direction < 0} {
+      set segment [lreverse $segment]
+    }
+    set segments($chain) $segment
+    set start [expr {$end + 1}]
+  }
+
+  # STITCH AGAIN
+  # A chain that would end on a synchronizer's first stage ends on the last flop before it
+  # instead. SI pins are joined straight to the QN net of the flop before them, and buffers
+  # that then drive nothing go.
+  foreach chain $bits {
+    set scan_in_point [point_of_port [$block findBTerm "scan_in\[$chain\]"]]
+    set scan_out_point [point_of_port [$block findBTerm "scan_out\[$chain\]"]]
+    set members [concat $first_flops($chain) $segments($chain)]
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [regexp $sync_first_stage_pattern [[lindex $members $last] getName]]} {
+      incr last -1
+    }
+    if {$last == 0} {
+      error "chain $chain holds only first stages of synchronizers"
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    set previous $heads($chain)
+    set same_leaf 0
+    set across 0
+    set before {}
+    foreach flop $members {
+      set input [$flop findITerm SI]
+      set old [$input getNet]
+      if {$old ne "NULL" && $old ne $previous} {
+        set driver [driver_of $old]
+        if {$driver ne {} && ![is_scan_flop [$driver getInst]]} {
+          lappend loose [[$driver getInst] getName]
+        }
+        $input disconnect
+      }
+      if {$old ne $previous} {
+        $input connect $previous
+      }
+      if {$before ne {}} {
+        set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+        set leaf_before [[driver_of [[$before findITerm CLK] getNet]] getInst]
+        if {$leaf eq $leaf_before} {
+          incr same_leaf
+        }
+        if {[clock_gate_of $leaf] ne [clock_gate_of $leaf_before]} {
+          incr across
+        }
+      }
+      set before $flop
+      set output [$flop findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$flop getId]_QN"]
+        $output connect $previous
+      }
+    }
+
+    set tail $tails($chain)
+    set old [$tail getNet]
     if {$old ne $previous} {
-      $input connect $previous
+      $tail disconnect
+      $tail connect $previous
     }
-    if {$before ne {}} {
-      set leaf [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-      set leaf_before [[driver_of [[$before findITerm CLK] getNet]] getInst]
-      if {$leaf eq $leaf_before} {
-        incr same_leaf
-      }
-      if {[clock_gate_of $leaf] ne [clock_gate_of $leaf_before]} {
-        incr across
-      }
-    }
-    set before $flop
-    set output [$flop findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_[$flop getId]_QN"]
-      $output connect $previous
-    }
+    puts [format "SCAN chain %d (tree): %d flops, %d links on one leaf buffer, %d across clock gate branches, ends %.1f and %.1f um from the ports" \
+      $chain [llength $members] $same_leaf $across \
+      [ord::dbu_to_microns [distance $scan_in_point [point_of [lindex $members 0]]]] \
+      [ord::dbu_to_microns [distance [point_of [lindex $members end]] $scan_out_point]]]
   }
-
-  set tail [lindex $tails $chain]
-  set old [$tail getNet]
-  if {$old ne $previous} {
-    $tail disconnect
-    $tail connect $previous
-  }
-  puts [format "SCAN chain %d (tree): %d flops, %d links on one leaf buffer, %d across clock gate branches, ends %.1f and %.1f um from the ports" \
-    $chain [llength $members] $same_leaf $across \
-    [ord::dbu_to_microns [distance $scan_in_point [point_of [lindex $members 0]]]] \
-    [ord::dbu_to_microns [distance [point_of [lindex $members end]] $scan_out_point]]]
 }
 
 while {[llength $loose] > 0} {
