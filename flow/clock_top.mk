@@ -27,7 +27,8 @@ build/emt_top/4_cts.odb build/emt_top/4_cts.def &: build/emt_top/4_cts.odb.sum
 	$(call top_layout,flow/cts_top.tcl,4_cts)
 	cat build/emt_top/reports/4_cts_timing.txt
 
-build/emt_top/4_cts.odb.sum: build/emt_top/4_1_htree.odb build/emt_top/4_1_htree.spef flow/htree_wires.tcl flow/cts_top.tcl flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) \
+build/emt_top/4_cts.odb.sum: build/emt_top/4_1_htree.odb build/emt_top/4_1_htree.spef flow/htree_wires.tcl flow/cts_top.tcl flow/scan_restitch.tcl \
+    flow/settings/backend.tcl tools/backend.mk $(CLOCK_COMMON) $(TOP_COMMON) $(TOP_BLOCK_LIBS) \
     $(TOP_BLOCK_CLOCKS) FORCE
 	$(stamp)
 

@@ -131,6 +131,12 @@ for {set index 0} {$index < $line} {incr index} {
 puts [format "CTS top delay line: %d buffers, top flip-flops at %.1f ps, aimed at %.1f ps (ways' tree %.1f ps below the taps, offset %.1f ps)" \
   $line $top_mean $top_target $way_depth $top_line_offset]
 
+# SCAN CHAINS ALONG THE TREE
+# As at the partitions, each domain's chains are stitched again along its own tree, so that
+# a link's flops share a leaf buffer where they can. Chain lengths and scan ports stay as the
+# placement's stitch left them.
+source flow/scan_restitch.tcl
+
 # CONSTRAINTS AGAIN
 # The port budgets count from the mean clock arrival at the registers, which exists only
 # now that the tree is built.
