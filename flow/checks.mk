@@ -24,11 +24,15 @@ $(CHECK_DIR)/scan/cells.v: scripts/cell_models.py $(SCAN_NETLISTS)
 	python3 scripts/cell_models.py --output $@ $(addprefix --liberty ,$(CELL_LIBERTY)) $(SCAN_NETLISTS)
 
 # SCAN SHIFT
-# Lengths and polarity of every chain against the chains that the flow stitched at each level
+# Lengths and polarity of every chain against the chains that the flow stitched at each level.
+# The placed netlists hold the placement's chains, and every later one those that each level's
+# tree stage stitched again along its tree.
+SCAN_STITCH := $(if $(filter 3_%,$(SCAN_STAGE)),3_2_scan_stitch,4_cts)
+
 # $(call check_scan_shift,LOG,REPORT)
 define check_scan_shift
-python3 scripts/check_scan_shift.py --simulation $(1) --way build/emt_way/3_2_scan_stitch.log \
-  --repair build/emt_repair/3_2_scan_stitch.log --top build/emt_top/3_2_scan_stitch.log | tee $(2)
+python3 scripts/check_scan_shift.py --simulation $(1) --way build/emt_way/$(SCAN_STITCH).log \
+  --repair build/emt_repair/$(SCAN_STITCH).log --top build/emt_top/$(SCAN_STITCH).log | tee $(2)
 endef
 
 .PHONY: scan-shift scan-shift-selftest
