@@ -295,6 +295,19 @@ set of chains per clock domain. Each partition has its own chains and scan
 ports declared in its RTL. No chain is longer than 600 flip-flops or ends on
 the first stage of a synchronizer.
 
+Placement stitches the chains by place, and the tree stage of every level,
+the top included, stitches them again along its clock tree before any timing
+repair. A link to the next scan input that crosses from one clock gate's
+branch to another loses the common path pessimism credit below the branch
+point, so at FF it needs hold buffers, while a link on one leaf buffer does
+not. The walk starts at each domain's own clock port, so no chain leaves its
+domain. Each chain keeps its length from placement and starts on the
+flip-flop nearest its scan_in port, and only buffers that serve nothing but
+scan_out move with its new end. At the top this brought the links on one leaf
+buffer from 744 to 2,566 of 2,723, and its hold buffers from 2,294 (7.22% of
+its cell area, run r16) to 1,724 (5.73%) in the final database of a rebuild
+of the top from its tree stage at commit a9e167c.
+
 Floorplan
 ---------
 
