@@ -46,13 +46,14 @@ htree-report: $(HTREE_DATABASE) scripts/report_htree.tcl $(CLOCK_COMMON)
 	  || { cat $(HTREE_REPORT) 2>/dev/null || tail -20 build/emt_top/htree_report.log; exit 1; }
 	cat $(HTREE_REPORT)
 
-# The report must fail on a tree whose most folded branch has lost its fold.
-htree-report-fault: build/emt_top/4_1_htree.odb tests/cases/htree_short_fold.tcl scripts/report_htree.tcl $(CLOCK_COMMON)
+# The report must fail on a tree whose drawn wire takes a long detour on one branch.
+htree-report-fault: build/emt_top/4_1_htree.odb build/emt_top/4_1_htree.spef tests/cases/htree_detour.tcl scripts/report_htree.tcl $(CLOCK_COMMON)
 	mkdir -p build/emt_top/cases
-	$(call case_layout,emt_top,build/emt_top/4_1_htree.odb,tests/cases/htree_short_fold.tcl,build/emt_top/cases/htree_short_fold.odb)
-	! $(call htree_report,build/emt_top/cases/htree_short_fold.odb,build/emt_top/cases/htree_short_fold.txt,build/emt_top/cases/htree_short_fold.log)
-	cat build/emt_top/cases/htree_short_fold.txt
-	grep -q '^FAIL spread:' build/emt_top/cases/htree_short_fold.txt
+	cp build/emt_top/4_1_htree.spef build/emt_top/cases/4_1_htree.spef
+	$(call case_layout,emt_top,build/emt_top/4_1_htree.odb,tests/cases/htree_detour.tcl,build/emt_top/cases/htree_detour.odb)
+	! $(call htree_report,build/emt_top/cases/htree_detour.odb,build/emt_top/cases/htree_detour.txt,build/emt_top/cases/htree_detour.log)
+	cat build/emt_top/cases/htree_detour.txt
+	grep -q '^FAIL spread:' build/emt_top/cases/htree_detour.txt
 
 # ---------------------------------------------------------------------------
 # TOP LEVEL: ROUTING AND GDS

@@ -132,15 +132,17 @@ htree_index_fixed
 set fixed_index $htree_index
 
 # A cell of the tree also keeps the given clearance from the tree's other cells, so that
-# their stacks and wires do not crowd each other.
+# their stacks and wires do not crowd each other, and room for its halo beside fixed cells.
 proc overlaps_fixed {inst clearance} {
-  global fixed_cells
+  global fixed_cells htree_cell_halo
+  set halo [ord::microns_to_dbu $htree_cell_halo]
   set box [$inst getBBox]
   set name [$inst getName]
   foreach other $fixed_cells {
     lassign $other x0 y0 x1 y1 other_name
     set gap [expr {[string match clock_* $other_name] ? $clearance : 0}]
-    if {$other_name ne $name && $x0 < [$box xMax] + $gap && $x1 > [$box xMin] - $gap && $y0 < [$box yMax] + $gap && $y1 > [$box yMin] - $gap} {
+    set side [expr {max($gap, $halo)}]
+    if {$other_name ne $name && $x0 < [$box xMax] + $side && $x1 > [$box xMin] - $side && $y0 < [$box yMax] + $gap && $y1 > [$box yMin] - $gap} {
       return 1
     }
   }
@@ -153,8 +155,7 @@ proc pins_reachable {inst} {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set reachable 0
     foreach terminal [htree_terminals $iterm] {
-      lassign $terminal x y layer
-      if {[htree_conflict [htree_piece_boxes [htree_stack $x $y $layer M7]] [$inst getName]] eq ""} {
+      if {[htree_conflict [htree_piece_boxes [htree_reach $terminal M7]] [$inst getName]] eq ""} {
         set reachable 1
         break
       }
@@ -367,10 +368,12 @@ proc draw_tree {} {
   }
 }
 
-# Late arrivals at the taps on the drawn wires' extracted parasitics
+# Parasitics of the drawn wires, read back from the file that later stages read. The timer
+# takes extracted parasitics reliably only from a file while most nets have no wires.
 proc extract_tree {} {
   global out
   htree_extract $out/4_1_htree.spef
+  read_spef $out/4_1_htree.spef
 }
 
 # DELAY LINES
@@ -589,6 +592,18 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+
+# Placement blockages beside each buffer of the tree keep other cells' M2 shapes out of
+# reach of the end-of-line rule at the stacks' M2 pads, through every later legalisation.
+foreach inst [$block getInsts] {
+  if {![string match clock_htree_* [$inst getName]] && [$inst getName] ne "clock_top_root"} continue
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu $htree_cell_halo]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]
+}
+detailed_placement
+
 foreach net [htree_nets] {
   set_dont_touch [get_nets [$net getName]]
 }

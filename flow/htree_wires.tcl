@@ -17,8 +17,8 @@ set htree_pad_half {M1 0 M2 11 M3 11 M4 32 M5 32 M6 20 M7 20}
 
 # Spacing kept from the tree's wires: twice the layer's spacing from another net of the
 # tree, and to other nets through keep-out strips beside every M6 and M7 wire. Power and
-# pins get the layer's spacing and a margin for the end-of-line rules.
-set htree_margin {M1 30 M2 30 M3 30 M4 40 M5 40 M6 50 M7 50}
+# pins get the spacing that wide metal asks on M4 to M7, with a margin.
+set htree_margin {M1 30 M2 30 M3 30 M4 80 M5 80 M6 80 M7 80}
 set htree_tree_spacing {M1 30 M2 36 M3 36 M4 48 M5 48 M6 70 M7 70}
 set htree_keepout_layers {M6 M7}
 set htree_bin 2000
@@ -71,29 +71,82 @@ proc htree_piece_boxes {pieces} {
 }
 
 # PIECES
-# A via stack between two layers at a point, with a pad on every layer it passes and on
-# the last one
-proc htree_stack {x y from to} {
-  global htree_stack_layers htree_stack_vias htree_pad_half
-  set first [lsearch $htree_stack_layers $from]
-  set last [lsearch $htree_stack_layers $to]
-  set pieces {}
-  if {$first == $last} {
-    return $pieces
+# Every wire runs on its layer's tracks, as the layers' on-grid rule asks. A stack climbs
+# from a point on one layer to the next layer's nearest track in a short step along each
+# layer it passes, and each step's wire is long enough for the layer's minimum area.
+proc htree_tracks {layer} {
+  global htree_track_cache
+  if {![info exists htree_track_cache]} {
+    set htree_track_cache [dict create]
   }
-  set step [expr {$last > $first ? 1 : -1}]
-  for {set index $first} {$index != $last} {incr index $step} {
-    set lower [expr {min($index, $index + $step)}]
-    lappend pieces [list via [lindex $htree_stack_vias $lower] $x $y]
-    set layer [lindex $htree_stack_layers [expr {$index + $step}]]
-    set half [dict get $htree_pad_half $layer]
+  if {![dict exists $htree_track_cache $layer]} {
+    set grid [[ord::get_db_block] findTrackGrid [htree_tech_layer $layer]]
     if {[htree_layer_direction $layer] eq "horizontal"} {
-      lappend pieces [list wire $layer [expr {$x - $half}] $y [expr {$x + $half}] $y]
+      set tracks [$grid getGridY]
     } else {
-      lappend pieces [list wire $layer $x [expr {$y - $half}] $x [expr {$y + $half}]]
+      set tracks [$grid getGridX]
+    }
+    dict set htree_track_cache $layer [lsort -integer -unique $tracks]
+  }
+  dict get $htree_track_cache $layer
+}
+
+# Track of a layer nearest a coordinate, or the nearest on the side of a second one
+proc htree_track {layer value {toward ""}} {
+  set tracks [htree_tracks $layer]
+  set index [lsearch -integer -sorted -bisect $tracks $value]
+  set best ""
+  foreach candidate [lrange $tracks [expr {max(0, $index)}] [expr {$index + 1}]] {
+    if {$toward ne "" && $candidate != $value && ($candidate - $value) * ($toward - $value) < 0} continue
+    if {$best eq "" || abs($candidate - $value) < abs($best - $value)} {
+      set best $candidate
     }
   }
-  return $pieces
+  return $best
+}
+
+# A wire along a layer's direction between two points of one track, lengthened at both ends
+# by the layer's pad
+proc htree_step {layer x1 y1 x2 y2} {
+  global htree_pad_half
+  set half [dict get $htree_pad_half $layer]
+  if {[htree_layer_direction $layer] eq "horizontal"} {
+    list wire $layer [expr {min($x1, $x2) - $half}] $y1 [expr {max($x1, $x2) + $half}] $y1
+  } else {
+    list wire $layer $x1 [expr {min($y1, $y2) - $half}] $x1 [expr {max($y1, $y2) + $half}]
+  }
+}
+
+# Stack from a point on one layer up to M6: the pieces and the point {x y} on the M6 and M7
+# tracks where it ends
+proc htree_stack_up {x y from {toward ""}} {
+  global htree_stack_layers htree_stack_vias
+  set pieces {}
+  for {set index [lsearch $htree_stack_layers $from]} {$index < 5} {incr index} {
+    set layer [lindex $htree_stack_layers $index]
+    set upper [lindex $htree_stack_layers [expr {$index + 1}]]
+    if {$layer ne "M1"} {
+      if {[htree_layer_direction $layer] eq "horizontal"} {
+        set next_x [htree_track $upper $x $toward]
+        set toward ""
+        lappend pieces [htree_step $layer $x $y $next_x $y]
+        set x $next_x
+      } else {
+        set next_y [htree_track $upper $y]
+        lappend pieces [htree_step $layer $x $y $x $next_y]
+        set y $next_y
+      }
+    }
+    lappend pieces [list via [lindex $htree_stack_vias $index] $x $y]
+  }
+  set next_x [htree_track M7 $x]
+  lappend pieces [htree_step M6 $x $y $next_x $y]
+  list $pieces [list $next_x $y]
+}
+
+# A turn between M6 and M7, with pads for the minimum area where a leg is short
+proc htree_jog {x y} {
+  list [list via VIA67 $x $y] [htree_step M6 $x $y $x $y] [htree_step M7 $x $y $x $y]
 }
 
 proc htree_wire {layer x1 y1 x2 y2} {
@@ -198,13 +251,13 @@ proc htree_conflict {boxes owner {allowed {}}} {
 }
 
 # TERMINALS
-# A terminal is where a route meets a pin: {x y layer pieces allowed}. The route arrives at
-# the point on M6 or M7, and the pieces join the point to the pin from the given layer.
+# A terminal is where a route meets a pin: {x y layer pieces allowed}. The point lies on an
+# M6 and an M7 track, the pieces join it to the pin and end there on the given layer.
 # Allowed names obstacles that the pieces may touch, such as the partition whose pin it is.
 proc htree_terminals {iterm} {
-  global htree_pad_half
   set inst [$iterm getInst]
   set master [$inst getMaster]
+  set transform [$inst getTransform]
   set terminals {}
   if {[$master isBlock]} {
     # A partition's pin is reached from just outside its edge, along the pin's layer.
@@ -213,7 +266,6 @@ proc htree_terminals {iterm} {
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach geometry [$mpin getGeometry] {
         set layer [[$geometry getTechLayer] getName]
-        set transform [$inst getTransform]
         set box [odb::Rect]
         $box init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
         $transform apply $box
@@ -221,21 +273,21 @@ proc htree_terminals {iterm} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[htree_layer_direction $layer] eq "horizontal"} {
           set out_x [expr {abs($x - [$block_box xMin]) < abs($x - [$block_box xMax]) ? [$block_box xMin] - $outside : [$block_box xMax] + $outside}]
-          set pieces [list [list wire $layer $x $y $out_x $y]]
-          lappend terminals [list $out_x $y $layer $pieces [list [list block [$inst getName]]]]
+          set entry [htree_step $layer $x $y $out_x $y]
+          lassign [htree_stack_up $out_x $y $layer] pieces point
         } else {
           set out_y [expr {abs($y - [$block_box yMin]) < abs($y - [$block_box yMax]) ? [$block_box yMin] - $outside : [$block_box yMax] + $outside}]
-          set pieces [list [list wire $layer $x $y $x $out_y]]
-          lappend terminals [list $x $out_y $layer $pieces [list [list block [$inst getName]]]]
+          set entry [htree_step $layer $x $y $x $out_y]
+          lassign [htree_stack_up $x $out_y $layer] pieces point
         }
+        lappend terminals [list {*}$point M6 [concat [list $entry] $pieces] [list [list block [$inst getName]]]]
       }
     }
     return $terminals
   }
 
-  # A cell's pin is reached by a stack on the longest upright piece of its M1 shape, at its
-  # middle first and then at points a track above and below.
-  set transform [$inst getTransform]
+  # A cell's pin is reached by a stack from the longest upright piece of its M1 shape, at
+  # the M2 tracks that cross it, its middle first.
   set best {}
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach geometry [$mpin getGeometry] {
@@ -251,12 +303,17 @@ proc htree_terminals {iterm} {
   lassign $best x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set middle [expr {($y0 + $y1) / 2}]
-  foreach shift {0 -54 54} {
-    set y [expr {$middle + $shift}]
-    if {$y - 11 < $y0 || $y + 11 > $y1} continue
-    lappend terminals [list $x $y M1 {} {}]
+  set ys {}
+  foreach y [htree_tracks M2] {
+    if {$y - 11 >= $y0 && $y + 11 <= $y1} {
+      lappend ys $y
+    }
   }
-  return $terminals
+  foreach y [lsort -command [list apply {{middle a b} {expr {abs($a - $middle) - abs($b - $middle)}}} $middle] $ys] {
+    lassign [htree_stack_up $x $y M1 [[$inst getBBox] xCenter]] pieces point
+    lappend terminals [list {*}$point M6 $pieces {}]
+  }
+  return [lrange $terminals 0 2]
 }
 
 # A point on a wire of the same net, on M7
@@ -264,11 +321,14 @@ proc htree_point_terminal {x y} {
   list [list $x $y M7 {} {}]
 }
 
-# ROUTES
-# Pieces from a terminal's pin up to the given layer at its point
+# Pieces from a terminal's pin to the given layer at its point
 proc htree_reach {terminal layer} {
+  global htree_pad_half
   lassign $terminal x y base pieces
-  concat $pieces [htree_stack $x $y $base $layer]
+  if {$layer eq $base} {
+    return $pieces
+  }
+  concat $pieces [list [list via VIA67 $x $y] [htree_step $layer $x $y $x $y]]
 }
 
 # Routes between two terminals, most direct first: an M6 leg and an M7 leg either way
@@ -278,18 +338,24 @@ proc htree_candidates {from to steps} {
   lassign $to qx qy
   set candidates {}
   lappend candidates [concat [htree_reach $from M6] [htree_wire M6 $px $py $qx $py] \
-    [list [list via VIA67 $qx $py]] [htree_wire M7 $qx $py $qx $qy] [htree_reach $to M7]]
+    [htree_jog $qx $py] [htree_wire M7 $qx $py $qx $qy] [htree_reach $to M7]]
   lappend candidates [concat [htree_reach $from M7] [htree_wire M7 $px $py $px $qy] \
-    [list [list via VIA67 $px $qy]] [htree_wire M6 $px $qy $qx $qy] [htree_reach $to M6]]
+    [htree_jog $px $qy] [htree_wire M6 $px $qy $qx $qy] [htree_reach $to M6]]
   set pitch 64
+  set middle_y [htree_track M6 [expr {($py + $qy) / 2}]]
+  set middle_x [htree_track M7 [expr {($px + $qx) / 2}]]
   for {set step 1} {$step <= $steps} {incr step} {
     foreach sign {1 -1} {
-      set y [expr {($py + $qy) / 2 + $sign * $step * $pitch}]
-      lappend candidates [concat [htree_reach $from M7] [htree_wire M7 $px $py $px $y] [list [list via VIA67 $px $y]] \
-        [htree_wire M6 $px $y $qx $y] [list [list via VIA67 $qx $y]] [htree_wire M7 $qx $y $qx $qy] [htree_reach $to M7]]
-      set x [expr {($px + $qx) / 2 + $sign * $step * $pitch}]
-      lappend candidates [concat [htree_reach $from M6] [htree_wire M6 $px $py $x $py] [list [list via VIA67 $x $py]] \
-        [htree_wire M7 $x $py $x $qy] [list [list via VIA67 $x $qy]] [htree_wire M6 $x $qy $qx $qy] [htree_reach $to M6]]
+      set y [expr {$middle_y + $sign * $step * $pitch}]
+      if {$px != $qx} {
+        lappend candidates [concat [htree_reach $from M7] [htree_wire M7 $px $py $px $y] [htree_jog $px $y] \
+          [htree_wire M6 $px $y $qx $y] [htree_jog $qx $y] [htree_wire M7 $qx $y $qx $qy] [htree_reach $to M7]]
+      }
+      set x [expr {$middle_x + $sign * $step * $pitch}]
+      if {$py != $qy} {
+        lappend candidates [concat [htree_reach $from M6] [htree_wire M6 $px $py $x $py] [htree_jog $x $py] \
+          [htree_wire M7 $x $py $x $qy] [htree_jog $x $qy] [htree_wire M6 $x $qy $qx $qy] [htree_reach $to M6]]
+      }
     }
   }
   return $candidates
@@ -310,7 +376,10 @@ proc htree_route {owner froms tos {steps 400}} {
   set first {}
   foreach candidate [lsort -integer -index 0 $tried] {
     lassign $candidate length pieces allowed
-    set conflict [htree_conflict [htree_piece_boxes $pieces] $owner $allowed]
+    set conflict [htree_cuts_apart $pieces]
+    if {$conflict eq ""} {
+      set conflict [htree_conflict [htree_piece_boxes $pieces] $owner $allowed]
+    }
     if {$conflict eq ""} {
       return $pieces
     }
@@ -318,7 +387,87 @@ proc htree_route {owner froms tos {steps 400}} {
       lappend first $conflict
     }
   }
+  set route [htree_route_stub $owner $froms $tos]
+  if {$route ne ""} {
+    return $route
+  }
   error "no route for $owner among [llength $tried] candidates from [lmap t $froms {lrange $t 0 2}] to [lmap t $tos {lrange $t 0 2}], the shortest meet [join $first {, }]"
+}
+
+# Where both legs from one end are blocked there, as beside a power via row or another
+# branch's leg, the route leaves that end by a short stub first and turns three times.
+# Either end may be the blocked one.
+proc htree_route_stub {owner froms tos {stubs 24} {steps 160}} {
+  set pitch 64
+  foreach pair [list [list $froms $tos] [list $tos $froms]] {
+    lassign $pair starts ends
+    foreach from $starts {
+      foreach to $ends {
+        lassign $from px py
+        lassign $to qx qy
+        set allowed [concat [lindex $from 4] [lindex $to 4]]
+        for {set k 1} {$k <= $stubs} {incr k} {
+          foreach sign {1 -1} {
+            set c1 [expr {$px + $sign * $k * $pitch}]
+            set stub [concat [htree_reach $from M6] [htree_wire M6 $px $py $c1 $py] [htree_jog $c1 $py]]
+            if {[htree_conflict [htree_piece_boxes $stub] $owner $allowed] ne ""} continue
+            set middle [htree_track M6 [expr {($py + $qy) / 2}]]
+            for {set step 0} {$step <= $steps} {incr step} {
+              foreach side {1 -1} {
+                set c2 [expr {$middle + $side * $step * $pitch}]
+                set pieces [concat $stub [htree_wire M7 $c1 $py $c1 $c2] [htree_jog $c1 $c2] \
+                  [htree_wire M6 $c1 $c2 $qx $c2] [htree_jog $qx $c2] [htree_wire M7 $qx $c2 $qx $qy] [htree_reach $to M7]]
+                if {[htree_cuts_apart $pieces] eq "" && [htree_conflict [htree_piece_boxes $pieces] $owner $allowed] eq ""} {
+                  return $pieces
+                }
+              }
+            }
+          }
+        }
+        for {set k 1} {$k <= $stubs} {incr k} {
+          foreach sign {1 -1} {
+            set c1 [expr {$py + $sign * $k * $pitch}]
+            set stub [concat [htree_reach $from M7] [htree_wire M7 $px $py $px $c1] [htree_jog $px $c1]]
+            if {[htree_conflict [htree_piece_boxes $stub] $owner $allowed] ne ""} continue
+            set middle [htree_track M7 [expr {($px + $qx) / 2}]]
+            for {set step 0} {$step <= $steps} {incr step} {
+              foreach side {1 -1} {
+                set c2 [expr {$middle + $side * $step * $pitch}]
+                set pieces [concat $stub [htree_wire M6 $px $c1 $c2 $c1] [htree_jog $c2 $c1] \
+                  [htree_wire M7 $c2 $c1 $c2 $qy] [htree_jog $c2 $qy] [htree_wire M6 $c2 $qy $qx $qy] [htree_reach $to M6]]
+                if {[htree_cuts_apart $pieces] eq "" && [htree_conflict [htree_piece_boxes $pieces] $owner $allowed] eq ""} {
+                  return $pieces
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Two different M6 to M7 cuts of a route must keep the cut spacing, which one track step
+# between them does not.
+proc htree_cuts_apart {pieces} {
+  set points [lsort -unique [lmap piece $pieces {
+    if {[lindex $piece 0] ne "via" || [lindex $piece 1] ne "VIA67"} continue
+    lrange $piece 2 3
+  }]]
+  set cut 32
+  set spacing 34
+  foreach a $points {
+    foreach b $points {
+      if {$a eq $b} continue
+      set dx [expr {max(0, abs([lindex $a 0] - [lindex $b 0]) - $cut)}]
+      set dy [expr {max(0, abs([lindex $a 1] - [lindex $b 1]) - $cut)}]
+      if {hypot($dx, $dy) < $spacing} {
+        return [list V6 cuts [expr {[lindex $a 0] / 1000.0}] [expr {[lindex $a 1] / 1000.0}]]
+      }
+    }
+  }
+  return ""
 }
 
 proc htree_length {pieces} {
@@ -335,6 +484,7 @@ proc htree_length {pieces} {
 # Enters a net's pieces into the index and keeps them on the net
 proc htree_keep {net pieces} {
   global htree_route_property
+  set pieces [lsort -unique $pieces]
   foreach box [htree_piece_boxes $pieces] {
     htree_index_add {*}$box [$net getName]
   }
@@ -366,9 +516,37 @@ proc htree_nets {} {
 }
 
 # DRAWING
+# A net that ends on a partition's pin is joined to it by the router, because the pin lies
+# under the partition's blockage, which a held wire may not touch. Its drawing serves the
+# balancing until then, and it is never held.
+proc htree_enters_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc htree_drawn_flag {net {value ""}} {
+  set property [odb::dbIntProperty_find $net htree_drawn]
+  if {$value eq ""} {
+    return [expr {$property eq "NULL" ? 0 : [$property getValue]}]
+  }
+  if {$property eq "NULL"} {
+    odb::dbIntProperty_create $net htree_drawn $value
+  } else {
+    $property setValue $value
+  }
+}
+
 # Ordinary fixed wiring, which extraction, timing and the final database read
 proc htree_release {} {
   foreach net [htree_nets] {
+    if {[htree_enters_block $net]} {
+      if {[$net getWire] ne "NULL"} continue
+      htree_drawn_flag $net 1
+    }
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -400,6 +578,13 @@ proc htree_release {} {
 # Special wiring, which the router keeps
 proc htree_hold {} {
   foreach net [htree_nets] {
+    if {[htree_enters_block $net]} {
+      if {[htree_drawn_flag $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      htree_drawn_flag $net 0
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -420,28 +605,34 @@ proc htree_hold {} {
   }
 }
 
-# Keep-out strips one spacing wide beside every M6 and M7 wire of the tree, so that the
-# router keeps other nets at twice the spacing
+# Keep-out strips over the tracks beside every M6 and M7 wire of the tree, so that the
+# router keeps other nets at twice the spacing. A strip starts one spacing from the wire and
+# stops short of the wire's ends, where the end-of-line rules would count it as metal.
 proc htree_keepouts {} {
   global htree_keepout_layers
   set block [ord::get_db_block]
+  set short 100
   foreach net [htree_nets] {
+    if {[htree_enters_block $net]} continue
     foreach piece [htree_pieces $net] {
       lassign $piece kind layer x1 y1 x2 y2
       if {$kind ne "wire" || $layer ni $htree_keepout_layers} continue
       set tech_layer [htree_tech_layer $layer]
       set half [expr {[$tech_layer getWidth] / 2}]
-      set spacing [$tech_layer getSpacing]
-      set low_x [expr {min($x1, $x2) - $half}]
-      set high_x [expr {max($x1, $x2) + $half}]
-      set low_y [expr {min($y1, $y2) - $half}]
-      set high_y [expr {max($y1, $y2) + $half}]
+      set near [expr {$half + [$tech_layer getSpacing]}]
+      set far [expr {$near + $half}]
       if {$y1 == $y2} {
-        odb::dbObstruction_create $block $tech_layer $low_x [expr {$low_y - $spacing}] $high_x [expr {$low_y - 2}]
-        odb::dbObstruction_create $block $tech_layer $low_x [expr {$high_y + 2}] $high_x [expr {$high_y + $spacing}]
+        set low [expr {min($x1, $x2) + $short}]
+        set high [expr {max($x1, $x2) - $short}]
+        if {$high - $low < 2 * $short} continue
+        odb::dbObstruction_create $block $tech_layer $low [expr {$y1 - $far}] $high [expr {$y1 - $near}]
+        odb::dbObstruction_create $block $tech_layer $low [expr {$y1 + $near}] $high [expr {$y1 + $far}]
       } else {
-        odb::dbObstruction_create $block $tech_layer [expr {$low_x - $spacing}] $low_y [expr {$low_x - 2}] $high_y
-        odb::dbObstruction_create $block $tech_layer [expr {$high_x + 2}] $low_y [expr {$high_x + $spacing}] $high_y
+        set low [expr {min($y1, $y2) + $short}]
+        set high [expr {max($y1, $y2) - $short}]
+        if {$high - $low < 2 * $short} continue
+        odb::dbObstruction_create $block $tech_layer [expr {$x1 - $far}] $low [expr {$x1 - $near}] $high
+        odb::dbObstruction_create $block $tech_layer [expr {$x1 + $near}] $low [expr {$x1 + $far}] $high
       }
     }
   }

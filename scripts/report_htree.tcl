@@ -33,6 +33,7 @@ set level emt_top
 source flow/settings/kit.tcl
 source flow/settings/emt_top.tcl
 source flow/settings/clock_top.tcl
+source flow/htree_wires.tcl
 set_thread_count $::env(CHECK_THREADS)
 foreach file [concat [level_libraries SS] [block_libraries SS]] {
   read_liberty $file
@@ -105,80 +106,101 @@ proc spread_of {arrivals} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
-# The spread is judged on placement estimates, on which the tree was folded. Global routes
-# see the layers and detours of the long folds and are shown beside them.
-estimate_parasitics -placement
-set placed [arrivals]
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set routed [arrivals]
-
-lappend lines [format "%-10s %-24s %14s %14s" tap pin placement "global routes"]
-dict for {name pin} $taps {
-  lappend lines [format "%-10s %-24s %11.1f ps %11.1f ps" $name $pin [dict get $placed $name] [dict get $routed $name]]
+# BALANCED AND AS BUILT
+# The tree was balanced on the parasitics of its drawn wires, which the tree stage keeps
+# beside its database. The database's own wires are timed as well: on the flow's extracted
+# parasitics where it gives them, else extracted here from the wires as they stand.
+set balanced_file [file join [file dirname $database] 4_1_htree.spef]
+if {![file exists $balanced_file]} {
+  report 0 inputs "missing parasitics of the balanced tree $balanced_file"
+  finish
 }
-lappend lines [format "root-to-tap latency from the %s pin: %.1f to %.1f ps on placement estimates" $clock_port \
-  [tcl::mathfunc::min {*}[dict values $placed]] [tcl::mathfunc::max {*}[dict values $placed]]]
+read_spef $balanced_file
+set balanced [arrivals]
 
-set spread [spread_of $placed]
-report [expr {$spread <= $htree_spread_limit}] spread [format "%.1f ps on placement estimates, limit %.0f ps" $spread $htree_spread_limit]
-lappend lines [format "spread on global routes %.1f ps, not judged: the long folds move by several ps from one route to the next" \
-  [spread_of $routed]]
-
-# EXTRACTED WIRES
-# A routed database comes with its extracted parasitics, and the spread on them is judged too.
 if {[info exists ::env(HTREE_PARASITICS)] && $::env(HTREE_PARASITICS) ne ""} {
   if {![file exists $::env(HTREE_PARASITICS)]} {
     report 0 inputs "missing parasitics $::env(HTREE_PARASITICS)"
     finish
   }
   read_spef $::env(HTREE_PARASITICS)
-  set extracted [arrivals]
-  dict for {name pin} $taps {
-    lappend lines [format "%-10s %-24s %11.1f ps extracted" $name $pin [dict get $extracted $name]]
-  }
-  set spread [spread_of $extracted]
-  report [expr {$spread <= $htree_spread_limit}] spread-extracted \
-    [format "%.1f ps on the extracted wires of %s, limit %.0f ps" $spread $::env(HTREE_PARASITICS) $htree_spread_limit]
+  set source "the extracted wires of $::env(HTREE_PARASITICS)"
+} else {
+  htree_release
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_PARTIAL_EXTRACTION)
+  set source "the wires of $database, extracted"
 }
+set built [arrivals]
 
-# LAYERS
-# Below M6 a tree net may reach down to its pins, and hop under the grid's via stacks for a
-# few microns. Its guides there that lie farther than a few gcells from its pins are added
-# up along their length.
-set pin_reach [ord::microns_to_dbu 3.0]
-set trunk_layers [lmap name $htree_layers {[[ord::get_db_tech] findLayer $name] getRoutingLevel}]
-set trunk_nets 0
+lappend lines [format "%-10s %-24s %14s %14s" tap pin balanced "as built"]
+dict for {name pin} $taps {
+  lappend lines [format "%-10s %-24s %11.1f ps %11.1f ps" $name $pin [dict get $balanced $name] [dict get $built $name]]
+}
+lappend lines [format "root-to-tap latency from the %s pin: %.1f to %.1f ps as built" $clock_port \
+  [tcl::mathfunc::min {*}[dict values $built]] [tcl::mathfunc::max {*}[dict values $built]]]
+
+set balanced_spread [spread_of $balanced]
+set spread [spread_of $built]
+report [expr {$balanced_spread <= $htree_spread_limit}] spread-balanced \
+  [format "%.1f ps on the drawn wires as balanced, limit %.0f ps" $balanced_spread $htree_spread_limit]
+report [expr {$spread <= $htree_spread_limit}] spread \
+  [format "%.1f ps on %s, limit %.0f ps" $spread $source $htree_spread_limit]
+set moved [expr {$spread - $balanced_spread}]
+lappend lines [format "spread moved %+.1f ps from the balanced tree (aim within %.0f ps), aim %.0f ps: %s" \
+  $moved $htree_drawn_tolerance $htree_spread_aim \
+  [expr {abs($moved) <= $htree_drawn_tolerance && $spread <= $htree_spread_aim ? "met" : "missed"}]]
+
+# WIRES
+# Every pin of a tree net must be reached by the net's drawing, and the drawing may leave
+# M6 and M7 only for the stacks and short entries at its pins.
+set nets 0
+set open_pins {}
 set worst_net ""
 set worst_length 0.0
-foreach net [$block getNets] {
-  if {![string match clock_htree_* [$net getName]]} continue
-  incr trunk_nets
-  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-  set off_layer 0.0
-  foreach guide [$net getGuides] {
-    set level [[$guide getLayer] getRoutingLevel]
-    if {$level >= [tcl::mathfunc::min {*}$trunk_layers] && $level <= [tcl::mathfunc::max {*}$trunk_layers]} continue
-    set box [$guide getBox]
-    set near 0
-    foreach pin $pins {
-      if {[$box xMax] >= [$pin xMin] - $pin_reach && [$box xMin] <= [$pin xMax] + $pin_reach
-          && [$box yMax] >= [$pin yMin] - $pin_reach && [$box yMin] <= [$pin yMax] + $pin_reach} {
-        set near 1
-        break
-      }
+foreach net [htree_nets] {
+  incr nets
+  set pieces [htree_pieces $net]
+  set points {}
+  set off_layer 0
+  foreach piece $pieces {
+    if {[lindex $piece 0] eq "via"} {
+      lappend points [lrange $piece 2 3]
+      continue
     }
-    if {!$near} {
-      set off_layer [expr {$off_layer + [ord::dbu_to_microns [expr {max([$box dx], [$box dy])}]]}]
+    lassign $piece kind layer x1 y1 x2 y2
+    lappend points [list $x1 $y1] [list $x2 $y2]
+    if {$layer ni $htree_layers} {
+      incr off_layer [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
     }
   }
+  foreach iterm [$net getITerms] {
+    set reached 0
+    foreach geometry [$iterm getGeometries] {
+      set shape [lindex $geometry end]
+      foreach point $points {
+        lassign $point x y
+        if {$x >= [$shape xMin] && $x <= [$shape xMax] && $y >= [$shape yMin] && $y <= [$shape yMax]} {
+          set reached 1
+          break
+        }
+      }
+      if {$reached} break
+    }
+    if {!$reached} {
+      lappend open_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set off_layer [ord::dbu_to_microns $off_layer]
   if {$worst_net eq "" || $off_layer > $worst_length} {
     set worst_net [$net getName]
     set worst_length $off_layer
   }
 }
-report [expr {$trunk_nets > 0 && $worst_length <= $htree_off_layer_limit}] layers \
-  [format "%d tree nets, at most %.1f um of guides off %s away from the pins (%s), limit %.0f um" \
-    $trunk_nets $worst_length [join $htree_layers /] $worst_net $htree_off_layer_limit]
+report [expr {$nets > 0 && [llength $open_pins] == 0}] wires \
+  [format "%d tree nets drawn, %d pins not reached%s" $nets [llength $open_pins] \
+    [expr {[llength $open_pins] ? " ([join [lrange $open_pins 0 4] {, }])" : ""}]]
+report [expr {$nets > 0 && $worst_length <= $htree_off_layer_limit}] layers \
+  [format "at most %.1f um of a tree net's wire off %s (%s), limit %.0f um" \
+    $worst_length [join $htree_layers /] $worst_net $htree_off_layer_limit]
 
 finish
