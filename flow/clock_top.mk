@@ -6,7 +6,7 @@
 
 include tools/clock.mk
 
-CLOCK_COMMON := flow/settings/clock_top.tcl
+CLOCK_COMMON := flow/settings/clock_top.tcl flow/settings/htree_surroundings.tcl
 TOP_BLOCK_CLOCKS = $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.clock)
 
 .PHONY: top-clock htree-report htree-report-fault
@@ -45,6 +45,15 @@ htree-report: $(HTREE_DATABASE) scripts/report_htree.tcl $(CLOCK_COMMON)
 	$(call htree_report,$(HTREE_DATABASE),$(HTREE_REPORT),build/emt_top/htree_report.log) \
 	  || { cat $(HTREE_REPORT) 2>/dev/null || tail -20 build/emt_top/htree_report.log; exit 1; }
 	cat $(HTREE_REPORT)
+
+# SURROUNDINGS OF THE TREE
+# Writes what the other wires of the final layout added to each tap into the clock
+# settings, for the next build's balancing. HTREE_RUN names the run that built the layout.
+.PHONY: htree-surroundings
+htree-surroundings:
+	test -n "$(HTREE_RUN)" || { echo "HTREE_RUN names the run of the final layout"; exit 1; }
+	$(MAKE) --no-print-directory htree-report HTREE_DATABASE=build/emt_top/6_final.odb
+	tclsh scripts/htree_surroundings.tcl $(HTREE_REPORT) $(HTREE_RUN)
 
 # The report must fail on a tree whose drawn wire takes a long detour on one branch.
 htree-report-fault: build/emt_top/4_1_htree.odb build/emt_top/4_1_htree.spef tests/cases/htree_detour.tcl scripts/report_htree.tcl $(CLOCK_COMMON)

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/settings/clock_top.tcl
+source flow/settings/htree_surroundings.tcl
 source flow/htree_wires.tcl
 foreach file [block_libraries SS] {
   read_liberty $file
@@ -460,12 +461,19 @@ proc fold_point {drive length} {
 }
 
 # Late arrival of the rising edge at each tap, in ps at SS
-proc tap_arrivals {} {
-  global branches
+# The drawn wires alone miss the wires that the router later lays across and beside them,
+# which add several ps to a branch over the top's logic and little over a partition. Each
+# tap's arrival therefore takes the delay that its surroundings added in the last measured
+# layout (htree_surroundings), and the folds balance the sum.
+proc tap_arrivals {{surroundings 1}} {
+  global branches htree_surroundings
   set arrivals [dict create]
   dict for {name branch} $branches {
     set pin [dict get $branch pin]
     set arrival [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    if {$surroundings && [dict exists $htree_surroundings $name]} {
+      set arrival [expr {$arrival + [dict get $htree_surroundings $name]}]
+    }
     dict set arrivals $name $arrival
   }
   return $arrivals
@@ -609,7 +617,10 @@ foreach net [htree_nets] {
 }
 htree_keepouts
 htree_hold
-puts [format "HTREE balanced spread %.1f ps on the drawn wires, %d nets drawn, %.0f um of wire" $spread \
+set drawn [dict values [tap_arrivals 0]]
+puts [format "HTREE balanced spread %.1f ps with the surroundings of %s, %.1f ps on the drawn wires alone" $spread \
+  $htree_surroundings_run [expr {[tcl::mathfunc::max {*}$drawn] - [tcl::mathfunc::min {*}$drawn]}]]
+puts [format "HTREE %d nets drawn, %.0f um of wire" \
   [llength [htree_nets]] [ord::dbu_to_microns [tcl::mathop::+ {*}[lmap net [htree_nets] {htree_length [htree_pieces $net]}]]]]
 
 dict for {name branch} $branches {

@@ -33,6 +33,7 @@ set level emt_top
 source flow/settings/kit.tcl
 source flow/settings/emt_top.tcl
 source flow/settings/clock_top.tcl
+source flow/settings/htree_surroundings.tcl
 source flow/htree_wires.tcl
 set_thread_count $::env(CHECK_THREADS)
 foreach file [concat [level_libraries SS] [block_libraries SS]] {
@@ -61,6 +62,7 @@ proc input_loads {net} {
 }
 
 set taps [dict create]
+set top_taps 0
 foreach inst [$block getInsts] {
   if {![string match clock_htree_*_drive [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
@@ -73,7 +75,12 @@ foreach inst [$block getInsts] {
       if {[llength $next] != 1} break
       set reached [[lindex $next 0] getInst]
     }
-    dict set taps [$reached getName] $pin
+    if {[[$reached getMaster] isBlock]} {
+      dict set taps [$reached getName] $pin
+    } else {
+      incr top_taps
+      dict set taps [expr {$top_taps == 1 ? "top" : "top$top_taps"}] $pin
+    }
   }
 }
 set partitions 0
@@ -83,7 +90,6 @@ foreach inst [$block getInsts] {
   report [dict exists $taps [$inst getName]] "tap [$inst getName]" \
     [expr {[dict exists $taps [$inst getName]] ? "clock pin fed by a tap driver" : "clock pin fed by no tap driver"}]
 }
-set top_taps [expr {[dict size $taps] - $partitions}]
 report [expr {$top_taps == 1}] "tap top" "$top_taps top-logic taps, 1 expected"
 if {[dict size $taps] < 2} {
   report 0 spread "[dict size $taps] taps found"
@@ -116,7 +122,10 @@ if {![file exists $balanced_file]} {
   finish
 }
 read_spef $balanced_file
-set balanced [arrivals]
+set drawn [arrivals]
+set balanced [dict map {name arrival} $drawn {
+  expr {$arrival + ([dict exists $htree_surroundings $name] ? [dict get $htree_surroundings $name] : 0.0)}
+}]
 
 if {[info exists ::env(HTREE_PARASITICS)] && $::env(HTREE_PARASITICS) ne ""} {
   if {![file exists $::env(HTREE_PARASITICS)]} {
@@ -132,9 +141,11 @@ if {[info exists ::env(HTREE_PARASITICS)] && $::env(HTREE_PARASITICS) ne ""} {
 }
 set built [arrivals]
 
-lappend lines [format "%-10s %-24s %14s %14s" tap pin balanced "as built"]
+lappend lines "Drawn: the tree's wires alone as balanced. Surroundings: what the other wires added in $htree_surroundings_run."
+lappend lines [format "%-14s %-28s %9s %13s %9s %9s" tap pin drawn surroundings balanced "as built"]
 dict for {name pin} $taps {
-  lappend lines [format "%-10s %-24s %11.1f ps %11.1f ps" $name $pin [dict get $balanced $name] [dict get $built $name]]
+  lappend lines [format "%-14s %-28s %6.1f ps %10.1f ps %6.1f ps %6.1f ps" $name $pin [dict get $drawn $name] \
+    [expr {[dict get $balanced $name] - [dict get $drawn $name]}] [dict get $balanced $name] [dict get $built $name]]
 }
 lappend lines [format "root-to-tap latency from the %s pin: %.1f to %.1f ps as built" $clock_port \
   [tcl::mathfunc::min {*}[dict values $built]] [tcl::mathfunc::max {*}[dict values $built]]]
@@ -142,7 +153,7 @@ lappend lines [format "root-to-tap latency from the %s pin: %.1f to %.1f ps as b
 set balanced_spread [spread_of $balanced]
 set spread [spread_of $built]
 report [expr {$balanced_spread <= $htree_spread_limit}] spread-balanced \
-  [format "%.1f ps on the drawn wires as balanced, limit %.0f ps" $balanced_spread $htree_spread_limit]
+  [format "%.1f ps as balanced, with the surroundings, limit %.0f ps" $balanced_spread $htree_spread_limit]
 report [expr {$spread <= $htree_spread_limit}] spread \
   [format "%.1f ps on %s, limit %.0f ps" $spread $source $htree_spread_limit]
 set moved [expr {$spread - $balanced_spread}]
