@@ -17,6 +17,9 @@ foreach corner {SS FF} {
 }
 
 read_db $out/4_1_htree.odb
+if {[info exists ::env(FLOW_OPT_CONFIG_$level)]} {
+  set_opt_config {*}$::env(FLOW_OPT_CONFIG_$level)
+}
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -380,7 +380,8 @@ proc extract_tree {} {
 # DELAY LINES
 # A partition whose own tree reaches its flip-flops sooner than the deepest partition's
 # gets a line of buffers between its tap driver and its clock pin, so that the flip-flops
-# of all partitions are clocked together. Its tap is then the line's first input.
+# of all partitions are clocked together. Its tap is then the line's first input. A buffer
+# is added while it brings the line nearer to the delay wanted.
 set_propagated_clock [all_clocks]
 proc pin_arrival {iterm} {
   get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
@@ -402,7 +403,8 @@ dict for {name depth} $depths {
   set delay 0.0
   lassign [dict get $branch drive] drive_x drive_y
   set away [expr {$drive_x < [ord::dbu_to_microns $spine_x] ? 1 : -1}]
-  while {$delay < $wanted - $delay_line_step / 2} {
+  set each $delay_line_step
+  while {$wanted - $delay > $each / 2} {
     set point [list [expr {$drive_x + $away * $delay_line_pitch * ([llength $line] + 2)}] $drive_y]
     set buffer [new_buffer clock_htree_${label}_delay[llength $line] $delay_line_buffer $point]
     [$buffer findITerm A] connect [$pin getNet]
@@ -410,6 +412,7 @@ dict for {name depth} $depths {
     lappend line $buffer
     estimate_parasitics -placement
     set delay [expr {[pin_arrival $pin] - [pin_arrival [[lindex $line 0] findITerm A]]}]
+    set each [expr {$delay / [llength $line]}]
   }
   dict set branches $name pin [[lindex $line 0] findITerm A]
   puts [format "HTREE %s delay line: %d buffers, %.1f ps for a tree %.1f ps shallower than the deepest" \

@@ -16,11 +16,14 @@ set htree_stack_vias {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67}
 set htree_pad_half {M1 0 M2 11 M3 11 M4 32 M5 32 M6 20 M7 20}
 
 # Spacing kept from the tree's wires: twice the layer's spacing from another net of the
-# tree, and to other nets through keep-out strips beside every M6 and M7 wire. Power and
-# pins get the spacing that wide metal asks on M4 to M7, with a margin.
+# tree below M6 and clear of its keep-out strips on M6 and M7, and two free tracks on either
+# side of every M6 and M7 wire from other nets, held by those strips. A bus routed on the next track along a branch added a third to that
+# branch's capacitance. Power and pins get the spacing that wide metal asks on M4 to M7,
+# with a margin.
 set htree_margin {M1 30 M2 30 M3 30 M4 80 M5 80 M6 80 M7 80}
-set htree_tree_spacing {M1 30 M2 36 M3 36 M4 48 M5 48 M6 70 M7 70}
+set htree_tree_spacing {M1 30 M2 36 M3 36 M4 48 M5 48 M6 150 M7 150}
 set htree_keepout_layers {M6 M7}
+set htree_keepout_tracks 2
 set htree_bin 2000
 
 proc htree_tech_layer {name} {
@@ -606,10 +609,11 @@ proc htree_hold {} {
 }
 
 # Keep-out strips over the tracks beside every M6 and M7 wire of the tree, so that the
-# router keeps other nets at twice the spacing. A strip starts one spacing from the wire and
-# stops short of the wire's ends, where the end-of-line rules would count it as metal.
+# router leaves them free. Each strip covers half of one track's wire, narrower than the
+# layer's wide-metal width so that only the plain spacing holds from it, and stops short of
+# the wire's ends, where the end-of-line rules would count it as metal.
 proc htree_keepouts {} {
-  global htree_keepout_layers
+  global htree_keepout_layers htree_keepout_tracks
   set block [ord::get_db_block]
   set short 100
   foreach net [htree_nets] {
@@ -619,20 +623,23 @@ proc htree_keepouts {} {
       if {$kind ne "wire" || $layer ni $htree_keepout_layers} continue
       set tech_layer [htree_tech_layer $layer]
       set half [expr {[$tech_layer getWidth] / 2}]
-      set near [expr {$half + [$tech_layer getSpacing]}]
-      set far [expr {$near + $half}]
-      if {$y1 == $y2} {
-        set low [expr {min($x1, $x2) + $short}]
-        set high [expr {max($x1, $x2) - $short}]
-        if {$high - $low < 2 * $short} continue
-        odb::dbObstruction_create $block $tech_layer $low [expr {$y1 - $far}] $high [expr {$y1 - $near}]
-        odb::dbObstruction_create $block $tech_layer $low [expr {$y1 + $near}] $high [expr {$y1 + $far}]
-      } else {
-        set low [expr {min($y1, $y2) + $short}]
-        set high [expr {max($y1, $y2) - $short}]
-        if {$high - $low < 2 * $short} continue
-        odb::dbObstruction_create $block $tech_layer [expr {$x1 - $far}] $low [expr {$x1 - $near}] $high
-        odb::dbObstruction_create $block $tech_layer [expr {$x1 + $near}] $low [expr {$x1 + $far}] $high
+      set pitch [$tech_layer getPitch]
+      for {set track 1} {$track <= $htree_keepout_tracks} {incr track} {
+        set far [expr {$track * $pitch}]
+        set near [expr {$far - $half}]
+        if {$y1 == $y2} {
+          set low [expr {min($x1, $x2) + $short}]
+          set high [expr {max($x1, $x2) - $short}]
+          if {$high - $low < 2 * $short} continue
+          odb::dbObstruction_create $block $tech_layer $low [expr {$y1 - $far}] $high [expr {$y1 - $near}]
+          odb::dbObstruction_create $block $tech_layer $low [expr {$y1 + $near}] $high [expr {$y1 + $far}]
+        } else {
+          set low [expr {min($y1, $y2) + $short}]
+          set high [expr {max($y1, $y2) - $short}]
+          if {$high - $low < 2 * $short} continue
+          odb::dbObstruction_create $block $tech_layer [expr {$x1 - $far}] $low [expr {$x1 - $near}] $high
+          odb::dbObstruction_create $block $tech_layer [expr {$x1 + $near}] $low [expr {$x1 + $far}] $high
+        }
       }
     }
   }

@@ -34,6 +34,15 @@ proc open_stage {name {tree_built 1}} {
   }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
+  repair_settings
+}
+
+# Settings of the timing repairs that the flow's tool layer gives a level
+proc repair_settings {} {
+  global level
+  if {[info exists ::env(FLOW_OPT_CONFIG_$level)]} {
+    set_opt_config {*}$::env(FLOW_OPT_CONFIG_$level)
+  }
 }
 
 # Extracts the routed wires and times with them. The constraints are read again, because the

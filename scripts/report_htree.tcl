@@ -135,8 +135,10 @@ if {[info exists ::env(HTREE_PARASITICS)] && $::env(HTREE_PARASITICS) ne ""} {
   read_spef $::env(HTREE_PARASITICS)
   set source "the extracted wires of $::env(HTREE_PARASITICS)"
 } else {
-  htree_release
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(FLOW_PARTIAL_EXTRACTION)
+  # Read back from a file, which the timer takes reliably while most nets have no wires
+  set built_file [file rootname $report_file]_tree.spef
+  htree_extract $built_file
+  read_spef $built_file
   set source "the wires of $database, extracted"
 }
 set built [arrivals]
