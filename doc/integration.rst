@@ -271,8 +271,10 @@ Clocking
 The constraints put the clock edge at the ``clk`` pin at time zero, with no source latency,
 and time the block with propagated clocks from there. The block brings its own insertion.
 A scripted H-tree on M6 and M7 takes the clock from the pin to six taps (the four ways' clock
-pins, a line of six buffers ahead of the repair partition's clock pin, and the root of the top
-logic's tree), and each level's own tree matches the ways' mean arrival at its flip-flops.
+pins, a line of five buffers ahead of the repair partition's clock pin, and the root of the top
+logic's tree), and each level's own tree matches the ways' mean arrival at its flip-flops. The
+tree's script draws the tree's wires itself, and they are fixed wiring in the final database
+(see The H-tree's wires below).
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip
 clocks the registers that talk to the block's ports at that mean arrival, measured from its
@@ -400,6 +402,31 @@ and 154.3 ps at FF. The APB budgets count from that mean. Every transfer between
 passes two-stage synchronizers or is held stable until a synchronized handshake, and the
 constraints bound those paths by one core period, so the chip need not relate the phases of
 the two clocks.
+
+The H-tree's wires
+~~~~~~~~~~~~~~~~~~
+
+Every net of the H-tree from the ``clk`` pin to the tap drivers is drawn by the tree's script
+(``flow/htree_top.tcl`` with ``flow/htree_wires.tcl``) on M6 and M7 tracks, with via stacks
+down to its pins, and is FIXED wiring in the final database. Each net keeps its drawing in
+the property ``htree_route``. The short nets from the tap drivers into the partitions' clock
+pins and the repair partition's delay line into its pin are routed. Keep-out blockages on M6
+and M7 keep two tracks free on either side of every drawn wire. They are in the final database
+and its DEF, and not in the GDS. A well tap cell stands on either side of each buffer of the
+tree (``htree_halo_*``).
+
+A change at the top must leave these wires as they stand:
+
+- Before any routing of the top (an ECO's global or detailed route), source
+  ``flow/htree_wires.tcl`` and call ``htree_hold``, which turns the drawn nets into special
+  wiring that the router keeps and routes around. Routing over the fixed wiring of the final
+  database was not tried.
+- After routing and before extraction or writing the database, call ``htree_release``, which
+  turns them back into fixed wiring. Extraction then sees them as ordinary nets.
+- Never move, resize or reconnect a buffer of the tree (``clock_htree_*``, ``clock_top_root``).
+  They are FIRM and dont_touch.
+- Run ``make htree-report`` on the changed database. It shows the tap arrivals as balanced and
+  as built and checks that the drawing still reaches every pin.
 
 What the chip's clock must give at the pins:
 

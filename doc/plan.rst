@@ -547,18 +547,64 @@ partition's tree takes 160 ps. Both trees meet the insertion limit, but with
 the top logic's own tree at about 160 ps the flip-flops spread over 150 ps
 (run r12). So every level below its tap is matched to the way:
 
-- The repair partition's tap drives a line of six buffers (about 108 ps at SS)
-  ahead of its clock pin. The tap is the line's input, so the H-tree balances
-  the taps as before.
+- The repair partition's tap drives a line of buffers ahead of its clock pin,
+  as many as bring the line nearest to the difference between the way's and the
+  repair partition's final clock reports (five buffers, 94 ps at SS for 101 ps,
+  run r20). The tap is the line's input, so the H-tree balances the taps as
+  before.
 - The top logic's tree is built in two steps. The trees behind the clock gates
   come first, and then the tree from the top tap, which balances each gate and
   its tree against the flip-flops that it reaches directly. A line of buffers
   after the root buffer then brings the top's mean arrival to the way's. The
-  line is sized on placement estimates, against each way's own final report,
-  and both leave the top early in the block: a way's tree runs about 12 ps
-  deeper behind the tap driver than alone, and the top's own tree is about
-  10 ps faster extracted than estimated. The line therefore aims 20 ps behind
-  the ways' mean (runs r15 and r16).
+  line is sized in the top's tree stage, on placement estimates of the top's
+  own tree and the parasitics of the drawn H-tree, against each way's own
+  final report. Both leave the top early in the block: a way's tree runs about
+  9 to 12 ps deeper behind the tap driver than alone, and the top's own tree
+  comes out about 10 ps faster extracted than estimated. The line therefore
+  aims 20 ps behind the ways' mean (runs r15 and r16). On the drawn tree the
+  top's flip-flops ended 1.6 ps behind the ways' mean in flat timing (run r20),
+  so the offset stands.
+
+Drawing the H-tree
+~~~~~~~~~~~~~~~~~~
+
+The router's own wires for the tree moved the taps by several ps from one
+route to the next, and the placement estimates on which the folds were
+balanced missed the final extraction by 17 ps (run r16). The tree's script
+therefore draws every net of the tree itself, before any other net is routed:
+
+- The root stands under the ``clk`` pin. The six branch buffers stand one to a
+  row, two rows apart, in a column at the centre level with the way taps, each
+  on the side of the spine towards its fold. Their inputs join an M7 spine down
+  the column, which the root feeds.
+- Each branch runs from its branch buffer to its fold buffer and on to its tap
+  driver as an L, a Z or, where a leg is blocked at one end, a short stub and
+  three turns, with legs on M6 (east to west) and M7 (north to south) tracks.
+- Every pin is reached by a via stack that climbs along each layer's tracks,
+  with pads for the minimum area. The tree's nets keep twice the spacing from
+  each other, the wide-metal spacing from the power grid, and off the
+  partitions' blocked layers. The nets that end on a partition's clock pin are
+  joined by the router, a few um, because that pin lies under the partition's
+  blockage.
+- The buffers are FIRM, each with a well tap cell on either side, which keeps
+  other cells' M2 out of reach of the end-of-line rule at its stacks and taps
+  its n-well.
+- While other nets are routed, the drawn wires are held as special wiring,
+  which the router keeps, with keep-out strips that leave two tracks free on
+  either side of every M6 and M7 wire. For extraction, timing and the final
+  database they are released into ordinary fixed wiring.
+
+The folds are balanced on a 1 um grid. Each round draws the tree again,
+extracts the drawn wires alone and times the taps at SS. The wires that the
+router lays later add 2 to 6 ps to a tap, more over the top's logic than over
+a partition, so each tap also takes the delay that its surroundings added in a
+measured layout (``flow/settings/htree_surroundings.tcl``, written by ``make
+htree-surroundings``). The best round is kept. The tap report compares the
+balanced arrivals with the final layout's. In run r20 the spread as built was
+3.0 ps against 0.9 ps balanced, under the 10 ps that we aim at, so that a later
+change at the top cannot take it past the 20 ps limit. It did not come within
+2 ps of the balanced spread in any attempt, because a tap's surroundings move
+with the shape of the tree.
 
 Each line's length comes from the partitions' final clock reports, so a
 rebuilt partition changes it. The insertion budget adds up as about 200 ps to

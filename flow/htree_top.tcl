@@ -133,7 +133,7 @@ htree_index_fixed
 set fixed_index $htree_index
 
 # A cell of the tree also keeps the given clearance from the tree's other cells, so that
-# their stacks and wires do not crowd each other, and room for its halo beside fixed cells.
+# their stacks and wires do not crowd each other, and room for its halo and theirs.
 proc overlaps_fixed {inst clearance} {
   global fixed_cells htree_cell_halo
   set halo [ord::microns_to_dbu $htree_cell_halo]
@@ -142,7 +142,7 @@ proc overlaps_fixed {inst clearance} {
   foreach other $fixed_cells {
     lassign $other x0 y0 x1 y1 other_name
     set gap [expr {[string match clock_* $other_name] ? $clearance : 0}]
-    set side [expr {max($gap, $halo)}]
+    set side [expr {[string match clock_* $other_name] ? max($gap, 2 * $halo) : $halo}]
     if {$other_name ne $name && $x0 < [$box xMax] + $side && $x1 > [$box xMin] - $side && $y0 < [$box yMax] + $gap && $y1 > [$box yMin] - $gap} {
       return 1
     }
@@ -171,7 +171,8 @@ proc pins_reachable {inst} {
 # Puts a cell at the legal place nearest to a point, its centre there, turned so that pin A
 # faces east when flipped is 1.
 proc settle {inst point {flipped 0} {clearance 0}} {
-  global rows fixed_cells htree_index fixed_index
+  global rows fixed_cells htree_index fixed_index htree_cell_halo
+  set halo [ord::microns_to_dbu $htree_cell_halo]
   set htree_index $fixed_index
   lassign $point x y
   set width [[$inst getMaster] getWidth]
@@ -185,7 +186,7 @@ proc settle {inst point {flipped 0} {clearance 0}} {
     for {set step 0} {$step <= 60} {incr step} {
       foreach sign [expr {$step ? {1 -1} : {1}}] {
         set place_x [expr {$row_x0 + ($column + $sign * $step) * $site}]
-        if {$place_x < $row_x0 || $place_x + $width > $row_x1} continue
+        if {$place_x - $halo < $row_x0 || $place_x + $width + $halo > $row_x1} continue
         lappend places [list [expr {abs($place_x - $want_x) + abs($row_y - $want_y)}] $place_x $row_y $orient]
       }
     }
@@ -604,15 +605,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Placement blockages beside each buffer of the tree keep other cells' M2 shapes out of
-# reach of the end-of-line rule at the stacks' M2 pads, through every later legalisation.
+# A well tap cell on either side of each buffer of the tree keeps other cells' M2 shapes out
+# of reach of the end-of-line rule at the stacks' M2 pads, through every later
+# legalisation, and joins the buffer's wells to the row's. An empty site there would leave
+# the buffer's n-well without a tap.
+set halo_master [$db findMaster $tap_master]
 foreach inst [$block getInsts] {
   if {![string match clock_htree_* [$inst getName]] && [$inst getName] ne "clock_top_root"} continue
   set box [$inst getBBox]
-  set halo [ord::microns_to_dbu $htree_cell_halo]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]
-  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]
+  set orient [dict get {R0 R0 MY R0 MX MX R180 MX} [$inst getOrient]]
+  foreach side {west east} x [list [expr {[$box xMin] - [$halo_master getWidth]}] [$box xMax]] {
+    set halo [odb::dbInst_create $block $halo_master htree_halo_[$inst getName]_$side]
+    $halo setOrient $orient
+    $halo setLocation $x [$box yMin]
+    $halo setPlacementStatus FIRM
+  }
 }
+global_connect
 detailed_placement
 
 foreach net [htree_nets] {

@@ -2,7 +2,9 @@ r19: spare cells at every level
 ===============================
 
 Every level rebuilt from its detailed placement to its final database with the spare cells
-of the plan (section Spare cells), at commit 9634c18, at ``FLOW_THREADS=4``. The partitions
+of the plan (section Spare cells), at ``FLOW_THREADS=4``. The run was made in a working copy of
+2a0ff2c with the spare-cell commits alone, before the H-tree changes of run r20 were merged. On
+main those commits are 3c841d9 to 691a31b. The partitions
 ran ``make build/<level>/6_final.odb``, and the top ``make build/emt_top/6_final.odb`` on
 their new views, which also took the top again through synthesis and placement. The timing figures rest on the SRAM's typical view with a
 10% derate, so they are estimates.

@@ -11,7 +11,7 @@ set htree_balance_tolerance 1.5             ;# ps, where the folding stops
 set htree_fold_rounds 30
 set fold_clearance 3.0                      ;# um of a fold from the spine's line and the root's row
 set htree_cell_clearance 2.0                ;# um between a fold or tap driver and the tree's other cells
-set htree_cell_halo 0.108                   ;# um kept free of other cells east and west of each buffer of the tree
+set htree_cell_halo 0.108                   ;# um east and west of each buffer of the tree, a well tap cell's width
 set htree_off_layer_limit 5.0               ;# um of a tree net's wire off its layers, in its stacks and pin entries
 set htree_spread_aim 10.0                    ;# ps on the final layout, so that a later change keeps within the limit
 set htree_drawn_tolerance 2.0               ;# ps between the final layout's spread and the balanced one
