@@ -121,9 +121,9 @@ each finding.
      - The partitions' port budgets carry the interface hold need (about
        85 ps at SS, 60 ps at FF).
      - flat hold at FF on the extracted final databases of every level:
-       +5.9 ps (runs r16 and r18); hold buffers 7.22% of the top's cell area,
-       5.12% of the way's and 5.52% of the repair partition's (runs r16 and
-       r18). The scan ports carry no such need, since they meet no station.
+       +10.2 ps (runs r22 and r23); hold buffers 3.32% of the top's cell area,
+       4.87% of the way's and 5.44% of the repair partition's (runs r22 and
+       r23). The scan ports carry no such need, since they meet no station.
    * - R13
      - The strip widths add to 758 um, not 790, leaving the centre column off
        the root.
@@ -138,8 +138,8 @@ each finding.
      - The first learn and completion registers stand in the W0 to W1
        channel.
      - insertion and skew script on flat timing: 150.8 ps of skew at first
-       (run r12); with every level matched to the way's tree, insertion 450.5
-       to 514.2 ps and skew 63.7 ps (runs r16 and r18)
+       (run r12); with every level matched to the way's tree, insertion 433.5
+       to 464.1 ps and skew 30.6 ps (runs r22 and r23)
    * - R15
      - Adding 2 mW per SRAM on top of the Liberty's 2.9 mW models about 5 mW
        per SRAM.
@@ -147,8 +147,8 @@ each finding.
      - Each SRAM is modelled at no less than 2 mW, with ``macro_mw`` making
        up only what gated SRAMs fall short of.
      - IR runs: way 0.66% with every SRAM at 2.99 to 3.00 mW (run r11),
-       repair 0.26% and top 1.42% of its 2.0% share, with each way at its
-       own run's power (runs r16 and r18)
+       repair 0.13% and top 1.42% of its 2.0% share, with each way at its
+       own run's power (runs r22 and r23)
    * - S1
      - After a core reset the seeds return to their reset values while the
        learn engine is still offering commands. A waiting insert is written

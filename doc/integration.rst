@@ -10,8 +10,10 @@ routes and draws its power grid on every metal layer from M1 to M9, so the chip 
 only at its pins and from above M9 at its supply straps.
 
 These notes give what the chip needs to place, clock, supply and test the block. Every
-figure names the run that gave it. Most figures are from run r16 (``make signoff`` at commit
-0872f8d). A few were measured by hand on the r15 hand-off views and name run r15: the slews
+figure names the run that gave it. Most figures are from run r22 (``make signoff`` from a clean
+checkout of commit 2ef1338), which release 1.1 repeated (run r23). The outline, pins and grid
+are unchanged since run r16, whose figures are kept where they describe them. A few were
+measured by hand on the r15 hand-off views and name run r15: the slews
 and capacitances at the clock and reset pins, the top's wire on M6 and the Liberty views'
 clock paths and minimum periods. The SRAM
 (``fakeram_256x128``) has a typical timing view only, which the constraints derate by 10% at
@@ -280,12 +282,12 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 clocks the registers that talk to the block's ports at that mean arrival, measured from its
 edge at the ``clk`` pin. Any offset from it comes out of the port budgets. The block's port
 registers lie within a few ps of that mean (port skew below). The sign-off command reports
-the mean as 445.2 ps at SS (r16). The late arrivals of the top's flip-flops in flat timing
-average 469.1 ps, and under the 5% derate their early arrivals lie lower, so the reference lies
+the mean as 427.3 ps at SS (r22). The late arrivals of the top's flip-flops in flat timing
+average 453.5 ps, and under the 5% derate their early arrivals lie lower, so the reference lies
 between the two. For the chip's own timing the Liberty views give the exact setup and
 hold arcs of every port against the ``clk`` pin.
 
-.. list-table:: Core clock (r16)
+.. list-table:: Core clock (r22 unless named)
    :header-rows: 1
    :widths: 46 14 12 12 16
 
@@ -295,29 +297,29 @@ hold arcs of every port against the ``clk`` pin.
      - FF
      - Source
    * - mean clock arrival that the top's port budgets take as reference
-     - 445.2 ps
-     - 348.5 ps
-     - 294.6 ps
+     - 427.3 ps
+     - 334.7 ps
+     - 283.7 ps
      - sign-off of ``emt_top``
    * - port registers from that mean, greatest
-     - 20.5 ps
-     - 17.2 ps
-     - 15.2 ps
+     - 16.7 ps
+     - 12.5 ps
+     - 10.7 ps
      - sign-off of ``emt_top``
-   * - insertion to the flip-flops, all levels (16,987 flip-flops)
-     - 450.5 to 514.2 ps (limit 595)
+   * - insertion to the flip-flops, all levels (17,089 flip-flops, 102 of them spares)
+     - 433.5 to 464.1 ps (limit 595)
      - not measured
-     - 292.1 to 332.8 ps
+     - 274.4 to 310.0 ps
      - clock insertion, flat
    * - skew over the same flip-flops
-     - 63.7 ps (limit 100)
+     - 30.6 ps (limit 100)
      - not measured
-     - 40.7 ps
+     - 35.6 ps
      - clock insertion, flat
    * - tap arrival spread, extracted
-     - 17.4 ps (limit 20), ``u_way0`` at 185.5 ps to ``u_way2`` at 202.9 ps
+     - 2.6 ps (limit 20), ``u_repair`` at 180.5 ps to ``u_way3`` at 183.1 ps
      -
-     - 13.8 ps
+     - 5.0 ps
      - clock insertion, flat
    * - worst slew at a clock pin of a register
      -
@@ -339,7 +341,7 @@ The top's own Liberty views give a minimum period of 674.0 ps at TT and 535.3 ps
 the way's views (699.8 ps and 654.3 ps), so the chip takes the greatest over the three levels'
 views, as the table does.
 
-Per level at SS in flat timing (run r16), the flip-flops' late arrivals are:
+Per level at SS in flat timing (run r22), the flip-flops' late arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -351,54 +353,56 @@ Per level at SS in flat timing (run r16), the flip-flops' late arrivals are:
      - Greatest
      - SRAM clock pins
    * - top
-     - 2,655
-     - 450.5 ps
-     - 469.1 ps
-     - 481.1 ps
+     - 2,675
+     - 433.5 ps
+     - 453.5 ps
+     - 464.1 ps
      -
    * - ``u_way0``
-     - 2,765
-     - 455.5 ps
-     - 470.0 ps
-     - 497.3 ps
-     - 409.4 to 434.2 ps
+     - 2,781
+     - 441.6 ps
+     - 453.3 ps
+     - 461.8 ps
+     - 402.9 to 449.4 ps
    * - ``u_way1``
-     - 2,765
-     - 461.9 ps
-     - 476.4 ps
-     - 503.6 ps
-     - 415.7 to 440.5 ps
+     - 2,781
+     - 440.3 ps
+     - 452.0 ps
+     - 460.5 ps
+     - 401.6 to 448.2 ps
    * - ``u_way2``
-     - 2,765
-     - 472.5 ps
-     - 486.9 ps
-     - 514.2 ps
-     - 426.3 to 451.1 ps
+     - 2,781
+     - 439.7 ps
+     - 451.4 ps
+     - 459.9 ps
+     - 401.0 to 447.6 ps
    * - ``u_way3``
-     - 2,765
-     - 459.0 ps
-     - 473.5 ps
-     - 500.7 ps
-     - 412.8 to 437.7 ps
+     - 2,781
+     - 442.0 ps
+     - 453.7 ps
+     - 462.2 ps
+     - 403.3 to 449.9 ps
    * - ``u_repair``
-     - 3,272
-     - 464.8 ps
-     - 472.1 ps
-     - 478.9 ps
+     - 3,290
+     - 438.0 ps
+     - 443.4 ps
+     - 449.1 ps
      -
 
-The SRAM clock pins are tapped ahead of the way's flip-flops on purpose (42.7 ps at SS and
-26.7 ps at FF in the way's own r16 clock report), so that the SRAMs' input hold is met by the
-clock. Insertion and skew leave them out. The H-tree report on the final database judges the
-tap spread on placement estimates (0.6 ps in r16) and on the top's extracted parasitics
-(17.2 ps on the r16 top), and shows the spread on fresh global routes beside them without
-judging it (26.6 ps in r16). The flat figure above, with every level's parasitics, is the one
-that counts.
+The counts include the spare flip-flops, 20 at the top, 16 in each way and 18 in the repair
+partition. The repair partition's delay line of five buffers comes out 7 ps short of the way's
+tree, so its flip-flops lead the ways' by about 10 ps.
 
-The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing (r16) it reaches
-its 75 flip-flops at 225.5 to 228.9 ps at SS, with 3.5 ps of skew, and the sign-off of
-``emt_top`` gives its mean arrival at the APB port registers as 227.4 ps at SS, 179.1 ps at TT
-and 154.3 ps at FF. The APB budgets count from that mean. Every transfer between the two clocks
+The SRAM clock pins are tapped ahead of the way's flip-flops on purpose, so that the SRAMs'
+input hold is met by the clock. Insertion and skew leave them out. The H-tree report on the
+final database judges the tap spread as balanced on the drawn wires (0.9 ps in r22) and on the
+top's extracted parasitics (3.0 ps). The flat figure above, with every level's parasitics, is
+the one that counts.
+
+The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing (r22) it reaches
+its 75 flip-flops at 243.6 to 251.9 ps at SS, with 8.3 ps of skew, and the sign-off of
+``emt_top`` gives its mean arrival at the APB port registers as 239.7 ps at SS, 186.1 ps at TT
+and 158.3 ps at FF. The APB budgets count from that mean. Every transfer between the two clocks
 passes two-stage synchronizers or is held stable until a synchronized handshake, and the
 constraints bound those paths by one core period, so the chip need not relate the phases of
 the two clocks.
@@ -439,7 +443,7 @@ What the chip's clock must give at the pins:
   130.2 ps of slew at the APB tree's root buffer at SS (r15 hand-off views).
 - jitter and the chip's own clock error towards the block within the uncertainty that the block
   was closed with, 28 ps for setup and 8 ps for hold. Anything beyond it comes out of small
-  margins (setup +21.2 ps at SS and hold +5.9 ps at FF in flat timing, r16).
+  margins (setup +19.9 ps at SS and hold +10.2 ps at FF in flat timing, r22).
 - no latency at the pin beyond the block's own. The block assumes none, so the chip balances
   its registers against the block's mean register arrival above, not against the pin.
 
@@ -584,11 +588,12 @@ keep:
 
 - its outline, pin edges and layers, and its M5 supply straps at 5.4 um pitch (0.12 um wide,
   offset 0.3 um), where the top's M5 to M8 via stacks land.
-- its clock tree depth. The ways' trees reached their flip-flops at a mean of 271.9 ps from the
-  clock pin at SS (257.9 to 297.8 ps) and the repair partition's at 160.8 ps (153.9 to
-  167.0 ps) in r16. The top sizes the repair partition's delay line (six buffers, 108.4 ps at
-  SS) and its own (three buffers, aimed 20 ps behind the ways' mean) from these reports, so a rebuilt partition with another depth
-  means rebuilding the top's clock stages and timing the top and the flat design again.
+- its clock tree depth. The ways' trees reached their flip-flops at a mean of 261.9 ps from the
+  clock pin at SS (250.5 to 269.8 ps) and the repair partition's at 160.8 ps (155.4 to
+  166.1 ps) in r22. The top sizes the repair partition's delay line (five buffers, 94.2 ps at
+  SS) and its own (two buffers, aimed 20 ps behind the ways' mean) from these reports, so a
+  rebuilt partition with another depth means rebuilding the top's clock stages and timing the
+  top and the flat design again.
 - its static IR drop within 1.0% of the supply, and hold buffers under 10% of its cell area.
 
 Power
@@ -619,7 +624,7 @@ add. The IR runs take every SRAM at no less than 2 mW. The SRAM's Liberty view a
 each SRAM about 3 mW in the workload, mirrors included, so no power is added for the SRAMs
 (the Briarpatch-EMT plan, section "Power", derives ``macro_mw`` as zero).
 
-.. list-table:: Power and IR drop (r16, workload run at TT, 943 ps)
+.. list-table:: Power and IR drop (r22, workload run at TT, 943 ps)
    :header-rows: 1
    :widths: 18 26 18 10 14 14
 
@@ -630,26 +635,26 @@ each SRAM about 3 mW in the workload, mirrors included, so no power is added for
      - Drop on VDD
      - Drop on VSS
    * - ``emt_way``, each
-     - 28.6 mW
+     - 28.7 mW
      - 23.9 mW (8 SRAMs)
      - 1.0%
-     - 0.67% (4.67 mV)
-     - 0.53% (3.73 mV)
+     - 0.52% (3.62 mV)
+     - 0.62% (4.36 mV)
    * - ``emt_repair``
-     - 1.49 mW
+     - 1.51 mW
      -
      - 1.0%
-     - 0.26% (1.82 mV)
-     - 0.26% (1.85 mV)
+     - 0.13% (0.93 mV)
+     - 0.13% (0.88 mV)
    * - ``emt_top``
-     - 122.7 mW, of which 6.8 mW in the top's own cells
+     - 122.6 mW, of which 6.5 mW in the top's own cells
      - 95.8 mW
      - 2.0%
-     - 1.32% (9.26 mV)
-     - 1.42% (9.96 mV)
+     - 1.33% (9.28 mV)
+     - 1.42% (9.97 mV)
 
-Through the top and a way the drops add to 1.99% on VDD and 1.96% on VSS, under the 3% per
-rail. The top's 122.7 mW counts each partition with the power of its own run, and the block
+Through the top and a way the drops add to 1.84% on VDD and 2.05% on VSS, under the 3% per
+rail. The top's 122.6 mW counts each partition with the power of its own run, and the block
 draws about 175 mA at 0.70 V. The activity comes from a simulation without cell delays, so
 glitch power is left out, and the SRAM power is what its Liberty view states. Both power and
 IR drop are estimates.
@@ -755,8 +760,8 @@ Shift mode:
 - ``rst_n`` and ``apb_presetn`` held high.
 - each chain shifts one bit at each rising edge of its clock.
 
-In flat timing of the shift mode (r16) setup has +394.0 ps at SS and hold +30.7 ps at SS and
-+5.9 ps at FF.
+In flat timing of the shift mode (r22) setup has +433.6 ps at SS and hold +31.7 ps at SS and
++10.2 ps at FF.
 
 The functional mode needs ``scan_en`` low, which its constraints assume and under which the
 equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be tied or driven
@@ -828,7 +833,7 @@ spares in place (run r19).
 Timing at sign-off
 ------------------
 
-.. list-table:: r16, estimates
+.. list-table:: r22, estimates
    :header-rows: 1
 
    * - Figure
@@ -837,20 +842,20 @@ Timing at sign-off
      - ``emt_top``
      - Flat
    * - setup, functional, SS
-     - +25.1 ps
-     - +180.0 ps
-     - +28.7 ps
-     - +21.2 ps
+     - +43.8 ps
+     - +195.9 ps
+     - +18.5 ps
+     - +19.9 ps
    * - hold, functional, SS
-     - +35.3 ps
-     - +32.3 ps
-     - +29.5 ps
-     - +30.7 ps
+     - +36.6 ps
+     - +31.1 ps
+     - +35.6 ps
+     - +31.7 ps
    * - hold, functional, FF
-     - +12.9 ps
-     - +9.4 ps
      - +12.4 ps
-     - +5.9 ps
+     - +9.8 ps
+     - +12.2 ps
+     - +10.2 ps
 
 The top is timed at sign-off with its partitions' Liberty views, and flat timing reads every
 level's netlist and extracted parasitics. Flat timing checks setup at SS only and hold at SS and
@@ -863,9 +868,11 @@ Not delivered or not checked
   its LEF pins, and the chip must merge its layout.
 - Timing on a real SRAM model. The SRAM has a typical view only, derated by 10%, and the way's
   SS and FF views and every timing figure here rest on it.
-- DRC of every window. In r16 the sign-off deck ran on 247 of the top's 1,232 windows and on 55
+- DRC of every window. In r22 the sign-off deck ran on 247 of the top's 1,232 windows and on 55
   of the way's 272 windows. Markers in rules that stock blocks break too were not judged
-  (64,809 in 13 rules at the top, 12,260 in 8 at the way, 14,104 in 9 at the repair partition).
+  (65,241 in 13 rules at the top, 12,271 in 9 at the way, 14,360 in 10 at the repair
+  partition). The drawn H-tree's wires and stacks were checked in full only by the router's
+  own check at the end of detailed routing, which left no violation.
 - LVS against devices. The kit has no LVS deck, so the layout's metal and vias were traced to
   the cells' pins and no device was extracted. At the top the partitions were traced to their
   pins only.
@@ -873,10 +880,9 @@ Not delivered or not checked
 - Timing at the fast corner with its own wire model. One set of RC rules serves the slow and
   the fast corner.
 - Insertion delay, skew and tap spread at TT. The clock insertion check runs at SS and FF.
-- The tap spread on fresh global routes of the final database, which the H-tree report shows
-  but does not judge (26.6 ps in r16, over the 20 ps limit). The extracted figures (17.4 ps
-  flat, 17.2 ps on the top alone) and the placement figure (0.6 ps) are within it, the
-  extracted ones with little room.
+- The tap spread after a change at the top. The drawn wires stay as they are, but the
+  wires that the router lays beside and across them added 2 to 6 ps to a tap in run r20, and a
+  change moves that. The spread as built (3.0 ps, r22) leaves 17 ps to the limit.
 - Dynamic IR drop and electromigration. The IR runs are static with ideal supplies at the
   assumed bumps.
 - Glitch power, because the activity comes from a simulation without cell delays.
@@ -884,10 +890,10 @@ Not delivered or not checked
   and the scan outputs were not compared.
 - Test patterns, fault coverage and a scan chain order file. The chains were shifted through
   the final netlists in simulation, and nothing more.
-- Spare cells in the released databases. Release 1.0 holds none, so a change to it needs a
-  placement ECO. The spares placed from run r19 on have not yet been through a whole sign-off
-  run or used by an ECO.
+- An ECO that uses the spare cells. Release 1.1's spares have been through its whole sign-off
+  (runs r22 and r23) but no change has used one. Release 1.0 holds none.
 - Both resets are timed by their maximum delays alone, with no port budget.
-- The protocol models (``make model``) were not run in r16.
+- The protocol models (``make model``) were not run for release 1.1, since nothing that they
+  model changed.
 - Constraints that stand alone. They source the sign-off command's SDC procedures, which are not
   in the hand-off set.

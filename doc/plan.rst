@@ -33,33 +33,35 @@ Levels
        delay line, hit merge, result register, APB slave with synchronizers,
        configuration, error-injection and counter registers, learn port
        stations and credits
-     - 15,142 (12,000)
+     - 13,223 (12,000)
      - 0
    * - ``emt_way``
      - 4
      - request register, SRAM control, read registers, parity check and key
        compare per slot, retry control, write data path, slot merge,
        response register, clear sweep
-     - 11,794 (20,000)
+     - 11,615 (20,000)
      - 8
    * - ``emt_repair``
      - 1
      - learn command queue, repair queue, hazard buffer of 12 writes, write
        sequencer with its own four CRC-16s, completion return
-     - 10,330 (20,000)
+     - 10,201 (20,000)
      - 0
 
 The way and the repair partition are hardened blocks, so their sizes are
 package constants and never parameters of an instance. Slots per bucket
 (``SLOTS``) is 4.
 
-The table gives each level's final cell count with, in brackets, the estimate
+The table gives each level's final cell count (run r22) with, in brackets, the estimate
 that the floorplan started from. The measured counts in full are below: logic cells after synthesis (buffers and ties
 aside, as the sign-off size check counts them), and standard cells with a
 signal pin in the placed and in the final database (fillers, taps and decaps
-aside), from ``make check-targets check-targets-final``.
+aside), from ``make check-targets check-targets-final``. Spare cells are left
+out of every count and the flip-flops (20 at the top, 16 in each way, 18 in
+the repair partition).
 
-.. list-table:: Measured size (run r16)
+.. list-table:: Measured size (run r22)
    :header-rows: 1
 
    * - Level
@@ -72,30 +74,30 @@ aside), from ``make check-targets check-targets-final``.
    * - ``emt_top``
      - 1
      - 2,730
-     - 8,094
-     - 11,615
-     - 15,142
+     - 8,150
+     - 11,519
+     - 13,223
      - 0
    * - ``emt_way``
      - 4
      - 2,765
-     - 8,760
+     - 8,768
      - 9,989
-     - 11,794
+     - 11,615
      - 8
    * - ``emt_repair``
      - 1
      - 3,272
-     - 8,011
+     - 8,017
      - 8,394
-     - 10,330
+     - 10,201
      - 0
    * - whole block
      -
      - 17,062
-     - 51,145
-     - 59,965
-     - 72,648
+     - 51,239
+     - 59,869
+     - 69,884
      - 32
 
 The block is about two thirds of the 112,000 cells estimated as placed, and
@@ -305,8 +307,10 @@ domain. Each chain keeps its length from placement and starts on the
 flip-flop nearest its scan_in port, and only buffers that serve nothing but
 scan_out move with its new end. At the top this brought the links on one leaf
 buffer from 744 to 2,566 of 2,723, and its hold buffers from 2,294 (7.22% of
-its cell area, run r16) to 1,724 (5.73%) in the final database of a rebuild
-of the top from its tree stage at commit a9e167c.
+its cell area, run r16) to 1,724 (5.73%) in a rebuild of release 1.0's top
+from its tree stage with the restitch alone (commit de40c33 on main). With the
+drawn H-tree as well, release 1.1's top holds 985 hold buffers, 3.32% of its
+cell area without the spares (run r22).
 
 Floorplan
 ---------

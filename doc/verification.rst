@@ -349,7 +349,7 @@ Every run passes in Verilator through the sign-off command's bench check
 Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13 cycles, and
 the fill reaches 3,461 entries. Coverage reaches 100% of lines and 99.6% of branches. From RTL
 freeze on, CI runs the coverage check beside the bench and mutant checks, and the whole sign-off
-runs of every level passed it (runs r14, r16 and r18).
+runs of every level passed it (runs r14, r16, r18, r22 and r23).
 
 With the SRAM check and the window-edge trials that start the commands before the last lookup, the
 twelve runs took 9.9 s of simulation together in that check and the bench check 47 s with the

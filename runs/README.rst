@@ -200,6 +200,42 @@ derate, so they are estimates.
      - not run
      - 0 route violations
      - spares 1.46%, 1.42% and 1.53% of cell area
+   * - r20
+     - ``emt_top``
+     - H-tree drawn by its script, five builds from the tree stage
+     - -55.0 at first, +19.3 (flow timer)
+     - 0
+     - +12.4 (FF, flow timer)
+     - 0
+     - 959 route violations at first, then 0
+     - tap spread as built 9.8 ps at first, 3.0 ps at the fourth attempt
+   * - r21
+     - all
+     - ``make signoff`` from a clean checkout of ff74aaa
+     - way +43.8, repair +195.9, top +18.5, flat +19.9
+     - 0
+     - +10.2 (flat, FF)
+     - 0
+     - top LVS: 1 n-well without a tap
+     - SIGNOFF FAIL at the top (LVS), PASS at the partitions, 23 min 46 s
+   * - r22
+     - all
+     - ``make signoff`` from a clean checkout of 2ef1338
+     - way +43.8, repair +195.9, top +18.5, flat +19.9
+     - 0
+     - +10.2 (flat, FF)
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level, 22 min 59 s, tap spread 3.0 ps as built
+   * - r23
+     - all
+     - release 1.1: ``make signoff RELEASE=1`` from a clean checkout of 0144e48
+     - as r22
+     - 0
+     - as r22
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level under the release bars, 23 min 15 s, databases equal to r22
 
 Records
 -------
@@ -225,3 +261,10 @@ Records
   what would give margin, and the hold buffer ECO question.
 - ``r18_release_1_0.rst``: release 1.0, with the verdicts and the hand-off set's checksums.
 - ``r19_spare_cells.rst``: spare cells at every level, their places, areas and checks.
+- ``r20_htree_drawn.rst``: the H-tree drawn by its script, the router's check on it, the
+  attempts at the spread as built and the top's counter paths.
+- ``r21_first_whole_signoff.rst``: the first whole sign-off of the revision, and the untapped
+  n-well beside an H-tree buffer.
+- ``r22_signoff_1_1.rst``: the whole sign-off of release 1.1, which wrote the record.
+- ``r23_release_1_1.rst``: release 1.1, its table against release 1.0 and the hand-off set's
+  checksums.
