@@ -60,12 +60,14 @@ $(MODEL_DIR)/%.pass: model/%.m model/model.mk | $(MODEL_DIR)
 	touch $@
 
 # A variant is caught when its checker stops with an error, and with the expected one. One
-# thread keeps the search order, and so the first error found, the same in every run.
+# thread keeps the search order, and so the first error found, the same in every run. The
+# checker's exit status is kept by hand, because the recipe shell stops on any failing
+# command.
 $(MODEL_DIR)/%.caught: model/model.mk model/messages.m model/pipeline.m | $(MODEL_DIR)
 	sed $(MODEL_EDIT_$*) model/$(MODEL_SOURCE_$*).m > $(MODEL_DIR)/$*.m
 	! cmp -s $(MODEL_DIR)/$*.m model/$(MODEL_SOURCE_$*).m
 	rumur --threads 1 --output $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m
 	$(MODEL_CC) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
-	timeout $(MODEL_SECONDS) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; test $$? -eq 1
+	status=0; timeout $(MODEL_SECONDS) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -qF '$(MODEL_EXPECT_$*)' $(MODEL_DIR)/$*.log
 	touch $@
