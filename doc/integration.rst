@@ -893,7 +893,9 @@ Not delivered or not checked
 - An ECO that uses the spare cells. Release 1.1's spares have been through its whole sign-off
   (runs r22 and r23) but no change has used one. Release 1.0 holds none.
 - Both resets are timed by their maximum delays alone, with no port budget.
-- The protocol models (``make model``) were not run for release 1.1, since nothing that they
-  model changed.
+- The protocol models are outside the release run. ``make model`` failed on its own recipe,
+  which stopped at the first weakened variant's expected error before testing it. With the
+  recipe fixed after the release (commit 462fe32) it passed in 7 min 7 s: both models without
+  an error and all eight variants caught.
 - Constraints that stand alone. They source the sign-off command's SDC procedures, which are not
   in the hand-off set.

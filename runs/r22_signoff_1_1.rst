@@ -39,5 +39,5 @@ the ways' by about 10 ps at SS, because its delay line of five buffers is 7 ps s
 way's tree, which helps that path. The spread moved +2.1 ps from the balanced tree, against
 an aim of 2 ps (run r20).
 
-Not run: the protocol models (``make model``), which do not depend on the layout, and DRC
+Not run: the protocol models (``make model``, see run r23), and DRC
 outside the 247 windows of the top and 55 of the way that the sign-off command samples.

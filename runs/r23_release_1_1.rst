@@ -114,7 +114,11 @@ partition stay the worst flat path (+19.9 ps).
 Not run or not checked
 ----------------------
 
-- The protocol models (``make model``), which do not depend on the layout.
+- The protocol models (``make model``), which are outside the release run. Run after it, the
+  target failed on its own recipe at the first weakened variant, whose expected error stopped
+  the recipe shell before the exit status was tested. With the recipe fixed (commit 462fe32)
+  it passed in 7 min 7 s: 9,895,768 states of the message model and 23,232,840 of the
+  pipeline model without an error, and all eight variants caught.
 - DRC outside the windows that the sign-off command samples (247 of the top's 1,232 and 55 of
   the way's 272).
 - No ECO has used a spare cell, and no route has run over the final database's fixed H-tree
