@@ -178,7 +178,6 @@ include model/model.mk
 include flow/checks.mk
 include flow/clock_top.mk
 include flow/flat.mk
-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # PICTURES
@@ -267,40 +266,26 @@ function: partition-views
 # of them run, and any miss fails the target at the end. A run writes the sign-off figures
 # to the record in runs/. RELEASE=1 runs the sign-off command's release bars instead, which
 # compare the figures with that record.
-#
-# Release 1.2 takes release 1.1's databases through the ECO: the way is signed off as
-# released, and the repair partition and the top under their ECO configurations. The
-# checks judge the ECO'd databases, stage 7_eco. Release 1.1's own run is signoff-1.1.
+
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-SIGNOFF_CONFIGS := emt_way emt_repair_eco emt_top_eco
-SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-eco check-spares scan-shift xprop-eco
-SIGNOFF_STAGES := FLAT_STAGE=7_eco SCAN_STAGE=7_eco SPARES_STAGE=7_eco HTREE_DATABASE=build/emt_top/eco/6_final.odb
+SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final check-spares scan-shift xprop
+SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_DATABASE=build/emt_top/6_final.odb
+SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
+                   $(foreach corner,SS TT FF,build/$(level)/$(level)_$(corner).lib) build/$(level)/6_final.v \
+                   build/$(level)/6_final.spef)
 
-# $(call signoff_levels,CONFIGS,CHECKS,STAGES)
-define signoff_levels
-status=0; \
-for config in $(1); do \
-  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) > build/signoff_$$config.log 2>&1 || status=1; \
-  tail -1 build/signoff_$$config.log; \
-done; \
-for check in $(2); do \
-  $(MAKE) --no-print-directory $$check $(3) || { echo "FAIL $$check"; status=1; }; \
-done; \
-exit $$status
-endef
-
-.PHONY: signoff signoff-1.1
-signoff: build/emt_way/6_final.gds build/emt_way/emt_way.lef $(foreach corner,SS TT FF,build/emt_way/emt_way_$(corner).lib) eco
-	$(call signoff_levels,$(SIGNOFF_CONFIGS),$(SIGNOFF_CHECKS) handoff-eco,$(SIGNOFF_STAGES))
-
-SIGNOFF_1_1_VIEWS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
-                       $(foreach corner,SS TT FF,build/$(level)/$(level)_$(corner).lib) build/$(level)/6_final.v \
-                       build/$(level)/6_final.spef)
-
-signoff-1.1: $(SIGNOFF_1_1_VIEWS)
-	$(call signoff_levels,$(PARTITIONS) emt_top,flat-timing clock-insertion htree-report check-targets check-targets-final \
-	  check-spares scan-shift xprop handoff,FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_DATABASE=build/emt_top/6_final.odb)
+.PHONY: signoff
+signoff: $(SIGNOFF_VIEWS)
+	status=0; \
+	for level in $(PARTITIONS) emt_top; do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 build/signoff_$$level.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) handoff; do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_STAGES) || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 .PHONY: ci
 ci: ci-flow groute-emt_way emt_top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets check-targets-selftest \
-    check-spares-selftest function eco-function eco-bench-unpatched
+    check-spares-selftest function

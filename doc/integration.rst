@@ -24,11 +24,10 @@ every corner, so every timing figure below is an estimate.
 Hand-off set
 ------------
 
-``make handoff-eco`` writes release 1.2's set, one folder per level, to
-``build/handoff_1.2/emt_top``, ``build/handoff_1.2/emt_way`` and
-``build/handoff_1.2/emt_repair``, and ``make signoff`` runs it too. The way's files are
-release 1.1's. ``make handoff`` writes release 1.1's set to ``build/handoff`` in the same
-form.
+``make handoff`` writes the set, one folder per level, to ``build/handoff/emt_top``,
+``build/handoff/emt_way`` and ``build/handoff/emt_repair``, and ``make signoff`` runs it
+too. At release 1.2's commit, ``make handoff-eco`` wrote that release's set to
+``build/handoff_1.2`` in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -778,8 +777,7 @@ Release 1.2
 -----------
 
 Release 1.2 changes two rules of the function by a metal-only ECO on release 1.1's
-databases. The interface note, as the patch in ``eco/patches`` gives it for release 1.2,
-specifies both. What the chip sees:
+databases. The interface note specifies both. What the chip sees:
 
 - ``res_uncorrectable`` is set only on a miss (``res_hit`` low) on which some slot failed
   parity in both copies. A hit never carries it. ``UNCORRECTABLE`` counts exactly the
@@ -963,8 +961,8 @@ Not delivered or not checked
 - A spare flip-flop in an ECO, and an ECO whose nets run over the top's drawn H-tree on M6 or
   M7. Release 1.2's ECO used five logic spares and routed below M6 (runs r25 and r26).
 - Both resets are timed by their maximum delays alone, with no port budget.
-- The protocol models are outside the release run. Release 1.2's (``make eco-model``) passed
-  on the patched copy in run r24. ``make model`` failed on its own recipe,
+- The protocol models are outside the release run. Release 1.2's (``make eco-model`` at its
+  commit) passed on the patched copy in run r24. ``make model`` failed on its own recipe,
   which stopped at the first weakened variant's expected error before testing it. With the
   recipe fixed after the release (commit 462fe32) it passed in 7 min 7 s: both models without
   an error and all eight variants caught.

@@ -166,7 +166,8 @@ may add.
      - response station
    * - 11
      - top, south band
-     - hit merge across ways, repair request select, counter events
+     - hit merge across ways, uncorrectable flag on a miss, repair request
+       select, counter events
    * - 12
      - top, south band
      - result register drives ``res_*``
@@ -224,6 +225,15 @@ the mirror word. Every eighth lookup also reads all four mirrors, and a bad
 mirror beside a good primary asks for a write-back of the primary word. Without
 that scrub read an error in a mirror would stay hidden until its primary also
 failed, and the entry would then be lost.
+
+The repair queue keeps 8 requests in order, and a request equal to any queued
+one is merged. A request that finds all 8 taken is queued when the head leaves
+at the same edge, in the place that the head frees, and is lost only when no
+entry leaves. The learn engine keeps each key in one place, and a lookup
+during a move may hit either place as the ordering rules allow, so a hit is a
+valid answer, and a slot that failed in both copies flags the result as
+uncorrectable only on a miss. The interface
+note gives both rules with every case.
 
 The ordering and drop rules were model-checked in Murphi before the repair
 partition's RTL was written (``make model``). The models, what they leave out
@@ -520,19 +530,20 @@ Release 1.2: metal-only ECO
 Release 1.2 changes the function in two places, after release 1.1's layout was signed
 off. The result's uncorrectable flag is raised only on a miss, and the repair queue takes
 a request into the place that its head frees at the same edge. The interface note as
-patched for release 1.2 gives the rules in full. The RTL, the protocol models, the bench
-and the specification stay frozen at release 1.1, and make still builds release 1.1's
-databases from them. Each change is a patch in ``eco/patches``, which make applies to a
-copy of the sources (``make eco-source``), and the layout takes the change in metal only,
+patched for release 1.2 gives the rules in full. At release 1.2's commit (0780be1)
+the RTL, the protocol models, the bench and the specification stayed frozen at release
+1.1, and make built release 1.1's databases from them. Each change was a patch in
+``eco/patches``, which make applied to a copy of the sources, and the layout took the
+change in metal only,
 on spare cells of release 1.1's final databases. No cell is added, removed, moved or
 resized. The way is not changed.
 
-Each changed level has an ECO stage (``eco/emt_repair.tcl``, ``eco/emt_top.tcl``) that
+Each changed level had an ECO stage (``eco/emt_repair.tcl``, ``eco/emt_top.tcl``) that
 reads the level's release 1.1 database, finds the registers by their RTL names and the
 gates that feed them by query, takes the nearest spare group that has every cell it
 needs, and connects it. Only the nets whose pins change are routed again: their old wires
 are removed, the global router routes them afresh, and the detailed router keeps every
-routed net while it has room. The stage writes the ECO'd routed database into the level's
+routed net while it had room. The stage wrote the ECO'd routed database into the level's
 ``eco`` folder, and the flow's own final stage, GDS and views take it from there
 unchanged.
 
@@ -799,7 +810,7 @@ skew over all flip-flops in flat timing, SLVT share, hold buffer area,
 partition utilization, flat timing across both levels, the scan shift
 simulation and the four-state reset simulation.
 
-Release 1.2's ECO'd levels have configurations of their own,
+At its commit, release 1.2's ECO'd levels had configurations of their own,
 ``signoff/emt_repair_eco.toml`` and ``signoff/emt_top_eco.toml``. Each
 includes the level's locked limits and the tables that it shares with release
 1.1's configuration, reads the patched RTL and its synthesis, and holds a

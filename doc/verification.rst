@@ -129,19 +129,21 @@ Runs
    * - ``+test=parity``
      - Single primary errors and their repair, on and off a scrub; a mirror error that only the scrub
        finds; a slot bad in both copies beside a primary error in the same bucket and beside a clean
-       copy of the key in way 2; two bad slots in one bucket (lowest first); bad slots in ways 1 and 2
+       copy of the key in way 2, with hits, misses and a counter write (see "Release 1.2 cases");
+       two bad slots in one bucket (lowest first); bad slots in ways 1 and 2
        of one lookup (one queued, one lost); a hot key looked up 40 times in a row (exactly one
        write-back); a slot deleted by a command accepted after its reading lookup, behind 3 to 7
        queued requests and alternating learn writes, which sweeps the count of writes before the
        decision across 12 and 13 (the key must never come back); 16 requests in 16 cycles with the
-       learn queue full (at least 5 lost); every way and slot in turn (see below); counter clear.
-       Exact counter changes are checked after each step.
+       learn queue full (a least number lost from the edges they span, see "Readings"); every way
+       and slot in turn (see below); counter clear. Exact counter changes are checked after each step.
    * - ``+test=repair``
      - The cases of the protocol models (see below), the hazard buffer with the matching write in
        each of its 12 positions and every way, reserved commands that carry a key and a place,
        merge of requests in buckets one bit apart, exact turns against a full learn queue, a request
-       arriving around the drop of the head, and deep repair queues with and without learn writes in
-       turn.
+       arriving around the drop of the head, a request arriving at a full queue around the edge at
+       which its head leaves (see "Release 1.2 cases"), and deep repair queues with and without
+       learn writes in turn.
    * - ``+test=reset_core``
      - Four core resets of 32 cycles in mid-traffic with injection on, one during an APB write and one
        during a read of a core register. A lookup is offered in every cycle across the reset and a
@@ -227,6 +229,131 @@ Three further cases check outcomes that the ports fix exactly:
   while X waits behind it. Key Y is looked up 0 to 15 cycles after K, so that its request arrives
   in every cycle around the drop. Exactly 3 written and 1 dropped.
 
+Release 1.2 cases
+-----------------
+
+Release 1.2 changes two rules of the interface specification. A slot that failed in both copies
+flags the result only on a miss, and ``UNCORRECTABLE`` counts exactly the flagged results. A
+request that meets a full repair queue at the edge at which the head leaves takes the place that
+the head frees. The reference model flags a result only when no slot matches, and the bench counts
+``UNCORRECTABLE`` from the flags that it sees, so every run checks the first rule on every result.
+The cases below aim at both rules.
+
+Double error (``parity``). Slot 0 of a way-0 bucket fails in both copies, a later slot of the bucket
+fails in its primary only, and key K also sits clean in way 2. Exact counter changes (primary,
+mirror, uncorrectable, written, dropped, lost) are checked after each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Lookup
+     - Result
+     - Counters
+   * - K, hit in way 2 beside the double error in way 0
+     - hit, flag low
+     - 1 1 0 1 0 0
+   * - the key of the later slot, hit in the bucket of the double error
+     - hit, flag low
+     - 1 1 0 0 0 0
+   * - K on a scrub
+     - hit, flag low
+     - 1 1 0 0 0 0
+   * - a key absent from the table that shares the way-0 bucket, off and on a scrub
+     - miss, flag high
+     - 1 1 1 0 0 0 each
+   * - that miss and K's hit alternating every cycle, 200 lookups, with ``UNCORRECTABLE`` written
+       in the middle
+     - each checked
+     - 200 200, the rest 0
+
+In the last step ``UNCORRECTABLE`` must end between the flagged results that returned after the
+write completed and those after it started (see "Readings"), above 0 and below 100, and the access
+must span at least 4 flagged results.
+
+Freed place (``repair``). Requests Q0 to Q7 from consecutive lookups fill the queue while one
+learn command waits, so that Q0 is written back, the learn write takes its turn and the head Q1
+leaves at an edge D a few cycles after Q7 arrived. Q8, R9 (a second lookup of Q1's key) and R10
+follow on consecutive cycles, behind 0 to 12 lookups of clean keys in 13 trials. Q8 finds 7 entries
+in every trial in which R9 can merge, so it fills the queue just before R9. By the specification R9
+merges whenever it arrives at or before D, and then takes no place. R10 is queued when it arrives
+at D itself, taking the freed place, or when R9 merged at D, and is lost otherwise. Over the trials
+R10 must therefore be queued exactly where the issue times of R9 and R10 enclose D, one edge for
+every trial, or where R9 came after D and R10 meets the next departure. The bench searches for
+that edge and requires exactly one, and requires the trials to include R10 taken at D, R9 merged at
+D and R10 lost before D. Under release 1.1's rule R10 is also lost at D, so only one trial is
+queued where two must be, and no edge fits. Each trial also checks its own counters: every
+lookup's error, R9 merged or dropped and never lost, and R10 written back (dropped in the last
+variant) or lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Variant
+     - Change
+     - R10 by trial in the patched copy's run (L lost, Q queued, - no request)
+   * - head written back
+     - as above
+     - ``LLLLLLQQLLLLL``
+   * - two ways
+     - R10 finds bad slots in ways 1 and 2. The way-1 request meets the queue and the way-2 request
+       is lost in every trial
+     - ``LLLLLLQQLLLLL``
+   * - head dropped
+     - the learn command rewrites another slot of Q1's bucket, so Q1 is dropped by the hazard rule.
+       R9, when queued, may be written back or dropped
+     - ``LQQLLLQQQQQQQ``
+   * - rewrite of R10's slot
+     - the learn command rewrites R10's slot with a new index, with six more commands in turn
+     - ``LLLLLLQQLLL--``
+
+In the last variant R10 must never be written back. Its lookup is issued before the rewrite, so
+the rewrite is the first write after it and the leaving head's write-back the second. Q2 to Q6 are
+then written back in turn with five learn writes, Q7 ages out, and Q8, whose lookup shares R10's
+count because no write falls between them, ages out only after the sixth learn write (7 written
+and 3 or 4 dropped in every trial). R10 is then decided 13 writes after its lookup, with the rewrite
+no longer in the hazard buffer, which is the protocol models' counterexample: only an age that
+counts the write at the edge of the freed place drops it. The ports do not show the count, but a
+copy of the repair queue whose freed-place age loses two writes (mutant 98, see "Status") fails
+this variant. A write-back of the old word would fail the SRAM check at once,
+and a later lookup of R10's key would return the old index. The last two trials issue R10's lookup
+after the rewrite, so it raises no request and they are left out of the fit.
+
+The 16-request case of the parity run took its reading from the new rule (see "Readings"). In the
+patched copy's run it saw 16 requests over 18 edges, 7 lost against a least of 5.
+
+Seen to fail on release 1.1. At release 1.2's commit, ``make eco-bench-unpatched`` built a design description with the
+patched bench and the frozen RTL, ran the sign-off command's bench check on the parity and repair
+runs with ``+keep_going``, and required the check to fail, every failure to fall in these cases,
+and each case to fail. CI ran it until the sources took the patches. Its first failing lines were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - First failure on release 1.1's RTL
+   * - double error
+     - ``key a2115cf76bc6b0db4c970b01ea: hit 1 index e24d uncorrectable 1, expected hit 1 index e24d
+       uncorrectable 0``, then ``double error, hit in another way: UNCORRECTABLE rose by 1,
+       expected 0``, and the same for the hit in the same bucket and on a scrub
+   * - double error on a miss
+     - the hits of the alternating stream flagged (100 lines), and ``UNCORRECTABLE reads 118 after
+       the write``
+   * - freed place, head written back
+     - ``R10 by trial LLLLLLLQLLLLL fits 0 first departure edges``
+   * - freed place, two ways
+     - ``R10 by trial LLLLLLLQLLLLL fits 0 first departure edges``
+   * - freed place, head dropped
+     - ``R10 by trial LLQLLLLQQQQQQ fits 0 first departure edges``
+   * - freed place, rewrite of R10's slot
+     - ``R10 by trial LLLLLLLQLLL-- fits 0 first departure edges``
+
+The misses alone behave as in release 1.1, so the miss steps pass there and their case fails only
+through the hits of the stream. The frozen repair partition passes the age and window rules of the
+last variant, so it fails there on the queue rule only.
+
 Protocol model cases
 --------------------
 
@@ -291,11 +418,22 @@ models found. The bench covers them as follows.
    * - ``hot_key_one_write_back``
      - ``parity``
      - The hot key case above: 40 lookups, exactly one write-back.
+   * - ``repair_full_queue_learn_write``
+     - ``repair``
+     - The freed place trials below. A request that meets 8 entries while the head stays, also
+       while a learn write is sent, is lost and counted. One that arrives at the edge at which the
+       head is written back, or dropped by the hazard rule, is queued.
+   * - ``repair_freed_place_age``
+     - ``repair``
+     - The freed place trials whose learn command rewrites the slot of the arriving request R10 with
+       a new index, with six more commands in turn. R10 is never written back, later lookups return
+       the new index, and the SRAM check sees no write-back of the old word.
 
 Every run that offers lookups prints ``FIGURE lookups_per_8_cycles`` (the fewest accepted in any 8
 cycles with a lookup offered in each) and ``FIGURE latency_cycles`` (the longest acceptance to result
 time). ``+period_ns`` sets the core clock and ``+apb_ns`` the APB clock (4 ns unless given).
-``+trace=N`` prints the bench state every N cycles.
+``+trace=N`` prints the bench state every N cycles. ``+keep_going`` lets a run go on to its end after a
+failure, and every failure names the case under way, so that one run shows each failing case.
 
 Readings of the specification
 -----------------------------
@@ -329,8 +467,19 @@ Where the specification left a choice, the bench takes the following readings.
 - In the hot-key case every request after the first is merged or dropped, so the drops are one fewer
   than the primary errors. In the stale write-back case with three requests queued ahead, the delete
   takes its turn before the fourth decision, so that request is dropped.
-- A full repair queue is taken as 8 entries plus at most one request inside the sequencer. With at
-  most two write slots in 16 cycles, 16 requests in 16 cycles lose at least 5.
+- A repair request meets the queue a fixed number of cycles after its lookup was issued, and the
+  lookup was issued at its acceptance plus its latency less 12. The bench needs no value of that
+  number. The 8 entries of the full queue include the head that the sequencer is deciding, because
+  a request that takes the freed place is the last of 8 entries.
+- 16 requests from consecutive lookups meet the queue on as many consecutive edges as their issue
+  times span (16, or more where writes took issue slots). Only a head that leaves at one of those
+  edges lets a ninth or later request in, and with no write to their buckets and few writes since
+  their lookups every head leaves by a write-back, at most once in 8 cycles. So at least
+  16 - 8 - ceil(span / 8) are lost, and at most 8. Up to release 1.1 the bench allowed one more
+  request inside the sequencer and took 16 cycles, which gave at least 5.
+- A write to ``UNCORRECTABLE`` while flagged results return clears it at an edge that the ports do
+  not show. Afterwards the counter must lie between the flagged results that returned after the
+  access completed and those that returned after it started.
 - A learn command accepted with no other command outstanding is waiting at the sequencer 8 cycles
   later, and counts in the turn rule from then. The exact write-back counts of the same-version,
   hazard-position and completion-order cases rest on this reading.
@@ -344,7 +493,42 @@ Where the specification left a choice, the bench takes the following readings.
 Status
 ------
 
-Every run passes in Verilator through the sign-off command's bench check
+Release 1.2, at its commit. In the patched copy's run (``signoff run signoff/emt_top_eco.toml --only
+design,bench,mutants,coverage`` and ``signoff run signoff/emt_repair_eco.toml --only
+bench,mutants,coverage``, each with its own output folder) every run passes. The figures are 7
+lookups in 8 cycles, a latency of at most 13 cycles and a fill of 3,461 entries, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Top
+     - Repair partition
+   * - mutants, all
+     - 30 of 30
+     - 29 of 30 (survivor 22)
+   * - mutants, control logic
+     - 20 of 20
+     - 17 of 20 (survivors 96, 101, 106)
+   * - lines
+     - 779 of 779
+     - 230 of 230
+   * - branches
+     - 241 of 242 (``emt_apb_slave.sv`` line 142, ``else``)
+     - 94 of 94
+
+The top's draw set aside 1 and 3 mutants by the sign-off command's rule for RAM pins and scan,
+and redrew them. The repair partition's survivors are explained under "Not covered". Before the
+freed place trials placed Q8 next to R9, the repair draw also kept survivor 98, bit 1 of the age
+that entry 7 takes with a freed place stuck at 0, which undercounts a request that arrives two
+writes after its lookup. The rewrite variant now catches it in the repair run. The bench check
+took 48 to 49 s with the build in that run, on a machine running both sign-off runs at once. Run
+alone, it took 22 s with the build, and the twelve runs 11.3 s of simulation together against 9.3 s
+for release 1.1's bench on release 1.1's RTL run the same way. The freed place trials add about
+48,000 cycles to the repair run (3.5 s against 2.6 s), whose watchdog is now 250 us.
+
+In release 1.1, every run passed in Verilator through the sign-off command's bench check
 (``signoff run signoff/emt_top.toml --only bench,coverage``), and in the four-state simulator.
 Every run that offers lookups gives 7 lookups in 8 cycles and a latency of at most 13 cycles, and
 the fill reaches 3,461 entries. Coverage reaches 100% of lines and 99.6% of branches. From RTL
@@ -402,7 +586,15 @@ Not covered
 
 - Scan (``scan_en`` stays low), and the exact cycle of a counter event against a counter write, or of
   an ``INJECT`` write against a learn write. The specification gives their outcomes, but the ports do
-  not show the cycle.
+  not show the cycle. For ``UNCORRECTABLE`` the bench writes the counter among flagged results in
+  every other cycle and bounds the value afterwards (see "Release 1.2 cases"). An event counted at
+  the edge of the clear would still lie within those bounds.
+- The exact number of writes between the lookup of the request that takes a freed place and its
+  decision, in the rewrite variant of the freed place trials. The ports do not show it, and the
+  catch of survivor 98 is the evidence that the count reaches the age limit there.
+- A head that is dropped at the very edge at which a learn write is sent while a request takes
+  its place, as in the protocol models' counterexample. The head dropped variant drops the head by
+  the hazard rule a few cycles after the learn write.
 - A write-back whose carried word fails parity (``repair_bad_word`` of the protocol models), which
   the ports cannot cause. Only the repair partition's own ports can present such a request.
 - The exact split between written and dropped requests once more than 12 writes may lie between a
@@ -436,20 +628,30 @@ copy of the RTL with each change passes every run.
   delay line marks, the cycle after ``rsp_valid``. A way sets ``rsp_repair_valid`` only with
   ``rsp_valid``, because every slot error flag comes from a lookup's flags. With ``rsp_valid`` high
   the station also loads in the other cycles, and nothing reads those fields.
+- The reset term in the clock gate of learn queue entry 1 (repair, survivor 101 in release 1.2's
+  draw). The entry then keeps its command over a core reset until it is pushed again. The
+  sequencer takes the head command only with ``head_valid``, which the reset count clears, and a
+  reset entry is pushed before it is read, so no port or SRAM word shows it. This logic is outside
+  the change of release 1.2.
 - The limit on a request's age when it arrives in the repair queue (repair, survivor 96,
   ``arrive_distance > 12`` stuck at 0). A request enters the queue 12 edges after its lookup is
   issued, and the lookup's tag counts every write sent two edges or more before the issue. Writes
   are at least 8 cycles apart, so at most 2 writes fall in the 14 edges between, and the distance on
   arrival never exceeds 2 (2 is the largest seen in the twelve runs).
-- The age of a request in the last queue entry, entry 7 (repair, survivors 22 and 97). A request
-  enters entry 7 only on arrival, with an age of at most 2. Entries 0 to 6 are then valid, and after
-  a learn write the sequencer's next slot writes back the head, unless the head was dropped before,
-  so at most one learn write is sent between two pops, and a pop moves the request to entry 6. Its
-  age in entry 7 therefore never exceeds 3 (the largest seen is 3), and neither the compare with the
-  stale value 13 in its ageing nor the compare with 12 that survivor 22 makes of it is ever true.
-  After a pop entry 7 is always empty, because an arrival at a full queue is lost even when the head
-  leaves, so the age that entry 7 forms in a cycle with a pop (survivor 97) is never used.
-- The sequencer's write fields between writes (repair, survivor 105). With the learn-write condition
+- The age of a request in the last queue entry, entry 7 (repair, survivor 22, with release 1.1's
+  survivor 97). A request enters entry 7 only when it arrives at a queue of 7 entries, with an age
+  of at most 2, or from release 1.2 at a full queue in the place that a leaving head frees, with the
+  write sent at that edge counted too, at most 3. Entries 0 to 6 are then valid, and after a learn
+  write the sequencer's next slot writes back the head, unless the head was dropped before, so at
+  most one learn write is sent between two pops, and a pop moves the request to entry 6. Its age in
+  entry 7 therefore stays far below 12, and neither the compare with the stale value 13 in its
+  ageing nor the compare with 12 that survivor 22 makes of it is ever true. Up to release 1.1 entry
+  7 was always empty after a pop, because an arrival at a full queue was lost even when the head
+  left, so the age that entry 7 formed in a cycle with a pop (survivor 97) was never used. That no
+  longer holds in release 1.2. The request that takes the freed place keeps that age, and the
+  freed place trials catch a fault in it (survivor 98 of release 1.2's first draw on this bench,
+  see "Status").
+- The sequencer's write fields between writes (repair, survivor 105, 106 in release 1.2's draw). With the learn-write condition
   stuck high for ``wr_index``, the index follows the command register in cycles without a write. The
   issue stage, the configuration registers and the hazard buffer read the ``wr_`` fields only
   together with ``wr_valid``, in the cycle after a write is sent, when both hold that write's

@@ -8,7 +8,8 @@ MODEL_CC := cc -O2 -mcx16
 # message given. A variant that finds no error fails the recipe.
 MODEL_FAULTS := messages-no-hazard messages-version-compare messages-age-wraps \
                 messages-early-rejection messages-no-parity \
-                pipeline-enqueue-age pipeline-late-mirror pipeline-no-turns
+                pipeline-enqueue-age pipeline-late-mirror pipeline-no-turns \
+                pipeline-full-queue pipeline-freed-place-age
 
 MODEL_SOURCE_messages-no-hazard := messages
 MODEL_EDIT_messages-no-hazard := -e 's/^  FAULT: 0;/  FAULT: 1;/'
@@ -44,8 +45,29 @@ MODEL_SOURCE_pipeline-no-turns := pipeline
 MODEL_EDIT_pipeline-no-turns := -e 's/^  FAULT: 0;/  FAULT: 4;/'
 MODEL_EXPECT_pipeline-no-turns := learn write waits too long
 
+# With two buckets every request that meets a queue of two full entries merges, so these
+# variants run with a queue of one, and the freed-place age with a hazard buffer of one too.
+MODEL_SOURCE_pipeline-full-queue := pipeline
+MODEL_EDIT_pipeline-full-queue := -e 's/^  FAULT: 0;/  FAULT: 5;/' -e 's/^  REPAIR_DEPTH: 2;/  REPAIR_DEPTH: 1;/'
+MODEL_EXPECT_pipeline-full-queue := request enqueued into a full queue
+
+MODEL_SOURCE_pipeline-freed-place-age := pipeline
+MODEL_EDIT_pipeline-freed-place-age := -e 's/^  FAULT: 0;/  FAULT: 6;/' -e 's/^  REPAIR_DEPTH: 2;/  REPAIR_DEPTH: 1;/' \
+                                       -e 's/^  HAZARD_DEPTH: 2;/  HAZARD_DEPTH: 1;/'
+MODEL_EXPECT_pipeline-freed-place-age := write-back overwrites a newer write
+
+# SECOND SIZES
+# A model copied at another size must pass like the model itself. The pipeline with a
+# queue of one is the smallest in which a full queue meets a request that merges with none
+# of its entries.
+MODEL_SIZES := pipeline-queue-one
+
+MODEL_SOURCE_pipeline-queue-one := pipeline
+MODEL_EDIT_pipeline-queue-one := -e 's/^  REPAIR_DEPTH: 2;/  REPAIR_DEPTH: 1;/'
+
 .PHONY: model
-model: $(MODEL_DIR)/messages.pass $(MODEL_DIR)/pipeline.pass $(MODEL_FAULTS:%=$(MODEL_DIR)/%.caught)
+model: $(MODEL_DIR)/messages.pass $(MODEL_DIR)/pipeline.pass $(MODEL_SIZES:%=$(MODEL_DIR)/%.pass) \
+       $(MODEL_FAULTS:%=$(MODEL_DIR)/%.caught)
 
 $(MODEL_DIR):
 	mkdir -p $@
@@ -53,6 +75,16 @@ $(MODEL_DIR):
 # A model passes when its checker explores every state within the time limit and finds no error.
 $(MODEL_DIR)/%.pass: model/%.m model/model.mk | $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $<
+	$(MODEL_CC) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout $(MODEL_SECONDS) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 60 $(MODEL_DIR)/$*.log; exit 1; }
+	grep -q 'No error found' $(MODEL_DIR)/$*.log
+	grep 'states, ' $(MODEL_DIR)/$*.log
+	touch $@
+
+$(MODEL_SIZES:%=$(MODEL_DIR)/%.pass): $(MODEL_DIR)/%.pass: model/model.mk model/messages.m model/pipeline.m | $(MODEL_DIR)
+	sed $(MODEL_EDIT_$*) model/$(MODEL_SOURCE_$*).m > $(MODEL_DIR)/$*.m
+	! cmp -s $(MODEL_DIR)/$*.m model/$(MODEL_SOURCE_$*).m
+	rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c $(MODEL_DIR)/$*.m
 	$(MODEL_CC) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
 	timeout $(MODEL_SECONDS) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 60 $(MODEL_DIR)/$*.log; exit 1; }
 	grep -q 'No error found' $(MODEL_DIR)/$*.log

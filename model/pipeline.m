@@ -17,7 +17,8 @@ const
   -- Deliberate faults, set by the model recipe (1 by hand) to show what each check catches.
   -- 0 none, 1 age counted at the issue stage, 2 enqueue age misses a write sent at the
   -- same edge, 3 mirror written two cycles after the stage at which lookups read it,
-  -- 4 no round robin
+  -- 4 no round robin, 5 a full queue takes a request whenever a write is sent,
+  -- 6 a request that takes the place of a leaving entry misses a write sent at that edge
   FAULT: 0;
 
 type
@@ -331,8 +332,8 @@ begin
   endif;
 
   -- ENQUEUE
-  -- A request that matches an entry leaving at this edge is still merged, and a full
-  -- queue counts the entry that leaves.
+  -- A request that matches an entry leaving at this edge is still merged, and a request
+  -- that finds the queue full takes the place of an entry leaving at this edge.
   count := 0;
   for i: 0..REPAIR_DEPTH-1 do
     if queue[i].valid then
@@ -340,10 +341,14 @@ begin
     endif;
   endfor;
   enqueue_drop := input.valid & exists i: 0..REPAIR_DEPTH-1 do queue[i].valid & queue[i].bucket = input.bucket end;
-  enqueue := input.valid & !enqueue_drop & count < REPAIR_DEPTH;
+  if FAULT = 5 then
+    enqueue := input.valid & !enqueue_drop & (count < REPAIR_DEPTH | send);
+  else
+    enqueue := input.valid & !enqueue_drop & (count < REPAIR_DEPTH | send_repair | drop_head);
+  endif;
   if enqueue then
     input.age := saturate(distance(0, input.tag));
-    if send & FAULT != 2 & input.age < AGE_STALE then
+    if send & FAULT != 2 & !(FAULT = 6 & count = REPAIR_DEPTH) & input.age < AGE_STALE then
       input.age := input.age + 1;
     endif;
   endif;
@@ -355,13 +360,16 @@ begin
     endif;
   endfor;
   if send_repair | drop_head then
-    for i: 0..REPAIR_DEPTH-2 do
-      queue[i] := queue[i + 1];
+    for i: 0..REPAIR_DEPTH-1 do
+      if i < REPAIR_DEPTH-1 then
+        queue[i] := queue[i + 1];
+      endif;
     endfor;
     clear_request(queue[REPAIR_DEPTH - 1]);
     count := count - 1;
   endif;
   if enqueue then
+    assert count < REPAIR_DEPTH "request enqueued into a full queue";
     queue[count] := input;
   endif;
   input := arriving;

@@ -83,6 +83,7 @@ module emt_hit_merge
   assign repair_any = lookup_valid && |repair_valid;
 
   // MERGE REGISTER
+  // A hit is exact, so a slot that failed in both copies flags the result only on a miss.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       merge_valid <= 1'b0;
@@ -99,7 +100,7 @@ module emt_hit_merge
       merge_hit <= lookup_valid && |hit;
       merge_index <= lookup_valid ? first_index : '0;
       merge_ctx <= lookup_valid ? lookup_ctx : '0;
-      merge_uncorrectable <= lookup_valid && |uncorrectable;
+      merge_uncorrectable <= lookup_valid && |uncorrectable && !(|hit);
       merge_primary_error <= lookup_valid && |primary_error;
       merge_mirror_error <= lookup_valid && |mirror_error;
       merge_lost <= repair_any ? 2'(repair_count - 3'd1) : 2'd0;

@@ -73,31 +73,4 @@ if {$congestion} {
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 
-# NETS OF AN ECO
-# PICTURE_NETS names nets to highlight, and the picture then shows the box around their pins,
-# with a margin of 8 um inside the die.
-if {[info exists ::env(PICTURE_NETS)]} {
-  set box {}
-  foreach name $::env(PICTURE_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "no net $name to show"
-    }
-    select -type Net -name $name -highlight 1
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      set corners [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-      if {$box eq ""} {
-        set box $corners
-      } else {
-        set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
-          [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
-      }
-    }
-  }
-  lassign [lmap value $box {ord::dbu_to_microns $value}] x0 y0 x1 y1
-  lassign $area die_x0 die_y0 die_x1 die_y1
-  set area [list [expr {max($x0 - 8, $die_x0)}] [expr {max($y0 - 8, $die_y0)}] \
-    [expr {min($x1 + 8, $die_x1)}] [expr {min($y1 + 8, $die_y1)}]]
-}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

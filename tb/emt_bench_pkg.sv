@@ -70,6 +70,8 @@ package emt_bench_pkg;
     emt_model model;
     emt_memory memory;
     string test_name = "";
+    string stage = "";                 // case under way, named in failures
+    bit keep_going = 1'b0;             // run to the end after a failure
     int errors = 0;
     longint first_error_cycle = 0;
     longint cycle = 0;
@@ -136,6 +138,7 @@ package emt_bench_pkg;
     longint repair_sum_read = 0;
     bit repair_sum_known = 1'b1;
     longint uncorrectable_results = 0;
+    longint result_issue [key_t];       // acceptance cycle plus latency minus 12, of each key's last result
 
     // Core registers: CTRL, SEED0 to SEED3, INJECT, with a second legal value after an interrupted write
     logic [31:0] reg_value [6];
@@ -223,7 +226,11 @@ package emt_bench_pkg;
         first_error_cycle = cycle;
       end
       errors++;
-      $display("BENCH FAIL %s %0.3f ns cycle %0d: %s", test_name, $realtime, cycle, text);
+      if (stage == "") begin
+        $display("BENCH FAIL %s %0.3f ns cycle %0d: %s", test_name, $realtime, cycle, text);
+      end else begin
+        $display("BENCH FAIL %s %0.3f ns cycle %0d: %s (in %s)", test_name, $realtime, cycle, text, stage);
+      end
     endfunction
 
     // SRAM WRITES
@@ -440,6 +447,7 @@ package emt_bench_pkg;
               if (latency == 13) begin
                 latency13++;
               end
+              result_issue[lookup.key] = lookup.accept_cycle + latency - 12;
               if (latency < 12 || latency > 13 || (strict_latency && latency != 12)) begin
                 fail($sformatf("latency %0d cycles", latency));
               end
@@ -594,7 +602,7 @@ package emt_bench_pkg;
         end
         -> monitor_done;
         // A failing run stops 2,000 cycles after its first error.
-        if (errors >= 20 || (errors > 0 && cycle > first_error_cycle + 2000)) begin
+        if (!keep_going && (errors >= 20 || (errors > 0 && cycle > first_error_cycle + 2000))) begin
           finish_run();
         end
       end
@@ -1699,6 +1707,7 @@ package emt_bench_pkg;
       read_counters(delta);
 
       // SINGLE PRIMARY ERROR
+      stage = "single primary error";
       clear_reservations();
       keys = '{fresh_key(), fresh_key()};
       insert_injected(keys, 2'b01);
@@ -1719,6 +1728,7 @@ package emt_bench_pkg;
       model.set_clean(way, bucket, slot);
 
       // MIRROR ERROR FOUND BY THE SCRUB
+      stage = "mirror error";
       clear_reservations();
       keys = '{fresh_key()};
       insert_injected(keys, 2'b10);
@@ -1740,7 +1750,9 @@ package emt_bench_pkg;
 
       // DOUBLE ERROR
       // Slot 0 of a way-0 bucket fails in both copies and a later slot of it in the primary only;
-      // the key also sits clean in way 2 with another index.
+      // the key also sits clean in way 2 with another index. A hit is never flagged, so only a
+      // miss on the bucket counts as uncorrectable.
+      stage = "double error";
       clear_reservations();
       key = fresh_key();
       bucket = model.bucket(0, key);
@@ -1763,19 +1775,21 @@ package emt_bench_pkg;
       read_counters(delta);
       push_positioned(key, 1'b0);
       quiet();
-      expect_counters("double error", 1, 1, 1, 1, 0, 0, delta);
+      expect_counters("double error, hit in another way", 1, 1, 0, 1, 0, 0, delta);
       model.set_clean(0, bucket, 2);
       push_positioned(other, 1'b0);
       quiet();
-      expect_counters("double error beside a repaired slot", 1, 1, 1, 0, 0, 0, delta);
+      expect_counters("double error, hit in the same bucket", 1, 1, 0, 0, 0, 0, delta);
       push_positioned(key, 1'b1);
       quiet();
-      expect_counters("double error on a scrub", 1, 1, 1, 0, 0, 0, delta);
+      expect_counters("double error, hit on a scrub", 1, 1, 0, 0, 0, 0, delta);
+      double_error_flag(key, bucket);
       settle("double error");
 
       // LOWEST SLOT AND LOWEST WAY
       // Two bad primaries in one bucket take two lookups; a key with bad slots in ways 1 and 2
       // queues the way-1 request and loses the way-2 one.
+      stage = "lowest slot and way";
       clear_reservations();
       key = fresh_key();
       bucket = model.bucket(3, key);
@@ -1825,6 +1839,7 @@ package emt_bench_pkg;
 
       // HOT KEY
       // Forty lookups of one bad word in a row give exactly one write-back.
+      stage = "hot key";
       clear_reservations();
       keys = '{fresh_key()};
       insert_injected(keys, 2'b01);
@@ -1844,6 +1859,7 @@ package emt_bench_pkg;
       // STALE WRITE-BACKS
       // The last key's slot is deleted by a command accepted after its lookup. With three
       // requests queued ahead of it the delete is issued first, so its write-back is dropped.
+      stage = "stale write-backs";
       for (int ahead = 3; ahead <= 7; ahead++) begin
         key_t fillers [$];
         int target_count;
@@ -1895,8 +1911,10 @@ package emt_bench_pkg;
       end
 
       // FULL REPAIR QUEUE WITH A FULL LEARN QUEUE
-      // Sixteen requests in sixteen cycles meet an 8-entry queue. At most two write slots fall
-      // in that time, and one more request may sit in the sequencer, so at least five are lost.
+      // Sixteen requests meet an 8-entry queue on the consecutive edges at which their lookups
+      // were issued, spread by the writes that took issue slots. Each head that leaves at one of
+      // those edges lets one more request in, and heads leave at most once in 8 cycles.
+      stage = "full repair queue";
       clear_reservations();
       keys.delete();
       for (int i = 0; i < 16; i++) begin
@@ -1914,23 +1932,76 @@ package emt_bench_pkg;
       end
       quiet();
       expect_counters("full repair queue", 16, 0, 0, -1, -1, -1, delta);
-      if (delta[REPAIR_LOST] < 5) begin
-        fail($sformatf("full repair queue: only %0d requests lost", delta[REPAIR_LOST]));
+      begin
+        longint span;
+        longint least;
+        span = result_issue[keys[15]] - result_issue[keys[0]] + 1;
+        least = 16 - 8 - (span + 7) / 8;
+        $display("full repair queue: 16 requests over %0d edges, %0d lost, at least %0d", span, delta[REPAIR_LOST], least);
+        if (delta[REPAIR_LOST] < least || delta[REPAIR_LOST] > 8) begin
+          fail($sformatf("full repair queue: %0d requests lost over %0d edges, expected %0d to 8", delta[REPAIR_LOST],
+                         span, least));
+        end
       end
       settle("full repair queue");
 
+      stage = "every way and slot";
       slot_matrix();
 
       // COUNTER CLEAR
       // Writing any value clears a counter.
+      stage = "counter clear";
       quiet();
       for (int i = 0; i < COUNTERS; i++) begin
         expect_write(ADDR_COUNTER0 + 12'(4 * i), $urandom(), APB_OKAY);
       end
       read_counters(delta);
 
+      stage = "";
       verify_table();
       final_checks();
+    endtask
+
+    // DOUBLE ERROR ON A MISS
+    // Slot 0 of the way-0 bucket fails in both copies and the key hits in way 2. A key absent
+    // from the table that shares the bucket misses with the flag set, on and off a scrub. Then
+    // that miss and the hit alternate every cycle while UNCORRECTABLE is written. Every result
+    // keeps its flag, and the counter ends between the flagged misses after the write completed
+    // and those after it started.
+    task automatic double_error_flag(key_t key, logic [7:0] bucket);
+      longint delta [COUNTERS];
+      longint flagged_start;
+      longint flagged_done;
+      key_t absent;
+      int status;
+      stage = "double error on a miss";
+      absent = key_for(0, bucket);
+      quiet();
+      read_counters(delta);
+      push_positioned(absent, 1'b0);
+      quiet();
+      expect_counters("double error, miss", 1, 1, 1, 0, 0, 0, delta);
+      push_positioned(absent, 1'b1);
+      quiet();
+      expect_counters("double error, miss on a scrub", 1, 1, 1, 0, 0, 0, delta);
+
+      for (int i = 0; i < 200; i++) begin
+        push_lookup((i % 2 == 0) ? absent : key);
+      end
+      wait_cycles(60);
+      flagged_start = uncorrectable_results;
+      reg_write(ADDR_COUNTER0 + 12'(4 * UNCORRECTABLE), $urandom(), status);
+      flagged_done = uncorrectable_results;
+      if (status != APB_OKAY || flagged_done - flagged_start < 4 || lookup_queue.size() < 20) begin
+        fail($sformatf("double error: counter write %s with %0d flagged results during it and %0d lookups after it",
+                       status_name(status), flagged_done - flagged_start, lookup_queue.size()));
+      end
+      counter_high[UNCORRECTABLE] += flagged_done - flagged_start;
+      quiet();
+      expect_counters("double error, counter written among flagged misses", 200, 200, -1, 0, 0, 0, delta);
+      if (delta[UNCORRECTABLE] < 1 || delta[UNCORRECTABLE] >= 100) begin
+        fail($sformatf("double error: UNCORRECTABLE reads %0d after the write", delta[UNCORRECTABLE]));
+      end
     endtask
 
     // EVERY WAY AND SLOT
@@ -2020,20 +2091,42 @@ package emt_bench_pkg;
     task automatic run_repair();
       start_up(40, 6);
       configure(1'b1);
+      stage = "same version";
       same_version(0, 0);
       same_version(5, 2);
+      stage = "hazard positions";
       hazard_positions();
+      stage = "retry after a write";
       retry_after_write();
+      stage = "move from a bad place";
       move_from_bad_place();
+      stage = "completion order";
       completion_order();
+      stage = "reserved commands";
       reserved_writes_nothing();
+      stage = "merge compare";
       merge_bucket_bits();
+      stage = "exact turns";
       turns_exact();
+      stage = "arrival at a drop";
       arrival_at_drop();
+      stage = "freed place, head written back";
+      freed_place(FREED_WRITTEN);
+      stage = "freed place, two ways";
+      freed_place(FREED_TWO_WAYS);
+      stage = "freed place, head dropped";
+      freed_place(FREED_DROPPED);
+      stage = "freed place, rewrite";
+      freed_place(FREED_AGE);
+      stage = "deep queue";
       deep_queue();
+      stage = "aged out";
       aged_out();
+      stage = "window edge";
       window_edge();
+      stage = "learn and repair turns";
       learn_and_repair_turns();
+      stage = "";
       verify_table();
       final_checks();
     endtask
@@ -2526,6 +2619,214 @@ package emt_bench_pkg;
         keys.delete(1);
         clean_keys(keys);
       end
+    endtask
+
+    // FREED PLACE
+    // Requests Q0 to Q7 from consecutive lookups and Q8 fill the queue while one learn command
+    // waits, so that Q0 is written back, the learn write takes its turn and the head Q1 leaves
+    // at an edge D some cycles after Q7 arrived. Q8, R9, a second lookup of Q1's key, and R10
+    // follow on consecutive edges, behind 0 to 12 lookups of clean keys in separate trials. Q8
+    // finds 7 entries whenever R9 can merge, and its lookup shares R10's count of writes. R9 merges
+    // whenever it arrives at or before D, the edge of the leaving head included, and then takes
+    // no place. R10 finds 8 entries unless R9 arrived at D, and is queued only when it arrives
+    // at D itself or R9 merged at D. Each request meets the queue a fixed number of cycles
+    // after its lookup was issued, so over the trials R10 must be queued exactly where the
+    // issue times of R9 and R10 enclose one edge, the same in every trial, and lost elsewhere.
+    //
+    // Variants: the head written back; R10 with bad slots in two ways, of which the lower
+    // meets the queue and the higher is lost; the head dropped by the hazard rule because the
+    // learn command rewrites another slot of Q1's bucket; and the learn command rewriting R10's
+    // slot with a new index, followed by six more commands in turn, so that R10 is decided
+    // about 13 writes after its lookup, with the rewrite no longer buffered, and must never be
+    // written back.
+    localparam int FREED_WRITTEN = 0;
+    localparam int FREED_TWO_WAYS = 1;
+    localparam int FREED_DROPPED = 2;
+    localparam int FREED_AGE = 3;
+    localparam int FREED_TRIALS = 13;
+
+    task automatic freed_place(int variant);
+      string variant_name [4] = '{"head written back", "two ways", "head dropped", "rewrite of R10's slot"};
+      longint issue9 [FREED_TRIALS];
+      longint issue10 [FREED_TRIALS];
+      bit queued [FREED_TRIALS];
+      bit counted [FREED_TRIALS];
+      int fits;
+      longint departure;
+      bit taken_at_departure;
+      bit merged_at_departure;
+      bit lost_before;
+      string pattern;
+      longint delta [COUNTERS];
+      quiet(40);
+      read_counters(delta);
+      for (int trial = 0; trial < FREED_TRIALS; trial++) begin
+        key_t requests [$];
+        key_t bad [$];
+        int ways [$];
+        key_t probe;
+        key_t lower;
+        key_t higher;
+        key_t neighbour;
+        int way;
+        int slot;
+        int target_way;
+        int target_slot;
+        logic [7:0] bucket;
+        logic [7:0] target_bucket;
+        longint base;
+        int raised;
+        int lost_other;
+        string name;
+        name = $sformatf("freed place, %s, %0d lookups between", variant_name[variant], trial);
+        clear_reservations();
+        for (int i = 0; i < 9; i++) begin
+          requests.push_back(fresh_key());
+          bad.push_back(requests[i]);
+          ways.push_back(-1);
+        end
+        probe = fresh_key();
+        if (variant == FREED_TWO_WAYS) begin
+          lower = key_for(1, model.bucket(1, probe));
+          higher = key_for(2, model.bucket(2, probe));
+          bad.push_back(lower);
+          ways.push_back(1);
+          bad.push_back(higher);
+          ways.push_back(2);
+        end else begin
+          bad.push_back(probe);
+          ways.push_back(-1);
+        end
+        insert_bad(bad, ways);
+        if (variant == FREED_DROPPED) begin
+          void'(locate(requests[1], way, bucket, slot));
+          neighbour = key_for(way, bucket);
+          if (!plan_insert(neighbour, random_index(), way)) begin
+            fail("no room for a scenario key");
+          end
+        end
+        quiet(40);
+
+        // The learn command waits until Q0 has reached the queue.
+        learn_pause = 1'b1;
+        case (variant)
+          FREED_DROPPED: begin
+            void'(locate(neighbour, target_way, target_bucket, target_slot));
+            void'(plan_insert(neighbour, random_index(), target_way, target_slot));
+          end
+          FREED_AGE: begin
+            void'(locate(probe, target_way, target_bucket, target_slot));
+            void'(plan_insert(probe, random_index(), target_way, target_slot));
+            for (int i = 0; i < 6; i++) begin
+              void'(plan_insert(fresh_key(), random_index()));
+            end
+          end
+          default: begin
+            void'(plan_insert(fresh_key(), random_index()));
+          end
+        endcase
+        base = cycle;
+        for (int i = 0; i < 8; i++) begin
+          push_lookup(requests[i]);
+        end
+        for (int i = 0; i < trial; i++) begin
+          push_lookup(clean_key());
+        end
+        push_lookup(requests[8]);
+        push_lookup(requests[1]);
+        push_lookup(probe);
+        wait_cycles(14);
+        learn_pause = 1'b0;
+        wait_learn_idle();
+        wait_lookups_done();
+        issue9[trial] = result_issue[requests[1]] - base;
+        issue10[trial] = result_issue[probe] - base;
+        quiet(60);
+
+        // R10's lookup raises a request unless the rewrite of its slot came first.
+        read_counters(delta);
+        raised = int'(delta[PRIMARY_ERRORS]) - 10;
+        lost_other = (variant == FREED_TWO_WAYS) ? 1 : 0;
+        counted[trial] = (raised == 1);
+        queued[trial] = (delta[REPAIR_LOST] == lost_other);
+        if (raised < 0 || raised > 1 || (variant != FREED_AGE && raised != 1) ||
+            delta[REPAIR_LOST] < lost_other || delta[REPAIR_LOST] > lost_other + raised) begin
+          fail($sformatf("%s: %0d primary errors and %0d lost", name, delta[PRIMARY_ERRORS], delta[REPAIR_LOST]));
+        end
+        case (variant)
+          FREED_WRITTEN, FREED_TWO_WAYS: begin
+            if (delta[REPAIR_WRITTEN] != 9 + int'(queued[trial]) || delta[REPAIR_DROPPED] != 1) begin
+              fail($sformatf("%s: %0d written and %0d dropped, expected %0d and 1", name, delta[REPAIR_WRITTEN],
+                             delta[REPAIR_DROPPED], 9 + int'(queued[trial])));
+            end
+          end
+          FREED_DROPPED: begin
+            if (delta[REPAIR_WRITTEN] + delta[REPAIR_DROPPED] != 10 + int'(queued[trial]) || delta[REPAIR_DROPPED] < 1 ||
+                delta[REPAIR_WRITTEN] < 8 + int'(queued[trial])) begin
+              fail($sformatf("%s: %0d written and %0d dropped", name, delta[REPAIR_WRITTEN], delta[REPAIR_DROPPED]));
+            end
+          end
+          default: begin
+            // R10 may be written back only if its slot was not rewritten after its lookup, which
+            // the SRAM check and the later lookups of R10's key decide.
+            if (delta[REPAIR_WRITTEN] + delta[REPAIR_DROPPED] != 10 + int'(counted[trial] && queued[trial]) ||
+                delta[REPAIR_DROPPED] < 1 + int'(counted[trial] && queued[trial])) begin
+              fail($sformatf("%s: %0d written and %0d dropped", name, delta[REPAIR_WRITTEN], delta[REPAIR_DROPPED]));
+            end
+          end
+        endcase
+        $display("%s: R9 issued at %0d, R10 at %0d, R10 %s, %0d written, %0d dropped, %0d lost", name, issue9[trial],
+                 issue10[trial], !counted[trial] ? "raised no request" : queued[trial] ? "queued" : "lost",
+                 delta[REPAIR_WRITTEN], delta[REPAIR_DROPPED], delta[REPAIR_LOST]);
+      end
+
+      // The first departure edge D must explain every trial: R10 is queued when the issue times
+      // of R9 and R10 enclose it, or when R9 came after D and R10 arrives at or after the next
+      // departure E, and is lost otherwise. The trials must include R10 taken at D, R9 merged at
+      // D, and R10 lost before D with none leaving.
+      fits = 0;
+      departure = 0;
+      for (longint first = -10; first <= 80; first++) begin
+        bit fit;
+        fit = 1'b0;
+        for (longint next = first + 1; next <= 90 && !fit; next++) begin
+          fit = 1'b1;
+          for (int trial = 0; trial < FREED_TRIALS; trial++) begin
+            bit expected;
+            expected = (issue9[trial] <= first && first <= issue10[trial]) || (issue9[trial] > first && issue10[trial] >= next);
+            if (counted[trial] && queued[trial] != expected) begin
+              fit = 1'b0;
+            end
+          end
+        end
+        if (fit) begin
+          fits++;
+          departure = first;
+        end
+      end
+      taken_at_departure = 1'b0;
+      merged_at_departure = 1'b0;
+      lost_before = 1'b0;
+      pattern = "";
+      for (int trial = 0; trial < FREED_TRIALS; trial++) begin
+        if (counted[trial] && queued[trial] && issue10[trial] == departure && issue9[trial] < departure) begin
+          taken_at_departure = 1'b1;
+        end
+        if (counted[trial] && queued[trial] && issue9[trial] == departure) begin
+          merged_at_departure = 1'b1;
+        end
+        if (counted[trial] && !queued[trial] && issue10[trial] < departure) begin
+          lost_before = 1'b1;
+        end
+        pattern = {pattern, !counted[trial] ? "-" : queued[trial] ? "Q" : "L"};
+      end
+      $display("freed place, %s: R10 by trial %s, %0d first departure edges fit, the last at %0d", variant_name[variant],
+               pattern, fits, departure);
+      if (fits != 1 || !taken_at_departure || !merged_at_departure || !lost_before) begin
+        fail($sformatf("freed place, %s: R10 by trial %s fits %0d first departure edges (taken at it %b, R9 merged at it %b, lost before it %b)",
+                       variant_name[variant], pattern, fits, taken_at_departure, merged_at_departure, lost_before));
+      end
+      settle($sformatf("freed place, %s", variant_name[variant]));
     endtask
 
     // AGED-OUT REQUESTS
@@ -3106,6 +3407,7 @@ package emt_bench_pkg;
       void'($value$plusargs("period_ns=%f", period_ns));
       void'($value$plusargs("apb_ns=%f", apb_period_ns));
       void'($value$plusargs("trace=%d", trace));
+      keep_going = $test$plusargs("keep_going");
       reset_bench_state();
       emt_sram_record::enabled = 1'b1;
       seed = 1;
@@ -3117,7 +3419,8 @@ package emt_bench_pkg;
       case (test_name)
         "order", "burst": limit_us = 40.0;
         "fill": limit_us = 10.0;
-        "parity", "repair": limit_us = 150.0;
+        "parity": limit_us = 150.0;
+        "repair": limit_us = 250.0;
         default: limit_us = 100.0;
       endcase
       void'($value$plusargs("watchdog_us=%f", limit_us));

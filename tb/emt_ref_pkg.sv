@@ -154,12 +154,15 @@ package emt_ref_pkg;
   endclass
 
   // RESULT OF ONE LOOKUP
-  // Judges the four buckets of a key as the interface specification describes a lookup.
+  // Judges the four buckets of a key as the interface specification describes a lookup. A slot
+  // that failed in both copies flags the result only when no slot matches.
   function automatic result_t judge(slot_t buckets [WAYS][SLOTS], key_t key, bit scrub);
     result_t result;
     bit found;
+    bit double_failure;
     result = '{default: 0};
     found = 1'b0;
+    double_failure = 1'b0;
     for (int w = 0; w < WAYS; w++) begin
       bit way_definite;
       bit way_possible;
@@ -179,7 +182,7 @@ package emt_ref_pkg;
 
         // PARITY
         if (word.health == BOTH_BAD) begin
-          result.uncorrectable = 1'b1;
+          double_failure = 1'b1;
           result.primary_min = 1;
           result.primary_max = 1;
           result.mirror_min = 1;
@@ -210,6 +213,7 @@ package emt_ref_pkg;
       result.request_min += int'(way_definite);
       result.request_max += int'(way_possible);
     end
+    result.uncorrectable = double_failure && !found;
     result.lost_min = (result.request_min > 1) ? result.request_min - 1 : 0;
     return result;
   endfunction
