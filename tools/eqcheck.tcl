@@ -3,6 +3,13 @@ set rtl [lrange $argv 2 end]
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 set libraries [level_libraries SS]
+set clocks {clk}
+if {$level eq "emt_top"} {
+  lappend clocks apb_pclk
+}
+if {[info procs block_libraries] ne ""} {
+  lappend libraries {*}[block_libraries SS]
+}
 
 # The checker refuses paths through links, so it runs in the real folder, with its inputs
 # one folder below.
@@ -16,7 +23,14 @@ set lib_flags {}
 foreach file $libraries {
   lappend lib_flags --lib $file
 }
-exec gatesyn ref --top $level {*}$lib_flags --remove-port scan_out --threads $::env(FLOW_THREADS) \
+# The top's partitions are black boxes on both sides.
+set box_flags {}
+if {[info exists block_masters]} {
+  foreach master $block_masters {
+    lappend box_flags --blackbox $master
+  }
+}
+exec gatesyn ref --top $level {*}$lib_flags {*}$box_flags --remove-port scan_out --threads $::env(FLOW_THREADS) \
   --findings $work/ref_findings.txt -o $work/in/ref.v {*}$rtl >& $work/ref.log
 
 # NETLIST WITHOUT SCAN OUTPUTS
@@ -32,7 +46,12 @@ set file [open $work/in/netlist.v w]
 puts -nonewline $file $text
 close $file
 
-file copy build/$level/stages $work/in/stages
+# EQCHECK_HINTS names the synthesis stages of a netlist built elsewhere.
+set hints build/$level/stages
+if {[info exists ::env(EQCHECK_HINTS)]} {
+  set hints $::env(EQCHECK_HINTS)
+}
+file copy $hints $work/in/stages
 
 # JOB
 set job [open $work/job.yaml w]
@@ -45,7 +64,12 @@ puts $job "liberty_files: \[[join [lmap file $libraries {string cat ' $file '}] 
 puts $job "mode: replace"
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
-puts $job "clock: \['clk'\]"
+# With the APB clock as well, the checker's control rule is off, so glitches and crossings
+# are left to the crossing check of sign-off.
+if {[llength $clocks] > 1} {
+  puts $job "control_rule: off"
+}
+puts $job "clock: \[[join [lmap clock $clocks {string cat ' $clock '}] {, }]\]"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $::env(FLOW_THREADS)"

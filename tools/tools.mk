@@ -24,26 +24,12 @@ FLOW_RTL="$($(1)_RTL)" FLOW_SDC=$($(1)_SDC) \
   || { tail -20 build/$(1)/1_synth.log; exit 1; }
 endef
 
-# $(call synthesize_at,LEVEL,RTL,FOLDER): the same from other RTL, into FOLDER
-define synthesize_at
-FLOW_RTL="$(2)" FLOW_SDC=$($(1)_SDC) \
-  $(GATESYN) tools/synth.tcl $(1) $(3) > $(3)/1_synth.log 2>&1 \
-  || { tail -20 $(3)/1_synth.log; exit 1; }
-endef
-
 # LAYOUT STAGES
 # $(call layout,LEVEL,SCRIPT,LOG,SDC)
 define layout
 FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) FLOW_SDC=$(4) \
   $(LAYPNR) -exit $(2) > build/$(1)/$(3).log 2>&1 \
   || { tail -20 build/$(1)/$(3).log; exit 1; }
-endef
-
-# $(call layout_at,LEVEL,SCRIPT,LOG,SDC,FOLDER): a stage whose databases lie in FOLDER
-define layout_at
-FLOW_LEVEL=$(1) FLOW_OUT=$(5) FLOW_SDC=$(4) \
-  $(LAYPNR) -exit $(2) > $(5)/$(3).log 2>&1 \
-  || { tail -20 $(5)/$(3).log; exit 1; }
 endef
 
 # EQUIVALENCE
