@@ -164,6 +164,21 @@ $(addprefix equivalence-,$(PARTITIONS)): equivalence-%: build/%/3_3_place.v
 ci-flow: $(addprefix check-constraints-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS)) \
          $(addprefix equivalence-,$(PARTITIONS)) check-faults
 
+# RELEASE 1.2'S NETLISTS
+# The repair partition's and the top's RTL against release 1.2's ECO'd final netlists, which
+# make signoff at that release's commit builds into RELEASE_1_2_BUILD.
+RELEASE_1_2_BUILD ?=
+RELEASE_1_2_LEFS = $(RELEASE_1_2_BUILD)/emt_way/emt_way.lef $(RELEASE_1_2_BUILD)/emt_repair/eco/emt_repair.lef
+
+.PHONY: equivalence-release-1.2
+equivalence-release-1.2:
+	test -d "$(RELEASE_1_2_BUILD)/emt_top/eco" || { echo "no build of release 1.2 in '$(RELEASE_1_2_BUILD)'"; exit 1; }
+	mkdir -p build/emt_repair build/emt_top
+	EQCHECK_HINTS=$(RELEASE_1_2_BUILD)/emt_repair/eco/stages \
+	  $(call prove,emt_repair,$(RELEASE_1_2_BUILD)/emt_repair/eco/6_final.v)
+	EQCHECK_HINTS=$(RELEASE_1_2_BUILD)/emt_top/eco/stages FLOW_BLOCK_LEFS="$(RELEASE_1_2_LEFS)" \
+	  $(call prove,emt_top,$(RELEASE_1_2_BUILD)/emt_top/eco/6_final.v)
+
 .PHONY: FORCE clean-flow
 clean-flow:
 	rm -rf $(addprefix build/,$(PARTITIONS))

@@ -301,3 +301,5 @@ Records
 - ``r25_signoff_1_2.rst``: the whole sign-off of release 1.2, which wrote the record.
 - ``r26_release_1_2.rst``: release 1.2, its table against release 1.1, the worst paths through
   the changed nets and the hand-off set's checksums.
+- ``r27_release_1_2_folded.rst``: release 1.2's function in the sources, proved equal to
+  release 1.2's ECO'd netlists, and the power of release 1.2 by group and SRAM.
