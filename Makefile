@@ -193,6 +193,7 @@ include model/model.mk
 include flow/checks.mk
 include flow/clock_top.mk
 include flow/flat.mk
+include flow/power.mk
 
 # ---------------------------------------------------------------------------
 # PICTURES

@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# POWER REPORT PER LEVEL
+# ---------------------------------------------------------------------------
+# Power by group from the sign-off output of each level, and each SRAM's accesses in the
+# workload run. A release's own folders are given as, for example,
+#   make power-report POWER_SIGNOFF_DIR=/path/build/signoff POWER_REPAIR=emt_repair_eco POWER_TOP=emt_top_eco
+# and POWER_SOURCE_DIR names the checkout whose RTL and bench made that run.
+
+include tools/power.mk
+
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_WAY ?= emt_way
+POWER_REPAIR ?= emt_repair
+POWER_TOP ?= emt_top
+POWER_SOURCE_DIR ?= .
+POWER_DIR := build/power
+POWER_TOLERANCE ?= 0.001
+POWER_SRAM_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# RTL and bench files of a checkout, as its design description lists them
+power_sources = $(shell python3 -c "import json; d = json.load(open('$(1)/design.json')); \
+  print(' '.join('$(1)/' + f for f in d['files'] + d['bench']['files']))")
+
+# $(call power_report,ACCESS LOG,ACTIVITY,OUTPUT)
+define power_report
+python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --way $(POWER_WAY) \
+  --repair $(POWER_REPAIR) --top $(POWER_TOP) --access $(1) --activity $(2) \
+  --liberty $(POWER_SRAM_LIBERTY) --tolerance $(POWER_TOLERANCE) --output $(3)
+endef
+
+.PHONY: power-report power-access power-report-selftest
+power-access: $(POWER_DIR)/access.log
+
+# The clock gate wrapper's cell, modelled from its Liberty function
+POWER_GATE_LIBERTY := $(lastword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_2*.lib*)))
+
+$(POWER_DIR)/cells.v: scripts/cell_models.py $(POWER_SOURCE_DIR)/rtl/emt_clock_gate.sv
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py --output $@ --liberty $(POWER_GATE_LIBERTY) $(POWER_SOURCE_DIR)/rtl/emt_clock_gate.sv
+
+# The checkout's name is kept, so that counts from another checkout are made again.
+$(POWER_DIR)/sources.list: FORCE
+	mkdir -p $(@D)
+	echo '$(abspath $(POWER_SOURCE_DIR))' | cmp -s - $@ || echo '$(abspath $(POWER_SOURCE_DIR))' > $@
+
+$(POWER_DIR)/access.log: $(POWER_COUNTER) $(POWER_DIR)/cells.v $(POWER_DIR)/sources.list \
+                         $(call power_sources,$(POWER_SOURCE_DIR))
+	$(call access_simulation,$(POWER_SOURCE_DIR),$(POWER_DIR)/simulation,$@.run,$(POWER_DIR)/cells.v)
+	grep -q '^BENCH PASS' $@.run || { grep -m5 -E 'BENCH|Error' $@.run; exit 1; }
+	grep '^ACCESS ' $@.run > $@
+
+power-report: $(POWER_DIR)/access.log
+	$(call power_report,$<,$(POWER_SIGNOFF_DIR)/$(POWER_WAY)/activity/activity.tcl,$(POWER_DIR))
+
+# BAD INPUTS
+# Each case edits a copy of one input, and the report must fail with the line given.
+POWER_FAULTS := scrubs_dropped activity_unparsed
+power_fault_line_scrubs_dropped := ^FAIL u_way0 u_sram_m1 access sum
+power_fault_line_activity_unparsed := ^FAIL .*activity.tcl line [0-9]+ cannot be parsed
+
+power-report-selftest: $(addprefix power-fault-,$(POWER_FAULTS))
+
+.PHONY: $(addprefix power-fault-,$(POWER_FAULTS))
+$(addprefix power-fault-,$(POWER_FAULTS)): power-fault-%: tests/cases/power_%.sed $(POWER_DIR)/access.log
+	mkdir -p $(POWER_DIR)/cases/$*
+	sed -f $< $(POWER_DIR)/access.log > $(POWER_DIR)/cases/$*/access.log
+	sed -f $< $(POWER_SIGNOFF_DIR)/$(POWER_WAY)/activity/activity.tcl > $(POWER_DIR)/cases/$*/activity.tcl
+	! $(call power_report,$(POWER_DIR)/cases/$*/access.log,$(POWER_DIR)/cases/$*/activity.tcl,$(POWER_DIR)/cases/$*) \
+	  > $(POWER_DIR)/cases/$*/report.log 2>&1
+	grep -E '$(power_fault_line_$*)' $(POWER_DIR)/cases/$*/report.log
