@@ -728,17 +728,93 @@ from the bumps to the partition pins, and 1.0% in each partition, because the
 drops of the two levels add. Power sources are points on M9 at a 50 um bump
 pitch.
 
-The IR runs take every SRAM at no less than 2 mW. The Liberty view gives about
-2.9 mW to an SRAM clocked every cycle. An SRAM that the workload reads or
-writes in a fraction f of the cycles draws about f x 2.9 mW, so the extra
-power added per SRAM (``macro_mw``) is max(0, 2.0 - f x 2.9) mW. A primary
-SRAM is read by every lookup, so f is at least 7/8 and nothing is added. A
-mirror SRAM is read only by retries, scrub reads (one lookup in eight) and
-writes, so f is about 1/8 to 1/4 and about 1.3 to 1.6 mW would be added. The
-first power run of the way (run r11) showed otherwise: the Liberty view's
-internal power does not follow the enable, and every SRAM, mirrors included,
-draws 2.99 to 3.00 mW in the workload. No SRAM falls short of 2 mW, so
-``macro_mw`` is zero.
+The SRAM's Liberty view charges 1.345 pJ at each rising and each falling edge of its clock,
+whether or not its enable is asserted: 2.85 mW for an SRAM clocked at every edge at
+1.06 GHz, and nearly all of its 2.86 mW of internal power. Its pins add 0.01 to 0.02 mW and
+its leakage 0.13 mW at TT. Release 1.2's workload power (run r27, from run r26's final
+databases, at TT) is below, per way and for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Way (mW)
+     - Block (mW)
+   * - primary SRAMs
+     - 11.96
+     - 47.85
+   * - mirror SRAMs
+     - 11.98
+     - 47.93
+   * - clock network
+     - 1.27
+     - 7.35, of which the top's own 1.81
+   * - registers
+     - 2.23
+     - 12.27
+   * - combinational
+     - 1.22
+     - 7.21
+   * - total (leakage 1.05 in a way)
+     - 28.66
+     - 122.61
+
+The block's figure is four ways, the repair partition (1.51 mW) and the top's own logic (6.45
+mW). The SRAMs draw 95.8 mW of it, mirrors as much as primaries, although the workload
+accesses a primary in about 80% of the cycles and a mirror in about 11%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Reads
+     - Writes
+     - Retries
+     - Scrubs
+     - Accessed
+   * - primary, slots 0 to 3
+     - 0.782
+     - 0.010 to 0.024
+     - 0
+     - 0
+     - 0.792 to 0.806
+   * - mirror, slots 0 to 3
+     - 0
+     - 0.010 to 0.024
+     - 0 to 0.003
+     - 0.098
+     - 0.108 to 0.125
+
+The fractions are of the 25,823 cycles of the workload window, which also holds the reset,
+the 256-cycle sweep (counted as writes) and the idle end, so a primary reads in 0.782 and not
+7/8 of the cycles. ``make power-report`` gives both tables from a sign-off run and a
+simulation of the same workload that counts each SRAM's accesses, and holds each SRAM's sum to
+its enable's duty in the sign-off activity.
+
+We gate each SRAM's clock by its own access (see "Clocks, resets and modes"). An SRAM
+accessed in a fraction f of the cycles then draws f x 2.85 mW at its clock, which saves
+(1 - f) x 2.85 mW: 0.55 to 0.59 mW a primary and 2.50 to 2.55 mW a mirror, 12.44 mW a way and
+49.76 mW in the block. A gate costs its clock pin (2.3 fF) and about 1 fJ inside at every edge,
+about 3 uW, or 0.03 mW a way. We expect about 16.2 mW a way and 72.9 mW for the block, 43% and
+41% below release 1.2. The targets of release 1.3 are at most 21.5 mW a way and 92.0 mW for
+the block, 25% below release 1.2, so the SRAM gates meet them with about a quarter to spare.
+
+The rest of a way is 4.7 mW. Its registers (2.23 mW) are behind clock gates on the read
+registers, the key pipeline and the queues already, and its clock network (1.27 mW) drives
+2,781 flip-flops. Finer gating of the remaining registers would save part of their 1.97 mW of
+internal power at the cost of more gates on the tree. No target needs it, so we make no such
+change in this release.
+
+The IR runs take every SRAM at no less than 2 mW. ``macro_mw`` adds one figure to every SRAM,
+primaries and mirrors alike, so it comes from the least-accessed SRAM, the mirror of slot 3 at
+f = 0.108. Gated, it draws 0.108 x 2.85 + 0.02 + 0.13 = 0.45 mW, so it falls 1.55 mW short. We
+set ``macro_mw`` to 1.60 mW, which leaves 0.05 mW (10% of that SRAM's power) for the gated
+run's own fractions. A primary is then taken at about 4.0 mW and a mirror at about 2.0 mW,
+and a way at about 29 mW, as before the gates. The added figure enters the power figures too,
+as 12.8 mW a way and 51.2 mW in the block, so the workload power of the targets is the
+sign-off figure less these. The sign-off configurations hold the targets as goals on the
+sign-off figures, 34.3 mW a way and 143.2 mW for the block, and the record checks that the
+least-accessed SRAM of the run, with ``macro_mw``, is at 2 mW or more.
 
 Partition budgets
 -----------------
