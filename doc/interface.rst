@@ -639,3 +639,14 @@ number of flip-flops shifts out the complement of what was shifted in.
      - top logic, ``clk``
    * - 44
      - APB slave, ``apb_pclk``
+
+Each SRAM's clock passes a clock gate of its own. The gate is open in a cycle in which the
+way reads or writes that SRAM, and in every cycle while ``scan_en`` is high. So in scan shift
+every SRAM is clocked at each edge, with its enable, write enable, address and write data
+taken from flip-flops that are shifting, and it may read or write any word. In capture
+(``scan_en`` low) an SRAM is clocked only where its enable flip-flop holds 1, and it then
+reads or writes as the captured controls say. Either way the table's contents are undefined
+after a scan test, and a core reset, whose sweep writes every word, must follow before
+lookups or learn commands are sent. The read data flip-flops behind an SRAM capture the SRAM's
+output as it was after the SRAM's last clocked edge.
+

@@ -270,6 +270,16 @@ no scan flip-flop with an asynchronous reset. Every clock gate's enable
 includes the synchronized reset, so that registers behind a gate take their
 reset value.
 
+Every SRAM's clock passes a clock gate of its own, in the SRAM wrapper, which is open in
+the cycle in which the way reads or writes that SRAM. Its enable is the register that drives
+the SRAM's own enable (``primary_enable`` or ``mirror_enable`` of the way), and its test
+enable is ``scan_en``, as at the other gates. An SRAM has no reset, so its gate's enable does
+not include the reset. The enable register is reset, so the gate is closed from the first
+edge of a core reset until the sweep, which opens every gate for 256 cycles. Before that first
+edge the gate's latch may hold any value, and an SRAM clocked then is written over by the
+sweep. The interface note says what the SRAMs see in scan shift and capture. The power that
+this saves is derived under Power.
+
 We derive the minimum reset lengths from the synchronizer depths:
 
 - Core reset. ``rst_n`` reaches the top's registers after the two synchronizer
@@ -711,7 +721,18 @@ rebuilt partition changes it. The insertion budget adds up as about 200 ps to
 the tap and 300 ps below it, under the 595 ps limit. The SRAM clock pins are
 tapped about 50 ps ahead of the way's flip-flops at SS, so that the SRAMs'
 50 ps input hold is met by the clock and not by buffers on each of their 1,100
-inputs.
+inputs. The lead is measured at the SRAM's clock pin, behind its gate. Each gate
+stands beside its SRAM's clock pin, in the pin channel, and drives nothing else. The tree
+stage takes away the buffer that the tree builder puts behind a gate, and then feeds each
+gate from the net of the way's tree whose arrival, with a feed buffer of about 50 ps and the
+gate's own delay, brings the SRAM pin nearest to 50 ps ahead of the flip-flops' mean.
+
+The gate's enable leaves a register on the flip-flops' tree and must reach the gate's latch
+before the gate's clock rises, one cycle later. The gate's clock pin leads the flip-flops by
+the SRAM's lead and the gate's delay, about 70 ps at SS, so the enable has the period less
+about 70 ps, the gate's setup, the uncertainty and the OCV on the uncommon clock path, which
+leaves several hundred picoseconds to the register's clock-to-output and the wire along the
+pin channel.
 
 Paths between a station and a partition register launch and capture on
 different branches. Their hold need is the OCV on about 370 ps of uncommon

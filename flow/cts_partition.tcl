@@ -20,12 +20,96 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# CLOCK NETS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# The clock input of a buffer or of a clock gate
+proc input_of {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# SRAM CLOCK GATES
+# Each SRAM's own gate stands beside the SRAM's clock pin, in the pin channel, so that the
+# gated clock has no wire to speak of and the tree reaches the gate as it would the pin.
+set gate_distance_limit 5.0
+foreach pin [clock_pins 1] {
+  regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> sram_name pin_name
+  set sram_pin [[$block findInst $sram_name] findITerm $pin_name]
+  set gate [[driver_of [$sram_pin getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "SRAM $sram_name is clocked by [$gate getName], not by a clock gate"
+  }
+  set box [$sram_pin getBBox]
+  set macro_box [[$block findInst $sram_name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [[$gate getMaster] getHeight] / 2}]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [$macro_box xMax]
+  }
+  $gate setLocation $x $y
+}
+detailed_placement
+foreach pin [clock_pins 1] {
+  regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> sram_name pin_name
+  set sram_pin [[$block findInst $sram_name] findITerm $pin_name]
+  set gate [[driver_of [$sram_pin getNet]] getInst]
+  set gate_box [$gate getBBox]
+  set box [$sram_pin getBBox]
+  set distance [ord::dbu_to_microns [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2) \
+    + abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2)}]]
+  puts [format "SRAM CLOCK GATE %s: %s at %.1f um from the clock pin" $sram_name [$gate getName] $distance]
+  if {$distance > $gate_distance_limit} {
+    error "clock gate of $sram_name stands $distance um from its clock pin"
+  }
+}
+
 # CLOCK TREE
 # Clock wires are priced as the upper layers that the trunks take. The tool's own limits on
 # skew and slew come from the make include of the tools.
 set_wire_rc -clock -layers $clock_wire_layers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$::env(FLOW_TREE_LIMITS)
 report_cts
+
+# GATED SRAM CLOCKS
+# The tree builder puts a buffer behind each SRAM's gate, whose one pin needs none. The
+# buffer goes, so that the gate drives the SRAM's clock pin and is the leaf that the SRAM
+# clocks below are moved by.
+foreach pin [clock_pins 1] {
+  regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> sram_name pin_name
+  set sram_pin [[$block findInst $sram_name] findITerm $pin_name]
+  while {1} {
+    set net [$sram_pin getNet]
+    set driver [[driver_of $net] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      break
+    }
+    if {![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "SRAM $sram_name is clocked through [$driver getName], not by its gate"
+    }
+    set upstream [[input_of $driver] getNet]
+    puts "SRAM CLOCK $sram_name: buffer [$driver getName] behind the gate removed"
+    $sram_pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $sram_pin connect $upstream
+  }
+}
 
 # SCAN CHAINS ALONG THE TREE
 # The chains are stitched again so that each link's flops share a leaf buffer where they
@@ -40,29 +124,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCKS
-# The tree builder balances the SRAMs with the flip-flops, each SRAM on a leaf buffer of its
-# own (one is added where the leaf also drives flip-flops). Each leaf buffer, which stays
-# beside its SRAM, is then fed from an ancestor net chosen so that its SRAM clock arrives
-# about the set offset ahead of the flip-flops' mean. A feed buffer on that net drives the leaves,
-# so that the flip-flops below the net see one more pin and not the wires to the SRAMs.
-# Repairs leave these buffers as they are.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
+# Each SRAM's gate is fed from an ancestor net of the tree, chosen so that the SRAM's clock
+# pin behind the gate sees the clock about the set offset ahead of the flip-flops' mean. A
+# feed buffer on that net drives the gates, so that the flip-flops below the net see one
+# more pin and not the wires to the SRAMs. Repairs leave these cells as they are.
 proc arrival_at {iterm} {
   lindex [clock_arrivals [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] SS] 0
 }
@@ -74,15 +139,11 @@ if {[llength [clock_pins 1]] > 0} {
     regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
-    if {[llength [[$iterm getNet] getITerms]] > 2} {
-      insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $pin] \
-        -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
-    }
-    set leaf [[driver_of [$iterm getNet]] getInst]
-    set input [input_of $leaf]
+    set gate [[driver_of [$iterm getNet]] getInst]
+    set input [input_of $gate]
     set shift [expr {[arrival_at $iterm] - ($flop_mean - $sram_clock_lead)}]
 
-    # ancestors from the leaf's own input net towards the root
+    # ancestors from the gate's own clock net towards the root
     set feed_arrival [arrival_at [driver_of [$input getNet]]]
     set best {}
     set parent [[driver_of [$input getNet]] getInst]
@@ -97,8 +158,8 @@ if {[llength [clock_pins 1]] > 0} {
     }
     lassign $best miss net arrival
     dict lappend feeds [$net getName] $input
-    puts [format "SRAM CLOCK %s: %.1f ps late against the lead, leaf %s to be fed from %s at %.1f ps" \
-      [$inst getName] $shift [$leaf getName] [$net getName] $arrival]
+    puts [format "SRAM CLOCK %s: %.1f ps late against the lead, gate %s to be fed from %s at %.1f ps, %.1f ps off" \
+      [$inst getName] $shift [$gate getName] [$net getName] $arrival $miss]
   }
 
   set index 0

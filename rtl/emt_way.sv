@@ -147,21 +147,23 @@ module emt_way
 
   // SLOT 0
   emt_sram u_sram_p0 (
-    .clk        (clk),
-    .enable     (primary_enable[0]),
-    .write      (primary_write),
-    .address    (primary_address),
-    .write_data (primary_write_data),
-    .read_data  (primary_read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (primary_enable[0]),
+    .write       (primary_write),
+    .address     (primary_address),
+    .write_data  (primary_write_data),
+    .read_data   (primary_read_data[0])
   );
 
   emt_sram u_sram_m0 (
-    .clk        (clk),
-    .enable     (mirror_enable[0]),
-    .write      (mirror_write),
-    .address    (mirror_address),
-    .write_data (mirror_write_data),
-    .read_data  (mirror_read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (mirror_enable[0]),
+    .write       (mirror_write),
+    .address     (mirror_address),
+    .write_data  (mirror_write_data),
+    .read_data   (mirror_read_data[0])
   );
 
   emt_way_slot u_slot0 (
@@ -186,21 +188,23 @@ module emt_way
 
   // SLOT 1
   emt_sram u_sram_p1 (
-    .clk        (clk),
-    .enable     (primary_enable[1]),
-    .write      (primary_write),
-    .address    (primary_address),
-    .write_data (primary_write_data),
-    .read_data  (primary_read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (primary_enable[1]),
+    .write       (primary_write),
+    .address     (primary_address),
+    .write_data  (primary_write_data),
+    .read_data   (primary_read_data[1])
   );
 
   emt_sram u_sram_m1 (
-    .clk        (clk),
-    .enable     (mirror_enable[1]),
-    .write      (mirror_write),
-    .address    (mirror_address),
-    .write_data (mirror_write_data),
-    .read_data  (mirror_read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (mirror_enable[1]),
+    .write       (mirror_write),
+    .address     (mirror_address),
+    .write_data  (mirror_write_data),
+    .read_data   (mirror_read_data[1])
   );
 
   emt_way_slot u_slot1 (
@@ -225,21 +229,23 @@ module emt_way
 
   // SLOT 2
   emt_sram u_sram_p2 (
-    .clk        (clk),
-    .enable     (primary_enable[2]),
-    .write      (primary_write),
-    .address    (primary_address),
-    .write_data (primary_write_data),
-    .read_data  (primary_read_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (primary_enable[2]),
+    .write       (primary_write),
+    .address     (primary_address),
+    .write_data  (primary_write_data),
+    .read_data   (primary_read_data[2])
   );
 
   emt_sram u_sram_m2 (
-    .clk        (clk),
-    .enable     (mirror_enable[2]),
-    .write      (mirror_write),
-    .address    (mirror_address),
-    .write_data (mirror_write_data),
-    .read_data  (mirror_read_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (mirror_enable[2]),
+    .write       (mirror_write),
+    .address     (mirror_address),
+    .write_data  (mirror_write_data),
+    .read_data   (mirror_read_data[2])
   );
 
   emt_way_slot u_slot2 (
@@ -264,21 +270,23 @@ module emt_way
 
   // SLOT 3
   emt_sram u_sram_p3 (
-    .clk        (clk),
-    .enable     (primary_enable[3]),
-    .write      (primary_write),
-    .address    (primary_address),
-    .write_data (primary_write_data),
-    .read_data  (primary_read_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (primary_enable[3]),
+    .write       (primary_write),
+    .address     (primary_address),
+    .write_data  (primary_write_data),
+    .read_data   (primary_read_data[3])
   );
 
   emt_sram u_sram_m3 (
-    .clk        (clk),
-    .enable     (mirror_enable[3]),
-    .write      (mirror_write),
-    .address    (mirror_address),
-    .write_data (mirror_write_data),
-    .read_data  (mirror_read_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (mirror_enable[3]),
+    .write       (mirror_write),
+    .address     (mirror_address),
+    .write_data  (mirror_write_data),
+    .read_data   (mirror_read_data[3])
   );
 
   emt_way_slot u_slot3 (

@@ -75,3 +75,10 @@ reason = "reserved bits of the learn command, which the interface specification 
 what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has bits above 15 that a write sets; the interface specification says unlisted bits ignore writes"
+
+# POWER
+# Workload power of at most 92.0 mW for the block, with the 32 x 1.60 mW of the ways' IR
+# floor added
+[[goal]]
+figure = "power_mw"
+max = 143.2

@@ -65,3 +65,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops after the floorplan and the chains are stitched after global placement, so scan_out is tied low in the RTL"
+
+# POWER
+# The IR analysis takes every SRAM at no less than 2 mW. Gated by its own access, the
+# least-accessed SRAM draws about 0.45 mW in the workload, so every SRAM gets 1.60 mW more.
+[power]
+macro_mw.fakeram_256x128 = 1.60
+
+# Workload power of at most 21.5 mW, with the 8 x 1.60 mW of the IR floor added
+[[goal]]
+figure = "power_mw"
+max = 34.3

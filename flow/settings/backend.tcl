@@ -16,9 +16,8 @@ set clock_wire_layers {M4 M5}
 # The SRAMs are clocked ahead of the flip-flops' mean at SS, so that their input hold is
 # met by the clock.
 set sram_clock_lead 50
-set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_feed_buffer BUFx8_ASAP7_75t_L
-set sram_feed_delay 30                      ;# the feed buffer and its wires to the SRAMs' leaves at SS
+set sram_feed_delay 50                      ;# the feed buffer and its wires to the SRAMs' gates at SS
 
 # TIMING REPAIR
 # The port budgets already carry the interface hold need, so the hold margin covers only
