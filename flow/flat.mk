@@ -137,7 +137,7 @@ $(addprefix worst-paths-,$(WORST_LEVELS)): worst-paths-%: scripts/worst_paths.tc
 	      || { tail -5 $$log; status=1; }; \
 	  done; \
 	done; \
-	grep -h -E '^(WORST|THROUGH|FAIL)' $(WORST_DIR)/$*/*.log > $(WORST_DIR)/$*/summary.txt; \
+	grep -h -E '^(WORST|THROUGH|SRAM|GATE|FAIL)' $(WORST_DIR)/$*/*.log > $(WORST_DIR)/$*/summary.txt; \
 	exit $$status
 
 worst-paths-flat: flat-inputs scripts/worst_paths.tcl $(FLAT_SCRIPTS)
@@ -153,7 +153,7 @@ worst-paths-flat: flat-inputs scripts/worst_paths.tcl $(FLAT_SCRIPTS)
 	      WORST_INPUTS="$(FLAT_INPUTS)",$$log) || { tail -5 $$log; status=1; }; \
 	  done; \
 	done; \
-	grep -h -E '^(WORST|THROUGH|FAIL)' $(WORST_DIR)/flat/*.log > $(WORST_DIR)/flat/summary.txt; \
+	grep -h -E '^(WORST|THROUGH|SRAM|GATE|FAIL)' $(WORST_DIR)/flat/*.log > $(WORST_DIR)/flat/summary.txt; \
 	exit $$status
 
 # SEEN TO FAIL

@@ -310,6 +310,7 @@ proc summarize {number path_end} {
 }
 
 # WORST PATHS
+file delete $prefix.gates.txt
 puts "WORST $level $mode $corner $check, run $run: $inputs_text"
 set paths [lrange [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
   -sort_by_slack] 0 [expr {$path_count - 1}]]
@@ -351,23 +352,55 @@ if {[info exists ::env(WORST_THROUGH)]} {
   }
 }
 
-# PATHS AT THE SRAMS
-# The worst path launched by an SRAM and the worst captured at one rest on its typical view.
+# PATHS AT THE SRAMS AND THEIR CLOCK GATES
+# For each SRAM the worst path that it launches and the worst into the enable of the gate
+# that drives its clock pin, and over all SRAMs the worst path captured at one. Each rests
+# on the SRAM's typical view.
+proc worst_of {args} {
+  global side
+  return [lindex [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack] 0]
+}
+
 set srams {}
 foreach master $sram_masters {
   lappend srams {*}[get_cells -hierarchical -quiet -filter "ref_name == $master"]
 }
-if {[llength $srams] > 0} {
-  foreach {direction option} {from -from to -to} {
-    set found [find_timing_paths $option $srams -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $found] == 0} {
-      puts "SRAM $direction: no $check path"
-      continue
-    }
-    set path_end [lindex $found 0]
-    puts [format "SRAM %s: worst %s slack %.1f ps from %s to %s" $direction $check [get_property $path_end slack] \
-      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+foreach sram $srams {
+  set name [get_full_name $sram]
+  set path_end [worst_of -from $sram]
+  if {$path_end eq ""} {
+    fail "no $check path from SRAM $name"
   }
+  puts [format "SRAM FROM %s: worst %s slack %.1f ps to %s" $name $check [get_property $path_end slack] \
+    [get_full_name [get_property $path_end endpoint]]]
+
+  set clock_pin [get_pins -quiet $name/clk]
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    fail "SRAM $name has no single driver of its clock pin"
+  }
+  set gate [get_cells -of_objects [lindex $drivers 0]]
+  if {![string match ICG* [get_property $gate ref_name]]} {
+    fail "SRAM $name is clocked by [get_full_name $gate], not by a clock gate"
+  }
+  set enable [get_pins [get_full_name $gate]/ENA]
+  set path_end [worst_of -to $enable]
+  if {$path_end eq ""} {
+    fail "no $check path into the enable of [get_full_name $gate]"
+  }
+  puts [format "GATE ENABLE %s: worst %s slack %.1f ps from %s" [get_full_name $enable] $check \
+    [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]]]
+  report_checks -to $enable -path_delay $side -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+    >> $prefix.gates.txt
+}
+if {[llength $srams] > 0} {
+  set path_end [worst_of -to $srams]
+  if {$path_end eq ""} {
+    fail "no $check path into an SRAM"
+  }
+  puts [format "SRAM TO: worst %s slack %.1f ps from %s to %s" $check [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 
 # HOLD BUFFERS AT THIS CORNER
