@@ -120,7 +120,8 @@ worst_parasitics = $(or $(WORST_PARASITICS_$(1)),build/$(1)/$(WORST_STAGE).spef)
 # WORST_THROUGH_<level> (or _flat) names nets whose worst paths are reported as well.
 worst_through = $(if $(WORST_THROUGH_$*),WORST_THROUGH="$(WORST_THROUGH_$*)")
 
-.PHONY: worst-paths $(addprefix worst-paths-,$(WORST_LEVELS) flat) worst-paths-fault-missing worst-paths-fault-through
+.PHONY: worst-paths $(addprefix worst-paths-,$(WORST_LEVELS) flat) worst-paths-fault-missing worst-paths-fault-through \
+        worst-paths-fault-ungated
 worst-paths: $(addprefix worst-paths-,$(WORST_LEVELS) flat)
 	cat $(addsuffix /summary.txt,$(addprefix $(WORST_DIR)/,$(WORST_LEVELS) flat)) > $(WORST_DIR)/summary.txt
 	cat $(WORST_DIR)/summary.txt
@@ -163,6 +164,15 @@ worst-paths-fault-missing: scripts/worst_paths.tcl
 	! $(call worst_session,emt_way,func,SS,WORST_RUN=case WORST_REPORTS=$(WORST_DIR)/cases \
 	  WORST_DATABASE=build/emt_way/$(WORST_STAGE).odb WORST_PARASITICS=$(WORST_DIR)/cases/missing.spef,$(WORST_DIR)/cases/missing.log)
 	grep '^FAIL worst paths emt_way func SS: cannot read' $(WORST_DIR)/cases/missing.log
+
+# An SRAM clocked past its gate must stop it too.
+worst-paths-fault-ungated: scripts/worst_paths.tcl tests/cases/sram_gate_bypassed.tcl build/emt_way/$(WORST_STAGE).odb
+	mkdir -p $(WORST_DIR)/cases
+	$(call case_layout,emt_way,build/emt_way/$(WORST_STAGE).odb,tests/cases/sram_gate_bypassed.tcl,$(WORST_DIR)/cases/ungated.odb)
+	! $(call worst_session,emt_way,func,SS,WORST_RUN=case WORST_REPORTS=$(WORST_DIR)/cases \
+	  WORST_DATABASE=$(WORST_DIR)/cases/ungated.odb WORST_PARASITICS=build/emt_way/$(WORST_STAGE).spef,$(WORST_DIR)/cases/ungated.log)
+	grep '^FAIL worst paths emt_way func SS: SRAM u_sram_p0.u_macro is clocked by .*, not by a clock gate' \
+	  $(WORST_DIR)/cases/ungated.log
 
 # A net to report through that the design does not hold must stop it too.
 worst-paths-fault-through: scripts/worst_paths.tcl
