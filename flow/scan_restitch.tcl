@@ -207,7 +207,7 @@ proc tree_flops {net} {
       if {[[$iterm getMTerm] getName] eq "CLK" && ![info exists fixed([$inst getName])]} {
         lappend flops $inst
       }
-    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
       set output [driver_of_inst $inst]
       if {$output ne {}} {
         lappend flops {*}[tree_flops [$output getNet]]
@@ -240,7 +240,7 @@ proc walk_tree {net} {
       if {[[$iterm getMTerm] getName] eq "CLK" && ![info exists fixed([$inst getName])]} {
         lappend own $inst
       }
-    } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
       set output [driver_of_inst $inst]
       if {$output ne {} && [llength [tree_flops [$output getNet]]] > 0} {
         lappend groups [list net [$output getNet] [centroid [tree_flops [$output getNet]]]]
@@ -333,6 +333,45 @@ foreach {clock_port bits} $scan_domains {
   walk_tree [[$block findBTerm $clock_port] getNet]
   set domain_count [llength $domain_flops($clock_port)]
   if {[llength $tour] != $domain_count - [llength $bits]} {
+    foreach flop $tour {
+      set reached([$flop getName]) 1
+    }
+    set missed {}
+    foreach flop $domain_flops($clock_port) {
+      if {![info exists reached([$flop getName])] && ![info exists fixed([$flop getName])]} {
+        set net [[$flop findITerm CLK] getNet]
+        set masters {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend masters [[[$iterm getInst] getMaster] getName]
+          }
+        }
+        lappend missed "[$flop getName] on [$net getName] driven by $masters"
+      }
+    }
+    puts "UNREACHED [lrange $missed 0 9]"
+    set flop_name [lindex [lindex $missed 0] 0]
+    set net [[[$block findInst $flop_name] findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        }
+      }
+      if {[llength $drivers] == 0} {
+        puts "UPSTREAM [$net getName] from a port"
+        break
+      }
+      set inst [[lindex $drivers 0] getInst]
+      puts "UPSTREAM [$net getName] driven by [$inst getName] ([[$inst getMaster] getName])"
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+          set net [$iterm getNet]
+        }
+      }
+    }
     error "the clock tree of $clock_port reaches [expr {[llength $tour] + [llength $bits]}] of its $domain_count scan flops"
   }
   foreach flop $domain_flops($clock_port) {
