@@ -278,14 +278,17 @@ function: partition-views
 # Every level to GDS and its views, the sign-off command on each level in turn (the
 # partitions first, since the top takes their runs), then the project's own checks on the
 # final databases: flat timing, insertion and skew, the H-tree taps, the targets, the scan
-# shift through the final netlists and the four-state run, and last the hand-off set. All
+# shift through the final netlists, the four-state run and the power report with the
+# workload power targets of release 1.3, and last the hand-off set. All
 # of them run, and any miss fails the target at the end. A run writes the sign-off figures
 # to the record in runs/. RELEASE=1 runs the sign-off command's release bars instead, which
 # compare the figures with that record.
 
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final check-spares scan-shift xprop
-SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_DATABASE=build/emt_top/6_final.odb
+SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-targets check-targets-final check-spares scan-shift xprop \
+                  power-report power-report-selftest
+SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_DATABASE=build/emt_top/6_final.odb \
+                  POWER_TARGETS="--way-target-mw 21.5 --block-target-mw 92.0"
 SIGNOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
                    $(foreach corner,SS TT FF,build/$(level)/$(level)_$(corner).lib) build/$(level)/6_final.v \
                    build/$(level)/6_final.spef)

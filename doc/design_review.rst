@@ -31,6 +31,15 @@ the counter event against a counter write, and found the RTL and both gate chang
 agreement with the specification there. E1 to E4 are its findings, fixed in the patches
 before the release runs.
 
+Release 1.3's SRAM clock gates got the same review, by a reader with no part in them, on the
+specification, the RTL change, the way's tree stage and the power plan, with the first
+layout of the way. It worked through eight lookups in a row, a primary parity failure and
+the mirror's read in the retry slot, a write bubble, a scrubbing lookup, the first lookup
+after a core reset with each gate's latch unknown (the four-state run), scan shift and
+capture, the enable's setup at SS and the SRAMs' input hold at FF, the IR floor against the
+power figures and the mutants of each gate, and found the gates opened exactly in the cycles
+that the specification gives. G1 to G5 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 30 22
@@ -220,3 +229,48 @@ before the release runs.
      - The rule rests on the ordering rules instead: during a move a lookup
        may hit either place.
      - specification only
+   * - G1
+     - The power report took the saving off a second time on a gated run,
+       since it assumed free SRAM clocks, and no script held the least SRAM
+       with ``macro_mw`` to the 2 mW floor that the plan promised.
+     - medium
+     - The report checks on a gated run that each SRAM's clock toggles in
+       exactly its accessed cycles, takes its power as measured, fails where
+       the least SRAM with ``macro_mw`` is under 2 mW, and gives the workload
+       power without the floor against the targets.
+     - ``make power-report`` and ``make power-report-selftest`` (an SRAM
+       clock at the full rate, a floor of 1.0 mW) in ``make signoff`` (run
+       r29)
+   * - G2
+     - The bench passes with the gate's enable tied to 1 and with its test
+       enable tied to 0 or 1, so it cannot see an always-open gate or SRAMs
+       left unclocked in scan shift.
+     - low
+     - The bench is locked for this release. The power report's toggle check
+       sees an always-open gate, equivalence sees the enable tied to 1, and
+       the scan shift simulation counts every SRAM's clock edges in shift.
+     - ``make power-report``, ``make scan-shift`` and its faulty netlist
+       with a gate's test enable tied low (run r29); the verification note
+       lists the mutants that the bench cannot see
+   * - G3
+     - The interface note said that the read registers take the SRAM's output
+       in capture, but they have gates of their own, enabled only on reads.
+     - low
+     - The note says that they take it only where their own gate's enable
+       flip-flop holds 1.
+     - specification only
+   * - G4
+     - The plan put the gate's clock pin about 70 ps ahead of the flip-flops,
+       but the gate driving the SRAM pin takes 64 to 73 ps, so it leads by
+       110 to 125 ps.
+     - low
+     - The plan gives the measured delay and lead, and the enable's setup
+       slack of over 500 ps.
+     - ``make worst-paths``, worst path into each gate's enable (run r29)
+   * - G5
+     - The integration notes still said that no power is added for the SRAMs
+       in the IR run.
+     - low
+     - The notes give the IR floor of 1.60 mW per SRAM and the IR figures of
+       the gated layout.
+     - IR runs of every level (run r29)

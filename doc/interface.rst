@@ -645,8 +645,9 @@ way reads or writes that SRAM, and in every cycle while ``scan_en`` is high. So 
 every SRAM is clocked at each edge, with its enable, write enable, address and write data
 taken from flip-flops that are shifting, and it may read or write any word. In capture
 (``scan_en`` low) an SRAM is clocked only where its enable flip-flop holds 1, and it then
-reads or writes as the captured controls say. Either way the table's contents are undefined
+reads or writes as the shifted-in controls say. Either way the table's contents are undefined
 after a scan test, and a core reset, whose sweep writes every word, must follow before
-lookups or learn commands are sent. The read data flip-flops behind an SRAM capture the SRAM's
-output as it was after the SRAM's last clocked edge.
+lookups or learn commands are sent. The read registers behind an SRAM have clock gates of
+their own, so in capture they take the SRAM's output only where their own gate's enable
+flip-flop holds 1, and keep their shifted-in values elsewhere.
 

@@ -729,10 +729,11 @@ gate's own delay, brings the SRAM pin nearest to 50 ps ahead of the flip-flops' 
 
 The gate's enable leaves a register on the flip-flops' tree and must reach the gate's latch
 before the gate's clock rises, one cycle later. The gate's clock pin leads the flip-flops by
-the SRAM's lead and the gate's delay, about 70 ps at SS, so the enable has the period less
-about 70 ps, the gate's setup, the uncertainty and the OCV on the uncommon clock path, which
-leaves several hundred picoseconds to the register's clock-to-output and the wire along the
-pin channel.
+the SRAM's lead and the gate's own delay, which is 64 to 73 ps at SS for the gate driving
+the SRAM's clock pin, so by 110 to 125 ps in all. The enable then has the period less that
+lead, the gate's setup, the uncertainty and the OCV on the uncommon clock path, which leaves
+over 500 ps of slack after the register's clock-to-output and the wire along the pin channel
+(523.5 ps at SS on the first layout of the way).
 
 Paths between a station and a partition register launch and capture on
 different branches. Their hold need is the OCV on about 370 ps of uncommon

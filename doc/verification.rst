@@ -584,6 +584,13 @@ bit, and with no hazard match each fail the SRAM check as well.
 Not covered
 -----------
 
+- The SRAM clock gates of release 1.3 in three forms: the gate's enable tied to 1 (always open),
+  and its test enable tied to 0 or to 1. The SRAMs then read and write as before, so no port shows
+  it. The bench passed all three in a trial on the way (the review's finding G2). The power
+  report sees an always-open gate by its clock's toggles, equivalence sees a netlist whose gate
+  has either enable tied to 1, and the scan shift simulation counts every SRAM's clock edges while the chains shift. The
+  bench is locked for release 1.3, so a mutant of this kind that the draw takes stands in
+  ``tb/pending``.
 - Scan (``scan_en`` stays low), and the exact cycle of a counter event against a counter write, or of
   an ``INJECT`` write against a learn write. The specification gives their outcomes, but the ports do
   not show the cycle. For ``UNCORRECTABLE`` the bench writes the counter among flagged results in

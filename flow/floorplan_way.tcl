@@ -11,9 +11,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PARTITION SIZE
-# The height is the strip's; the width gives the target utilization to the cells after
-# scan replacement and the SRAMs. A margin of two rows keeps the rails off the edge, so
-# that only the M5 straps become supply pins.
+# The height is the strip's. The width gave the target utilization to the cells after scan
+# replacement and the SRAMs of the first synthesis, and is frozen since the RTL freeze. A
+# margin of two rows keeps the rails off the edge, so that only the M5 straps become supply
+# pins.
 lassign [netlist_area $block] cell_area macro_area
 set site [[$db findMaster $tap_master] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
@@ -21,7 +22,7 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set margin [expr {2 * $row_height}]
 set rows [expr {int(round(($partition_height - 2 * $margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil(($cell_area + $macro_area) / $target_utilization / $core_height / $site_width))}]
+set sites [expr {int(round(($partition_width - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]

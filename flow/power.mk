@@ -16,6 +16,11 @@ POWER_SOURCE_DIR ?= .
 POWER_DIR := build/power
 POWER_TOLERANCE ?= 0.001
 POWER_SRAM_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+# The SRAMs' added power of the IR floor, as the checkout's way configuration gives it
+POWER_MACRO_MW ?= $(shell python3 -c "import tomllib; \
+  print(tomllib.load(open('$(POWER_SOURCE_DIR)/signoff/emt_way.toml', 'rb')).get('power', {}).get('macro_mw', {}).get('fakeram_256x128', 0))")
+# Workload power targets, for example --way-target-mw 21.5 --block-target-mw 92.0
+POWER_TARGETS ?=
 
 # RTL and bench files of a checkout, as its design description lists them
 power_sources = $(shell python3 -c "import json; d = json.load(open('$(1)/design.json')); \
@@ -25,7 +30,8 @@ power_sources = $(shell python3 -c "import json; d = json.load(open('$(1)/design
 define power_report
 python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --way $(POWER_WAY) \
   --repair $(POWER_REPAIR) --top $(POWER_TOP) --access $(1) --activity $(2) \
-  --liberty $(POWER_SRAM_LIBERTY) --tolerance $(POWER_TOLERANCE) --output $(3)
+  --liberty $(POWER_SRAM_LIBERTY) --tolerance $(POWER_TOLERANCE) --macro-mw $(or $(4),$(POWER_MACRO_MW)) \
+  $(POWER_TARGETS) --output $(3)
 endef
 
 .PHONY: power-report power-access power-report-selftest
@@ -54,11 +60,12 @@ power-report: $(POWER_DIR)/access.log
 
 # BAD INPUTS
 # Each case edits a copy of one input, and the report must fail with the line given.
-POWER_FAULTS := scrubs_dropped activity_unparsed
+POWER_FAULTS := scrubs_dropped activity_unparsed clock_ungated
 power_fault_line_scrubs_dropped := ^FAIL u_way0 u_sram_m1 access sum
 power_fault_line_activity_unparsed := ^FAIL .*activity.tcl line [0-9]+ cannot be parsed
+power_fault_line_clock_ungated := ^FAIL SRAMs u_sram_m1 are clocked in every cycle
 
-power-report-selftest: $(addprefix power-fault-,$(POWER_FAULTS))
+power-report-selftest: $(addprefix power-fault-,$(POWER_FAULTS)) power-fault-floor
 
 .PHONY: $(addprefix power-fault-,$(POWER_FAULTS))
 $(addprefix power-fault-,$(POWER_FAULTS)): power-fault-%: tests/cases/power_%.sed $(POWER_DIR)/access.log
@@ -68,3 +75,11 @@ $(addprefix power-fault-,$(POWER_FAULTS)): power-fault-%: tests/cases/power_%.se
 	! $(call power_report,$(POWER_DIR)/cases/$*/access.log,$(POWER_DIR)/cases/$*/activity.tcl,$(POWER_DIR)/cases/$*) \
 	  > $(POWER_DIR)/cases/$*/report.log 2>&1
 	grep -E '$(power_fault_line_$*)' $(POWER_DIR)/cases/$*/report.log
+
+# An IR floor figure below what the least-accessed SRAM needs must fail.
+.PHONY: power-fault-floor
+power-fault-floor: $(POWER_DIR)/access.log
+	mkdir -p $(POWER_DIR)/cases/floor
+	! $(call power_report,$<,$(POWER_SIGNOFF_DIR)/$(POWER_WAY)/activity/activity.tcl,$(POWER_DIR)/cases/floor,1.0) \
+	  > $(POWER_DIR)/cases/floor/report.log 2>&1
+	grep -E '^FAIL IR floor: ' $(POWER_DIR)/cases/floor/report.log

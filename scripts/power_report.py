@@ -157,7 +157,7 @@ def close(value, reference):
     return abs(value - reference) <= max(1e-4, 1e-3 * abs(reference))
 
 
-def power_table(rows, figures, blocks, block_figures, name, failures):
+def power_table(rows, figures, blocks, block_figures, name, failures, floor_mw=0.0):
     # Power per group in mW: internal, switching, leakage, total.
     sums = {}
     srams = {}
@@ -187,11 +187,11 @@ def power_table(rows, figures, blocks, block_figures, name, failures):
     checks = [("clock_power_mw", sums.get("clock", zero)[3]),
               ("sequential_power_mw", sums.get("sequential", zero)[3]),
               ("combinational_power_mw", sums.get("combinational", zero)[3]),
-              ("macro_power_mw", sums.get("sram", zero)[3] + sums.get("block", zero)[3]),
+              ("macro_power_mw", sums.get("sram", zero)[3] + sums.get("block", zero)[3] + floor_mw),
               ("internal_power_mw", own[0]),
               ("switching_power_mw", own[1]),
               ("leakage_power_mw", own[2]),
-              ("power_mw", own[3] + sums.get("block", zero)[3])]
+              ("power_mw", own[3] + sums.get("block", zero)[3] + floor_mw)]
     for figure, value in checks:
         if not close(value, figures[figure]):
             failures.append(f"{name} {figure} {figures[figure]:.4f} but the instances give {value:.4f}")
@@ -218,6 +218,9 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--ir-floor-mw", type=float, default=2.0)
+    parser.add_argument("--macro-mw", type=float, default=0.0)
+    parser.add_argument("--way-target-mw", type=float)
+    parser.add_argument("--block-target-mw", type=float)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -238,9 +241,13 @@ def main():
     # The top holds each partition as one hardened instance, whose power is that partition's own run.
     block_figures = {"emt_way": figures["way"], "emt_repair": figures["repair"]}
     tables = {}
+    # The sign-off command adds macro_mw to every SRAM in its figures but not in its instance table.
+    way_sram_count = sum(1 for _, cell, _ in instances["way"] if cell.startswith("fakeram"))
+    floor_mw = way_sram_count * arguments.macro_mw
     for role in ("way", "repair", "top"):
         blocks = block_figures if role == "top" else {}
-        tables[role] = power_table(instances[role], figures[role], blocks, block_figures, levels[role], failures)
+        tables[role] = power_table(instances[role], figures[role], blocks, block_figures, levels[role], failures,
+                                   floor_mw if role == "way" else 0.0)
     for role in ("repair", "top"):
         if tables[role][1]:
             failures.append(f"{levels[role]} holds SRAMs outside the ways: {' '.join(sorted(tables[role][1]))}")
@@ -295,21 +302,51 @@ def main():
                             f"{duty:.5f}, over the tolerance {arguments.tolerance}")
 
     # CLOCK GATING OF EACH SRAM
-    # The SRAM's clock pin energy is charged only on the edges of cycles with an access.
+    # An SRAM whose clock toggles at the core clock's rate is not gated, and gating it would
+    # charge its clock pin energy only on the edges of cycles with an access. A gated SRAM's
+    # clock must toggle twice in each cycle with an access and never elsewhere.
+    core_toggles_per_s = 2 / (period_ns * 1e-9)
     gating = {}
+    gated_names = []
     for name in names:
         toggles_per_s = activity[f"{name}.u_macro.clk"][0]
-        clock_mw = toggles_per_s / 2 * (clock_rise_pj + clock_fall_pj) * 1e-9
         duty = activity[f"{name}.u_macro.ce_in"][1]
-        saving_mw = (1 - duty) * clock_mw
-        gating[name] = (clock_mw, duty, saving_mw, way_srams[name][3] - saving_mw)
+        clock_duty = toggles_per_s / core_toggles_per_s
+        clock_mw = toggles_per_s / 2 * (clock_rise_pj + clock_fall_pj) * 1e-9
+        if clock_duty > 1 - arguments.tolerance:
+            saving_mw = (1 - duty) * clock_mw
+        else:
+            gated_names.append(name)
+            saving_mw = 0.0
+            if abs(clock_duty - duty) > arguments.tolerance:
+                failures.append(f"{name} clock toggles in {clock_duty:.5f} of the cycles, its enable's duty is "
+                                f"{duty:.5f}")
+        gating[name] = (clock_mw, duty, saving_mw, way_srams[name][3] - saving_mw, clock_duty)
+    gated = len(gated_names) == len(names)
+    if gated_names and not gated:
+        failures.append(f"SRAMs {' '.join(n for n in names if n not in gated_names)} are clocked in every cycle, "
+                        f"{' '.join(gated_names)} are gated")
     way_saving_mw = sum(entry[2] for entry in gating.values())
     way_count = sum(1 for cell, _ in tables["top"][2].values() if cell == "emt_way")
     block_saving_mw = way_count * way_saving_mw
-    own_fraction_saving_mw = sum((1 - fractions[(way, name)][4]) * gating[name][0] for way in ways for name in names)
+    own_fraction_saving_mw = 0.0 if gated else sum((1 - fractions[(way, name)][4]) * gating[name][0]
+                                                   for way in ways for name in names)
     least = min(names, key=lambda name: gating[name][3])
     minimum_mw = gating[least][3]
     macro_mw = arguments.ir_floor_mw - minimum_mw
+
+    # IR FLOOR AND WORKLOAD POWER
+    # Every SRAM with the configured macro_mw must reach the floor. The workload power leaves
+    # the added figure out.
+    if arguments.macro_mw > 0 and minimum_mw + arguments.macro_mw < arguments.ir_floor_mw - 1e-9:
+        failures.append(f"IR floor: {least} at {minimum_mw:.4f} mW with macro_mw {arguments.macro_mw} reaches "
+                        f"{minimum_mw + arguments.macro_mw:.4f} mW, under {arguments.ir_floor_mw} mW")
+    way_workload_mw = figures["way"]["power_mw"] - floor_mw
+    block_workload_mw = figures["top"]["power_mw"] - way_count * floor_mw
+    for label, value, target in (("way", way_workload_mw, arguments.way_target_mw),
+                                 ("block", block_workload_mw, arguments.block_target_mw)):
+        if target is not None and value > target:
+            failures.append(f"workload power of the {label} {value:.4f} mW is over its target {target} mW")
 
     # WRITE THE REPORTS
     os.makedirs(arguments.output, exist_ok=True)
@@ -370,17 +407,21 @@ def main():
                 for name in names:
                     lines.append(f"{name:<14}" + "".join(f"{value:>10.5f}" for value in fractions[(way, name)]))
             lines += ["", f"CLOCK GATING per SRAM, clk pin energy {clock_rise_pj:.4f} pJ rise and "
-                      f"{clock_fall_pj:.4f} pJ fall",
-                      f"{'SRAM':<14}{'clock mW':>10}{'ce_in':>10}{'saving mW':>11}{'gated mW':>10}"]
+                      f"{clock_fall_pj:.4f} pJ fall, SRAM clocks " + ("gated" if gated else "free"),
+                      f"{'SRAM':<14}{'clock mW':>10}{'ce_in':>10}{'clk duty':>10}{'saving mW':>11}{'gated mW':>10}"]
             for name in names:
-                clock_mw, duty, saving_mw, gated_mw = gating[name]
-                lines.append(f"{name:<14}{clock_mw:>10.4f}{duty:>10.5f}{saving_mw:>11.4f}{gated_mw:>10.4f}")
+                clock_mw, duty, saving_mw, gated_mw, clock_duty = gating[name]
+                lines.append(f"{name:<14}{clock_mw:>10.4f}{duty:>10.5f}{clock_duty:>10.5f}{saving_mw:>11.4f}"
+                             f"{gated_mw:>10.4f}")
             lines += [f"way saving {way_saving_mw:.4f} mW of {figures['way']['power_mw']:.4f} mW",
                       f"block saving {block_saving_mw:.4f} mW ({way_count} ways, none in the repair partition "
                       f"or the top) of {figures['top']['power_mw']:.4f} mW",
                       f"block saving with each way's own simulated fractions {own_fraction_saving_mw:.4f} mW",
                       f"least gated SRAM {least} at {minimum_mw:.4f} mW, so macro_mw = "
-                      f"{arguments.ir_floor_mw} - {minimum_mw:.4f} = {macro_mw:.4f} mW"]
+                      f"{arguments.ir_floor_mw} - {minimum_mw:.4f} = {macro_mw:.4f} mW",
+                      f"configured macro_mw {arguments.macro_mw} mW, {least} at "
+                      f"{minimum_mw + arguments.macro_mw:.4f} mW with it",
+                      f"workload power without it: way {way_workload_mw:.4f} mW, block {block_workload_mw:.4f} mW"]
         path = os.path.join(arguments.output, f"{levels[role]}.txt")
         with open(path, "w") as report:
             report.write("\n".join(lines) + "\n")
@@ -390,7 +431,11 @@ def main():
                 f"mirrors {sum(way_srams[f'u_sram_m{s}'][3] for s in slots):.4f} mW per way",
                 f"least accessed {min(names, key=lambda name: gating[name][1])}, clock gating saves "
                 f"{way_saving_mw:.4f} mW per way and {block_saving_mw:.4f} mW in the block",
-                f"P_min {minimum_mw:.4f} mW ({least}), macro_mw {macro_mw:.4f} mW"]
+                f"P_min {minimum_mw:.4f} mW ({least}), macro_mw {macro_mw:.4f} mW, configured "
+                f"{arguments.macro_mw} mW",
+                f"workload power without the IR floor: way {way_workload_mw:.4f} mW, block "
+                f"{block_workload_mw:.4f} mW" + ("" if arguments.way_target_mw is None else
+                f" (targets {arguments.way_target_mw} and {arguments.block_target_mw} mW)")]
     for failure in failures:
         summary.append(f"FAIL {failure}")
     summary.append("POWER REPORT " + ("FAIL" if failures else "PASS"))

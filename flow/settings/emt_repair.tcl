@@ -4,10 +4,11 @@ set flavours {LVT SLVT}
 set macro_masters {}
 
 # FLOORPLAN
-# The width is the centre column's; the height follows from the utilization.
+# The width is the centre column's. The outline is frozen.
 set target_utilization 0.58
 set utilization_tolerance 0.03
 set partition_width 46.0
+set partition_height 68.85                  ;# frozen outline
 set macro_halo 1.0
 
 # PINS

@@ -7,6 +7,7 @@ set macro_masters {fakeram_256x128}
 set target_utilization 0.52
 set utilization_tolerance 0.03
 set partition_height 151.0
+set partition_width 166.644                 ;# frozen outline
 
 # PINS
 # Port patterns, their edge, and their part of the edge: south or north of the SRAM row.
