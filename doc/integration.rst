@@ -763,6 +763,9 @@ Shift mode:
 - ``clk`` and ``apb_pclk`` pulsed together at 10 ns (100 MHz).
 - ``rst_n`` and ``apb_presetn`` held high.
 - each chain shifts one bit at each rising edge of its clock.
+- every SRAM is clocked at each rising edge of ``clk``, through its own clock gate, and may
+  read or write any word. The scan shift simulation counts the edges at each of the 32 SRAMs
+  and fails where one misses an edge or gains one.
 
 In flat timing of the shift mode (r22) setup has +433.6 ps at SS and hold +31.7 ps at SS and
 +10.2 ps at FF.

@@ -17,14 +17,17 @@ CELL_LIBERTY := $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMP
 SCAN_STAGE ?= 3_3_place
 SCAN_NETLISTS := $(foreach level,emt_way emt_repair emt_top,build/$(level)/$(SCAN_STAGE).v)
 SCAN_PARTITIONS := $(foreach level,emt_way emt_repair,build/$(level)/$(SCAN_STAGE).v)
-SCAN_BENCH := scripts/check_scan_shift.py tests/scan/emt_scan_tb.sv tb/fakeram_256x128.sv $(CHECK_DIR)/scan/cells.v
+# The SRAM model and a counter of its clock's edges, which the bench binds to every SRAM
+SCAN_MODELS := tb/fakeram_256x128.sv tests/scan/emt_sram_clock_count.sv
+SCAN_BENCH := scripts/check_scan_shift.py tests/scan/emt_scan_tb.sv $(SCAN_MODELS) $(CHECK_DIR)/scan/cells.v
 
 $(CHECK_DIR)/scan/cells.v: scripts/cell_models.py $(SCAN_NETLISTS)
 	mkdir -p $(@D)
 	python3 scripts/cell_models.py --output $@ $(addprefix --liberty ,$(CELL_LIBERTY)) $(SCAN_NETLISTS)
 
 # SCAN SHIFT
-# Lengths and polarity of every chain against the chains that the flow stitched at each level.
+# Lengths and polarity of every chain against the chains that the flow stitched at each level,
+# and every SRAM clocked at each shift edge.
 # The placed netlists hold the placement's chains, and every later one those that each level's
 # tree stage stitched again along its tree.
 SCAN_STITCH := $(if $(filter 3_%,$(SCAN_STAGE)),3_2_scan_stitch,4_cts)
@@ -37,7 +40,7 @@ endef
 
 .PHONY: scan-shift scan-shift-selftest
 scan-shift: $(SCAN_NETLISTS) $(SCAN_BENCH)
-	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(SCAN_NETLISTS) tb/fakeram_256x128.sv,$(CHECK_DIR)/scan/shift.log) \
+	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(SCAN_NETLISTS) $(SCAN_MODELS),$(CHECK_DIR)/scan/shift.log) \
 	  || { grep -A1 -E '^(ERROR|Error|error)' $(CHECK_DIR)/scan/shift.log | head -20; tail -5 $(CHECK_DIR)/scan/shift.log; exit 1; }
 	$(call check_scan_shift,$(CHECK_DIR)/scan/shift.log,$(CHECK_DIR)/scan/shift.report)
 
@@ -48,15 +51,42 @@ SCAN_FAULTS := swap_si join_chains
 scan_fault_swap_si := ^FAIL chain [0-9]+:
 scan_fault_join_chains := ^FAIL chain [0-9]+: .*over 600
 
-scan-shift-selftest: $(addprefix scan-shift-fault-,$(SCAN_FAULTS))
+scan-shift-selftest: $(addprefix scan-shift-fault-,$(SCAN_FAULTS)) scan-shift-fault-sram_gate_tied scan-shift-fault-sram_lines
 
 .PHONY: $(addprefix scan-shift-fault-,$(SCAN_FAULTS))
 $(addprefix scan-shift-fault-,$(SCAN_FAULTS)): scan-shift-fault-%: tests/cases/scan_%.tcl $(SCAN_NETLISTS) $(SCAN_BENCH)
 	mkdir -p $(CHECK_DIR)/scan/cases
 	tclsh $< build/emt_top/3_3_place.v $(CHECK_DIR)/scan/cases/$*.v
-	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(SCAN_PARTITIONS) $(CHECK_DIR)/scan/cases/$*.v tb/fakeram_256x128.sv,$(CHECK_DIR)/scan/cases/$*.log) || true
+	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(SCAN_PARTITIONS) $(CHECK_DIR)/scan/cases/$*.v $(SCAN_MODELS),$(CHECK_DIR)/scan/cases/$*.log) || true
 	! $(call check_scan_shift,$(CHECK_DIR)/scan/cases/$*.log,$(CHECK_DIR)/scan/cases/$*.report)
 	grep -qE '$(scan_fault_$*)' $(CHECK_DIR)/scan/cases/$*.report
+
+# A way whose u_sram_p0 gate has its test enable tied to 0. That SRAM of each of the four
+# ways must fail, and every other SRAM and every chain must still pass.
+.PHONY: scan-shift-fault-sram_gate_tied
+scan-shift-fault-sram_gate_tied: tests/cases/scan_sram_gate_tied.tcl $(SCAN_NETLISTS) $(SCAN_BENCH)
+	mkdir -p $(CHECK_DIR)/scan/cases
+	tclsh $< build/emt_way/$(SCAN_STAGE).v $(CHECK_DIR)/scan/cases/sram_gate_tied.v
+	$(call scan_simulation,$(CHECK_DIR)/scan/cells.v $(CHECK_DIR)/scan/cases/sram_gate_tied.v \
+	  build/emt_repair/$(SCAN_STAGE).v build/emt_top/$(SCAN_STAGE).v $(SCAN_MODELS),$(CHECK_DIR)/scan/cases/sram_gate_tied.log) || true
+	! $(call check_scan_shift,$(CHECK_DIR)/scan/cases/sram_gate_tied.log,$(CHECK_DIR)/scan/cases/sram_gate_tied.report)
+	test $$(grep -cE '^FAIL SRAM CLOCK \S+\.u_way[0-3]\.u_sram_p0\.u_macro: edges [0-9]+ of [0-9]+ shift edges; [0-9]+ edges missing$$' \
+	  $(CHECK_DIR)/scan/cases/sram_gate_tied.report) -eq 4
+	test $$(grep -c '^FAIL' $(CHECK_DIR)/scan/cases/sram_gate_tied.report) -eq 4
+	grep -q '^SCAN SHIFT PASS' $(CHECK_DIR)/scan/cases/sram_gate_tied.report
+
+# The passing log with SRAM lines dropped, garbled and repeated. Each must fail, and so must
+# the count of lines.
+.PHONY: scan-shift-fault-sram_lines
+scan-shift-fault-sram_lines: tests/cases/scan_sram_lines.sed scan-shift
+	mkdir -p $(CHECK_DIR)/scan/cases
+	sed -f $< $(CHECK_DIR)/scan/shift.log > $(CHECK_DIR)/scan/cases/sram_lines.log
+	! $(call check_scan_shift,$(CHECK_DIR)/scan/cases/sram_lines.log,$(CHECK_DIR)/scan/cases/sram_lines.report)
+	grep -q '^FAIL SRAM CLOCK line not parsed: SRAM CLOCK \S*\.u_way1\.u_sram_p2\.' $(CHECK_DIR)/scan/cases/sram_lines.report
+	grep -qE '^FAIL SRAM CLOCK \S+\.u_way0\.u_sram_p0\.u_macro: .*; reported twice$$' $(CHECK_DIR)/scan/cases/sram_lines.report
+	grep -q '^FAIL SRAM CLOCK u_way3\.u_sram_m2: no count reported' $(CHECK_DIR)/scan/cases/sram_lines.report
+	grep -q '^FAIL SRAM CLOCK u_way3\.u_sram_m3: no count reported' $(CHECK_DIR)/scan/cases/sram_lines.report
+	grep -q '^FAIL SRAM CLOCK count: 31 SRAMs reported, 32 expected' $(CHECK_DIR)/scan/cases/sram_lines.report
 
 # TARGETS: SLVT SHARE, HOLD BUFFER AREA, PARTITION UTILIZATION
 # Each level is judged on the database of the stage named, the placed one by default. The

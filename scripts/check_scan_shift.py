@@ -5,10 +5,15 @@ from pathlib import Path
 
 LENGTH_LIMIT = 600
 WAYS = 4
+SLOTS = 4
 
 FLOW_LINE = re.compile(r"^SCAN chain (\d+)(?: \(\w+\))?: (\d+) flops")
 SIMULATION_LINE = re.compile(r"^SCAN chain (\d+): (\d+) flops from scan_in\[(\d+)\], (inverted|not inverted)")
 SIMULATION_END = re.compile(r"^SCAN SHIFT END")
+SHIFT_COUNT = re.compile(r"^SCAN SHIFT END after (\d+) shifts")
+SRAM_START = re.compile(r"^SRAM CLOCK")
+SRAM_LINE = re.compile(r"^SRAM CLOCK (\S+) edges (\d+) of (\d+) shift edges$")
+SRAM_NAME = re.compile(r"\bu_way(\d+)\.u_sram_([pm])(\d+)\.u_macro$")
 
 
 # Chain lengths that a level's stitch log reports, by the level's own scan bit
@@ -23,6 +28,54 @@ def flow_chains(path):
     if not chains:
         sys.exit(f"FAIL no chain lengths in {path}")
     return chains
+
+
+# SRAM CLOCKS
+# Every SRAM of every way reports its clock's rising edges in the shift, which must equal
+# the core clock's. The bench shifts once at each rising edge, so both equal its shift count.
+def check_sram_clocks(lines, shifts):
+    expected = {(way, kind, slot) for way in range(WAYS) for kind in "pm" for slot in range(SLOTS)}
+    reported = set()
+    failures = 0
+    if not shifts:
+        print(f"FAIL SRAM CLOCK shift count: the bench reports {shifts} shifts")
+        failures += 1
+    for line in lines:
+        match = SRAM_LINE.match(line)
+        if not match:
+            print(f"FAIL SRAM CLOCK line not parsed: {line}")
+            failures += 1
+            continue
+        path, edges, shift_edges = match.group(1), int(match.group(2)), int(match.group(3))
+        name = SRAM_NAME.search(path)
+        key = (int(name.group(1)), name.group(2), int(name.group(3))) if name else None
+        faults = []
+        if key not in expected:
+            faults.append("not an SRAM of a way")
+        elif key in reported:
+            faults.append("reported twice")
+        reported.add(key)
+        if shift_edges != shifts:
+            faults.append(f"{shifts} shifts in the bench")
+        if edges != shift_edges:
+            faults.append(f"{shift_edges - edges} edges missing" if edges < shift_edges
+                          else f"{edges - shift_edges} edges too many")
+        verdict = "FAIL" if faults else "PASS"
+        print(f"{verdict} SRAM CLOCK {path}: edges {edges} of {shift_edges} shift edges"
+              + (f"; {', '.join(faults)}" if faults else ""))
+        failures += bool(faults)
+    for way, kind, slot in sorted(expected - reported):
+        print(f"FAIL SRAM CLOCK u_way{way}.u_sram_{kind}{slot}: no count reported")
+        failures += 1
+    if len(lines) != len(expected):
+        print(f"FAIL SRAM CLOCK count: {len(lines)} SRAMs reported, {len(expected)} expected")
+        failures += 1
+
+    if failures:
+        print(f"SRAM CLOCK FAIL: {failures} faults over {len(lines)} SRAMs")
+    else:
+        print(f"SRAM CLOCK PASS: {len(lines)} SRAMs clocked at each of {shifts} shift edges")
+    return failures
 
 
 def main():
@@ -55,6 +108,8 @@ def main():
     # SIMULATED CHAINS
     found = {}
     ended = False
+    shifts = None
+    sram_lines = []
     if not arguments.simulation.is_file():
         sys.exit(f"FAIL missing simulation log {arguments.simulation}")
     for line in arguments.simulation.read_text().splitlines():
@@ -62,6 +117,11 @@ def main():
         if match:
             found[int(match.group(1))] = (int(match.group(2)), int(match.group(3)), match.group(4) == "inverted")
         ended = ended or bool(SIMULATION_END.match(line))
+        match = SHIFT_COUNT.match(line)
+        if match:
+            shifts = int(match.group(1))
+        if SRAM_START.match(line):
+            sram_lines.append(line)
     if not ended:
         sys.exit(f"FAIL the simulation did not end: {arguments.simulation}")
 
@@ -90,11 +150,15 @@ def main():
               + (f"; {', '.join(faults)}" if faults else ""))
         failures += bool(faults)
 
+    sram_failures = check_sram_clocks(sram_lines, shifts)
+
     if failures:
         print(f"SCAN SHIFT FAIL: {failures} of {len(expected)} chains")
+    else:
+        lengths = [found[bit][0] for bit in expected]
+        print(f"SCAN SHIFT PASS: {len(expected)} chains of {min(lengths)} to {max(lengths)} flops")
+    if failures or sram_failures:
         sys.exit(1)
-    lengths = [found[bit][0] for bit in expected]
-    print(f"SCAN SHIFT PASS: {len(expected)} chains of {min(lengths)} to {max(lengths)} flops")
 
 
 if __name__ == "__main__":

@@ -62,6 +62,15 @@ module emt_scan_tb;
     .scan_out          (scan_out)
   );
 
+  // SRAM CLOCKS
+  // Every SRAM gets a counter of its clock's edges in the shift, which prints its line when
+  // the run ends. The gate in front of each SRAM must pass every edge while scan_en is high.
+  bind fakeram_256x128 emt_sram_clock_count u_clock_count (
+    .sram_clk (clk),
+    .core_clk (emt_scan_tb.clk),
+    .scan_en  (emt_scan_tb.scan_en)
+  );
+
   // CLOCKS
   // Both clocks run in phase at the shift period, since no chain crosses between them.
   always #(HALF_PERIOD_NS) begin
