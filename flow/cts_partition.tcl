@@ -30,6 +30,14 @@ proc driver_of {net} {
   return {}
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
 # The clock input of a buffer or of a clock gate
 proc input_of {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -133,6 +141,7 @@ proc arrival_at {iterm} {
 }
 
 set feeds {}
+set feed_names {}
 if {[llength [clock_pins 1]] > 0} {
   lassign [clock_arrivals [clock_pins] SS] flop_mean
   foreach pin [clock_pins 1] {
@@ -174,10 +183,61 @@ if {[llength [clock_pins 1]] > 0} {
       -buffer_name sram_feed$index -net_name sram_feed$index]
     set_dont_touch $feed
     set_dont_touch [get_cells [lmap input $inputs {[$input getInst] getName}]]
+    lappend feed_names [get_full_name $feed]
     incr index
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # FEEDS AS BUILT
+  # A feed buffer's delay follows the wires to its gates, which the choice above could only
+  # estimate. While its SRAMs' mean lead misses the set offset by more than the tolerance, a
+  # feed buffer's input moves to the ancestor net whose arrival makes up the miss.
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [clock_arrivals [clock_pins] SS] flop_mean
+    set moved 0
+    foreach name $feed_names {
+      set feed [$block findInst $name]
+      set input [input_of $feed]
+      set pins {}
+      foreach gate_input [[[output_of $feed] getNet] getITerms] {
+        if {![$gate_input isInputSignal]} continue
+        foreach load [[[output_of [$gate_input getInst]] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          }
+        }
+      }
+      lassign [clock_arrivals $pins SS] sram_mean
+      set miss [expr {$sram_mean - ($flop_mean - $sram_clock_lead)}]
+      if {abs($miss) <= $sram_lead_tolerance} continue
+      set input_arrival [arrival_at [driver_of [$input getNet]]]
+      set best {}
+      set net [$input getNet]
+      while {[set driver [driver_of $net]] ne {}} {
+        set error [expr {abs($input_arrival - [arrival_at $driver] - $miss)}]
+        if {$best eq {} || $error < [lindex $best 0]} {
+          set best [list $error $net]
+        }
+        set net [[input_of [$driver getInst]] getNet]
+      }
+      lassign $best error net
+      if {$net ne [$input getNet]} {
+        puts [format "SRAM FEED %s round %d: SRAMs %.1f ps late against the lead, input moved to %s" \
+          $name $round $miss [$net getName]]
+        unset_dont_touch [get_cells $name]
+        $input disconnect
+        $input connect $net
+        set_dont_touch [get_cells $name]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 # TIMING REPAIR

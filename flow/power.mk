@@ -26,12 +26,12 @@ POWER_TARGETS ?=
 power_sources = $(shell python3 -c "import json; d = json.load(open('$(1)/design.json')); \
   print(' '.join('$(1)/' + f for f in d['files'] + d['bench']['files']))")
 
-# $(call power_report,ACCESS LOG,ACTIVITY,OUTPUT)
+# $(call power_report,ACCESS LOG,ACTIVITY,OUTPUT,MORE ARGUMENTS)
 define power_report
 python3 scripts/power_report.py --signoff $(POWER_SIGNOFF_DIR) --way $(POWER_WAY) \
   --repair $(POWER_REPAIR) --top $(POWER_TOP) --access $(1) --activity $(2) \
-  --liberty $(POWER_SRAM_LIBERTY) --tolerance $(POWER_TOLERANCE) --macro-mw $(or $(4),$(POWER_MACRO_MW)) \
-  $(POWER_TARGETS) --output $(3)
+  --liberty $(POWER_SRAM_LIBERTY) --tolerance $(POWER_TOLERANCE) --macro-mw $(POWER_MACRO_MW) \
+  $(POWER_TARGETS) $(4) --output $(3)
 endef
 
 .PHONY: power-report power-access power-report-selftest
@@ -76,10 +76,10 @@ $(addprefix power-fault-,$(POWER_FAULTS)): power-fault-%: tests/cases/power_%.se
 	  > $(POWER_DIR)/cases/$*/report.log 2>&1
 	grep -E '$(power_fault_line_$*)' $(POWER_DIR)/cases/$*/report.log
 
-# An IR floor figure below what the least-accessed SRAM needs must fail.
+# A floor that the least-accessed SRAM with the configured figure does not reach must fail.
 .PHONY: power-fault-floor
 power-fault-floor: $(POWER_DIR)/access.log
 	mkdir -p $(POWER_DIR)/cases/floor
-	! $(call power_report,$<,$(POWER_SIGNOFF_DIR)/$(POWER_WAY)/activity/activity.tcl,$(POWER_DIR)/cases/floor,1.0) \
+	! $(call power_report,$<,$(POWER_SIGNOFF_DIR)/$(POWER_WAY)/activity/activity.tcl,$(POWER_DIR)/cases/floor,--ir-floor-mw 2.5) \
 	  > $(POWER_DIR)/cases/floor/report.log 2>&1
 	grep -E '^FAIL IR floor: ' $(POWER_DIR)/cases/floor/report.log

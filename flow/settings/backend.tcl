@@ -18,6 +18,7 @@ set clock_wire_layers {M4 M5}
 set sram_clock_lead 50
 set sram_feed_buffer BUFx8_ASAP7_75t_L
 set sram_feed_delay 50                      ;# the feed buffer and its wires to the SRAMs' gates at SS
+set sram_lead_tolerance 8                   ;# the SRAMs of one feed buffer, mean against the lead at SS
 
 # TIMING REPAIR
 # The port budgets already carry the interface hold need, so the hold margin covers only
