@@ -725,7 +725,11 @@ inputs. The lead is measured at the SRAM's clock pin, behind its gate. Each gate
 stands beside its SRAM's clock pin, in the pin channel, and drives nothing else. The tree
 stage takes away the buffer that the tree builder puts behind a gate, and then feeds each
 gate from the net of the way's tree whose arrival, with a feed buffer of about 50 ps and the
-gate's own delay, brings the SRAM pin nearest to 50 ps ahead of the flip-flops' mean.
+gate's own delay, brings the SRAM pin nearest to 50 ps ahead of the flip-flops' mean. A feed
+buffer's delay follows the wires to its gates, so once the feeds stand, the stage measures
+each feed's SRAMs and moves the feed's input up the tree while their mean lead misses 50 ps
+by more than 8 ps. In the first layout that did not, one feed drove all eight gates across
+the row and the lead came out at 28 ps.
 
 The gate's enable leaves a register on the flip-flops' tree and must reach the gate's latch
 before the gate's clock rises, one cycle later. The gate's clock pin leads the flip-flops by

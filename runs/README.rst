@@ -263,6 +263,24 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level under the release bars, 21 min 1 s, databases equal to r25
+   * - r27
+     - repair, top
+     - equivalence of the sources with release 1.2's ECO'd netlists, and release 1.2's power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - EQUIVALENT for both (DIFFERENT against release 1.1's), 122.6 mW in the block
+   * - r28
+     - all
+     - SRAM clock gates through layout, three whole runs (109c1e1 to 3acfb74)
+     - way +33.2, flat +16.6
+     - 0
+     - +0.8 (flat, FF)
+     - 0
+     - 36 M4.S.2 markers in the second run's top sample, none in the third
+     - SIGNOFF PASS at every level in the third run, 71.9 mW in the block without the IR floor
 
 Records
 -------
@@ -303,3 +321,5 @@ Records
   the changed nets and the hand-off set's checksums.
 - ``r27_release_1_2_folded.rst``: release 1.2's function in the sources, proved equal to
   release 1.2's ECO'd netlists, and the power of release 1.2 by group and SRAM.
+- ``r28_gated_sram_development.rst``: the SRAM clock gates through layout, the gate behind
+  the tree builder's buffer, the feeds' lead, the frozen outlines and the restitch walk.
