@@ -429,8 +429,9 @@ def main():
 
     summary += [f"primaries {sum(way_srams[f'u_sram_p{s}'][3] for s in slots):.4f} mW, "
                 f"mirrors {sum(way_srams[f'u_sram_m{s}'][3] for s in slots):.4f} mW per way",
-                f"least accessed {min(names, key=lambda name: gating[name][1])}, clock gating saves "
-                f"{way_saving_mw:.4f} mW per way and {block_saving_mw:.4f} mW in the block",
+                (f"SRAM clocks gated, least accessed {min(names, key=lambda name: gating[name][1])}" if gated else
+                 f"least accessed {min(names, key=lambda name: gating[name][1])}, clock gating saves "
+                 f"{way_saving_mw:.4f} mW per way and {block_saving_mw:.4f} mW in the block"),
                 f"P_min {minimum_mw:.4f} mW ({least}), macro_mw {macro_mw:.4f} mW, configured "
                 f"{arguments.macro_mw} mW",
                 f"workload power without the IR floor: way {way_workload_mw:.4f} mW, block "
