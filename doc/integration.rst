@@ -10,14 +10,14 @@ routes and draws its power grid on every metal layer from M1 to M9, so the chip 
 only at its pins and from above M9 at its supply straps.
 
 These notes give what the chip needs to place, clock, supply and test the block. Every
-figure names the run that gave it. Most figures are from run r22 (``make signoff`` from a clean
-checkout of commit 2ef1338), which release 1.1 repeated (run r23). Release 1.2 (runs r25 and
-r26) left them as they were, but for the repair partition's setup slack and the flat setup
-slack in the timing table and what its own section gives. The outline, pins and grid
-are unchanged since run r16, whose figures are kept where they describe them. A few were
-measured by hand on the r15 hand-off views and name run r15: the slews
-and capacitances at the clock and reset pins, the top's wire on M6 and the Liberty views'
-clock paths and minimum periods. The SRAM
+figure names the run that gave it. Release 1.3 laid every level out anew in its frozen
+outline, with the same pins, grid, H-tree and clock structure, and its figures (run r29,
+``make signoff`` from a clean checkout of commit 3acfb74) stand in the timing table, the power
+section and the section on release 1.3. The clock and budget figures elsewhere are from run r22
+(release 1.1), which release 1.2 kept (runs r25 and r26), and from run r16 where they describe
+the outline, pins and grid, which are unchanged since. A few were measured by hand on the r15
+hand-off views and name run r15: the slews and capacitances at the clock and reset pins, the
+top's wire on M6 and the Liberty views' clock paths and minimum periods. The SRAM
 (``fakeram_256x128``) has a typical timing view only, which the constraints derate by 10% at
 every corner, so every timing figure below is an estimate.
 
@@ -624,44 +624,49 @@ resistance, needs the IR run again with its own supply points.
 
 The specification limits static IR drop to 3% per rail, split as 2.0% in the top (from the
 bumps to the partition pins) and 1.0% in each partition, because the drops of the two levels
-add. The IR runs take every SRAM at no less than 2 mW. The SRAM's Liberty view already gives
-each SRAM about 3 mW in the workload, mirrors included, so no power is added for the SRAMs
-(the Briarpatch-EMT plan, section "Power", derives ``macro_mw`` as zero).
+add. The IR runs take every SRAM at no less than 2 mW. Since release 1.3 each SRAM's clock
+is gated by its own access, so the least-accessed SRAM (a mirror, accessed in 10.8% of the
+workload's cycles) draws 0.44 mW. The way's configuration adds 1.60 mW to every SRAM
+(``[power] macro_mw``), primaries and mirrors alike, so every SRAM is taken at 2.04 mW or more,
+a primary at about 4.0 mW. The Briarpatch-EMT plan, section "Power", derives the figure. The
+added power also enters the sign-off command's power figures, 12.8 mW in a way and 51.2 mW in
+the block, and the workload power below leaves it out.
 
-.. list-table:: Power and IR drop (r22, workload run at TT, 943 ps)
+.. list-table:: Power and IR drop (r29, workload run at TT, 943 ps)
    :header-rows: 1
    :widths: 18 26 18 10 14 14
 
    * - Level
-     - Power
+     - Workload power
      - SRAMs
      - IR share
      - Drop on VDD
      - Drop on VSS
    * - ``emt_way``, each
-     - 28.7 mW
-     - 23.9 mW (8 SRAMs)
+     - 16.0 mW (28.8 mW with the IR floor)
+     - 11.5 mW (8 SRAMs)
      - 1.0%
-     - 0.52% (3.62 mV)
-     - 0.62% (4.36 mV)
+     - 0.60% (4.22 mV)
+     - 0.69% (4.84 mV)
    * - ``emt_repair``
-     - 1.51 mW
+     - 1.49 mW
      -
      - 1.0%
-     - 0.13% (0.93 mV)
-     - 0.13% (0.88 mV)
+     - 0.16% (1.13 mV)
+     - 0.16% (1.09 mV)
    * - ``emt_top``
-     - 122.6 mW, of which 6.5 mW in the top's own cells
-     - 95.8 mW
+     - 71.8 mW (123.0 mW with the IR floor), of which 6.4 mW in the top's own cells
+     - 45.9 mW
      - 2.0%
-     - 1.33% (9.28 mV)
-     - 1.42% (9.97 mV)
+     - 1.33% (9.31 mV)
+     - 1.43% (10.0 mV)
 
-Through the top and a way the drops add to 1.84% on VDD and 2.05% on VSS, under the 3% per
-rail. The top's 122.6 mW counts each partition with the power of its own run, and the block
-draws about 175 mA at 0.70 V. The activity comes from a simulation without cell delays, so
-glitch power is left out, and the SRAM power is what its Liberty view states. Both power and
-IR drop are estimates.
+Through the top and a way the drops add to 1.93% on VDD and 2.12% on VSS, under the 3% per
+rail. The top's figure counts each partition with the power of its own run, and at the
+workload the block draws about 103 mA at 0.70 V (176 mA with the IR floor). The activity comes
+from a simulation without cell delays, so glitch power is left out, and the SRAM power is
+what its Liberty view states, which is mostly its clock pin's energy. Both power and IR drop
+are estimates. ``make power-report`` gives every group and every SRAM apart.
 
 Resets
 ------
@@ -775,6 +780,32 @@ equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be
 in functional operation, and the ``scan_out`` bits then toggle with the logic and carry no
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
+
+Release 1.3
+-----------
+
+Release 1.3 gates each SRAM's clock by its own access and lays every level out anew in its
+frozen outline. No port, pin, register address or field changes, and the function is release
+1.2's. What the chip sees:
+
+- Power. At the workload the block draws 71.8 mW, a way 16.0 mW and the repair partition
+  1.49 mW at TT (run r29), against 122.6, 28.7 and 1.51 mW in release 1.2. The power table
+  above gives each level with its IR drop, and the sign-off command's own figures with the
+  IR floor added (28.8 mW a way, 123.0 mW in the block).
+- IR floor. The IR runs take every SRAM at 2.04 mW or more: 1.60 mW is added to each SRAM's
+  own power, since the least-accessed one draws 0.44 mW gated. A chip that runs its own IR
+  analysis of the block should do the same, or use the SRAM's real power model.
+- The way's clock pin. Each SRAM's clock now passes its own gate, which stands beside the
+  SRAM's clock pin and is fed from the way's tree so that the SRAM still leads the way's
+  flip-flops, by 59.9 ps at SS and 42.4 ps at FF (run r29). The clock pin of the way's Liberty
+  views now presents 3.18, 3.36 and 3.64 fF at SS, TT and FF, against 4.36, 4.54 and 4.82 fF
+  in release 1.2. The views carry no internal power, as before: the top's power takes each
+  way at its own run's figure, and a chip that reads the views for power must do the same.
+- Scan. With ``scan_en`` high every SRAM is clocked at each shift edge, as before. In capture
+  an SRAM is clocked only where its enable flip-flop holds 1. The table's contents are undefined
+  after a scan test, and a core reset must follow (interface note, section "Scan").
+- Spares. Every level's spare cells are free again, since release 1.2's change is now
+  synthesized logic: 260 at the top, 224 in each way and 234 in the repair partition.
 
 Release 1.2
 -----------
@@ -904,7 +935,7 @@ spares in place (run r19).
 Timing at sign-off
 ------------------
 
-.. list-table:: r25 (release 1.2), estimates
+.. list-table:: r29 (release 1.3), estimates
    :header-rows: 1
 
    * - Figure
@@ -913,20 +944,20 @@ Timing at sign-off
      - ``emt_top``
      - Flat
    * - setup, functional, SS
-     - +43.8 ps
-     - +191.9 ps
-     - +18.5 ps
-     - +19.8 ps
+     - +34.5 ps
+     - +160.2 ps
+     - +24.6 ps
+     - +12.6 ps
    * - hold, functional, SS
-     - +36.6 ps
-     - +31.1 ps
-     - +35.6 ps
-     - +31.7 ps
+     - +34.2 ps
+     - +32.1 ps
+     - +30.3 ps
+     - +29.6 ps
    * - hold, functional, FF
-     - +12.4 ps
-     - +9.8 ps
+     - +13.0 ps
+     - +10.4 ps
      - +12.2 ps
-     - +10.2 ps
+     - +5.7 ps
 
 The top is timed at sign-off with its partitions' Liberty views, and flat timing reads every
 level's netlist and extracted parasitics. Flat timing checks setup at SS only and hold at SS and

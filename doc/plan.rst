@@ -412,6 +412,15 @@ RTL change. The outlines are frozen with it:
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test. From the freeze on, CI also runs the sign-off command's coverage check.
+Two changes have been made since:
+
+- Release 1.2's hit merge and repair queue rules, first as a metal-only ECO and then, for
+  release 1.3, in the sources (commit 9b0f45b), proved equal to the ECO'd netlists (run r27).
+- Release 1.3's SRAM clock gates in ``emt_sram`` and the way (commit 109c1e1), whose reason
+  is release 1.2's power report (run r27): the SRAMs drew 95.8 of the block's 122.6 mW, mirrors
+  as much as primaries, because their clock pins were charged at every edge.
+
+The floorplan takes the frozen outlines as given, so a netlist with more cells keeps them.
 
 Spare cells
 -----------

@@ -281,6 +281,15 @@ derate, so they are estimates.
      - 0
      - 36 M4.S.2 markers in the second run's top sample, none in the third
      - SIGNOFF PASS at every level in the third run, 71.9 mW in the block without the IR floor
+   * - r29
+     - all
+     - ``make signoff`` from a clean checkout of 3acfb74 (release 1.3)
+     - way +34.5, repair +160.2, top +24.6, flat +12.6
+     - 0
+     - +5.7 (flat, FF)
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level, 23 min 47 s, 71.8 mW in the block and 16.0 mW a way
 
 Records
 -------
@@ -323,3 +332,5 @@ Records
   release 1.2's ECO'd netlists, and the power of release 1.2 by group and SRAM.
 - ``r28_gated_sram_development.rst``: the SRAM clock gates through layout, the gate behind
   the tree builder's buffer, the feeds' lead, the frozen outlines and the restitch walk.
+- ``r29_signoff_1_3.rst``: the whole sign-off of release 1.3, which wrote the record, with its
+  power by group, the timing of every level and the paths at the SRAMs and their gates.
