@@ -26,8 +26,8 @@ Hand-off set
 
 ``make handoff`` writes the set, one folder per level, to ``build/handoff/emt_top``,
 ``build/handoff/emt_way`` and ``build/handoff/emt_repair``, and ``make signoff`` runs it
-too. At release 1.2's commit, ``make handoff-eco`` wrote that release's set to
-``build/handoff_1.2`` in the same form.
+too. Run r30's record lists release 1.3's set with its checksums. At release 1.2's commit,
+``make handoff-eco`` wrote that release's set to ``build/handoff_1.2`` in the same form.
 
 .. list-table::
    :header-rows: 1

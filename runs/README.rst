@@ -290,6 +290,15 @@ derate, so they are estimates.
      - 0
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level, 23 min 47 s, 71.8 mW in the block and 16.0 mW a way
+   * - r30
+     - all
+     - release 1.3: ``make signoff RELEASE=1`` from a clean checkout of d9f6565
+     - as r29
+     - 0
+     - as r29
+     - 0
+     - 0 (beyond stock markers), also in a second draw of the top's windows
+     - SIGNOFF PASS at every level under the release bars, 24 min 32 s, databases equal to r29
 
 Records
 -------
@@ -334,3 +343,5 @@ Records
   the tree builder's buffer, the feeds' lead, the frozen outlines and the restitch walk.
 - ``r29_signoff_1_3.rst``: the whole sign-off of release 1.3, which wrote the record, with its
   power by group, the timing of every level and the paths at the SRAMs and their gates.
+- ``r30_release_1_3.rst``: release 1.3, its table against release 1.2, the paths at each SRAM
+  and its gate, a second draw of the top's DRC windows and the hand-off set's checksums.
