@@ -249,9 +249,9 @@ that the specification gives. G1 to G5 are its findings.
      - The bench is locked for this release. The power report's toggle check
        sees an always-open gate, equivalence sees the enable tied to 1, and
        the scan shift simulation counts every SRAM's clock edges in shift.
-     - ``make power-report``, ``make scan-shift`` and its faulty netlist
-       with a gate's test enable tied low (run r29); the verification note
-       lists the mutants that the bench cannot see
+     - ``make power-report`` and ``make scan-shift`` (run r29), and
+       ``make scan-shift-selftest`` with a gate's test enable tied low (CI);
+       the verification note lists the mutants that the bench cannot see
    * - G3
      - The interface note said that the read registers take the SRAM's output
        in capture, but they have gates of their own, enabled only on reads.

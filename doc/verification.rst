@@ -493,6 +493,16 @@ Where the specification left a choice, the bench takes the following readings.
 Status
 ------
 
+Release 1.3. The bench is release 1.2's, unchanged, and every run passes on the RTL with the
+SRAM clock gates and on every level's final netlist (run r29, and again in run r30): 7 lookups
+in 8 cycles, a latency of at most 13 cycles and a fill of 3,461 entries, as before. The draws
+on the new RTL catch 30 of 30 mutants at the top, 29 of 30 in the way (survivor 9) and 29 of
+30 in the repair partition (survivor 22), and in control logic 20 of 20, 18 of 20 (survivors
+95 and 98) and 17 of 20 (survivors 96, 101 and 106 of the repair partition's numbering, as in
+release 1.2's draw). Each survivor is explained under "Not covered". No draw took a mutant of
+an SRAM clock gate's enable that the bench cannot see. Coverage is 100% of lines at every
+level, and 99.6% of the top's branches (``emt_apb_slave.sv`` line 142, ``else``).
+
 Release 1.2, at its commit. In the patched copy's run (``signoff run signoff/emt_top_eco.toml --only
 design,bench,mutants,coverage`` and ``signoff run signoff/emt_repair_eco.toml --only
 bench,mutants,coverage``, each with its own output folder) every run passes. The figures are 7
