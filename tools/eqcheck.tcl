@@ -1,5 +1,5 @@
-lassign $argv level netlist
-set rtl [lrange $argv 2 end]
+lassign $argv level design netlist
+set rtl [lrange $argv 3 end]
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 set libraries [level_libraries SS]
@@ -13,7 +13,7 @@ if {[info procs block_libraries] ne ""} {
 
 # The checker refuses paths through links, so it runs in the real folder, with its inputs
 # one folder below.
-set work [file join [exec realpath build/$level] eqcheck_[file rootname [file tail $netlist]]]
+set work [file join [exec realpath build/$design] eqcheck_[file rootname [file tail $netlist]]]
 file delete -force $work
 file mkdir $work/in
 
@@ -30,7 +30,11 @@ if {[info exists block_masters]} {
     lappend box_flags --blackbox $master
   }
 }
-exec gatesyn ref --top $level {*}$lib_flags {*}$box_flags --remove-port scan_out --threads $::env(FLOW_THREADS) \
+set define_flags {}
+foreach define $::env(FLOW_DEFINES) {
+  lappend define_flags -D $define
+}
+exec gatesyn ref --top $design {*}$define_flags {*}$lib_flags {*}$box_flags --remove-port scan_out --threads $::env(FLOW_THREADS) \
   --findings $work/ref_findings.txt -o $work/in/ref.v {*}$rtl >& $work/ref.log
 
 # NETLIST WITHOUT SCAN OUTPUTS
@@ -47,7 +51,7 @@ puts -nonewline $file $text
 close $file
 
 # EQCHECK_HINTS names the synthesis stages of a netlist built elsewhere.
-set hints build/$level/stages
+set hints build/$design/stages
 if {[info exists ::env(EQCHECK_HINTS)]} {
   set hints $::env(EQCHECK_HINTS)
 }
@@ -58,8 +62,8 @@ set job [open $work/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
 puts $job "  - \['in/netlist.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: '$level'"
-puts $job "verilog_design2_top: '$level'"
+puts $job "verilog_design1_top: '$design'"
+puts $job "verilog_design2_top: '$design'"
 puts $job "liberty_files: \[[join [lmap file $libraries {string cat ' $file '}] {, }]\]"
 puts $job "mode: replace"
 puts $job "golden_x: free"
@@ -84,13 +88,13 @@ close $job
 cd $work
 set status [catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options]
 if {$status == 0} {
-  puts "EQUIVALENT $level: $netlist"
+  puts "EQUIVALENT $design: $netlist"
   exit 0
 }
 set code [lindex [dict get $options -errorcode] end]
 if {$code eq "1"} {
-  puts "DIFFERENT $level: $netlist"
+  puts "DIFFERENT $design: $netlist"
 } else {
-  puts "NOT PROVED $level: $netlist ($message)"
+  puts "NOT PROVED $design: $netlist ($message)"
 }
 exit 1

@@ -1,5 +1,6 @@
 set level [lindex $argv 0]
 set out [lindex $argv 1]
+set design [file tail $out]
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -23,7 +24,10 @@ set_keep_registers
 foreach master $block_masters {
   read_rtl -blackbox $master
 }
-read_rtl -top $level {*}$::env(FLOW_RTL)
+foreach define $::env(FLOW_DEFINES) {
+  read_rtl -define $define
+}
+read_rtl -top $design {*}$::env(FLOW_RTL)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 synthesize -stages $out/stages

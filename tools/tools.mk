@@ -19,8 +19,8 @@ check-tools:
 # SYNTHESIS
 # $(call synthesize,LEVEL): netlist, inner stages and log in build/LEVEL
 define synthesize
-FLOW_RTL="$($(1)_RTL)" FLOW_SDC=$($(1)_SDC) \
-  $(GATESYN) tools/synth.tcl $(1) build/$(1) > build/$(1)/1_synth.log 2>&1 \
+FLOW_RTL="$($(1)_RTL)" FLOW_DEFINES="$($(1)_DEFINES)" FLOW_SDC=$($(1)_SDC) \
+  $(GATESYN) tools/synth.tcl $(call folder_level,$(1)) build/$(1) > build/$(1)/1_synth.log 2>&1 \
   || { tail -20 build/$(1)/1_synth.log; exit 1; }
 endef
 
@@ -33,11 +33,11 @@ FLOW_LEVEL=$(call folder_level,$(1)) FLOW_OUT=build/$(1) FLOW_SDC=$(4) \
 endef
 
 # EQUIVALENCE
-# $(call prove,LEVEL,NETLIST)
+# $(call prove,FOLDER,NETLIST)
 EQCHECK_WALL_S ?= 600
 export EQCHECK_WALL_S
 define prove
-tclsh tools/eqcheck.tcl $(1) $(2) $($(1)_RTL)
+FLOW_DEFINES="$($(1)_DEFINES)" tclsh tools/eqcheck.tcl $(call folder_level,$(1)) $(1) $(2) $($(1)_RTL)
 endef
 
 # $(call prove_built,LEVEL,NETLIST,STAGES): as prove, for a netlist whose synthesis stages
