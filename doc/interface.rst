@@ -151,6 +151,12 @@ Each way holds 256 buckets, and each bucket holds four slots. Slot ``s`` of a
 way is one word of primary SRAM ``2s`` and the same word of mirror SRAM
 ``2s+1``, addressed by the bucket. A word has 128 bits.
 
+The three-slot derivative (``emt_top_s3``) has the same ports and behaviour
+with three slots in each bucket, so it holds 3,072 entries in 24 SRAMs. Each
+of its ways has SRAMs 0 to 5, the primary and mirror of slots 0 to 2. Its
+learn commands that name slot 3 are rejected, as the section on learn
+commands states, and no write reaches a slot that it lacks.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -316,6 +322,12 @@ Each write stores one whole word, with its parity, in both copies of one slot.
   (old way, old slot) of the key's bucket in the old way, with the old
   version. Other writes may come between them.
 - A reserved opcode writes nothing.
+- In the three-slot derivative, an insert or delete whose slot is 3, and a
+  move whose slot or old slot is 3, is handled as a reserved opcode. It writes
+  nothing, in neither copy of any slot, and completes in order with status 1.
+  No counter counts it. The old way, old slot and old version of an insert or
+  delete are ignored there as in the four-slot table, so an old slot of 3
+  rejects only a move.
 
 The block does not check what a slot held before. Placing keys, avoiding
 duplicates and counting versions are the learn engine's work.
@@ -329,7 +341,8 @@ duplicates and counting versions are the learn engine's work.
    * - 11:0
      - tag of the command
    * - 15:12
-     - status: 0 done, 1 rejected (reserved opcode)
+     - status: 0 done, 1 rejected (reserved opcode, or slot 3 in the
+       three-slot derivative)
 
 Completions return in the order of acceptance, one per command, as a pulse of
 ``lrn_cpl_valid``, and cannot be held off. A completion is presented once the

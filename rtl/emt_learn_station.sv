@@ -32,6 +32,27 @@ module emt_learn_station
     .gated_clk   (command_clk)
   );
 
+`ifdef EMT_THREE_SLOTS
+  // A table of three slots takes a command that names slot 3, as its slot or as a move's
+  // old slot, as one with the reserved opcode. The write sequencer rejects it, and no write
+  // reaches an SRAM that the ways lack.
+  localparam logic [1:0] OP_RESERVED = 2'd3;
+
+  logic slot_missing;
+
+  assign slot_missing = command[CMD_SLOT_LSB +: SLOT_W] == SLOT_W'(SLOTS)
+                        || (command[CMD_OPCODE_LSB +: 2] == OP_MOVE && command[CMD_OLD_SLOT_LSB +: SLOT_W] == SLOT_W'(SLOTS));
+
+  always_ff @(posedge command_clk) begin
+    if (!reset_n) begin
+      command_q <= '0;
+    end else if (slot_missing) begin
+      command_q <= {command[COMMAND_W-1:CMD_OPCODE_LSB+2], OP_RESERVED, command[CMD_OPCODE_LSB-1:0]};
+    end else begin
+      command_q <= command;
+    end
+  end
+`else
   always_ff @(posedge command_clk) begin
     if (!reset_n) begin
       command_q <= '0;
@@ -39,6 +60,7 @@ module emt_learn_station
       command_q <= command;
     end
   end
+`endif
 
   assign lrn_cmd = {{(CMD_W - COMMAND_W){1'b0}}, command_q};
 

@@ -3,7 +3,11 @@ package emt_pkg;
 
   // TABLE GEOMETRY
   localparam int WAYS = 4;
+`ifdef EMT_THREE_SLOTS
+  localparam int SLOTS = 3;                     // three-slot derivative
+`else
   localparam int SLOTS = 4;
+`endif
   localparam int BUCKETS = 256;
   localparam int BUCKET_W = 8;
   localparam int SLOT_W = 2;

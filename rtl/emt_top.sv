@@ -1,5 +1,19 @@
 // Top level of the exact-match table: lookup pipeline, stations, learn port, registers and the five partitions.
+// The three-slot derivative and the quad outline are built under cell names of their own,
+// so that one library can hold every block.
+`ifdef EMT_THREE_SLOTS
+  `define EMT_WAY emt_way_s3
+`else
+  `define EMT_WAY emt_way
+`endif
+
+`ifdef EMT_THREE_SLOTS
+module emt_top_s3
+`elsif EMT_QUAD_OUTLINE
+module emt_top_quad
+`else
 module emt_top
+`endif
   import emt_pkg::*;
 (
   input  logic clk,
@@ -262,7 +276,7 @@ module emt_top
     .req_inject        (req_inject[2*0 +: 2])
   );
 
-  emt_way u_way0 (
+  `EMT_WAY u_way0 (
     .clk               (clk),
     .rst_n             (way_reset_n[0]),
     .scan_en           (scan_en),
@@ -345,7 +359,7 @@ module emt_top
     .req_inject        (req_inject[2*1 +: 2])
   );
 
-  emt_way u_way1 (
+  `EMT_WAY u_way1 (
     .clk               (clk),
     .rst_n             (way_reset_n[1]),
     .scan_en           (scan_en),
@@ -428,7 +442,7 @@ module emt_top
     .req_inject        (req_inject[2*2 +: 2])
   );
 
-  emt_way u_way2 (
+  `EMT_WAY u_way2 (
     .clk               (clk),
     .rst_n             (way_reset_n[2]),
     .scan_en           (scan_en),
@@ -511,7 +525,7 @@ module emt_top
     .req_inject        (req_inject[2*3 +: 2])
   );
 
-  emt_way u_way3 (
+  `EMT_WAY u_way3 (
     .clk               (clk),
     .rst_n             (way_reset_n[3]),
     .scan_en           (scan_en),
@@ -744,3 +758,5 @@ module emt_top
   );
 
 endmodule
+
+`undef EMT_WAY

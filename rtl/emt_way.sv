@@ -1,5 +1,9 @@
-// Way partition with four slots, each a primary and a mirror SRAM with parity retry.
+// Way partition with four slots (three in the derivative), each a primary and a mirror SRAM with parity retry.
+`ifdef EMT_THREE_SLOTS
+module emt_way_s3
+`else
 module emt_way
+`endif
   import emt_pkg::*;
 (
   input  logic                       clk,
@@ -269,6 +273,8 @@ module emt_way
   );
 
   // SLOT 3
+  // The three-slot derivative has no slot 3.
+`ifndef EMT_THREE_SLOTS
   emt_sram u_sram_p3 (
     .clk         (clk),
     .test_enable (scan_en),
@@ -308,6 +314,7 @@ module emt_way
     .index               (slot_index[3]),
     .repair_word         (slot_repair_word[3])
   );
+`endif
 
   // RESPONSE
   emt_way_merge u_merge (
