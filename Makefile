@@ -15,11 +15,28 @@ include tools/tools.mk
 OUTLINE ?= strip
 export FLOW_OUTLINE := $(OUTLINE)
 OUTLINE_SUFFIX := $(if $(filter strip,$(OUTLINE)),,_$(OUTLINE))
-TOP := emt_top$(OUTLINE_SUFFIX)
 
-# A level's build folder in this outline, the level that a folder holds, and its settings
-level_dir = build/$(if $(filter emt_top,$(1)),$(TOP),$(1))
-folder_level = $(patsubst emt_top_%,emt_top,$(1))
+# SLOTS PER BUCKET
+# The table has four slots per bucket, or with SLOTS=3 three: the three-slot derivative,
+# whose way and top are levels of their own, built in folders of their own and named
+# emt_way_s3 and emt_top_s3. The repair partition serves both. The derivative has the
+# strip outline only.
+SLOTS ?= 4
+export FLOW_SLOTS := $(SLOTS)
+ifeq ($(filter 3 4,$(SLOTS)),)
+$(error SLOTS is 3 or 4)
+endif
+ifeq ($(SLOTS)$(OUTLINE),3quad)
+$(error the three-slot derivative has the strip outline only)
+endif
+SLOTS_SUFFIX := $(if $(filter 3,$(SLOTS)),_s3)
+TOP := emt_top$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
+WAY := emt_way$(SLOTS_SUFFIX)
+
+# A level's build folder in this outline and size, the level that a folder holds, and its
+# settings. A folder is named after the design that it holds.
+level_dir = build/$(if $(filter emt_top,$(1)),$(TOP),$(if $(filter emt_way,$(1)),$(WAY),$(1)))
+folder_level = $(patsubst emt_way_%,emt_way,$(patsubst emt_top_%,emt_top,$(1)))
 level_settings = flow/settings/$(call folder_level,$(1)).tcl $(if $(filter-out $(1),$(call folder_level,$(1))),flow/settings/$(1).tcl)
 include flow/stamps.mk
 
@@ -27,16 +44,18 @@ include flow/stamps.mk
 # HARDENED PARTITIONS: SYNTHESIS TO PLACEMENT
 # ---------------------------------------------------------------------------
 
-PARTITIONS := emt_way emt_repair
+PARTITIONS := $(WAY) emt_repair
 
-# RTL files as the design description lists them for sign-off
-design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
-emt_way_RTL ?= $(call design_files,emt_way)
-emt_repair_RTL ?= $(call design_files,emt_repair)
-emt_way_SDC ?= constraints/emt_way.func.sdc
-emt_repair_SDC ?= constraints/emt_repair.func.sdc
-emt_way_SHIFT_SDC ?= constraints/emt_way.shift.sdc
-emt_repair_SHIFT_SDC ?= constraints/emt_repair.shift.sdc
+# RTL files and defines as the design description of each folder lists them for sign-off.
+# The four-slot top is described in design.json, every other design in designs/.
+design_json = $(firstword $(wildcard designs/$(1).json) design.json)
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))'))['files']))")
+design_defines = $(shell python3 -c "import json; print(' '.join(json.load(open('$(call design_json,$(1))')).get('defines') or []))")
+DESIGN_FOLDERS := emt_way emt_way_s3 emt_repair emt_top emt_top_quad emt_top_s3
+$(foreach folder,$(DESIGN_FOLDERS),$(eval $(folder)_RTL ?= $$(call design_files,$(folder))))
+$(foreach folder,$(DESIGN_FOLDERS),$(eval $(folder)_DEFINES ?= $$(call design_defines,$(folder))))
+$(foreach folder,$(DESIGN_FOLDERS),$(eval $(folder)_SDC ?= constraints/$(call folder_level,$(folder)).func.sdc))
+$(foreach folder,$(DESIGN_FOLDERS),$(eval $(folder)_SHIFT_SDC ?= constraints/$(call folder_level,$(folder)).shift.sdc))
 
 # Every stage reads the functional constraints as it opens its database.
 FLOW_COMMON := flow/open.tcl flow/settings/kit.tcl $$(call level_settings,$$*) $$($$*_SDC)
@@ -56,14 +75,14 @@ build/%/1_synth.v: build/%/1_synth.v.sum
 	$(call synthesize,$*)
 	grep -E 'FLOW-040|^cells|^registers|^area' build/$*/1_synth.log
 
-build/%/1_synth.v.sum: tools/synth.tcl flow/settings/kit.tcl flow/settings/%.tcl build/%/rtl.list $$($$*_RTL) $$($$*_SDC) FORCE
+build/%/1_synth.v.sum: tools/synth.tcl flow/settings/kit.tcl $$(call level_settings,$$*) build/%/rtl.list $$($$*_RTL) $$($$*_SDC) FORCE
 	$(stamp)
 
 build/%/2_1_floorplan.odb: build/%/2_1_floorplan.odb.sum
-	$(call layout,$*,flow/floorplan_$(subst emt_,,$*).tcl,2_1_floorplan,$($*_SDC))
+	$(call layout,$*,flow/floorplan_$(subst emt_,,$(call folder_level,$*)).tcl,2_1_floorplan,$($*_SDC))
 	grep -E '^(PARTITION|SRAM ROW)' build/$*/2_1_floorplan.log
 
-build/%/2_1_floorplan.odb.sum: build/%/1_synth.v flow/floorplan_$$(subst emt_,,$$*).tcl $(FLOW_COMMON) FORCE
+build/%/2_1_floorplan.odb.sum: build/%/1_synth.v flow/floorplan_$$(subst emt_,,$$(call folder_level,$$*)).tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/%/2_2_scan.odb: build/%/2_2_scan.odb.sum
@@ -80,9 +99,9 @@ build/%/2_3_pdn.odb.sum: build/%/2_2_scan.odb flow/pdn_partition.tcl $(FLOW_COMM
 
 # Pins follow the grid, so that they keep off its straps.
 build/%/2_4_pins.odb: build/%/2_4_pins.odb.sum
-	$(call layout,$*,flow/pins_$(subst emt_,,$*).tcl,2_4_pins,$($*_SDC))
+	$(call layout,$*,flow/pins_$(subst emt_,,$(call folder_level,$*)).tcl,2_4_pins,$($*_SDC))
 
-build/%/2_4_pins.odb.sum: build/%/2_3_pdn.odb flow/pins_$$(subst emt_,,$$*).tcl $(FLOW_COMMON) FORCE
+build/%/2_4_pins.odb.sum: build/%/2_3_pdn.odb flow/pins_$$(subst emt_,,$$(call folder_level,$$*)).tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 build/%/3_1_global_place.odb: build/%/3_1_global_place.odb.sum
@@ -325,8 +344,8 @@ SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-floorplan-top c
 SIGNOFF_CHECKS_ONCE := xprop power-report-selftest ir-stacked-selftest
 SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_STAGE=6_final \
                   POWER_TARGETS="--way-target-mw 21.5 --block-target-mw 92.0"
-SIGNOFF_VIEWS := $(foreach folder,$(HANDOFF_LEVELS),build/$(folder)/6_final.gds build/$(folder)/$(call folder_level,$(folder)).lef \
-                   $(foreach corner,SS TT FF,build/$(folder)/$(call folder_level,$(folder))_$(corner).lib) build/$(folder)/6_final.v \
+SIGNOFF_VIEWS := $(foreach folder,$(HANDOFF_LEVELS),build/$(folder)/6_final.gds build/$(folder)/$(folder).lef \
+                   $(foreach corner,SS TT FF,build/$(folder)/$(folder)_$(corner).lib) build/$(folder)/6_final.v \
                    build/$(folder)/6_final.spef)
 
 .PHONY: signoff signoff-views

@@ -11,4 +11,4 @@ read_db $out/$stage.odb
 # LEF ABSTRACT
 # The partition routes M1 to M5, so those layers are closed over its whole area and the
 # top crosses it on M6 and M7 only.
-write_abstract_lef -bloat_occupied_layers $out/$level.lef
+write_abstract_lef -bloat_occupied_layers $out/[file tail $out].lef

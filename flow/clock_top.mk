@@ -6,7 +6,7 @@
 
 include tools/clock.mk
 
-HTREE_SURROUNDINGS := flow/settings/htree_surroundings$(OUTLINE_SUFFIX).tcl
+HTREE_SURROUNDINGS := flow/settings/htree_surroundings$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX).tcl
 CLOCK_COMMON := flow/settings/clock_top.tcl $(HTREE_SURROUNDINGS)
 TOP_BLOCK_CLOCKS = $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_final.clock)
 
@@ -80,8 +80,8 @@ build/$(TOP)/6_final.gds.sum: $(foreach lef,$(TOP_BLOCK_LEFS),$(dir $(lef))6_fin
 
 # TOP VIEWS
 # The top's own abstract and timing views, as the partitions' are written
-$(eval $(call partition_views,$(TOP),emt_top))
-$(foreach corner,SS TT FF,build/$(TOP)/emt_top_$(corner).lib.sum): $(TOP_BLOCK_LIBS)
+$(eval $(call partition_views,$(TOP),$(TOP)))
+$(foreach corner,SS TT FF,build/$(TOP)/$(TOP)_$(corner).lib.sum): $(TOP_BLOCK_LIBS)
 
 # ---------------------------------------------------------------------------
 # HAND-OFF VIEWS
@@ -104,10 +104,11 @@ grep -E '^(INPUT|PASS|FAIL|  worst)' $(FLAT_DIR)/6_final/timing_*.log > $(1)/fla
 grep -E '^(INPUT|CLOCK|H-TREE|  |PASS|FAIL)' $(FLAT_DIR)/6_final/clock_insertion_SS.log $(FLAT_DIR)/6_final/clock_insertion_FF.log > $(1)/clock_insertion.txt
 endef
 
-# A folder holds one level; the files take the level's name.
-handoff_level = $(call folder_level,$*)
-build/handoff/%/SHA256SUMS: build/%/6_final.gds build/$$*/$$(call folder_level,$$*).lef \
-    $(foreach corner,SS TT FF,build/$$*/$$(call folder_level,$$*)_$(corner).lib) build/%/6_final.v build/%/6_final.spef \
+# A folder holds one design; the files take the design's name, and the constraints are
+# those of its level.
+handoff_level = $*
+build/handoff/%/SHA256SUMS: build/%/6_final.gds build/$$*/$$*.lef \
+    $(foreach corner,SS TT FF,build/$$*/$$*_$(corner).lib) build/%/6_final.v build/%/6_final.spef \
     constraints/$$(call folder_level,$$*).func.sdc constraints/$$(call folder_level,$$*).shift.sdc
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -115,7 +116,8 @@ build/handoff/%/SHA256SUMS: build/%/6_final.gds build/$$*/$$(call folder_level,$
 	cp build/$*/$(handoff_level).lef $(foreach corner,SS TT FF,build/$*/$(handoff_level)_$(corner).lib) $(@D)/
 	cp build/$*/6_final.v $(@D)/$(handoff_level).v
 	cp build/$*/6_final.spef $(@D)/$(handoff_level).spef
-	cp constraints/$(handoff_level).func.sdc constraints/$(handoff_level).shift.sdc $(@D)/
+	cp constraints/$(call folder_level,$*).func.sdc $(@D)/$*.func.sdc
+	cp constraints/$(call folder_level,$*).shift.sdc $(@D)/$*.shift.sdc
 	$(if $(filter $(TOP),$*),$(call handoff_top_reports,$(@D)))
 	cd $(@D) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS
 	cat $@

@@ -5,7 +5,7 @@ foreach lef [concat [level_lefs] $block_lefs] {
   read_lef $lef
 }
 read_verilog $out/1_synth.v
-link_design $level
+link_design [file tail $out]
 set block [ord::get_db_block]
 set db [ord::get_db]
 

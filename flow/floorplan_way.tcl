@@ -5,7 +5,7 @@ foreach lef [level_lefs] {
   read_lef $lef
 }
 read_verilog $out/1_synth.v
-link_design $level
+link_design [file tail $out]
 read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
   }
 }
 set srams [lmap entry [lsort -integer -index 0 $srams] {lindex $entry 1}]
-if {[llength $srams] != 8} {
-  error "expected 8 SRAMs named as primary or mirror of a slot, found [llength $srams]"
+if {[llength $srams] != 2 * $slots_per_bucket} {
+  error "expected [expr {2 * $slots_per_bucket}] SRAMs named as primary or mirror of a slot, found [llength $srams]"
 }
 
 # ORIENTATION FROM THE PINS
@@ -76,12 +76,12 @@ set mirror_orientation [lindex $orientations [expr {2 * !$pins_west + $address_n
 # SRAM ROW
 # Pairs stand back to back, and each pair's primary and mirror face each other across a
 # pin channel. The end SRAMs close the row at the partition's west and east edges.
-set channel [expr {($core_width - 8 * $sram_width) / 4}]
+set channel [expr {($core_width - 2 * $slots_per_bucket * $sram_width) / $slots_per_bucket}]
 if {$channel < $min_pin_channel} {
   error [format "pin channel %.2f um is under %.2f um" $channel $min_pin_channel]
 }
 set row_y [expr {$margin + $row_height * round(($core_height - $sram_height) / 2 / $row_height)}]
-for {set slot 0} {$slot < 4} {incr slot} {
+for {set slot 0} {$slot < $slots_per_bucket} {incr slot} {
   set primary_x [expr {$margin + $slot * (2 * $sram_width + $channel)}]
   set mirror_x [expr {$primary_x + $sram_width + $channel}]
   place_macro -macro_name [[lindex $srams [expr {2 * $slot}]] getName] \

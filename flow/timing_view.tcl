@@ -39,4 +39,5 @@ if {$routed} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+set design [file tail $out]
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

@@ -6,18 +6,12 @@
 
 include tools/top.mk
 
-emt_top_SDC ?= constraints/emt_top.func.sdc
-emt_top_SHIFT_SDC ?= constraints/emt_top.shift.sdc
-emt_top_quad_SDC ?= $(emt_top_SDC)
-emt_top_quad_SHIFT_SDC ?= $(emt_top_SHIFT_SDC)
-TOP_BLOCK_LEFS ?= build/emt_way/emt_way.lef build/emt_repair/emt_repair.lef
+TOP_BLOCK_LEFS ?= build/$(WAY)/$(WAY).lef build/emt_repair/emt_repair.lef
 TOP_BLOCK_LIBS = $(foreach lef,$(TOP_BLOCK_LEFS),$(foreach corner,SS TT FF,$(basename $(lef))_$(corner).lib))
 TOP_COMMON := flow/open.tcl flow/settings/kit.tcl $(call level_settings,$(TOP)) $(emt_top_SDC)
 
-# The whole design's RTL as its sign-off description lists it. Synthesis builds the top's
-# units and keeps the partitions as black boxes.
-emt_top_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-emt_top_quad_RTL ?= $(emt_top_RTL)
+# Synthesis takes the whole design's RTL as its sign-off description lists it, builds the
+# top's units and keeps the partitions as black boxes.
 
 # $(call top_layout,SCRIPT,LOG): a top stage, with the partitions' abstracts and views
 top_layout = FLOW_BLOCK_LEFS="$(TOP_BLOCK_LEFS)" $(call layout,$(TOP),$(1),$(2),$(emt_top_SDC))
@@ -61,7 +55,7 @@ build/$(TOP)/1_synth.v: build/$(TOP)/1_synth.v.sum
 	$(call synthesize_top,$(TOP))
 	grep -E 'FLOW-040|^cells|^registers|^area' build/$(TOP)/1_synth.log
 
-build/$(TOP)/1_synth.v.sum: tools/synth_top.tcl $(TOP_COMMON) build/$(TOP)/rtl.list $(emt_top_RTL) $(filter %_SS.lib,$(TOP_BLOCK_LIBS)) FORCE
+build/$(TOP)/1_synth.v.sum: tools/synth_top.tcl $(TOP_COMMON) build/$(TOP)/rtl.list $($(TOP)_RTL) $(filter %_SS.lib,$(TOP_BLOCK_LIBS)) FORCE
 	$(stamp)
 
 # FLOORPLAN, SCAN AND POWER GRID

@@ -1,5 +1,5 @@
 include = ["signoff/emt_top.limits.toml", "signoff/emt_top_quad.bumps.toml"]
-design = "design.json"
+design = "designs/emt_top_quad.json"
 
 [files]
 synth = "build/emt_top_quad/1_synth.v"

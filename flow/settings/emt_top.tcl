@@ -8,8 +8,9 @@ lappend dont_use_cells FAx1_ASAP7*
 set macro_masters {}
 
 # PARTITION ABSTRACTS
-set block_masters {emt_way emt_repair}
-set block_lefs {build/emt_way/emt_way.lef build/emt_repair/emt_repair.lef}
+set way_master emt_way
+set block_masters [list $way_master emt_repair]
+set block_lefs [list build/$way_master/$way_master.lef build/emt_repair/emt_repair.lef]
 if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
   set block_lefs $::env(FLOW_BLOCK_LEFS)
 }
@@ -116,7 +117,13 @@ set clock_routing_layers M6-M7
 # The quad outline takes its own floorplan, pins, bumps and stations, and the surroundings
 # of the tree measured on its own layout.
 set top_outline strip
+set top_design emt_top
 set htree_surroundings_settings flow/settings/htree_surroundings.tcl
 if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "quad"} {
   source flow/settings/emt_top_quad.tcl
+}
+
+# THREE-SLOT DERIVATIVE
+if {[info exists ::env(FLOW_SLOTS)] && $::env(FLOW_SLOTS) == 3} {
+  source flow/settings/emt_top_s3.tcl
 }

@@ -5,6 +5,7 @@
 # centre column takes what the two way columns leave, and the repair partition stands in
 # it between the request stations and the north band.
 set top_outline quad
+set top_design emt_top_quad
 set die_width 388.8
 set die_height 305.0
 set end_margin 1.5                          ;# um between the ways and the east and west edges

@@ -39,6 +39,7 @@ set max_routing_layer M5
 
 # SRAM ROW
 # Slot s reads primary SRAM 2s (u_sram_p<s>) and mirror SRAM 2s+1 (u_sram_m<s>).
+set slots_per_bucket 4
 proc sram_index {name} {
   if {![regexp {u_sram_([pm])([0-9])} $name -> copy slot]} {
     return -1
@@ -50,3 +51,8 @@ set macro_halo 1.0
 # The plan's pin channel is about 8 um; the floorplan stops below 7.5 um, where the rows
 # left between the halos are narrower than 5.5 um.
 set min_pin_channel 7.5
+
+# THREE-SLOT DERIVATIVE
+if {[info exists ::env(FLOW_SLOTS)] && $::env(FLOW_SLOTS) == 3} {
+  source flow/settings/emt_way_s3.tcl
+}
