@@ -142,9 +142,9 @@ proc top_flop_mean {} {
 estimate_parasitics -placement
 
 htree_time
-set way_depth [tree_depth emt_way]
+set way_depth [tree_depth $way_cell]
 set way_taps [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "emt_way"} continue
+  if {[[$inst getMaster] getName] ne $way_cell} continue
   get_property [get_pins [$inst getName]/clk] arrival_max_rise
 }]
 set top_target [expr {[tcl::mathop::+ {*}$way_taps] / [llength $way_taps] + $way_depth + $top_line_offset}]

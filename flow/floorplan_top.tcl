@@ -22,7 +22,7 @@ set ways {}
 set repair {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq "emt_way" && [regexp {u_way(\d+)$} [$inst getName] -> index]} {
+  if {$master eq $way_cell && [regexp {u_way(\d+)$} [$inst getName] -> index]} {
     lappend ways [list $index $inst]
   } elseif {$master eq "emt_repair"} {
     lappend repair $inst

@@ -25,6 +25,7 @@ foreach file $libraries {
   read_liberty $file
 }
 read_db $database
+set design [[ord::get_db_block] getName]
 
 # NETLIST
 # Taps and fillers have no function and no timing view.
@@ -66,6 +67,7 @@ if {[file exists $extracted] && [file mtime $extracted] >= [file mtime $database
 
 set file [open $manifest w]
 puts $file "level $level"
+puts $file "design $design"
 puts $file "database $database"
 puts $file "netlist $work/netlist.v"
 puts $file "parasitics $parasitics"

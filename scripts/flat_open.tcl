@@ -49,7 +49,7 @@ foreach manifest $::env(FLAT_INPUTS) {
   }
   close $file
   set missing {}
-  foreach key {level database netlist parasitics kind} {
+  foreach key {level design database netlist parasitics kind} {
     if {![dict exists $fields $key]} {
       lappend missing $key
     } elseif {$key in {netlist parasitics} && ![file exists [dict get $fields $key]]} {
@@ -93,15 +93,15 @@ foreach file [lsort -unique $libraries] {
 foreach level {emt_way emt_repair emt_top} {
   read_verilog [dict get $inputs $level netlist]
 }
-if {[catch {link_design emt_top} message]} {
+if {[catch {link_design [dict get $inputs emt_top design]} message]} {
   report 0 link $message
   finish
 }
 foreach {instance level} $partition_copies {
   if {[get_cells -quiet $instance] eq ""} {
     report 0 link "no partition copy $instance in the top"
-  } elseif {[get_property [get_cells $instance] ref_name] ne $level} {
-    report 0 link "$instance is [get_property [get_cells $instance] ref_name], not $level"
+  } elseif {[get_property [get_cells $instance] ref_name] ne [dict get $inputs $level design]} {
+    report 0 link "$instance is [get_property [get_cells $instance] ref_name], not [dict get $inputs $level design]"
   }
 }
 

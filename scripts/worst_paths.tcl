@@ -32,7 +32,7 @@ if {$level eq "flat"} {
   source scripts/flat_open.tcl
   set level flat
   set inputs_text [join [lmap name {emt_top emt_way emt_repair} {dict get $inputs $name parasitics}] ", "]
-  set block_masters {emt_way emt_repair}
+  set block_masters [list [dict get $inputs emt_way design] [dict get $inputs emt_repair design]]
   set placed 0
 } else {
   source flow/settings/$level.tcl

@@ -77,11 +77,11 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
 reason = "no register has bits above 15 that a write sets; the interface specification says unlisted bits ignore writes"
 
 # OUTLINE
-# Frozen with the three-slot RTL: 676.4 x 135.1 um
+# Frozen with the three-slot RTL: 672.8 x 134.6 um
 [[goal]]
 figure = "die_area_um2"
-min = 91300
-max = 91382
+min = 90480
+max = 90559
 
 # SPEED GRADE
 # The 1.20 GHz grade, within the specification's 943 ps

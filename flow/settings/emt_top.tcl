@@ -8,9 +8,9 @@ lappend dont_use_cells FAx1_ASAP7*
 set macro_masters {}
 
 # PARTITION ABSTRACTS
-set way_master emt_way
-set block_masters [list $way_master emt_repair]
-set block_lefs [list build/$way_master/$way_master.lef build/emt_repair/emt_repair.lef]
+set way_cell emt_way
+set block_masters [list $way_cell emt_repair]
+set block_lefs [list build/$way_cell/$way_cell.lef build/emt_repair/emt_repair.lef]
 if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
   set block_lefs $::env(FLOW_BLOCK_LEFS)
 }

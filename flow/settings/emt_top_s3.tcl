@@ -1,20 +1,17 @@
 # PARTITION ABSTRACTS
-set way_master emt_way_s3
-set block_masters [list $way_master emt_repair]
+set way_cell emt_way_s3
+set block_masters [list $way_cell emt_repair]
 if {![info exists ::env(FLOW_BLOCK_LEFS)]} {
-  set block_lefs [list build/$way_master/$way_master.lef build/emt_repair/emt_repair.lef]
+  set block_lefs [list build/$way_cell/$way_cell.lef build/emt_repair/emt_repair.lef]
 }
 
 # FLOORPLAN
-# The strip of the four-slot block around four ways of 143.1 x 132.03 um: four 12 um
-# channels, a 52 um centre column and 2 um ends make 676.4 um, and 1.535 um north and south
-# margins 135.1 um, a 5.0:1 strip. The column is 6 um wider than the four-slot strip's,
-# because the bands over and under the repair partition are 19 um shorter and hold the same
-# logic.
+# The four-slot strip around four ways of 143.694 x 131.49 um: four 12 um channels, the
+# 46 um centre column and 2 um ends make 672.8 um, and 1.555 um north and south margins
+# 134.6 um, a 5.0:1 strip.
 set top_design emt_top_s3
-set die_width 676.4
-set die_height 135.1
-set column_width 52.0
+set die_width 672.8
+set die_height 134.6
 
 # PINS
 # The lookup pins keep the four-slot strip's 43 um of edge.
