@@ -7,7 +7,7 @@ SCAN_TIME_LIMIT_S ?= 300
 # $(call scan_simulation,FILES,LOG): the scan testbench in four states from an unknown start
 define scan_simulation
 timeout $(SCAN_TIME_LIMIT_S) $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) \
-  --build-threads $(CHECK_THREADS) $(1) tests/scan/emt_scan_tb.sv --top emt_scan_tb > $(2) 2>&1
+  --build-threads $(CHECK_THREADS) $(addprefix -D,$($(TOP)_DEFINES)) $(1) tests/scan/emt_scan_tb.sv --top emt_scan_tb > $(2) 2>&1
 endef
 
 # $(call check_layout,LEVEL,DATABASE,SCRIPT,LOG): a check script on a database

@@ -14,6 +14,7 @@ mkdir -p $(2)
 timeout $(POWER_SIMULATION_TIME_LIMIT_S) $(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --binary --build-jobs $(POWER_THREADS) --Mdir $(2)/obj --prefix Vbench --top-module emt_tb -o bench \
+  $(addprefix -D,$($(TOP)_DEFINES)) \
   -I$(1)/rtl -I$(1)/tb $(4) $(call power_sources,$(1)) $(POWER_COUNTER) > $(2)/build.log 2>&1 \
   || { tail -20 $(2)/build.log; exit 1; }
 timeout $(POWER_SIMULATION_TIME_LIMIT_S) $(2)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.833 \
