@@ -6,7 +6,7 @@
 
 include tools/checks.mk
 
-CHECK_DIR := build/checks$(OUTLINE_SUFFIX)
+CHECK_DIR := build/checks$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
 
 # CELL MODELS
 # The newest Liberty file of each group and threshold flavour at the typical corner
@@ -15,8 +15,8 @@ CELL_LIBERTY := $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMP
 # The chains are shifted through the placed netlists, or with SCAN_STAGE = 6_final through
 # the final ones, whose repairs can touch the scan paths.
 SCAN_STAGE ?= 3_3_place
-SCAN_NETLISTS := $(foreach level,emt_way emt_repair $(TOP),build/$(level)/$(SCAN_STAGE).v)
-SCAN_PARTITIONS := $(foreach level,emt_way emt_repair,build/$(level)/$(SCAN_STAGE).v)
+SCAN_NETLISTS := $(foreach level,$(WAY) emt_repair $(TOP),build/$(level)/$(SCAN_STAGE).v)
+SCAN_PARTITIONS := $(foreach level,$(WAY) emt_repair,build/$(level)/$(SCAN_STAGE).v)
 # The SRAM model and a counter of its clock's edges, which the bench binds to every SRAM
 SCAN_MODELS := tb/fakeram_256x128.sv tests/scan/emt_sram_clock_count.sv
 SCAN_BENCH := scripts/check_scan_shift.py tests/scan/emt_scan_tb.sv $(SCAN_MODELS) $(CHECK_DIR)/scan/cells.v
@@ -34,8 +34,8 @@ SCAN_STITCH := $(if $(filter 3_%,$(SCAN_STAGE)),3_2_scan_stitch,4_cts)
 
 # $(call check_scan_shift,LOG,REPORT)
 define check_scan_shift
-python3 scripts/check_scan_shift.py --simulation $(1) --way build/emt_way/$(SCAN_STITCH).log \
-  --repair build/emt_repair/$(SCAN_STITCH).log --top build/$(TOP)/$(SCAN_STITCH).log | tee $(2)
+python3 scripts/check_scan_shift.py --simulation $(1) --way build/$(WAY)/$(SCAN_STITCH).log \
+  --repair build/emt_repair/$(SCAN_STITCH).log --top build/$(TOP)/$(SCAN_STITCH).log --slots $(SLOTS) | tee $(2)
 endef
 
 .PHONY: scan-shift scan-shift-selftest
@@ -116,7 +116,7 @@ check-floorplan-top-selftest: tests/cases/floorplan_top_faults.tcl scripts/check
 # Each level is judged on the database of the stage named, the placed one by default. The
 # final run judges the SLVT share and the hold buffers on the routed databases, and prints
 # the utilization, whose target is judged at placement.
-CHECK_LEVELS := $(TOP) emt_way emt_repair
+CHECK_LEVELS := $(TOP) $(WAY) emt_repair
 CHECK_STAGE ?= 3_3_place
 CHECK_UTILIZATION ?= 1
 export CHECK_UTILIZATION
@@ -126,7 +126,7 @@ check-targets: scripts/check_targets.tcl $(foreach level,$(CHECK_LEVELS),build/$
 	mkdir -p $(CHECK_DIR)/targets/$(CHECK_STAGE)
 	status=0; \
 	for level in $(CHECK_LEVELS); do \
-	  $(call check_layout,$${level%$(OUTLINE_SUFFIX)},build/$$level/$(CHECK_STAGE).odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log) || status=1; \
+	  $(call check_layout,$$(echo $$level | sed -E 's/^(emt_top|emt_way)_.*/\1/'),build/$$level/$(CHECK_STAGE).odb,scripts/check_targets.tcl,$(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log) || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE|SIZE|SPARES|FLAVOURS)' $(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log || { tail -5 $(CHECK_DIR)/targets/$(CHECK_STAGE)/$$level.log; status=1; }; \
 	done; \
 	exit $$status
@@ -170,7 +170,7 @@ check-spares: scripts/check_spares.tcl $(foreach level,$(CHECK_LEVELS),build/$(l
 	status=0; \
 	for level in $(CHECK_LEVELS); do \
 	  CHECK_SPARES=build/$$level/3_3_place.spares \
-	    $(call check_layout,$${level%$(OUTLINE_SUFFIX)},build/$$level/$(SPARES_STAGE).odb,scripts/check_spares.tcl,$(CHECK_DIR)/spares/$$level.log) || status=1; \
+	    $(call check_layout,$$(echo $$level | sed -E 's/^(emt_top|emt_way)_.*/\1/'),build/$$level/$(SPARES_STAGE).odb,scripts/check_spares.tcl,$(CHECK_DIR)/spares/$$level.log) || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(CHECK_DIR)/spares/$$level.log || { tail -5 $(CHECK_DIR)/spares/$$level.log; status=1; }; \
 	done; \
 	exit $$status

@@ -26,10 +26,10 @@ FLAT_STAGE_emt_repair ?= $(call flat_stage_of,emt_repair)
 FLAT_STAGE_LIST := $(foreach level,$(FLAT_LEVELS),$(FLAT_STAGE_$(level)))
 flat_space := $(subst x, ,x)
 FLAT_NAME := $(if $(filter 1,$(words $(sort $(FLAT_STAGE_LIST)))),$(firstword $(FLAT_STAGE_LIST)),$(subst $(flat_space),-,$(FLAT_STAGE_LIST)))
-FLAT_DIR := build/flat$(OUTLINE_SUFFIX)
+FLAT_DIR := build/flat$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
 FLAT_RUN := $(FLAT_DIR)/$(FLAT_NAME)
 FLAT_INPUTS := $(foreach level,$(FLAT_LEVELS),$(FLAT_RUN)/$(level)/inputs)
-FLAT_SCRIPTS := scripts/flat_open.tcl flow/settings/kit.tcl $(foreach level,$(FLAT_LEVELS),flow/settings/$(level).tcl)
+FLAT_SCRIPTS := scripts/flat_open.tcl flow/settings/kit.tcl $(foreach level,$(FLAT_LEVELS),$(call level_settings,$(notdir $(call level_dir,$(level)))))
 
 # Setup at SS, hold at SS and FF, in each mode, one corner a session
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
@@ -113,7 +113,7 @@ clock-insertion-fault-missing: scripts/clock_insertion.tcl $(FLAT_SCRIPTS)
 # the run of the databases in every report, and their checksums are kept beside them.
 # WORST_PARASITICS_<level> times a level with other parasitics than its own extraction.
 WORST_RUN ?= unnamed
-WORST_DIR := build/worst$(OUTLINE_SUFFIX)
+WORST_DIR := build/worst$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
 WORST_LEVELS := emt_way emt_repair emt_top
 WORST_MODES := func shift
 WORST_STAGE := 6_final

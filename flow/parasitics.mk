@@ -9,7 +9,7 @@ PARASITICS_LEVEL_DIR ?= build/$(TOP)
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 PARASITICS_CORNER ?= SS
 PARASITICS_NETS ?= 200
-PARASITICS_DIR ?= build/parasitics$(OUTLINE_SUFFIX)
+PARASITICS_DIR ?= build/parasitics$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
 
 # $(call compare_parasitics,SIGN-OFF SPEF,REPORT)
 define compare_parasitics

@@ -9,21 +9,21 @@
 include tools/power.mk
 
 POWER_SIGNOFF_DIR ?= build/signoff
-POWER_WAY ?= emt_way
+POWER_WAY ?= $(WAY)
 POWER_REPAIR ?= emt_repair
 POWER_TOP ?= $(TOP)
 POWER_SOURCE_DIR ?= .
-POWER_DIR := build/power$(OUTLINE_SUFFIX)
+POWER_DIR := build/power$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
 POWER_TOLERANCE ?= 0.001
 POWER_SRAM_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 # The SRAMs' added power of the IR floor, as the checkout's way configuration gives it
 POWER_MACRO_MW ?= $(shell python3 -c "import tomllib; \
-  print(tomllib.load(open('$(POWER_SOURCE_DIR)/signoff/emt_way.toml', 'rb')).get('power', {}).get('macro_mw', {}).get('fakeram_256x128', 0))")
+  print(tomllib.load(open('$(POWER_SOURCE_DIR)/signoff/$(POWER_WAY).toml', 'rb')).get('power', {}).get('macro_mw', {}).get('fakeram_256x128', 0))")
 # Workload power targets, for example --way-target-mw 21.5 --block-target-mw 92.0
 POWER_TARGETS ?=
 
-# RTL and bench files of a checkout, as its design description lists them
-power_sources = $(shell python3 -c "import json; d = json.load(open('$(1)/design.json')); \
+# RTL and bench files of a checkout, as the design description of the build's top lists them
+power_sources = $(shell python3 -c "import json; d = json.load(open('$(1)/$(call design_json,$(TOP))')); \
   print(' '.join('$(1)/' + f for f in d['files'] + d['bench']['files']))")
 
 # $(call power_report,ACCESS LOG,ACTIVITY,OUTPUT,MORE ARGUMENTS)

@@ -5,7 +5,6 @@ from pathlib import Path
 
 LENGTH_LIMIT = 600
 WAYS = 4
-SLOTS = 4
 
 FLOW_LINE = re.compile(r"^SCAN chain (\d+)(?: \(\w+\))?: (\d+) flops")
 SIMULATION_LINE = re.compile(r"^SCAN chain (\d+): (\d+) flops from scan_in\[(\d+)\], (inverted|not inverted)")
@@ -33,8 +32,8 @@ def flow_chains(path):
 # SRAM CLOCKS
 # Every SRAM of every way reports its clock's rising edges in the shift, which must equal
 # the core clock's. The bench shifts once at each rising edge, so both equal its shift count.
-def check_sram_clocks(lines, shifts):
-    expected = {(way, kind, slot) for way in range(WAYS) for kind in "pm" for slot in range(SLOTS)}
+def check_sram_clocks(lines, shifts, slots):
+    expected = {(way, kind, slot) for way in range(WAYS) for kind in "pm" for slot in range(slots)}
     reported = set()
     failures = 0
     if not shifts:
@@ -84,6 +83,7 @@ def main():
     parser.add_argument("--way", required=True, type=Path)
     parser.add_argument("--repair", required=True, type=Path)
     parser.add_argument("--top", required=True, type=Path)
+    parser.add_argument("--slots", type=int, choices=(3, 4), default=4)
     arguments = parser.parse_args()
 
     # EXPECTED CHAINS
@@ -150,7 +150,7 @@ def main():
               + (f"; {', '.join(faults)}" if faults else ""))
         failures += bool(faults)
 
-    sram_failures = check_sram_clocks(sram_lines, shifts)
+    sram_failures = check_sram_clocks(sram_lines, shifts, arguments.slots)
 
     if failures:
         print(f"SCAN SHIFT FAIL: {failures} of {len(expected)} chains")

@@ -239,7 +239,7 @@ def main():
 
     # POWER PER LEVEL
     # The top holds each partition as one hardened instance, whose power is that partition's own run.
-    block_figures = {"emt_way": figures["way"], "emt_repair": figures["repair"]}
+    block_figures = {levels["way"]: figures["way"], levels["repair"]: figures["repair"]}
     tables = {}
     # The sign-off command adds macro_mw to every SRAM in its figures but not in its instance table.
     way_sram_count = sum(1 for _, cell, _ in instances["way"] if cell.startswith("fakeram"))
@@ -327,7 +327,7 @@ def main():
         failures.append(f"SRAMs {' '.join(n for n in names if n not in gated_names)} are clocked in every cycle, "
                         f"{' '.join(gated_names)} are gated")
     way_saving_mw = sum(entry[2] for entry in gating.values())
-    way_count = sum(1 for cell, _ in tables["top"][2].values() if cell == "emt_way")
+    way_count = sum(1 for cell, _ in tables["top"][2].values() if cell == levels["way"])
     block_saving_mw = way_count * way_saving_mw
     own_fraction_saving_mw = 0.0 if gated else sum((1 - fractions[(way, name)][4]) * gating[name][0]
                                                    for way in ways for name in names)

@@ -77,6 +77,17 @@ module emt_way_access_count
 
 endmodule
 
+`ifdef EMT_THREE_SLOTS
+bind emt_way_s3 emt_way_access_count u_access_count (
+  .clk            (clk),
+  .primary_enable (primary_enable),
+  .primary_write  (primary_write),
+  .mirror_enable  (mirror_enable),
+  .mirror_write   (mirror_write),
+  .mirror_read    (mirror_read_c6),
+  .primary_fail   ({u_slot2.primary_fail_c6, u_slot1.primary_fail_c6, u_slot0.primary_fail_c6})
+);
+`else
 bind emt_way emt_way_access_count u_access_count (
   .clk            (clk),
   .primary_enable (primary_enable),
@@ -86,3 +97,4 @@ bind emt_way emt_way_access_count u_access_count (
   .mirror_read    (mirror_read_c6),
   .primary_fail   ({u_slot3.primary_fail_c6, u_slot2.primary_fail_c6, u_slot1.primary_fail_c6, u_slot0.primary_fail_c6})
 );
+`endif

@@ -30,7 +30,13 @@ module emt_scan_tb;
   wire apb_pready;
   wire apb_pslverr;
 
+`ifdef EMT_THREE_SLOTS
+  emt_top_s3 dut (
+`elsif EMT_QUAD_OUTLINE
+  emt_top_quad dut (
+`else
   emt_top dut (
+`endif
     .clk               (clk),
     .rst_n             (1'b1),
     .apb_pclk          (apb_pclk),

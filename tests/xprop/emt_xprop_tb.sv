@@ -62,7 +62,13 @@ module emt_xprop_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
 
+`ifdef EMT_THREE_SLOTS
+  emt_top_s3 dut (
+`elsif EMT_QUAD_OUTLINE
+  emt_top_quad dut (
+`else
   emt_top dut (
+`endif
     .clk               (clk),
     .rst_n             (rst_n),
     .apb_pclk          (apb_pclk),
