@@ -223,6 +223,22 @@ equivalence-release-1.3:
 	$(call prove_built,emt_way,$(RELEASE_1_3_BUILD)/emt_way/6_final.v,$(RELEASE_1_3_BUILD)/emt_way/stages)
 	$(call prove_built,emt_repair,$(RELEASE_1_3_BUILD)/emt_repair/6_final.v,$(RELEASE_1_3_BUILD)/emt_repair/stages)
 
+# RELEASE 1.5'S NETLIST OF THE QUAD
+# The quad's top has a cell name of its own since release 1.6. Its RTL is proved against
+# release 1.5's final quad netlist, which make signoff at that release's commit builds into
+# RELEASE_1_5_BUILD, with the netlist's module renamed to match.
+RELEASE_1_5_BUILD ?=
+
+.PHONY: equivalence-release-1.5
+equivalence-release-1.5:
+	test -f "$(RELEASE_1_5_BUILD)/emt_top_quad/6_final.v" || { echo "no build of release 1.5 in '$(RELEASE_1_5_BUILD)'"; exit 1; }
+	mkdir -p build/emt_top_quad/release_1_5
+	sed -E '1s/^module emt_top \(/module emt_top_quad (/' $(RELEASE_1_5_BUILD)/emt_top_quad/6_final.v \
+	  > build/emt_top_quad/release_1_5/6_final.v
+	grep -q '^module emt_top_quad (' build/emt_top_quad/release_1_5/6_final.v
+	FLOW_BLOCK_LEFS="$(RELEASE_1_5_BUILD)/emt_way/emt_way.lef $(RELEASE_1_5_BUILD)/emt_repair/emt_repair.lef" \
+	  $(call prove_built,emt_top_quad,build/emt_top_quad/release_1_5/6_final.v,$(RELEASE_1_5_BUILD)/emt_top_quad/stages)
+
 .PHONY: FORCE clean-flow
 clean-flow:
 	rm -rf $(addprefix build/,$(PARTITIONS))
@@ -320,30 +336,34 @@ $(addprefix early-,$(PARTITIONS)): early-%: build/%/3_3_place.def
 # views, because the top takes the partitions as hardened blocks.
 .PHONY: function
 function: partition-views
-	signoff run signoff/emt_top.toml --only lock,design,bench,mutants,coverage --out build/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/function$(SLOTS_SUFFIX)
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF
 # ---------------------------------------------------------------------------
-# Every level to GDS and its views, in the strip and the quad outline, the sign-off command
-# on each level in turn (the partitions first, since the tops take their runs), then the
-# project's own checks on the final databases of each outline: flat timing, insertion and
-# skew, the H-tree taps, the targets, the scan shift through the final netlists, the
-# four-state run and the power report with the workload power targets of release 1.3, and
-# last the hand-off set. All of them run, and any miss fails the target at the end. A run
+# Every level to GDS and its views, in the strip and the quad outline and in the three-slot
+# derivative, the sign-off command on each level in turn (the partitions first, since the
+# tops take their runs), then the project's own checks on the final databases of each build:
+# flat timing, insertion and skew, the H-tree taps, the targets, the scan shift through the
+# final netlists, the four-state run and the power report with the workload power targets,
+# and last the hand-off set. All of them run, and any miss fails the target at the end. A run
 # writes the sign-off figures to the record in runs/. RELEASE=1 runs the sign-off command's
 # release bars instead, which compare the figures with that record.
 
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
-SIGNOFF_OUTLINES := strip quad
-SIGNOFF_TOPS := emt_top emt_top_quad
-# The four-state run and the faulty cases of the power report and the stacked drop read no
-# layout of their own, so they run once.
+# Each build as outline and slots
+SIGNOFF_BUILDS := strip:4 quad:4 strip:3
+SIGNOFF_LEVELS := emt_way emt_way_s3 emt_repair emt_top emt_top_quad emt_top_s3
+# The faulty cases of the power report and the stacked drop read no layout of their own, so
+# they run once. The four-state run reads the RTL, so it runs once for each size.
 SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-floorplan-top check-targets check-targets-final check-spares scan-shift \
                   power-report ir-stacked
-SIGNOFF_CHECKS_ONCE := xprop power-report-selftest ir-stacked-selftest
-SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_STAGE=6_final \
-                  POWER_TARGETS="--way-target-mw 21.5 --block-target-mw 92.0"
+SIGNOFF_CHECKS_ONCE := power-report-selftest ir-stacked-selftest
+# Workload power targets: release 1.3's for four slots, and the plan's prediction plus 10%
+# for three
+POWER_TARGETS_4 := --way-target-mw 21.5 --block-target-mw 92.0
+POWER_TARGETS_3 := --way-target-mw 17.0 --block-target-mw 76.0
+SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_STAGE=6_final
 SIGNOFF_VIEWS := $(foreach folder,$(HANDOFF_LEVELS),build/$(folder)/6_final.gds build/$(folder)/$(folder).lef \
                    $(foreach corner,SS TT FF,build/$(folder)/$(folder)_$(corner).lib) build/$(folder)/6_final.v \
                    build/$(folder)/6_final.spef)
@@ -353,29 +373,41 @@ signoff-views: $(SIGNOFF_VIEWS)
 
 signoff: signoff-views
 	status=0; \
-	for outline in $(filter-out $(OUTLINE),$(SIGNOFF_OUTLINES)); do \
-	  $(MAKE) --no-print-directory signoff-views OUTLINE=$$outline || { echo "FAIL views of the $$outline outline"; status=1; }; \
+	for build in $(filter-out $(OUTLINE):$(SLOTS),$(SIGNOFF_BUILDS)); do \
+	  $(MAKE) --no-print-directory signoff-views OUTLINE=$${build%:*} SLOTS=$${build#*:} \
+	    || { echo "FAIL views of build $$build"; status=1; }; \
 	done; \
-	for level in $(PARTITIONS) $(SIGNOFF_TOPS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 || status=1; \
 	  tail -1 build/signoff_$$level.log; \
 	done; \
-	for outline in $(SIGNOFF_OUTLINES); do \
+	for build in $(SIGNOFF_BUILDS); do \
+	  slots=$${build#*:}; \
+	  targets="$(POWER_TARGETS_4)"; [ $$slots = 3 ] && targets="$(POWER_TARGETS_3)"; \
 	  for check in $(SIGNOFF_CHECKS) handoff; do \
-	    $(MAKE) --no-print-directory $$check OUTLINE=$$outline $(SIGNOFF_STAGES) || { echo "FAIL $$check $$outline"; status=1; }; \
+	    $(MAKE) --no-print-directory $$check OUTLINE=$${build%:*} SLOTS=$$slots $(SIGNOFF_STAGES) POWER_TARGETS="$$targets" \
+	      || { echo "FAIL $$check $$build"; status=1; }; \
 	  done; \
+	done; \
+	for slots in 4 3; do \
+	  $(MAKE) --no-print-directory xprop SLOTS=$$slots || { echo "FAIL xprop $$slots slots"; status=1; }; \
 	done; \
 	for check in $(SIGNOFF_CHECKS_ONCE); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_STAGES) || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# The quad's top is placed and checked as the strip's, in a make of its own outline.
-.PHONY: ci ci-top ci-outlines
+# The quad's top is placed and checked as the strip's, in a make of its own outline, and the
+# three-slot derivative's way and top in a make of its own size, with its bench, mutants and
+# coverage.
+.PHONY: ci ci-top ci-outlines ci-derivative
 ci-top: emt_top early-emt_top check-floorplan-top check-targets
 
 ci-outlines:
 	$(MAKE) --no-print-directory ci-top OUTLINE=quad
 
+ci-derivative:
+	$(MAKE) --no-print-directory ci-top early-emt_way_s3 check-floorplan-emt_way_s3 xprop function SLOTS=3
+
 ci: ci-flow groute-emt_way ci-top early xprop xprop-selftest scan-shift scan-shift-selftest check-targets-selftest \
-    check-floorplan-top-selftest check-spares-selftest function ci-outlines
+    check-floorplan-top-selftest check-spares-selftest function ci-outlines ci-derivative
