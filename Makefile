@@ -362,7 +362,7 @@ SIGNOFF_CHECKS_ONCE := power-report-selftest ir-stacked-selftest
 # Workload power targets: release 1.3's for four slots, and the plan's prediction plus 10%
 # for three
 POWER_TARGETS_4 := --way-target-mw 21.5 --block-target-mw 92.0
-POWER_TARGETS_3 := --way-target-mw 17.0 --block-target-mw 76.0
+POWER_TARGETS_3 := --way-target-mw 15.25 --block-target-mw 72.0
 SIGNOFF_STAGES := FLAT_STAGE=6_final SCAN_STAGE=6_final HTREE_STAGE=6_final
 SIGNOFF_VIEWS := $(foreach folder,$(HANDOFF_LEVELS),build/$(folder)/6_final.gds build/$(folder)/$(folder).lef \
                    $(foreach corner,SS TT FF,build/$(folder)/$(folder)_$(corner).lib) build/$(folder)/6_final.v \

@@ -1259,6 +1259,268 @@ every net with a straight run of 100 um or more on one layer with its late wire 
 times the flow's extraction, in the stages after detailed routing. The strip keeps release
 1.4's settings.
 
+The three-slot derivative
+-------------------------
+
+The specification accepts three or four slots per bucket. Tables that need no more than
+3,072 entries take a smaller block with three slots, so each way holds six SRAMs (primary and
+mirror of slots 0 to 2) and the block 24 SRAMs. Release 1.6 builds that derivative beside the
+four-slot block, from the same RTL, bench and constraints, under names of its own
+(``emt_way_s3``, ``emt_top_s3``). Ports, port widths, clocks, modes and every port budget are
+the four-slot block's, and the four-slot block stays as release 1.5 built it.
+
+Function and names
+~~~~~~~~~~~~~~~~~~
+
+- ``SLOTS`` stays a package constant. A build chooses it with the define ``EMT_THREE_SLOTS``,
+  which the design descriptions of the derivative carry (``designs/emt_way_s3.json``,
+  ``designs/emt_top_s3.json``), and ``make SLOTS=3`` passes it to synthesis, the equivalence
+  proof and the sign-off command. Without it the RTL elaborates as release 1.5's, and the
+  four-slot way and top synthesize byte for byte as before.
+- The same define names the modules: ``emt_way_s3`` and ``emt_top_s3``, whose top instantiates
+  ``emt_way_s3``. The netlists, databases, GDS cells, LEF macros and Liberty cells carry these
+  names, so that one chip library holds both blocks. The repair partition is shared, since
+  its RTL does not depend on ``SLOTS`` (its queues, hazard buffer and sequencer carry the slot
+  field as two bits and never count slots), and it keeps its cell name. The quad's top is
+  named ``emt_top_quad`` the same way, by the define ``EMT_QUAD_OUTLINE`` in its own design
+  description, so its hand-off set no longer shares the strip's cell name.
+- In the way, slot 3's SRAMs and slot logic drop out, and the slot decode, merge, sweep and
+  repair select run over three slots.
+- A learn command that names slot 3, as its slot or as a move's old slot, is turned into the
+  reserved opcode at the learn station, the top's second learn register, so the repair
+  partition rejects it with status 1 as it rejects a reserved opcode, and no write is issued.
+  No counter counts it. The top is a level of its own in the derivative anyway, and this keeps
+  the repair partition shared. The opcode is rewritten at the station and not at the first
+  learn register, whose input is the learn port's 515 ps budget across a way.
+- The bench and the reference model take ``SLOTS`` from the build and run the same twelve
+  runs at both sizes, and at three slots they send commands that name slot 3.
+
+Sizes
+~~~~~
+
+The first synthesis at three slots gives the way 7,431 cells and 2,319 registers, and
+1,049 um2 of cells before scan replacement (four slots: 9,243, 2,765 and 1,275 um2). Scaled
+from the four-slot way by slots, the estimate was 6,932 cells, since the request register,
+write data path, sweep and response register do not scale and the slot logic does. After
+scan replacement, at the four-slot way's ratio of 1.34, the cells take about 1,403 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells, first synthesis
+     - Four-slot block
+     - SRAMs
+   * - ``emt_way_s3``
+     - 4
+     - 7,431
+     - 9,243
+     - 6
+   * - ``emt_repair``
+     - 1
+     - reused, 8,560 placed (run r44)
+     - the same
+     - 0
+   * - ``emt_top_s3``
+     - 1
+     - as the four-slot top, 11,787 placed (run r44)
+     - the same
+     - 0
+
+The block as placed is then about 4 x 8,400 + 8,560 + 11,800 = 54,000 cells with 24 SRAMs,
+against about 62,000 and 32.
+
+The way's outline
+~~~~~~~~~~~~~~~~~
+
+At 52% the way needs (6 x 1,404.5 + 1,403) / 0.52 = 18,900 um2. Its height sets the strip's,
+so the outline follows from the 5:1 strip around four ways. With the four-slot strip's 12 um
+channels, 46 um column, 2 um ends and 3.07 um of north and south margins, the strip is
+4w + 98 um long and h + 3.07 um high, and 4w + 98 = 5 (h + 3.07) with w h = 18,900 um2 gives
+h = 131.5 um and w = 143.7 um. On the rows (0.27 um) and sites (0.054 um) with 0.54 um margins
+that is 143.694 x 131.49 um (18,894 um2, 52.0%), frozen with the three-slot RTL.
+
+- The six SRAMs stand in one row across the middle of the height, as in the four-slot way:
+  each slot's primary and mirror face each other across a pin channel, pairs stand back to
+  back, and the end SRAMs close the row at the west and east edges. The channels are
+  (142.614 - 6 x 16.72) / 3 = 14.1 um wide, against 7.95 um with four slots, so each holds its
+  slot's read registers and parity check with room, and each end passes 1.8 times the vertical
+  M3 and M5 tracks of a four-slot channel for about three quarters of its nets.
+- The SRAM row is 84 um of the 130.41 um core, which leaves a request band of 23.2 um to the
+  south and a response band of 23.2 um to the north (four slots: 32.9 um each). The bands
+  hold about 3,300 um2 of rows each for about 1,400 um2 of cells, much of which the channels
+  take.
+- Pins stay on the east edge, requests and controls south of the SRAM row and responses north
+  of it, on the same layers as the four-slot way. Each half of the 131.5 um edge takes its 150
+  (south) or 170 (north) pins.
+
+The top's strip
+~~~~~~~~~~~~~~~
+
+``W0 | ch | W1 | ch | centre column | ch | W2 | ch | W3``, 672.8 x 134.6 um (5.0:1), with the
+clock root at the centre of the north edge (x 336.4 um).
+
+- The ways stand at x 2.0, 157.7, 371.4 and 527.1 um, W0 and W1 placed R0 with their pins on
+  the east edge, W2 and W3 the same abstract placed MY, so every way faces the centre.
+- The centre column is 46 um wide (x 313.4 to 359.4 um), as in the four-slot strip, and the
+  repair partition (46.008 x 68.85 um) fills its width in the middle of its height (y 32.9 to
+  101.7 um). Every plain channel between partitions is then 12 um, as the specification allows
+  at most. The bands over and under the repair partition are 32.9 um high (42.6 um in the
+  four-slot strip) and hold the same logic: the lookup input, issue stage and hashes under the
+  ``lkp_`` pins in the north band, and the hit merge, result register, counters and APB slave
+  over the ``res_`` pins in the south band. The top's cells took 2,090 um2 of 10,100 um2 of
+  rows in the four-slot strip (run r40), and the derivative's strip has about 8,600 um2 of
+  rows, so the bands are denser but the top has room.
+- The channels hold each way's request and response stations on its outer side, and the two
+  western channels the learn port and learn station, as in the four-slot strip.
+
+Pins
+~~~~
+
+The pins keep the four-slot strip's edges, layers and order. ``lkp_*`` and ``res_*`` take
+0.468 to 0.532 of the north and south edges (x 314.9 to 357.9 um), the four-slot strip's 43 um,
+over the column. On the west edge the APB, scan and learn groups take the same fractions as in
+the four-slot strip (0.03 to 0.32, 0.35 to 0.64, 0.67 to 0.97), so the learn pins span 40.4 um
+(46.2 um in the four-slot strip).
+
+Data flow
+~~~~~~~~~
+
+The data flow is the four-slot strip's. A lookup enters in the north band, is hashed and
+issued there, and goes to each way's request station in the channel on the way's pin side.
+The far ways' stations are about 190 um from the middle of the column (four-slot strip: about
+215 um), and the near ways' 35 um. Responses return from the stations to the hit merge in the south band,
+over the same distances. Learn commands cross W0 from the west pins to the first learn
+register in the W0 to W1 channel (about 146 um against 169 um) and go on to the learn
+station in the W1 to column channel and the repair partition's west edge.
+
+H-tree
+~~~~~~
+
+The tree is the project's script with release 1.5's folding, fed with the derivative's taps.
+Measured in the floorplan, the root (the ``clk`` pin at x 336.4 um) is about 294 um of wire
+from the far ways' clock pins (98 um of spine and 197 um of branch), against 330 to 337 um
+along the four-slot strip's drawn tree (run r41). The near ways' branches need 41 um and the
+repair partition's and the top logic's about 34 and 66 um, so they fold by about 130 to 155 um
+to the far branch's delay. The four-slot strip folded W1's branch as a hairpin up its channel
+to 15 um under the north edge; the same hairpin in the derivative rises to about 9 um under it,
+which fits, with less room for the fold buffer under the ``lkp_`` pins.
+
+The strip's taps arrive at 178.9 to 184.1 ps at SS (run r41) and the quad's at 160.9 to 161.9
+ps (run r43). The four buffers of a branch take about 117 ps that no wire removes, and the rest
+is about 0.195 ps per um, so we expect the taps at about 175 ps at SS, with the same 20 ps
+spread limit. The four-slot way's flip-flops arrive 254 ps below their tap on average (run
+r41); with a way tree as deep, the insertion is about 411 to 450 ps and the skew under 40 ps,
+against limits of 595 and 100 ps. The repair partition's and the top's delay lines take their
+lengths from the final trees, as in the four-slot strip.
+
+Grid, bumps and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and the bump pitches are the four-slot strip's, symmetric about the middle of the
+strip, which gives 39 VDD and 42 VSS bumps (``signoff/emt_top_s3.bumps.toml``, against 45 and
+48). Scaled with the current per bump (the sign-off power of about 103 mW against 131 mW), the
+top's drop is about 1.27% on VDD and 1.35% on VSS. Scaled with the power density under the
+middle bump row instead, where the worst nodes lie, it is about 1.44% and 1.55%. The way's own
+drop follows its power density, 1.02 times the four-slot way's, so about 0.53% and 0.47%, and
+the repair partition's is unchanged (0.31% and 0.30%). Stacked through a way that is 1.80 to
+1.97% on VDD and 1.82 to 2.01% on VSS, within 2.0% at the top, 1.0% in a partition and 3%
+stacked. All of these are estimates.
+
+Power
+~~~~~
+
+We predict the workload power from release 1.4's report (run r41, TT, 833 ps): the SRAM groups
+scale by 6/8, the way's clock network and registers by its registers (2,319 / 2,765) and its
+combinational power by its other cells ((7,431 - 2,319) / (9,243 - 2,765)). The repair
+partition and the top's own logic stay as they were.
+
+.. list-table:: Workload power at TT without the IR floor (estimate)
+   :header-rows: 1
+
+   * - Group (mW)
+     - Way, four slots (r41)
+     - Way, three slots
+     - Block, four slots (r41)
+     - Block, three slots
+   * - primary SRAMs
+     - 10.75
+     - 8.06
+     - 43.00
+     - 32.25
+   * - mirror SRAMs
+     - 2.00
+     - 1.50
+     - 7.98
+     - 5.98
+   * - clock network
+     - 1.37
+     - 1.15
+     - 8.04
+     - 7.16
+   * - registers
+     - 2.53
+     - 2.12
+     - 14.27
+     - 12.64
+   * - combinational
+     - 1.32
+     - 1.04
+     - 8.52
+     - 7.41
+   * - total
+     - 17.96
+     - 13.86
+     - 81.81
+     - 65.44
+
+The block's figure is four ways, the repair partition (1.65 mW) and the top's own logic
+(8.34 mW). The goals are the prediction plus 10%: 15.25 mW for the way and 72.0 mW for the
+block at the workload. With ``macro_mw`` of 1.55 mW on every SRAM for the IR floor, as in the
+four-slot block, the sign-off figures' goals are 24.55 mW for the way and 109.19 mW for the
+block. The least-accessed SRAM is a mirror that sees only the clear sweep and the scrubs, 0.107
+of the cycles at either size, which draws 0.48 mW, so with 1.55 mW it is taken at 2.03 mW, at
+the floor of 2 mW.
+
+Flat paths at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The paths that limit the grade stand in the centre column, whose width the derivative keeps:
+the lookup input's gate enable (+26.9 ps in release 1.4's flat timing, run r41), the counters
+(+34.8 ps), the seeds into the repair partition (+44.9 ps) and the ``res_ctx`` hold (+5.8 ps at
+FF). The learn input across W0 (+24.1 ps flat) is limited by its window and its three hold
+buffers, not by its wire, which is 25 um shorter. The paths that cross the strip get shorter
+by about 22 um of M6 or M7 and gain about 7 ps each (the key to the far request stations at
++349 ps, the far responses to the hit merge at +234 ps, the far way's chain end to
+``scan_out`` at +61 ps). We therefore expect the derivative's flat worst setup near +24 ps,
+estimated at about 0.3 ps per um of buffered wire.
+
+Partition ports against their budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stations, reset registers and learn registers stand beside the partitions' pins as in the
+four-slot strip, so every budget holds as there. The exception to check is the way's
+``scan_in`` minimum of 20 ps, which rests on the top's wire across the nearest way (at least
+50 ps at FF) less 30 ps of branch skew. In release 1.5's strip that share is 57.6 ps on
+``scan_in[1]`` into W0 (172.5 um across W0 on M6, a buffer in the channel and 54 um to the
+pin), and the flat hold into W0 is met by 33.3 ps at FF (run r41). Across the narrower W0 the
+share is about 50 to 52 ps, so we expect the flat hold at about +25 to +28 ps, with the
+budget's reasoning 0 to 2 ps above its 50 ps. The first top layout checks it in flat timing at
+FF. If the share falls under 50 ps, W0's ``scan_in`` pins move up the west edge's scan span,
+which adds wire in the channel, rather than the way's budget changing.
+
+Extraction
+~~~~~~~~~~
+
+The four-slot strip takes no long-run correction of its extracted wire delays and the quad
+does (see "The quad outline"). The derivative's top takes it only if ``make
+parasitics-compare`` on its first routed top shows the sign-off's long straight runs later
+than the flow's by about release 1.4's factor (1.39 +- 0.26). Note that the flow's timer reads
+output ports against the early clock of the reference register and the sign-off's against its
+late one, so the flow's figures at ``scan_out`` and ``res_*`` are pessimistic by 27 to 58 ps
+on the four-slot strip and are judged at sign-off (run record r45).
+
 Partition budgets
 -----------------
 

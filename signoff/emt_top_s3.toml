@@ -83,6 +83,13 @@ figure = "die_area_um2"
 min = 90480
 max = 90559
 
+# POWER
+# Workload power of at most 72.0 mW for the block (the plan's prediction plus 10%), with the
+# 24 x 1.55 mW of the ways' IR floor added
+[[goal]]
+figure = "power_mw"
+max = 109.2
+
 # SPEED GRADE
 # The 1.20 GHz grade, within the specification's 943 ps
 [[goal]]

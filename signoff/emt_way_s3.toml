@@ -73,6 +73,17 @@ figure = "die_area_um2"
 min = 18850
 max = 18895
 
+# POWER
+# The IR analysis takes every SRAM at no less than 2 mW, as in the four-slot way.
+[power]
+macro_mw.fakeram_256x128 = 1.55
+
+# Workload power of at most 15.25 mW (the plan's prediction plus 10%), with the 6 x 1.55 mW
+# of the IR floor added
+[[goal]]
+figure = "power_mw"
+max = 24.55
+
 # SPEED GRADE
 # The 1.20 GHz grade, within the specification's 943 ps
 [[goal]]
