@@ -59,6 +59,18 @@ partition's budgets and the way's ``scan_in`` minimum, the north band's load and
 with the quad's bumps. Q1 to Q6 are its findings, all fixed in the plan or the settings
 before the first placement.
 
+Release 1.6's three-slot derivative got the same review before its first layout, by a reader
+with no part in the plan, on the plan's section "The three-slot derivative", the interface
+specification's three-slot rules, the RTL at three slots, the derivative's settings,
+configurations and bump file, and release 1.5's figures. It worked through an insert, a delete,
+a move with slot 3 and a move with old slot 3 at three slots (and an insert or delete with old
+slot 3), a parity retry and a repair in each of slots 0 to 2 and the clear sweep over six SRAMs,
+the bench's runs at both sizes, the way's outline, pin channels, bands and pins, the strip's
+arithmetic and the channel rule, each port class and hold at FF with the new wires (the way's
+``scan_in`` minimum among them), the tap arrivals, insertion and skew, and IR, power and the
+2 mW floor with the derivative's bumps. D1 and D2 are its findings, fixed in the plan, the
+bench and the top's floorplan before the first layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 30 22
@@ -381,3 +393,22 @@ before the first placement.
        is a second layout of the same frozen design under the same limits, handed off as
        ``emt_top_quad``.
      - the plan's section "The quad outline"
+   * - D1
+     - The fill run requires 3,000 entries in the worst of its four fills. At three slots the
+       fills first fail after 2,427 to 2,556 of 3,072 entries, so the run fails at every seed,
+       and the one-polynomial case (at most 1,550) can no longer fail its check.
+     - medium
+     - The floor follows the table's size, 3,000 entries at four slots as before and 2,250 at
+       three, between the one-polynomial case and the worst fill at either size.
+     - the fill run of the three-slot bench
+   * - D2
+     - The top's floorplan rounds each way's origin to the 0.048 um pitch on its own. With the
+       way's 143.694 um, which is not a whole number of pitches, W0 to W1 and W2 to W3 came to
+       12.018 um, over the specification's 12 um; the four-slot strip already has 12.012 um
+       between W0 and W1 and between W1 and the repair partition.
+     - low
+     - The derivative places its ways from the repair partition outward, each at most one
+       channel from its neighbour on the pitch (11.970 to 11.976 um). The four-slot strip keeps
+       release 1.5's placement, so that its databases stay that release's, and its two
+       channels 12 nm over are listed open.
+     - the derivative's floorplan log (run r45)

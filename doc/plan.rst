@@ -1293,7 +1293,10 @@ Function and names
   the repair partition shared. The opcode is rewritten at the station and not at the first
   learn register, whose input is the learn port's 515 ps budget across a way.
 - The bench and the reference model take ``SLOTS`` from the build and run the same twelve
-  runs at both sizes, and at three slots they send commands that name slot 3.
+  runs at both sizes, and at three slots they send commands that name slot 3. The fill run's
+  floor follows the table's size: 3,000 entries at four slots as before, and 2,250 at three,
+  where fills first fail after 2,427 to 2,556 of 3,072 entries and one polynomial with four
+  seeds reaches at most 1,550.
 
 Sizes
 ~~~~~
@@ -1361,12 +1364,18 @@ The top's strip
 ``W0 | ch | W1 | ch | centre column | ch | W2 | ch | W3``, 672.8 x 134.6 um (5.0:1), with the
 clock root at the centre of the north edge (x 336.4 um).
 
-- The ways stand at x 2.0, 157.7, 371.4 and 527.1 um, W0 and W1 placed R0 with their pins on
-  the east edge, W2 and W3 the same abstract placed MY, so every way faces the centre.
+- The ways stand at x 2.064, 157.728, 371.376 and 527.040 um, W0 and W1 placed R0 with their
+  pins on the east edge, W2 and W3 the same abstract placed MY, so every way faces the centre.
+  They are placed from the repair partition outward, each at most one channel from its
+  neighbour on the 0.048 um pitch, so the plain channels are 11.970 to 11.976 um. Rounded each
+  on its own, as the four-slot strip's are, the way's width of 143.694 um (not a whole number
+  of pitches) left two channels of 12.018 um. The four-slot strip has two of 12.012 um (W0 to
+  W1 and W1 to the repair partition) and keeps them, so that its databases stay release
+  1.5's.
 - The centre column is 46 um wide (x 313.4 to 359.4 um), as in the four-slot strip, and the
   repair partition (46.008 x 68.85 um) fills its width in the middle of its height (y 32.9 to
-  101.7 um). Every plain channel between partitions is then 12 um, as the specification allows
-  at most. The bands over and under the repair partition are 32.9 um high (42.6 um in the
+  101.7 um), so every plain channel between partitions is a channel between ways or between a
+  way and the repair partition, within the specification's 12 um. The bands over and under the repair partition are 32.9 um high (42.6 um in the
   four-slot strip) and hold the same logic: the lookup input, issue stage and hashes under the
   ``lkp_`` pins in the north band, and the hit merge, result register, counters and APB slave
   over the ``res_`` pins in the south band. The top's cells took 2,090 um2 of 10,100 um2 of

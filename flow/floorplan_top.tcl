@@ -100,6 +100,19 @@ if {$top_outline eq "quad"} {
     [expr {$column_west - $channel_width - $way_width}] \
     [expr {$column_east + $channel_width}] \
     [expr {$column_east + 2 * $channel_width + $way_width}]]
+  # Where the settings ask for it, the ways stand from the repair partition outward, each at
+  # most one channel from its neighbour on the pitch. Rounded each on its own, an origin can
+  # leave a channel up to half a pitch wider than the channel width.
+  if {[info exists channels_from_repair] && $channels_from_repair} {
+    set repair_master [[lindex $repair 0] getMaster]
+    set repair_west [on_pitch [expr {$centre - [ord::dbu_to_microns [$repair_master getWidth]] / 2}]]
+    set repair_east [expr {$repair_west + [ord::dbu_to_microns [$repair_master getWidth]]}]
+    set w1 [expr {$pitch * ceil(($repair_west - $channel_width - $way_width) / $pitch - 1e-6)}]
+    set w0 [expr {$pitch * ceil(($w1 - $channel_width - $way_width) / $pitch - 1e-6)}]
+    set w2 [expr {$pitch * floor(($repair_east + $channel_width) / $pitch + 1e-6)}]
+    set w3 [expr {$pitch * floor(($w2 + $way_width + $channel_width) / $pitch + 1e-6)}]
+    set way_x [list $w0 $w1 $w2 $w3]
+  }
   set end_margin [lindex $way_x 0]
   if {$end_margin < 0 || $way_y < 0} {
     error [format "ways of %.3f x %.3f um do not fit the %.1f x %.1f um strip" \

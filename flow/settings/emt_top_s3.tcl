@@ -12,6 +12,7 @@ if {![info exists ::env(FLOW_BLOCK_LEFS)]} {
 set top_design emt_top_s3
 set die_width 672.8
 set die_height 134.6
+set channels_from_repair 1                   ;# no plain channel over 12 um on the pitch
 
 # PINS
 # The lookup pins keep the four-slot strip's 43 um of edge.
