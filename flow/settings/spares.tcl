@@ -35,8 +35,9 @@ set spare_extra_cells {
 set spare_groups {}
 
 # Way: both read registers of each slot and the parity checks and key compares behind them,
-# in and beside the slot's pin channel
-for {set slot 0} {$slot < 4} {incr slot} {
+# in and beside the slot's pin channel, for the slots of the build
+set spare_way_slots [expr {[info exists ::env(FLOW_SLOTS)] ? $::env(FLOW_SLOTS) : 4}]
+for {set slot 0} {$slot < $spare_way_slots} {incr slot} {
   foreach copy {primary mirror} {
     dict lappend spare_groups emt_way \
       slot${slot}_${copy}_read [list cells u_slot${slot}.u_${copy}_word.*] \
