@@ -16,7 +16,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_strap_offset
 
 # M8 pairs every 10.8 um, twice the partitions' strap pitch and centred on the strip's
 # height, cross every partition strap. Their stacks take about 30% of the M6 tracks over a

@@ -46,6 +46,9 @@ set pin_rules {
 }
 set clock_pin_layer M7
 
+# POWER GRID
+set m5_strap_offset 0.3                     ;# um, M5 pairs at the partitions' 5.4 um pitch
+
 # Orientation of each partition, which faces every way's pins to the centre
 set partition_orientations {u_way0 R0 u_way1 R0 u_way2 MY u_way3 MY u_repair R0}
 

@@ -14,6 +14,12 @@ set die_width 672.8
 set die_height 134.6
 set channels_from_repair 1                   ;# no plain channel over 12 um on the pitch
 
+# POWER GRID
+# The channels' M5 pairs keep 0.36 um or more from the partitions' edges. At the four-slot
+# offset one pair stood 0.34 um outside W0's pin edge, where the tree's wire to the way's
+# clock pin rises to M6, and the tree could not reach the pin.
+set m5_strap_offset 1.44
+
 # PINS
 # The lookup pins keep the four-slot strip's 43 um of edge.
 set pin_rules {
