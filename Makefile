@@ -265,17 +265,21 @@ OPENROAD ?= openroad
 PICTURES := $(addprefix runs/images/,emt_way_placed.png emt_repair_placed.png emt_top_placed.png \
               emt_way_congestion.png emt_way_routed.png emt_repair_routed.png emt_top_routed.png emt_top_gds.png \
               emt_top_quad_placed.png emt_top_quad_routed.png emt_top_quad_gds.png)
+# The three-slot derivative's, made in a make of its size
+PICTURES_S3 := $(addprefix runs/images/,emt_way_s3_placed.png emt_way_s3_congestion.png emt_way_s3_routed.png \
+                 emt_top_s3_placed.png emt_top_s3_routed.png emt_top_s3_gds.png)
 PICTURE_WIDTH_emt_way := 600
+PICTURE_WIDTH_emt_way_s3 := 520
 PICTURE_WIDTH_emt_repair := 260
 PICTURE_WIDTH_emt_top := 1200
 
 .PHONY: pictures
-pictures: $(PICTURES)
+pictures: $(if $(filter 3,$(SLOTS)),$(PICTURES_S3),$(PICTURES))
 
 # $(call picture,FOLDER,DEF,WIDTH,ENVIRONMENT)
 define picture
 mkdir -p $(@D)
-env $(4) FLOW_OUTLINE=$(or $(patsubst emt_top_%,%,$(filter emt_top_%,$(1))),strip) \
+env $(4) FLOW_OUTLINE=$(if $(filter emt_top_quad,$(1)),quad,strip) FLOW_SLOTS=$(if $(filter %_s3,$(1)),3,4) \
   PICTURE_LEVEL=$(call folder_level,$(1)) PICTURE_DEF=$(2) PICTURE_WIDTH=$(3) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
   timeout 300 $(OPENROAD) -gui -exit -no_init scripts/picture.tcl > build/$(1)/$(basename $(@F)).log 2>&1 \
   || { tail -20 build/$(1)/$(basename $(@F)).log; exit 1; }
@@ -303,7 +307,7 @@ runs/images/$(1)_gds.png: build/images/$(1)_gds.png.sum
 build/images/$(1)_gds.png.sum: build/$(1)/6_final.gds scripts/picture_gds.py FORCE
 	$$(stamp)
 endef
-$(foreach folder,emt_top emt_top_quad,$(eval $(call top_pictures,$(folder))))
+$(foreach folder,emt_top emt_top_quad emt_top_s3,$(eval $(call top_pictures,$(folder))))
 
 runs/images/%_routed.png: build/images/%_routed.png.sum
 	$(call picture,$*,build/$*/6_final.def,$(PICTURE_WIDTH_$*),PICTURE_ROUTED=1)
@@ -317,10 +321,10 @@ runs/images/%_placed.png: build/images/%_placed.png.sum
 build/images/%_placed.png.sum: build/%/3_3_place.def scripts/picture.tcl FORCE
 	$(stamp)
 
-runs/images/emt_way_congestion.png: build/images/emt_way_congestion.png.sum
-	$(call picture,emt_way,build/emt_way/4_1_global_route.def,$(PICTURE_WIDTH_emt_way),PICTURE_CONGESTION=build/emt_way/4_1_congestion_map.txt)
+runs/images/%_congestion.png: build/images/%_congestion.png.sum
+	$(call picture,$*,build/$*/4_1_global_route.def,$(PICTURE_WIDTH_$*),PICTURE_CONGESTION=build/$*/4_1_congestion_map.txt)
 
-build/images/emt_way_congestion.png.sum: build/emt_way/4_1_global_route.def build/emt_way/4_1_congestion_map.txt scripts/picture.tcl FORCE
+build/images/%_congestion.png.sum: build/%/4_1_global_route.def build/%/4_1_congestion_map.txt scripts/picture.tcl FORCE
 	$(stamp)
 
 # ---------------------------------------------------------------------------
