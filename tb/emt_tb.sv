@@ -43,7 +43,15 @@ module emt_tb;
     drive_apb_pwdata = bus.apb_pwdata;
   end
 
+  // DESIGN
+  // The build's defines choose the top: the three-slot derivative, the quad outline or the strip.
+`ifdef EMT_THREE_SLOTS
+  emt_top_s3 dut (
+`elsif EMT_QUAD_OUTLINE
+  emt_top_quad dut (
+`else
   emt_top dut (
+`endif
     .clk               (bus.clk),
     .rst_n             (drive_rst_n),
     .apb_pclk          (bus.apb_pclk),
