@@ -4,7 +4,7 @@ package emt_ref_pkg;
   // GEOMETRY
   localparam int WAYS = 4;
   localparam int BUCKETS = 256;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = emt_pkg::SLOTS;        // 4, or 3 in the three-slot derivative
   localparam int ENTRIES = WAYS * BUCKETS * SLOTS;
   localparam logic [15:0] POLYNOMIAL [WAYS] = '{16'h1021, 16'h8005, 16'h8BB7, 16'h3D65};
   localparam logic [15:0] SEED_RESET = 16'hFFFF;
@@ -416,7 +416,14 @@ package emt_ref_pkg;
   // the other copy. Both copies of a way must take the same writes in the same order. After a
   // core reset every address of every SRAM must take an empty word (valid low, parity right)
   // before lkp_ready rises, in any order.
+  // The SRAM models number their SRAMs way * 8 + SRAM of the way, so a way of the three-slot
+  // derivative leaves numbers 6 and 7 unused.
   localparam int SRAMS = WAYS * 2 * SLOTS;
+  localparam int SRAM_NUMBERS = WAYS * 8;
+
+  function automatic bit sram_present(int number);
+    return number % 8 < 2 * SLOTS;
+  endfunction
 
   typedef struct {
     bit learn;
@@ -430,8 +437,8 @@ package emt_ref_pkg;
   localparam logic [127:0] INJECTED_BIT = {4'b0001, 124'h0};
 
   class emt_memory;
-    logic [127:0] contents [SRAMS][BUCKETS];
-    bit cleared [SRAMS][BUCKETS];                  // an empty word since the core reset fell
+    logic [127:0] contents [SRAM_NUMBERS][BUCKETS];
+    bit cleared [SRAM_NUMBERS][BUCKETS];                  // an empty word since the core reset fell
     bit clearing;                                  // from the fall of rst_n until lkp_ready rises
     bit enrolled;
     bit inject_free;                               // INJECT written while learn writes may issue
@@ -523,7 +530,7 @@ package emt_ref_pkg;
       missing = 0;
       first = -1;
       foreach (cleared[n, a]) begin
-        if (!cleared[n][a]) begin
+        if (sram_present(n) && !cleared[n][a]) begin
           if (missing == 0) begin
             first = n * BUCKETS + a;
           end
@@ -542,9 +549,11 @@ package emt_ref_pkg;
       end
     endfunction
 
-    // Every SRAM of the design must have one model instance that knows its way and number.
+    // Every SRAM of the design must have one model instance that knows its way and number, and
+    // no model may stand for an SRAM that the table size leaves out.
     function void check_enrolment();
-      int count [SRAMS];
+      int count [SRAM_NUMBERS];
+      int total;
       enrolled = 1'b1;
       foreach (count[n]) begin
         count[n] = 0;
@@ -557,10 +566,19 @@ package emt_ref_pkg;
           count[emt_sram_record::numbers[i]]++;
         end
       end
+      total = 0;
       foreach (count[n]) begin
-        if (count[n] != 1) begin
+        total += count[n];
+        if (sram_present(n) && count[n] != 1) begin
           problems.push_back($sformatf("%0d SRAM models enrolled as way %0d SRAM %0d, not one", count[n], n / 8, n % 8));
         end
+        if (!sram_present(n) && count[n] != 0) begin
+          problems.push_back($sformatf("%0d SRAM models enrolled as way %0d SRAM %0d, which a table of %0d slots lacks",
+                                       count[n], n / 8, n % 8, SLOTS));
+        end
+      end
+      if (total != SRAMS) begin
+        problems.push_back($sformatf("%0d SRAM models in the design, not %0d", total, SRAMS));
       end
     endfunction
 
