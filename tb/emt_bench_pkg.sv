@@ -1568,8 +1568,8 @@ package emt_bench_pkg;
       wait_learn_idle();
 
       // COLLISIONS IN WAY 0
-      // Eight keys share a way-0 bucket. Two of them go to slot 0 of way 1, which only works
-      // when way 1 hashes them apart.
+      // Eight keys share a way-0 bucket, which takes one in each of its slots. Two of them go to
+      // slot 0 of way 1, which only works when way 1 hashes them apart.
       target = 8'($urandom());
       while (colliding.size() < 8) begin
         key = random_key();
@@ -1585,7 +1585,11 @@ package emt_bench_pkg;
         pool.push_back(colliding[i]);
       end
       for (int i = 0; i < 4; i++) begin
-        void'(plan_insert(colliding[i], random_index(), 0, i));
+        if (i < SLOTS) begin
+          void'(plan_insert(colliding[i], random_index(), 0, i));
+        end else begin
+          void'(plan_insert(colliding[i], random_index()));
+        end
       end
       void'(plan_insert(colliding[4], random_index(), 1, 0));
       void'(plan_insert(colliding[5], random_index(), 1, 0));
@@ -1611,7 +1615,7 @@ package emt_bench_pkg;
       for (int i = 0; i < 30; i++) begin
         int choice;
         choice = $urandom_range(3);
-        slot = $urandom_range(3);
+        slot = $urandom_range(SLOTS - 1);
         key = storm[$urandom_range(5)];
         if (choice == 0 || !model.plan.slots[2][target][slot].valid) begin
           void'(plan_insert(key, random_index(), 2, slot));
@@ -1620,7 +1624,7 @@ package emt_bench_pkg;
         end else begin
           int new_way;
           new_way = (choice == 2) ? 2 : $urandom_range(3);
-          plan_move(2, target, slot, new_way, $urandom_range(3));
+          plan_move(2, target, slot, new_way, $urandom_range(SLOTS - 1));
         end
         if ($urandom_range(3) == 0) begin
           wait_cycles($urandom_range(30));
@@ -1641,7 +1645,7 @@ package emt_bench_pkg;
         int new_slot;
         void'(locate(key, way, bucket, slot));
         new_way = (i % 4 == 2) ? way : $urandom_range(3);
-        new_slot = (new_way == way) ? (slot + 1) % 4 : $urandom_range(3);
+        new_slot = (new_way == way) ? (slot + 1) % SLOTS : $urandom_range(SLOTS - 1);
         plan_move(way, bucket, slot, new_way, new_slot);
         for (int j = 0; j < 30; j++) begin
           push_lookup(key);
@@ -1657,15 +1661,15 @@ package emt_bench_pkg;
       pool.push_back(key);
       background = 1;
       void'(plan_insert(key, random_index(), 2, 1));
-      void'(plan_insert(key, random_index(), 1, 3));
-      void'(plan_insert(key, random_index(), 1, 2));
+      void'(plan_insert(key, random_index(), 1, SLOTS - 1));
+      void'(plan_insert(key, random_index(), 1, SLOTS - 2));
       void'(plan_insert(key, random_index(), 3, 0));
       wait_learn_idle();
       wait_cycles(30);
-      plan_delete(1, model.bucket(1, key), 2);
+      plan_delete(1, model.bucket(1, key), SLOTS - 2);
       wait_learn_idle();
       wait_cycles(30);
-      plan_delete(1, model.bucket(1, key), 3);
+      plan_delete(1, model.bucket(1, key), SLOTS - 1);
       plan_reserved();
       plan_delete(2, model.bucket(2, key), 1);
       wait_learn_idle();
@@ -1802,7 +1806,7 @@ package emt_bench_pkg;
       other = key_for(3, bucket);
       set_inject(3'b101);
       void'(plan_insert(key, random_index(), 3, 1));
-      void'(plan_insert(other, random_index(), 3, 3));
+      void'(plan_insert(other, random_index(), 3, SLOTS - 1));
       wait_learn_idle();
       set_inject(3'b000);
       quiet();
@@ -1814,7 +1818,7 @@ package emt_bench_pkg;
       push_positioned(other, 1'b0);
       quiet();
       expect_counters("two bad slots, second lookup", 1, 0, 0, 1, 0, 0, delta);
-      model.set_clean(3, bucket, 3);
+      model.set_clean(3, bucket, SLOTS - 1);
 
       clear_reservations();
       key = fresh_key();
@@ -2005,9 +2009,9 @@ package emt_bench_pkg;
     endtask
 
     // EVERY WAY AND SLOT
-    // One bucket of each way holds four distinct keys. For each slot in turn, a key with a bad
-    // primary is written there and then another slot of the bucket is written, which must leave
-    // the first slot's mirror alone; the lookup hits from the mirror and its write-back must
+    // One bucket of each way holds a distinct key in every slot. For each slot in turn, a key with
+    // a bad primary is written there and then another slot of the bucket is written, which must
+    // leave the first slot's mirror alone; the lookup hits from the mirror and its write-back must
     // land in that slot. Then a key with a bad mirror is written there, which only a scrub finds
     // and repairs, and then one bad in both copies, which misses and is uncorrectable until a
     // clean rewrite. Every key of the bucket is looked up after each repair.
@@ -3349,11 +3353,14 @@ package emt_bench_pkg;
 
     // RUN: FILL
     // Checks the model's hash against published CRC-16 check values and the package's functions,
-    // then fills a table with random keys, least-loaded way first.
+    // then fills a table with random keys, least-loaded way first. The bar is 3,000 of 4,096
+    // entries, and the same share (2,250 of 3,072) in the three-slot derivative.
     task automatic run_fill();
       logic [71:0] digits;
       int per_way;
       int single;
+      int least;
+      least = ENTRIES * 3000 / 4096;
       digits = "123456789";
       if (crc_bits(104'(digits), 72, 16'hFFFF, 16'h1021) != 16'h29B1 ||
           crc_bits(104'(digits), 72, 16'hFFFF, 16'h8005) != 16'hAEE7 ||
@@ -3391,10 +3398,10 @@ package emt_bench_pkg;
       $display("fill: first failed insert after %0d entries at worst with a polynomial per way, %0d at best with one polynomial",
                per_way, single);
       $display("FIGURE fill_entries %0d", per_way);
-      if (per_way < 3000) begin
-        fail($sformatf("fill stopped at %0d entries, below 3000", per_way));
+      if (per_way < least) begin
+        fail($sformatf("fill stopped at %0d entries of %0d, below %0d", per_way, ENTRIES, least));
       end
-      if (single >= 3000) begin
+      if (single >= least) begin
         fail("the fill check passes one polynomial with four seeds, which it must reject");
       end
     endtask
