@@ -744,6 +744,39 @@ package emt_bench_pkg;
       commands.push_back(command);
     endfunction
 
+    // A command that names slot 3 in the three-slot derivative: an insert or delete with slot 3, or
+    // a move with slot 3 or old slot 3. It writes nothing and completes with status 1.
+    function automatic void plan_rejected(logic [1:0] opcode, key_t key, int way, int slot, int old_way, int old_slot);
+      command_t command;
+      command.tag = next_tag;
+      next_tag++;
+      command.status = 4'd1;
+      command.writes = 0;
+      command.bits = encode(opcode, key, random_index(), 3'($urandom()), way, slot, 3'($urandom()), old_way, old_slot,
+                            command.tag);
+      commands.push_back(command);
+    endfunction
+
+    // One of the four kinds of slot 3 command, naming a valid entry where one is found.
+    function automatic void plan_random_rejected();
+      int kind;
+      int way;
+      int slot;
+      logic [7:0] bucket;
+      key_t key;
+      kind = $urandom_range(3);
+      if (kind != 0 && random_entry(way, bucket, slot)) begin
+        key = model.plan.slots[way][bucket][slot].key;
+        case (kind)
+          1: plan_rejected(OP_DELETE, key, way, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+          2: plan_rejected(OP_MOVE, key, $urandom_range(WAYS - 1), 3, way, slot);
+          default: plan_rejected(OP_MOVE, key, way, slot, $urandom_range(WAYS - 1), 3);
+        endcase
+      end else begin
+        plan_rejected(OP_INSERT, random_key(), $urandom_range(WAYS - 1), 3, $urandom_range(WAYS - 1), $urandom_range(3));
+      end
+    endfunction
+
     // Rebuilds the plan from the queued commands after the seeds changed on an empty table.
     function automatic void rebuild_plan();
       model.plan.clear();
@@ -799,6 +832,12 @@ package emt_bench_pkg;
           plan_move(way, bucket, slot, new_way, new_slot);
         end else begin
           plan_delete(way, bucket, slot);
+        end
+      end else if (SLOTS < 4) begin
+        if ($urandom_range(1) == 0) begin
+          plan_random_rejected();
+        end else begin
+          plan_reserved();
         end
       end else begin
         plan_reserved();
@@ -1952,6 +1991,11 @@ package emt_bench_pkg;
       stage = "every way and slot";
       slot_matrix();
 
+      if (SLOTS < 4) begin
+        stage = "slot 3 commands";
+        slot_three_copies();
+      end
+
       // COUNTER CLEAR
       // Writing any value clears a counter.
       stage = "counter clear";
@@ -2087,6 +2131,85 @@ package emt_bench_pkg;
           quiet(40);
           expect_counters({place, ", bucket after the mirror repair and the rewrite"}, 0, 0, 0, 0, 0, 0, delta);
         end
+      end
+    endtask
+
+    // SLOT 3 COMMANDS AND BOTH COPIES
+    // Three-slot derivative only. In one bucket of each way, slot 0 holds a key with a bad
+    // primary, slot 1 one with a bad mirror and slot 2 one with a bad primary. Between accepted
+    // inserts and a delete that carry an old slot of 3, an insert of a new key K and a delete of
+    // the third key naming slot 3, a move of the first key to slot 3 and a move of K from slot 3
+    // onto the third key's place follow back to back. Each completes with status 1 in order,
+    // changes no counter and writes neither copy of any slot. The first and third keys must still
+    // hit from their mirrors with their primaries failing, the second must still hit with a scrub
+    // finding its mirror bad, and K must miss.
+    task automatic slot_three_copies();
+      longint delta [COUNTERS];
+      for (int w = 0; w < WAYS; w++) begin
+        key_t keys [SLOTS];
+        key_t accepted [3];
+        key_t key;
+        logic [7:0] bucket;
+        int way;
+        int slot;
+        logic [7:0] place;
+        string name;
+        name = $sformatf("slot 3 commands in way %0d", w);
+        clear_reservations();
+        key = fresh_key();
+        bucket = model.bucket(w, key);
+        for (int s = 0; s < SLOTS; s++) begin
+          keys[s] = key_for(w, bucket);
+          set_inject((s == 1) ? INJECT_MIRROR : INJECT_PRIMARY);
+          void'(plan_insert(keys[s], random_index(), w, s));
+          wait_learn_idle();
+        end
+        foreach (accepted[i]) begin
+          accepted[i] = fresh_key();
+        end
+        quiet(40);
+        read_counters(delta);
+
+        // COMMANDS
+        void'(plan_insert(accepted[0], random_index()));
+        commands[$].bits[133:132] = 2'd3;
+        plan_rejected(OP_INSERT, key, w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+        plan_rejected(OP_DELETE, keys[2], w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+        void'(plan_insert(accepted[1], random_index()));
+        commands[$].bits[133:132] = 2'd3;
+        void'(locate(accepted[0], way, place, slot));
+        plan_delete(way, place, slot);
+        commands[$].bits[133:132] = 2'd3;
+        plan_rejected(OP_MOVE, keys[0], $urandom_range(WAYS - 1), 3, w, 0);
+        plan_rejected(OP_MOVE, key, w, 2, $urandom_range(WAYS - 1), 3);
+        void'(plan_insert(accepted[2], random_index()));
+        commands[$].bits[133:132] = 2'd3;
+        quiet(40);
+        expect_counters({name, ", commands"}, 0, 0, 0, 0, 0, 0, delta);
+
+        // BOTH COPIES OF EVERY SLOT
+        push_positioned(keys[0], 1'b0);
+        quiet(40);
+        expect_counters({name, ", first key from its mirror"}, 1, 0, 0, 1, 0, 0, delta);
+        model.set_clean(w, bucket, 0);
+        push_positioned(keys[2], 1'b0);
+        quiet(40);
+        expect_counters({name, ", third key from its mirror"}, 1, 0, 0, 1, 0, 0, delta);
+        model.set_clean(w, bucket, 2);
+        push_positioned(keys[1], 1'b1);
+        quiet(40);
+        expect_counters({name, ", second key's bad mirror on a scrub"}, 0, 1, 0, 1, 0, 0, delta);
+        model.set_clean(w, bucket, 1);
+        for (int s = 0; s < SLOTS; s++) begin
+          push_positioned(keys[s], 1'(s % 2));
+        end
+        push_positioned(key, 1'b0);
+        push_positioned(key, 1'b1);
+        foreach (accepted[i]) begin
+          push_lookup(accepted[i]);
+        end
+        quiet(40);
+        expect_counters({name, ", every key again"}, 0, 0, 0, 0, 0, 0, delta);
       end
     endtask
 
@@ -2452,7 +2575,9 @@ package emt_bench_pkg;
     // RESERVED COMMANDS
     // In each way, a reserved command carries a new key K and the place of a valid entry E in
     // K's bucket, and arrives with the write slot free. It writes nothing: K must miss and E
-    // must still hit, from the cycle of the rejected completion on.
+    // must still hit, from the cycle of the rejected completion on. In the three-slot derivative
+    // four commands that name slot 3 follow back to back (insert of K, delete of E, move of E to
+    // slot 3 and move of K from slot 3 onto E's place), with K and E looked up in turn every cycle.
     task automatic reserved_writes_nothing();
       for (int w = 0; w < WAYS; w++) begin
         key_t key;
@@ -2472,6 +2597,16 @@ package emt_bench_pkg;
           push_lookup((i % 2 == 0) ? key : entry);
         end
         quiet(20);
+        if (SLOTS < 4) begin
+          plan_rejected(OP_INSERT, key, w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+          plan_rejected(OP_DELETE, entry, w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+          plan_rejected(OP_MOVE, entry, $urandom_range(WAYS - 1), 3, w, slot);
+          plan_rejected(OP_MOVE, key, w, slot, $urandom_range(WAYS - 1), 3);
+          for (int i = 0; i < 48; i++) begin
+            push_lookup((i % 2 == 0) ? key : entry);
+          end
+          quiet(20);
+        end
       end
     endtask
 
