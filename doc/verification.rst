@@ -4,7 +4,8 @@ Verification
 The top-level testbench ``emt_tb`` drives ``emt_top`` at its ports and checks every output against
 the interface specification. It was written from the specification alone, without the RTL. A
 reference model of the table decides every result, and the bench also checks the timing rules that
-the specification states at the ports.
+the specification states at the ports. The same bench runs the quad outline's top and the
+three-slot derivative (see "Three-slot derivative").
 
 Files
 -----
@@ -16,15 +17,16 @@ Files
    * - File
      - Contents
    * - ``tb/emt_ref_pkg.sv``
-     - Reference model: hash, parity, the table of 4 ways by 256 buckets by 4 slots with the state of
-       both copies of every slot, learn writes in command order, the check of the SRAM contents, and
+     - Reference model: hash, parity, the table of 4 ways by 256 buckets by 4 slots (3 in the
+       three-slot derivative) with the state of both copies of every slot, learn writes in command order, the check of the SRAM contents, and
        the fill test.
    * - ``tb/emt_bench_pkg.sv``
      - The bench object: drivers, monitors, the learn engine, the APB master and the runs.
    * - ``tb/emt_bench_if.sv``
      - The port signals shared by the module and the bench object.
    * - ``tb/emt_tb.sv``
-     - Clocks, the design instance and the start of the selected run.
+     - Clocks, the design instance (the top that the build's defines name) and the start of the
+       selected run.
    * - ``tb/fakeram_256x128.sv``
      - SRAM model with the kit's ports: registered read of the old word, and a write that replaces
        the word. The read data goes unknown when ``ce_in`` is low, as in the kit's model. The
@@ -71,14 +73,16 @@ bench takes the records in every cycle.
   failing parity, in both copies, with the word of the copy that passes.
 - Both copies of a way must take the same writes in the same order.
 - From the fall of ``rst_n`` until ``lkp_ready`` rises any word may be written. When
-  ``lkp_ready`` rises, every address of all 32 SRAMs must hold an empty word (valid low, correct
+  ``lkp_ready`` rises, every address of all 32 SRAMs (24 at three slots) must hold an empty word (valid low, correct
   parity) written since ``rst_n`` fell.
 - At every quiet point each accepted learn write must have reached both copies, and the contents of
   all 32 SRAMs must equal the model's table. A slot written since the core reset holds its word in
   both copies, with bit 124 flipped in a copy that the model has as bad (either word where a lookup
   may have asked for its repair). Any other slot holds an empty word. At the end of a run every
   write-back must also have reached both copies.
-- Every SRAM must have exactly one model instance whose name gives its way and number.
+- Every SRAM must have exactly one model instance whose name gives its way and number, and no
+  model may stand for an SRAM that the table's size leaves out (SRAMs 6 and 7 of a way at three
+  slots).
 
 A write that fits none of these rules fails the run with its place, the word written and the word
 expected. The order of the sweep, which copy is written first, and the key, index and version of an
@@ -172,13 +176,13 @@ Runs
    * - ``+test=fill``
      - Checks the model's CRC-16 against published check values and the package's functions, then
        fills a table with random keys, least-loaded way first, until the first failed insert. It
-       prints ``FIGURE fill_entries`` (the worst of four fills) and requires 3,000 or more. The same
-       check on one polynomial with four seeds must fail.
+       prints ``FIGURE fill_entries`` (the worst of four fills) and requires 3,000 or more, or 2,250
+       at three slots. The same check on one polynomial with four seeds must fail.
 
 Every way and slot
 ------------------
 
-The parity run takes one bucket of each way, fills its four slots with distinct keys and then
+The parity run takes one bucket of each way, fills every slot with a distinct key and then
 works through the slots one at a time. For each slot it checks, with exact counter changes:
 
 - a key with a bad primary, followed by a write to the next slot of the bucket, still hits from
@@ -489,6 +493,104 @@ Where the specification left a choice, the bench takes the following readings.
   model's bound on waiting.
 - A write-back with no other request or learn write waiting lands within 40 cycles of its lookup's
   result. The bench lets 40 cycles pass before it checks that a repaired slot raises no error.
+
+Three-slot derivative
+---------------------
+
+One set of bench files runs every design description. The testbench module instantiates the top
+that the build's defines name (``emt_top_s3`` with ``EMT_THREE_SLOTS``, ``emt_top_quad`` with
+``EMT_QUAD_OUTLINE``, else ``emt_top``), and the model and the sequences take the number of slots
+from the design's package. At three slots the model holds 3,072 entries, the SRAM check expects 24
+SRAM models (SRAMs 0 to 5 of each way), random slots are drawn from 0 to 2, and the fill must reach
+2,250 entries, the same share of the table as 3,000 of 4,096. Both sizes run the same twelve
+plusargs. The four-slot runs print exactly what they printed before, line for line apart from the
+simulator's times.
+
+At three slots the bench also sends commands that name slot 3, which the interface specification
+handles as a reserved opcode:
+
+- In the parity run, one bucket of each way holds a key with a bad primary in slot 0, a bad mirror
+  in slot 1 and a bad primary in slot 2. An insert of a new key K and a delete of the slot 2 key,
+  both with slot 3, a move of the slot 0 key to slot 3 and a move of K from old slot 3 onto slot 2
+  are sent back to back, between two inserts and a delete that carry an old slot of 3 and must be
+  carried out. Every completion must carry its tag in order, with status 1 for the four commands
+  and 0 for the others, and no counter may move. Afterwards the slot 0 and slot 2 keys must still
+  hit from their mirrors with one primary error and one write-back each, the slot 1 key must still
+  hit with one mirror error on a scrub, and K must miss. So both copies of every slot are seen
+  unchanged at the ports, and the SRAM check sees no write from the four commands.
+- In the repair run, after the reserved command of each way, the four kinds of command name the
+  reserved command's key K and the valid entry E of K's bucket, and K and E are looked up in turn
+  in every cycle. K must miss and E must hit in every result.
+- In the random learn traffic of the order, reset, burst and workload runs, half of the commands
+  that were reserved opcodes become one of the four kinds, and a quarter of the inserts and
+  deletes carry an old slot of 3.
+
+These checks were seen to fail on copies of the testbench module that hand the design slot 2 for
+an insert or delete with slot 3, slot 0 for a move with slot 3, old slot 0 for a move with old
+slot 3, or a reserved opcode for an insert or delete with old slot 3. Each copy fails the parity,
+repair and order runs on a completion's status and on an SRAM write, and its parity run also on a
+lookup's result. The new SRAM model count fails a four-slot design built with a three-slot
+model, with the eight models that stand for SRAMs 6 and 7.
+
+We ran the bench check of every design description, and the mutant and coverage checks of the
+three-slot levels and of ``emt_top``, on 2026-12-26, each with ``--only`` and its own output folder (for example
+``signoff run signoff/emt_top_s3.toml --only design,bench --out build/hb_top3`` and ``signoff run
+signoff/emt_way_s3.toml --only mutants,coverage --out build/hb_way3_mut``). Every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 22 22
+
+   * - Level
+     - Bench (output folder)
+     - Figures
+     - Mutants (output folder)
+     - Coverage, lines and branches
+   * - ``emt_top``
+     - 12 of 12 (``hb_top4``)
+     - 7, 13, 3,461
+     - 30 of 30, 20 of 20 (``hb_top4_mut``)
+     - 784 of 784, 250 of 251
+   * - ``emt_top_quad``
+     - 12 of 12 (``hb_quad4``)
+     - 7, 13, 3,461
+     - not run
+     - not run
+   * - ``emt_way``
+     - 12 of 12 (``hb_way4``)
+     - 7, 13, 3,461
+     - not run
+     - not run
+   * - ``emt_repair``
+     - 12 of 12 (``hb_repair4``)
+     - 7, 13, 3,461
+     - not run
+     - not run
+   * - ``emt_top_s3``
+     - 12 of 12 (``hb_top3``)
+     - 7, 13, 2,322
+     - 30 of 30, 20 of 20 (``hb_top3_mut``)
+     - 786 of 786, 251 of 252
+   * - ``emt_way_s3``
+     - 12 of 12 (``hb_way3``)
+     - 7, 13, 2,322
+     - 29 of 30, 17 of 20 (``hb_way3_mut``)
+     - 175 of 175, 30 of 30
+
+The figures are the fewest lookups in 8 cycles, the longest latency in cycles and the fill. The
+branch that no run reaches at the top is ``emt_apb_slave.sv`` line 142 (``else``), as before. The
+twelve runs took 9.0 s of simulation together at three slots and 12.1 s at four, and the bench
+check 22 s and 26 s with the build.
+
+The way's draw at three slots keeps four survivors. Three of them are the four-slot way's
+survivors under other numbers (8 is bit 7 of the sweep address inverted, 95 the reset of
+``lookup_c8``, 100 ``rsp_valid`` stuck at 1), explained under "Not covered". The fourth, 110, sets
+the value that the way's scrub flag of cycle 5 (``scrub_c5``) takes in reset to 1. A copy of the
+testbench module that folds every output port into a checksum at each edge gave the same sums with
+and without each of the four in all twelve runs, apart from survivor 100 at the fourth edge after
+power-up, before the first reset has acted, and the SRAM check passed with each. No port and no
+SRAM word therefore shows them in these runs. The top's draw at three slots took no mutant in the
+learn station's check of slot 3, so the copies of the testbench module above stand in for one.
 
 Status
 ------
