@@ -438,7 +438,7 @@ package emt_ref_pkg;
 
   class emt_memory;
     logic [127:0] contents [SRAM_NUMBERS][BUCKETS];
-    bit cleared [SRAM_NUMBERS][BUCKETS];                  // an empty word since the core reset fell
+    bit cleared [SRAM_NUMBERS][BUCKETS];           // an empty word since the core reset fell
     bit clearing;                                  // from the fall of rst_n until lkp_ready rises
     bit enrolled;
     bit inject_free;                               // INJECT written while learn writes may issue
