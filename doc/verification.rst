@@ -579,8 +579,8 @@ signoff/emt_way_s3.toml --only mutants,coverage --out build/hb_way3_mut``). Ever
 
 The figures are the fewest lookups in 8 cycles, the longest latency in cycles and the fill. The
 branch that no run reaches at the top is ``emt_apb_slave.sv`` line 142 (``else``), as before. The
-twelve runs took 9.0 s of simulation together at three slots and 12.1 s at four, and the bench
-check 22 s and 26 s with the build.
+twelve runs took 9.0 s of simulation together at three slots and 10.1 s at four, and the bench
+check 24 s and 22 s with the build.
 
 The way's draw at three slots keeps four survivors. Three of them are the four-slot way's
 survivors under other numbers (8 is bit 7 of the sweep address inverted, 95 the reset of
