@@ -744,6 +744,39 @@ package emt_bench_pkg;
       commands.push_back(command);
     endfunction
 
+    // A command that names slot 3 in the three-slot derivative: an insert or delete with slot 3, or
+    // a move with slot 3 or old slot 3. It writes nothing and completes with status 1.
+    function automatic void plan_rejected(logic [1:0] opcode, key_t key, int way, int slot, int old_way, int old_slot);
+      command_t command;
+      command.tag = next_tag;
+      next_tag++;
+      command.status = 4'd1;
+      command.writes = 0;
+      command.bits = encode(opcode, key, random_index(), 3'($urandom()), way, slot, 3'($urandom()), old_way, old_slot,
+                            command.tag);
+      commands.push_back(command);
+    endfunction
+
+    // One of the four kinds of slot 3 command, naming a valid entry where one is found.
+    function automatic void plan_random_rejected();
+      int kind;
+      int way;
+      int slot;
+      logic [7:0] bucket;
+      key_t key;
+      kind = $urandom_range(3);
+      if (kind != 0 && random_entry(way, bucket, slot)) begin
+        key = model.plan.slots[way][bucket][slot].key;
+        case (kind)
+          1: plan_rejected(OP_DELETE, key, way, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+          2: plan_rejected(OP_MOVE, key, $urandom_range(WAYS - 1), 3, way, slot);
+          default: plan_rejected(OP_MOVE, key, way, slot, $urandom_range(WAYS - 1), 3);
+        endcase
+      end else begin
+        plan_rejected(OP_INSERT, random_key(), $urandom_range(WAYS - 1), 3, $urandom_range(WAYS - 1), $urandom_range(3));
+      end
+    endfunction
+
     // Rebuilds the plan from the queued commands after the seeds changed on an empty table.
     function automatic void rebuild_plan();
       model.plan.clear();
@@ -799,6 +832,12 @@ package emt_bench_pkg;
           plan_move(way, bucket, slot, new_way, new_slot);
         end else begin
           plan_delete(way, bucket, slot);
+        end
+      end else if (SLOTS < 4) begin
+        if ($urandom_range(1) == 0) begin
+          plan_random_rejected();
+        end else begin
+          plan_reserved();
         end
       end else begin
         plan_reserved();
@@ -1568,8 +1607,8 @@ package emt_bench_pkg;
       wait_learn_idle();
 
       // COLLISIONS IN WAY 0
-      // Eight keys share a way-0 bucket. Two of them go to slot 0 of way 1, which only works
-      // when way 1 hashes them apart.
+      // Eight keys share a way-0 bucket, which takes one in each of its slots. Two of them go to
+      // slot 0 of way 1, which only works when way 1 hashes them apart.
       target = 8'($urandom());
       while (colliding.size() < 8) begin
         key = random_key();
@@ -1585,7 +1624,11 @@ package emt_bench_pkg;
         pool.push_back(colliding[i]);
       end
       for (int i = 0; i < 4; i++) begin
-        void'(plan_insert(colliding[i], random_index(), 0, i));
+        if (i < SLOTS) begin
+          void'(plan_insert(colliding[i], random_index(), 0, i));
+        end else begin
+          void'(plan_insert(colliding[i], random_index()));
+        end
       end
       void'(plan_insert(colliding[4], random_index(), 1, 0));
       void'(plan_insert(colliding[5], random_index(), 1, 0));
@@ -1611,7 +1654,7 @@ package emt_bench_pkg;
       for (int i = 0; i < 30; i++) begin
         int choice;
         choice = $urandom_range(3);
-        slot = $urandom_range(3);
+        slot = $urandom_range(SLOTS - 1);
         key = storm[$urandom_range(5)];
         if (choice == 0 || !model.plan.slots[2][target][slot].valid) begin
           void'(plan_insert(key, random_index(), 2, slot));
@@ -1620,7 +1663,7 @@ package emt_bench_pkg;
         end else begin
           int new_way;
           new_way = (choice == 2) ? 2 : $urandom_range(3);
-          plan_move(2, target, slot, new_way, $urandom_range(3));
+          plan_move(2, target, slot, new_way, $urandom_range(SLOTS - 1));
         end
         if ($urandom_range(3) == 0) begin
           wait_cycles($urandom_range(30));
@@ -1641,7 +1684,7 @@ package emt_bench_pkg;
         int new_slot;
         void'(locate(key, way, bucket, slot));
         new_way = (i % 4 == 2) ? way : $urandom_range(3);
-        new_slot = (new_way == way) ? (slot + 1) % 4 : $urandom_range(3);
+        new_slot = (new_way == way) ? (slot + 1) % SLOTS : $urandom_range(SLOTS - 1);
         plan_move(way, bucket, slot, new_way, new_slot);
         for (int j = 0; j < 30; j++) begin
           push_lookup(key);
@@ -1657,15 +1700,15 @@ package emt_bench_pkg;
       pool.push_back(key);
       background = 1;
       void'(plan_insert(key, random_index(), 2, 1));
-      void'(plan_insert(key, random_index(), 1, 3));
-      void'(plan_insert(key, random_index(), 1, 2));
+      void'(plan_insert(key, random_index(), 1, SLOTS - 1));
+      void'(plan_insert(key, random_index(), 1, SLOTS - 2));
       void'(plan_insert(key, random_index(), 3, 0));
       wait_learn_idle();
       wait_cycles(30);
-      plan_delete(1, model.bucket(1, key), 2);
+      plan_delete(1, model.bucket(1, key), SLOTS - 2);
       wait_learn_idle();
       wait_cycles(30);
-      plan_delete(1, model.bucket(1, key), 3);
+      plan_delete(1, model.bucket(1, key), SLOTS - 1);
       plan_reserved();
       plan_delete(2, model.bucket(2, key), 1);
       wait_learn_idle();
@@ -1802,7 +1845,7 @@ package emt_bench_pkg;
       other = key_for(3, bucket);
       set_inject(3'b101);
       void'(plan_insert(key, random_index(), 3, 1));
-      void'(plan_insert(other, random_index(), 3, 3));
+      void'(plan_insert(other, random_index(), 3, SLOTS - 1));
       wait_learn_idle();
       set_inject(3'b000);
       quiet();
@@ -1814,7 +1857,7 @@ package emt_bench_pkg;
       push_positioned(other, 1'b0);
       quiet();
       expect_counters("two bad slots, second lookup", 1, 0, 0, 1, 0, 0, delta);
-      model.set_clean(3, bucket, 3);
+      model.set_clean(3, bucket, SLOTS - 1);
 
       clear_reservations();
       key = fresh_key();
@@ -1948,6 +1991,11 @@ package emt_bench_pkg;
       stage = "every way and slot";
       slot_matrix();
 
+      if (SLOTS < 4) begin
+        stage = "slot 3 commands";
+        slot_three_copies();
+      end
+
       // COUNTER CLEAR
       // Writing any value clears a counter.
       stage = "counter clear";
@@ -2005,9 +2053,9 @@ package emt_bench_pkg;
     endtask
 
     // EVERY WAY AND SLOT
-    // One bucket of each way holds four distinct keys. For each slot in turn, a key with a bad
-    // primary is written there and then another slot of the bucket is written, which must leave
-    // the first slot's mirror alone; the lookup hits from the mirror and its write-back must
+    // One bucket of each way holds a distinct key in every slot. For each slot in turn, a key with
+    // a bad primary is written there and then another slot of the bucket is written, which must
+    // leave the first slot's mirror alone; the lookup hits from the mirror and its write-back must
     // land in that slot. Then a key with a bad mirror is written there, which only a scrub finds
     // and repairs, and then one bad in both copies, which misses and is uncorrectable until a
     // clean rewrite. Every key of the bucket is looked up after each repair.
@@ -2083,6 +2131,85 @@ package emt_bench_pkg;
           quiet(40);
           expect_counters({place, ", bucket after the mirror repair and the rewrite"}, 0, 0, 0, 0, 0, 0, delta);
         end
+      end
+    endtask
+
+    // SLOT 3 COMMANDS AND BOTH COPIES
+    // Three-slot derivative only. In one bucket of each way, slot 0 holds a key with a bad
+    // primary, slot 1 one with a bad mirror and slot 2 one with a bad primary. Between accepted
+    // inserts and a delete that carry an old slot of 3, an insert of a new key K and a delete of
+    // the third key naming slot 3, a move of the first key to slot 3 and a move of K from slot 3
+    // onto the third key's place follow back to back. Each completes with status 1 in order,
+    // changes no counter and writes neither copy of any slot. The first and third keys must still
+    // hit from their mirrors with their primaries failing, the second must still hit with a scrub
+    // finding its mirror bad, and K must miss.
+    task automatic slot_three_copies();
+      longint delta [COUNTERS];
+      for (int w = 0; w < WAYS; w++) begin
+        key_t keys [SLOTS];
+        key_t accepted [3];
+        key_t key;
+        logic [7:0] bucket;
+        int way;
+        int slot;
+        logic [7:0] place;
+        string name;
+        name = $sformatf("slot 3 commands in way %0d", w);
+        clear_reservations();
+        key = fresh_key();
+        bucket = model.bucket(w, key);
+        for (int s = 0; s < SLOTS; s++) begin
+          keys[s] = key_for(w, bucket);
+          set_inject((s == 1) ? INJECT_MIRROR : INJECT_PRIMARY);
+          void'(plan_insert(keys[s], random_index(), w, s));
+          wait_learn_idle();
+        end
+        foreach (accepted[i]) begin
+          accepted[i] = fresh_key();
+        end
+        quiet(40);
+        read_counters(delta);
+
+        // COMMANDS
+        void'(plan_insert(accepted[0], random_index()));
+        commands[$].bits[133:132] = 2'd3;
+        plan_rejected(OP_INSERT, key, w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+        plan_rejected(OP_DELETE, keys[2], w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+        void'(plan_insert(accepted[1], random_index()));
+        commands[$].bits[133:132] = 2'd3;
+        void'(locate(accepted[0], way, place, slot));
+        plan_delete(way, place, slot);
+        commands[$].bits[133:132] = 2'd3;
+        plan_rejected(OP_MOVE, keys[0], $urandom_range(WAYS - 1), 3, w, 0);
+        plan_rejected(OP_MOVE, key, w, 2, $urandom_range(WAYS - 1), 3);
+        void'(plan_insert(accepted[2], random_index()));
+        commands[$].bits[133:132] = 2'd3;
+        quiet(40);
+        expect_counters({name, ", commands"}, 0, 0, 0, 0, 0, 0, delta);
+
+        // BOTH COPIES OF EVERY SLOT
+        push_positioned(keys[0], 1'b0);
+        quiet(40);
+        expect_counters({name, ", first key from its mirror"}, 1, 0, 0, 1, 0, 0, delta);
+        model.set_clean(w, bucket, 0);
+        push_positioned(keys[2], 1'b0);
+        quiet(40);
+        expect_counters({name, ", third key from its mirror"}, 1, 0, 0, 1, 0, 0, delta);
+        model.set_clean(w, bucket, 2);
+        push_positioned(keys[1], 1'b1);
+        quiet(40);
+        expect_counters({name, ", second key's bad mirror on a scrub"}, 0, 1, 0, 1, 0, 0, delta);
+        model.set_clean(w, bucket, 1);
+        for (int s = 0; s < SLOTS; s++) begin
+          push_positioned(keys[s], 1'(s % 2));
+        end
+        push_positioned(key, 1'b0);
+        push_positioned(key, 1'b1);
+        foreach (accepted[i]) begin
+          push_lookup(accepted[i]);
+        end
+        quiet(40);
+        expect_counters({name, ", every key again"}, 0, 0, 0, 0, 0, 0, delta);
       end
     endtask
 
@@ -2448,7 +2575,9 @@ package emt_bench_pkg;
     // RESERVED COMMANDS
     // In each way, a reserved command carries a new key K and the place of a valid entry E in
     // K's bucket, and arrives with the write slot free. It writes nothing: K must miss and E
-    // must still hit, from the cycle of the rejected completion on.
+    // must still hit, from the cycle of the rejected completion on. In the three-slot derivative
+    // four commands that name slot 3 follow back to back (insert of K, delete of E, move of E to
+    // slot 3 and move of K from slot 3 onto E's place), with K and E looked up in turn every cycle.
     task automatic reserved_writes_nothing();
       for (int w = 0; w < WAYS; w++) begin
         key_t key;
@@ -2468,6 +2597,16 @@ package emt_bench_pkg;
           push_lookup((i % 2 == 0) ? key : entry);
         end
         quiet(20);
+        if (SLOTS < 4) begin
+          plan_rejected(OP_INSERT, key, w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+          plan_rejected(OP_DELETE, entry, w, 3, $urandom_range(WAYS - 1), $urandom_range(3));
+          plan_rejected(OP_MOVE, entry, $urandom_range(WAYS - 1), 3, w, slot);
+          plan_rejected(OP_MOVE, key, w, slot, $urandom_range(WAYS - 1), 3);
+          for (int i = 0; i < 48; i++) begin
+            push_lookup((i % 2 == 0) ? key : entry);
+          end
+          quiet(20);
+        end
       end
     endtask
 
@@ -3349,11 +3488,14 @@ package emt_bench_pkg;
 
     // RUN: FILL
     // Checks the model's hash against published CRC-16 check values and the package's functions,
-    // then fills a table with random keys, least-loaded way first.
+    // then fills a table with random keys, least-loaded way first. The bar is 3,000 of 4,096
+    // entries, and the same share (2,250 of 3,072) in the three-slot derivative.
     task automatic run_fill();
       logic [71:0] digits;
       int per_way;
       int single;
+      int least;
+      least = ENTRIES * 3000 / 4096;
       digits = "123456789";
       if (crc_bits(104'(digits), 72, 16'hFFFF, 16'h1021) != 16'h29B1 ||
           crc_bits(104'(digits), 72, 16'hFFFF, 16'h8005) != 16'hAEE7 ||
@@ -3391,10 +3533,10 @@ package emt_bench_pkg;
       $display("fill: first failed insert after %0d entries at worst with a polynomial per way, %0d at best with one polynomial",
                per_way, single);
       $display("FIGURE fill_entries %0d", per_way);
-      if (per_way < 3000) begin
-        fail($sformatf("fill stopped at %0d entries, below 3000", per_way));
+      if (per_way < least) begin
+        fail($sformatf("fill stopped at %0d entries of %0d, below %0d", per_way, ENTRIES, least));
       end
-      if (single >= 3000) begin
+      if (single >= least) begin
         fail("the fill check passes one polynomial with four seeds, which it must reject");
       end
     endtask
