@@ -30,6 +30,21 @@ set pin_rules {
   {lrn_*} left 0.67 0.97
 }
 
+# LEARN PORT WIRES
+# On the first layout the learn inputs crossed W0 as single 148 um M6 runs, which the
+# sign-off's extraction took at 62 ps where the flow's gave 31 ps, and the worst setup at
+# sign-off was lrn_cmd[74] at +5.2 ps. As in the quad, twice the width and spacing on the
+# layers that cross the way halve the wire's resistance and keep its neighbours a track away.
+set learn_port_rule {-width {M4:M7 *2} -spacing {M4:M7 *2}}
+
+# EXTRACTION
+# The sign-off's extraction against the flow's on the first layout's 200 longest nets gave
+# 1.26 +- 0.25 times the wire delay, the same offset as release 1.4's strip (1.39 +- 0.26),
+# so the derivative's flow times nets with a long straight run later after detailed
+# routing, as the quad's does.
+set long_run_length 100.0                   ;# um in one straight piece on one layer
+set long_run_derate [expr {1.40 * 1.05}]
+
 # OUTLINE
 # No final layout of the derivative has been measured yet, so its taps are balanced on the
 # drawn wires alone.
