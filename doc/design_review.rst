@@ -69,7 +69,9 @@ the bench's runs at both sizes, the way's outline, pin channels, bands and pins,
 arithmetic and the channel rule, each port class and hold at FF with the new wires (the way's
 ``scan_in`` minimum among them), the tap arrivals, insertion and skew, and IR, power and the
 2 mW floor with the derivative's bumps. D1 and D2 are its findings, fixed in the plan, the
-bench and the top's floorplan before the first layout.
+bench and the top's floorplan before the first layout. D3 to D6 are what the bench gained for
+the derivative, written from the interface specification by an engineer who did not write
+the RTL. The four-slot runs keep every check and print what they printed before.
 
 .. list-table::
    :header-rows: 1
@@ -412,3 +414,33 @@ bench and the top's floorplan before the first layout.
        release 1.5's placement, so that its databases stay that release's, and its two
        channels 12 nm over are listed open.
      - the derivative's floorplan log (run r45)
+   * - D3
+     - The testbench instantiated only ``emt_top``, so the benches of ``emt_top_quad``,
+       ``emt_top_s3`` and ``emt_way_s3`` could not build.
+     - high
+     - The testbench module instantiates the top that the build's defines name.
+     - bench check of every design description (run r45)
+   * - D4
+     - The reference model, the SRAM check (32 SRAMs) and the slot choices were fixed at four
+       slots, so at three slots they would write and judge a slot 3 that the derivative lacks.
+     - high
+     - ``SLOTS`` comes from the design's package. The check expects 24 SRAM models at three
+       slots and fails on a model that stands for SRAM 6 or 7.
+     - bench runs of both three-slot designs; the count fails a four-slot design built with a
+       three-slot model
+   * - D5
+     - Nothing tested that commands naming slot 3 are rejected and write nothing, or that an
+       old slot of 3 is ignored on an insert or delete.
+     - high
+     - Slot 3 cases in the parity, repair and random runs at three slots: status 1 in order,
+       no counter change, both copies of every slot unchanged.
+     - parity, repair and order runs at three slots; seen to fail on four faulty copies of the
+       bench
+   * - D6
+     - The three-slot way's mutant 110 (the reset value of ``scrub_c5`` inverted) survives,
+       with the four-slot way's three known survivors under new numbers.
+     - low
+     - None in the design. A trial bench that checksums every output port in every cycle saw
+       no change from any of the four over the twelve runs, except mutant 100 before reset has
+       acted. It is a trial, not a proof, and the bars (29 of 30, 17 of 20) are met.
+     - mutants of ``emt_way_s3`` (run r45)
