@@ -385,6 +385,17 @@ derate, so they are estimates.
      - 0 (beyond stock markers), also in a second draw of the quad top's windows
      - SIGNOFF PASS at every level of both outlines under the release bars, 37 min 5 s,
        databases equal to r43
+   * - r45
+     - ``emt_way_s3``, ``emt_top_s3``
+     - release 1.6's three-slot derivative in a working folder, three layouts of its top; the
+       four-slot levels rebuilt equal to r44, the quad under its own name
+     - way +34.7, top +4.2 (sign-off); flat +5.4
+     - 0
+     - top +12.1 (FF), flat +9.3 (FF)
+     - 0
+     - 0 (beyond stock markers)
+     - way 8,360 cells placed at 53.7%, top 11,962 placed and 13,607 final; every own check
+       passing; block 67.0 mW
 
 Records
 -------
@@ -445,3 +456,6 @@ Records
   the record, and the quad against the strip.
 - ``r44_release_1_5.rst``: release 1.5 under the release bars, a second draw of the quad top's
   DRC windows, the quad's layout picture and its hand-off set's checksums.
+- ``r45_derivative_development.rst``: the three-slot derivative's way and top attempt by
+  attempt, the extraction comparison on its top, and why the flow's timer and the sign-off's
+  differ at the output ports.
