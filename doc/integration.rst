@@ -6,7 +6,9 @@ the packet parser (north) and the action stage (south). Since release 1.5 the sa
 comes in a near-square outline of 388.8 x 305 um, ``emt_top_quad`` (see the section on
 release 1.5), for chips that offer a square slot instead. It contains four copies of the way
 partition (``emt_way``, eight SRAMs each), one repair partition (``emt_repair``) and the top
-logic in the channels and the centre column. The block runs one core clock (``clk``,
+logic in the channels and the centre column. Since release 1.6 a three-slot derivative,
+``emt_top_s3`` of 672.8 x 134.6 um with 24 SRAMs and 3,072 entries, is built beside it (see
+the section on release 1.6). The block runs one core clock (``clk``,
 1.20 GHz, 833 ps, since release 1.4) and one APB clock (``apb_pclk``, 250 MHz, asynchronous to
 the core). Release 1.3 is the same block's 1.06 GHz (943 ps) grade. It
 routes and draws its power grid on every metal layer from M1 to M9, so the chip reaches it
@@ -28,8 +30,9 @@ Hand-off set
 ------------
 
 ``make handoff`` writes the set, one folder per level, to ``build/handoff/emt_top``,
-``build/handoff/emt_way`` and ``build/handoff/emt_repair``, and ``make signoff`` runs it
-too. Run r30's record lists release 1.3's set with its checksums. At release 1.2's commit,
+``build/handoff/emt_way`` and ``build/handoff/emt_repair``, with ``OUTLINE=quad`` to
+``build/handoff/emt_top_quad``, and with ``SLOTS=3`` to ``build/handoff/emt_top_s3`` and
+``build/handoff/emt_way_s3``. ``make signoff`` writes all of them. Run r30's record lists release 1.3's set with its checksums. At release 1.2's commit,
 ``make handoff-eco`` wrote that release's set to ``build/handoff_1.2`` in the same form.
 
 .. list-table::
@@ -51,8 +54,8 @@ too. Run r30's record lists release 1.3's set with its checksums. At release 1.2
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
      - abstract
    * - ``LEVEL.v``
-     - final netlist of the level, one module. The top instantiates ``emt_way`` and
-       ``emt_repair``, and the way instantiates ``fakeram_256x128``.
+     - final netlist of the level, one module. The top instantiates ``emt_way`` (``emt_way_s3``
+       in the derivative) and ``emt_repair``, and the way instantiates ``fakeram_256x128``.
      - full
    * - ``LEVEL.spef``
      - parasitics extracted from the level's final layout, the level alone
@@ -785,14 +788,134 @@ in functional operation, and the ``scan_out`` bits then toggle with the logic an
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
 
+Release 1.6: the three-slot derivative
+--------------------------------------
+
+Release 1.6 adds a smaller block for tables that need no more than 3,072 entries:
+``emt_top_s3``, with three slots per bucket, four ways of six SRAMs (``emt_way_s3``) and the
+same repair partition. Its ports, port widths, register map, clocks, modes, port budgets,
+latency and throughput are the four-slot block's, so it drops into the same slot of the
+chip's strip, 97 um shorter. The four-slot block is unchanged, and since every view of the
+derivative carries the names ``emt_top_s3`` and ``emt_way_s3``, one chip library can hold
+both. The quad's hand-off set is now named ``emt_top_quad`` too. The derivative's hand-off set
+is in ``build/handoff/emt_top_s3`` and ``build/handoff/emt_way_s3``, with the shared
+``build/handoff/emt_repair``. Its figures are those of run r46 (``make signoff`` from a clean
+checkout) and are estimates.
+
+Function. A command whose slot is 3, or a move whose old slot is 3, is rejected: it writes
+nothing, completes in order with status 1, and no counter counts it (the interface
+specification, section "Learn commands"). The learn engine must place entries in slots 0 to 2.
+The table holds 3,072 entries, and a random fill first fails at about 2,300 of them (the
+bench's fill run, 2,322 at worst).
+
+.. list-table:: Three-slot outline (r46)
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Lower-left corner in the top (um)
+     - Orientation
+   * - ``emt_top_s3``
+     - 672.8 x 134.6
+     -
+     -
+   * - ``emt_way_s3``
+     - 143.694 x 131.49
+     - ``u_way0`` (2.064, 1.536), ``u_way1`` (157.728, 1.536), ``u_way2`` (371.376, 1.536),
+       ``u_way3`` (527.040, 1.536)
+     - R0, R0, MY, MY
+   * - ``emt_repair``
+     - 46.008 x 68.85
+     - ``u_repair`` (313.392, 32.880)
+     - R0
+
+The plain channels between partitions are 11.970 to 11.976 um, and the centre column is
+x 313.4 to 359.4 um, as in the four-slot strip's arrangement.
+
+.. list-table:: Three-slot pins (r46)
+   :header-rows: 1
+   :widths: 44 10 8 38
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``clk``
+     - north
+     - M7
+     - x 336.4, the centre of the edge
+   * - ``lkp_*`` (118 pins)
+     - north
+     - M5
+     - x 321.6 to 347.1, within 314.9 to 357.9
+   * - ``res_*`` (31 pins)
+     - south
+     - M5
+     - x 315.0 to 320.1, within 314.9 to 357.9
+   * - ``apb_*`` with ``apb_pclk`` and ``apb_presetn``, ``scan_in[44]``, ``scan_out[44]``
+     - west
+     - M6
+     - y 4.2 to 43.0 (``apb_pclk`` at 40.8, ``apb_presetn`` at 37.0)
+   * - ``rst_n``, ``scan_en``, ``scan_in[43:0]``, ``scan_out[43:0]``
+     - west
+     - M6
+     - y 47.2 to 86.0 (``rst_n`` at 81.2, ``scan_en`` at 60.3)
+   * - ``lrn_*`` (179 pins)
+     - west
+     - M6
+     - y 90.3 to 130.4
+
+Inside the block the learn port's nets are twice the width and spacing on M4 to M7, as in the
+quad, which the chip does not see.
+
+Clock. The root is the ``clk`` pin at the centre of the north edge. The H-tree's taps arrive
+at 170.0 to 173.6 ps from the pin at SS, within 3.6 ps of each other. Insertion to the
+flip-flops is 397.7 to 440.6 ps at SS and 257.0 to 285.8 ps at FF, skew 42.9 and 28.7 ps (flat
+timing). The tap report is ``htree_taps.txt`` in the top's hand-off folder.
+
+Power and bumps. The grid is the four-slot strip's: 12 M8 pairs across the width (VDD from
+y = 4.4 um and every 10.8 um, VSS 5.4 um above each) and four M9 straps under each bump
+column. The channels' M5 pairs start at x = 1.44 um, not 0.3 um, so that none stands at a
+partition's pin edge. The IR runs take bumps at the strip's pitches, symmetric about the
+middle of the strip: VDD columns at x = 36.4, 86.4 and so on to 636.4 um (13 columns), VSS
+columns at x = 11.4, 61.4 and so on to 661.4 um (14 columns), both in rows at y = 17.3, 67.3
+and 117.3 um, 39 VDD and 42 VSS bumps, 624 and 672 feed points
+(``signoff/emt_top_s3.bumps.toml``).
+
+.. list-table:: Three-slot power and IR drop (r46, workload run at TT, 833 ps)
+   :header-rows: 1
+
+   * - Figure
+     - Three slots
+     - Four-slot strip (r40)
+   * - workload power of the block
+     - 67.0 mW (104.2 mW with the IR floor)
+     - 81.8 mW (131.4 mW)
+   * - workload power of a way
+     - 14.3 mW (23.6 mW with the IR floor)
+     - 18.0 mW
+   * - top's drop on VDD and VSS
+     - 1.25% and 1.36%
+     - 1.40% and 1.51%
+   * - through the top and a way
+     - 1.54% and 1.79%
+     - 1.93% and 1.97%
+
+Timing at sign-off (r46): the top's worst setup at SS is +4.2 ps, on the learn input
+``lrn_valid``, and its worst hold +12.1 ps at FF; the way's are +34.7 and +8.4 ps. Flat timing
+across the levels gives +5.4 ps of setup at SS and +9.3 ps of hold at FF. The learn inputs
+hold the least margin of any port, so the chip's learn engine should meet the 515 ps budget at
+``lrn_*`` without counting on slack inside the block.
+
 Release 1.5: the quad outline
 -----------------------------
 
 Release 1.5 adds a second layout of the same top, for a near-square slot of the strip's area.
 Its function, ports, register map, clocks, port budgets and partitions are release 1.4's, and
 the strip is unchanged, so a chip takes one block or the other. The quad's hand-off set is in
-``build/handoff/emt_top_quad`` and names its files ``emt_top`` like the strip's, since the
-module is the same. Release 1.5 is commit a42832b, signed off in runs r43 and r44, and the
+``build/handoff/emt_top_quad``. Release 1.5 named its files ``emt_top`` like the strip's, and
+since release 1.6 every view of it carries the cell name ``emt_top_quad``, with the same
+layout (run r46). Release 1.5 is commit a42832b, signed off in runs r43 and r44, and the
 quad's figures are those of run r43 (``make signoff`` from a clean checkout) and are
 estimates. The hand-off set's checksums are in run r44's record.
 

@@ -1530,6 +1530,24 @@ output ports against the early clock of the reference register and the sign-off'
 late one, so the flow's figures at ``scan_out`` and ``res_*`` are pessimistic by 27 to 58 ps
 on the four-slot strip and are judged at sign-off (run record r45).
 
+As built
+~~~~~~~~
+
+Run r46 built the derivative as planned, with two changes found at its first layouts (run
+r45): the channels' M5 pairs moved off the partitions' pin edges, where one had blocked the
+tree's wire to W0's clock pin, and the top took the quad's wide learn wires and long-run
+correction after the extraction comparison on its first layout gave the sign-off's wire
+delay 1.26 +- 0.25 times the flow's on the 200 longest nets. The taps arrive at 170.0 to
+173.6 ps at SS (planned about 175 ps), insertion is 397.7 to 440.6 ps and skew 42.9 ps. The
+top's drop is 1.25% and 1.36% (planned 1.27 to 1.44% and 1.35 to 1.55%), but the way's own is
+0.29% and 0.43%, below the planned 0.53% and 0.47%, so the stacked drop is 1.54% and 1.79%.
+The workload power is 14.3 mW a way and 67.0 mW for the block (planned 13.86 and 65.44 mW,
+goals 15.25 and 72.0 mW). The hold into W0's ``scan_in`` at FF is +23.9 ps (planned +25 to
++28 ps). The flat worst setup is +5.4 ps, on the learn input, and not near +24 ps as planned:
+the learn port's registers are clocked 63 ps before the reference register as in the
+four-slot strip, and their inputs pass two hold buffers where the strip's pass one, so the
+shorter wire did not give the learn input margin.
+
 Partition budgets
 -----------------
 

@@ -595,6 +595,18 @@ learn station's check of slot 3, so the copies of the testbench module above sta
 Status
 ------
 
+Release 1.6. The bench runs at both sizes from the same files (see "Three-slot derivative").
+In run r46 every run passes on the RTL and on the synthesized and final netlists of every
+level, at four slots as before and at three slots for ``emt_way_s3`` and ``emt_top_s3``: 7
+lookups in 8 cycles, a latency of at most 13 cycles and a fill of 3,461 entries at four slots
+and 2,322 at three. The three-slot draws catch 30 of 30 mutants and 20 of 20 in control logic
+at the top, and 29 of 30 and 17 of 20 in the way (survivors as listed in "Three-slot
+derivative"). Coverage at three slots is 100% of lines at both levels, 100% of the way's
+branches and 99.6% of the top's (``emt_apb_slave.sv`` line 142, ``else``). The quad's top,
+renamed ``emt_top_quad``, gives the strip's draws and coverage. The four-state run passes at
+both sizes, and the scan shift passes through the derivative's final netlists with every one
+of its 24 SRAMs clocked at each shift edge.
+
 Release 1.5. The RTL and the bench are release 1.4's, unchanged, so the bench's runs, its
 draws and its coverage are release 1.4's. The quad's sign-off configuration runs them again
 on the same RTL and on the quad's netlists (run r43): every run passes on the RTL and on the

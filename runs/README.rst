@@ -394,8 +394,18 @@ derate, so they are estimates.
      - top +12.1 (FF), flat +9.3 (FF)
      - 0
      - 0 (beyond stock markers)
-     - way 8,360 cells placed at 53.7%, top 11,962 placed and 13,607 final; every own check
+     - way 8,360 cells placed at 53.7%, top 11,702 placed and 13,607 final; every own check
        passing; block 67.0 mW
+   * - r46
+     - all, three builds
+     - ``make signoff`` from a clean checkout of c537c24 (release 1.6)
+     - strip and quad as r43; derivative way +34.7, top +4.2, flat +5.4
+     - 0
+     - derivative +9.3 (flat, FF)
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the strip, the quad and the derivative at 833 ps, 49 min
+       49 s; the four-slot databases equal to r44, the derivative's to r45; block 67.0 mW
 
 Records
 -------
@@ -459,3 +469,5 @@ Records
 - ``r45_derivative_development.rst``: the three-slot derivative's way and top attempt by
   attempt, the extraction comparison on its top, and why the flow's timer and the sign-off's
   differ at the output ports.
+- ``r46_signoff_1_6.rst``: the whole sign-off of release 1.6 with the strip, the quad and the
+  derivative, which wrote the record, and the derivative against the four-slot strip.
