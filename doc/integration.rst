@@ -799,8 +799,9 @@ chip's strip, 97 um shorter. The four-slot block is unchanged, and since every v
 derivative carries the names ``emt_top_s3`` and ``emt_way_s3``, one chip library can hold
 both. The quad's hand-off set is now named ``emt_top_quad`` too. The derivative's hand-off set
 is in ``build/handoff/emt_top_s3`` and ``build/handoff/emt_way_s3``, with the shared
-``build/handoff/emt_repair``. Its figures are those of run r46 (``make signoff`` from a clean
-checkout) and are estimates.
+``build/handoff/emt_repair``. Release 1.6 is commit 41b8cbb, signed off in runs r46 and r47.
+Its figures are those of run r46 (``make signoff`` from a clean checkout) and are estimates,
+and the hand-off sets' checksums are in run r47's record.
 
 Function. A command whose slot is 3, or a move whose old slot is 3, is rejected: it writes
 nothing, completes in order with status 1, and no counter counts it (the interface

@@ -406,6 +406,16 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the strip, the quad and the derivative at 833 ps, 49 min
        49 s; the four-slot databases equal to r44, the derivative's to r45; block 67.0 mW
+   * - r47
+     - all, three builds
+     - release 1.6: ``make signoff RELEASE=1`` from a clean checkout of 41b8cbb
+     - as r46
+     - 0
+     - as r46
+     - 0
+     - 0 (beyond stock markers), also in a second draw of the derivative top's windows
+     - SIGNOFF PASS at every level of the three builds under the release bars, 48 min 49 s,
+       databases equal to r46
 
 Records
 -------
@@ -471,3 +481,6 @@ Records
   differ at the output ports.
 - ``r46_signoff_1_6.rst``: the whole sign-off of release 1.6 with the strip, the quad and the
   derivative, which wrote the record, and the derivative against the four-slot strip.
+- ``r47_release_1_6.rst``: release 1.6 under the release bars, a second draw of the derivative
+  top's DRC windows, its routed picture and the hand-off sets' checksums of the derivative and
+  the renamed quad.
