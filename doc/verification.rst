@@ -532,10 +532,12 @@ repair and order runs on a completion's status and on an SRAM write, and its par
 lookup's result. The new SRAM model count fails a four-slot design built with a three-slot
 model, with the eight models that stand for SRAMs 6 and 7.
 
-We ran the bench check of every design description, and the mutant and coverage checks of the
-three-slot levels and of ``emt_top``, on 2026-12-26, each with ``--only`` and its own output folder (for example
-``signoff run signoff/emt_top_s3.toml --only design,bench --out build/hb_top3`` and ``signoff run
-signoff/emt_way_s3.toml --only mutants,coverage --out build/hb_way3_mut``). Every run passed.
+During development (run r45) we ran the bench check of every design description, and the
+mutant and coverage checks of the three-slot levels and of ``emt_top``, each with ``--only``
+and its own output folder (for example ``signoff run signoff/emt_top_s3.toml --only
+design,bench --out build/hb_top3`` and ``signoff run signoff/emt_way_s3.toml --only
+mutants,coverage --out build/hb_way3_mut``). Every run passed, and the sign-off runs of run r46
+gave the same figures at every level.
 
 .. list-table::
    :header-rows: 1
