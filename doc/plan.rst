@@ -1369,9 +1369,9 @@ clock root at the centre of the north edge (x 336.4 um).
   They are placed from the repair partition outward, each at most one channel from its
   neighbour on the 0.048 um pitch, so the plain channels are 11.970 to 11.976 um. Rounded each
   on its own, as the four-slot strip's are, the way's width of 143.694 um (not a whole number
-  of pitches) left two channels of 12.018 um. The four-slot strip has two of 12.012 um (W0 to
-  W1 and W1 to the repair partition) and keeps them, so that its databases stay release
-  1.5's.
+  of pitches) left two channels of 12.018 um. The four-slot strip has three of 12.012 um (W0
+  to W1, W1 to the repair partition and W2 to W3, as measured by release 1.7's channel check)
+  and keeps them, so that its databases stay release 1.5's.
 - The centre column is 46 um wide (x 313.4 to 359.4 um), as in the four-slot strip, and the
   repair partition (46.008 x 68.85 um) fills its width in the middle of its height (y 32.9 to
   101.7 um), so every plain channel between partitions is a channel between ways or between a
@@ -1547,6 +1547,119 @@ goals 15.25 and 72.0 mW). The hold into W0's ``scan_in`` at FF is +23.9 ps (plan
 the learn port's registers are clocked 63 ps before the reference register as in the
 four-slot strip, and their inputs pass two hold buffers where the strip's pass one, so the
 shorter wire did not give the learn input margin.
+
+Release 1.7: the strip within the channel rule
+----------------------------------------------
+
+The specification allows plain channels of 12 um at most between partitions. The four-slot
+strip of releases 1.0 to 1.6 rounded each way's origin to the 0.048 um pitch on its own, and
+three of its four plain channels came out at 12.012 um (W0 to W1, W1 to the repair
+partition, and W2 to W3). The derivative's section above named two; the channel check of
+the top's floorplan script, which release 1.6 did not have, measured three on release 1.6's
+database (run record r48). Release 1.7 lays out the strip's top again with the partitions
+and the RTL unchanged, and brings it to the learn wires and tree settings of the quad and the
+derivative.
+
+Channels
+~~~~~~~~
+
+The floorplan script places the ways from the repair partition outward, as in the
+derivative: W1 at the first pitch that leaves at most 12 um to the repair partition's west
+edge, W0 at the first one that leaves at most 12 um to W1, and W2 and W3 alike eastward. The
+repair partition, the die, the column and the clock root do not move.
+
+.. list-table:: Way origins and plain channels of the strip (um)
+   :header-rows: 1
+
+   * - Partition or channel
+     - Release 1.6
+     - Release 1.7
+   * - W0, W1, W2, W3 at x
+     - 4.704, 183.360, 420.000, 598.656
+     - 4.800, 183.408, 420.000, 598.608
+   * - W0 to W1
+     - 12.012
+     - 11.964
+   * - W1 to repair partition
+     - 12.012
+     - 11.964
+   * - repair partition to W2
+     - 11.976
+     - 11.976
+   * - W2 to W3
+     - 12.012
+     - 11.964
+   * - ends, west and east
+     - 4.704, 4.700
+     - 4.800, 4.748
+
+The gap from W1 to W2 across the centre column (70 um) is no plain channel: the bands over and
+under the repair partition hold the lookup input, issue stage, hit merge, result register,
+counters and APB slave in rows of their own. The channel check leaves out that gap by name,
+and in the quad the two gaps across its centre column. The M5 pairs keep release 1.6's offset,
+since the nearest pair still stands 1.24 um or more from every way's pin edge (the derivative
+needed 0.36 um).
+
+For the integrator only the partitions move, by at most 0.096 um inside the block. The die,
+the pins, the bumps, the grid and the clock pin at the centre of the north edge stay where
+release 1.6 had them, so the LEF's outline and pins and the bump file are unchanged.
+
+Learn port
+~~~~~~~~~~
+
+The learn nets take the quad's and the derivative's rule, twice the width and spacing on M4
+to M7, on the 170 um run across W0.
+
+At the sign-off of release 1.6's strip (run r47) the learn registers in the W0 to W1 channel
+are clocked 66 ps before the reference register that the port budgets count from (380.4 ps
+early against 446.4 ps late at SS). About 36 ps of it is OCV on the tree that they share,
+which the input budget does not credit back, and the rest is their place at the far end of
+the top's own tree. Read against both budgets:
+
+.. list-table:: Learn port at the sign-off of release 1.6's strip (ps)
+   :header-rows: 1
+
+   * - Class
+     - Setup at SS
+     - Hold at FF
+   * - ``lrn_cmd`` into the command registers
+     - +13.6
+     - +29.3
+   * - ``lrn_valid`` into the credit and valid registers
+     - +36.5
+     - +11.6
+   * - command registers to the learn station
+     - +412
+     -
+   * - ``lrn_cpl``, ``lrn_cpl_valid`` and ``lrn_ready`` outputs
+     - +75.0
+     - +78.2
+
+A later clock at a register moves its input window from hold to setup, about 0.65 ps at FF
+for each ps at SS, where the tree runs 0.65 times as long. The command registers' window is
+13.6 + 29.3 ps, and 12 ps later at SS gives about +25.6 ps of setup and +21.5 ps of hold at
+FF. The flow reads that hold 8 ps worse than the sign-off (+21.2 against +29.3 ps in run
+r47), so about +13 ps in the flow, above its 8 ps margin, and no hold buffer should be added
+for it. Their path to the learn station has 400 ps to spare. ``lrn_valid``'s registers keep
+their clock, since 12 ps would leave +3.8 ps of hold at FF, and so do the output registers,
+whose 75 ps would serve an earlier clock but which no class needs. The command registers are
+therefore clocked about 12 ps later at SS than the tree's leaves that feed them, by one
+buffer on each of those leaf nets, and we expect the learn input at about +25 ps at the top's
+sign-off before the wide wires, against the quad's +24.0 ps.
+
+Tree and extraction
+~~~~~~~~~~~~~~~~~~~
+
+The tree is the project's script with release 1.5's folding. Release 1.6's strip was balanced
+on the surroundings measured on an older layout (run r20-3), and its taps spread 5.2 ps as
+built against 1.4 ps as balanced. Its own final layout (run r47) measured what the other
+wires add to each tap (top 5.6, repair partition 3.8, W0 5.1, W1 3.9, W2 5.0 and W3 1.9 ps), and
+the new strip is balanced on those, so we expect its taps within about 2 ps of each other
+at about 183 ps at SS, and insertion and skew as release 1.6's (418.7 to 456.8 ps, 38.2 ps).
+
+The long-run extraction correction is taken after detailed routing only if the comparison on
+the first routed layout of this release shows the sign-off's wire delay on long straight nets
+above the flow's, as release 1.4's strip (1.39 +- 0.26) and the derivative (1.26 +- 0.25) did.
 
 Partition budgets
 -----------------
