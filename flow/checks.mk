@@ -90,22 +90,26 @@ scan-shift-fault-sram_lines: tests/cases/scan_sram_lines.sed scan-shift
 
 # TOP FLOORPLAN
 # The placed top of the outline against its settings: die, partitions in place and turned,
-# their pins on the top's tracks, keep-outs, and the top's pins on their edges and layers.
+# their pins on the top's tracks, the plain channels between them, keep-outs, and the top's
+# pins on their edges and layers.
 .PHONY: check-floorplan-top check-floorplan-top-selftest
-check-floorplan-top: scripts/check_floorplan_top.tcl build/$(TOP)/3_3_place.odb
+# FLOORPLAN_DATABASE names another layout of the outline, such as an earlier release's.
+FLOORPLAN_DATABASE ?= build/$(TOP)/3_3_place.odb
+check-floorplan-top: scripts/check_floorplan_top.tcl $(FLOORPLAN_DATABASE)
 	mkdir -p $(CHECK_DIR)/floorplan
-	$(call check_layout,emt_top,build/$(TOP)/3_3_place.odb,scripts/check_floorplan_top.tcl,$(CHECK_DIR)/floorplan/emt_top.log) \
+	$(call check_layout,emt_top,$(FLOORPLAN_DATABASE),scripts/check_floorplan_top.tcl,$(CHECK_DIR)/floorplan/emt_top.log) \
 	  || { grep -E '^(PASS|FAIL)' $(CHECK_DIR)/floorplan/emt_top.log || tail -5 $(CHECK_DIR)/floorplan/emt_top.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/floorplan/emt_top.log
+	grep -E '^(PASS|FAIL|CHANNEL)' $(CHECK_DIR)/floorplan/emt_top.log
 
-# A copy of the placed top with W1 turned, the repair partition off its tracks, a flop in a
-# halo, a lookup pin on the south edge and a result pin on M8 must fail each of those checks.
+# A copy of the placed top with W1 turned, W0 moved away from W1, the repair partition off its
+# tracks, a flop in a halo, a lookup pin on the south edge and a result pin on M8 must fail
+# each of those checks.
 check-floorplan-top-selftest: tests/cases/floorplan_top_faults.tcl scripts/check_floorplan_top.tcl build/$(TOP)/3_3_place.odb
 	mkdir -p $(CHECK_DIR)/floorplan/cases
 	$(call case_layout,emt_top,build/$(TOP)/3_3_place.odb,$<,$(CHECK_DIR)/floorplan/cases/faults.odb)
 	! $(call check_layout,emt_top,$(CHECK_DIR)/floorplan/cases/faults.odb,scripts/check_floorplan_top.tcl,$(CHECK_DIR)/floorplan/cases/faults.log)
 	grep -E '^(PASS|FAIL)' $(CHECK_DIR)/floorplan/cases/faults.log
-	for check in orientation partitions keep-outs pin-sides pin-layers; do \
+	for check in orientation partitions channels keep-outs pin-sides pin-layers; do \
 	  grep -q "^FAIL $$check $(OUTLINE): " $(CHECK_DIR)/floorplan/cases/faults.log || { echo "not failed: $$check"; exit 1; }; \
 	done
 	grep -q '^FAIL partitions $(OUTLINE): .*u_repair/.* off the M[45] tracks' $(CHECK_DIR)/floorplan/cases/faults.log

@@ -118,6 +118,99 @@ foreach inst $partitions {
 }
 report [expr {[llength $intruders] == 0}] keep-outs "[llength $intruders] cells within $block_halo um of a partition: [lrange $intruders 0 4]"
 
+# CHANNELS
+# Two partitions face each other where a line across the gap between their facing edges
+# meets no other partition. Where no other partition lies in the gap at all, the gap is a
+# plain channel and its width is held to the limit. A gap that another partition only
+# partly fills, or one that holds the top's own logic rows, is left out only where the
+# settings name the pair with a reason.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set digits [expr {int(ceil(log10($dbu)))}]
+set limit [ord::microns_to_dbu $channel_limit]
+set excluded [dict create]
+foreach {pair reason} $channel_exclusions {
+  dict set excluded [lsort $pair] $reason
+}
+set named {}
+set channels 0
+set wide {}
+set unnamed {}
+foreach a $partitions {
+  foreach b $partitions {
+    if {[$a getId] == [$b getId]} continue
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    # b east of a, or b north of a
+    foreach axis {x y} {
+      if {$axis eq "x"} {
+        set gap_from [$box_a xMax]
+        set gap_to [$box_b xMin]
+        set low [expr {max([$box_a yMin], [$box_b yMin])}]
+        set high [expr {min([$box_a yMax], [$box_b yMax])}]
+      } else {
+        set gap_from [$box_a yMax]
+        set gap_to [$box_b yMin]
+        set low [expr {max([$box_a xMin], [$box_b xMin])}]
+        set high [expr {min([$box_a xMax], [$box_b xMax])}]
+      }
+      if {$gap_to < $gap_from || $high <= $low} continue
+      # Spans along the facing edges that other partitions cover inside the gap
+      set covered {}
+      foreach c $partitions {
+        if {[$c getId] == [$a getId] || [$c getId] == [$b getId]} continue
+        set box_c [$c getBBox]
+        if {$axis eq "x"} {
+          set inside [expr {[$box_c xMax] > $gap_from && [$box_c xMin] < $gap_to}]
+          set span [list [expr {max($low, [$box_c yMin])}] [expr {min($high, [$box_c yMax])}]]
+        } else {
+          set inside [expr {[$box_c yMax] > $gap_from && [$box_c yMin] < $gap_to}]
+          set span [list [expr {max($low, [$box_c xMin])}] [expr {min($high, [$box_c xMax])}]]
+        }
+        if {$inside && [lindex $span 0] < [lindex $span 1]} {
+          lappend covered $span
+        }
+      }
+      set open [expr {$high - $low}]
+      set reach $low
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span from to
+        if {$to <= $reach} continue
+        set open [expr {$open - ($to - max($from, $reach))}]
+        set reach $to
+      }
+      if {$open <= 0} continue
+      set pair [lsort [list [$a getName] [$b getName]]]
+      set width [expr {$gap_to - $gap_from}]
+      set text [format "%s to %s %.${digits}f um" [$a getName] [$b getName] [microns $width]]
+      if {[dict exists $excluded $pair]} {
+        lappend named $pair
+        puts "CHANNEL left out: $text, [dict get $excluded $pair]"
+        continue
+      }
+      if {[llength $covered] > 0} {
+        lappend unnamed "$text, partly filled by another partition"
+        puts "CHANNEL not plain: $text, partly filled by another partition"
+        continue
+      }
+      incr channels
+      puts "CHANNEL $text"
+      if {$width > $limit} {
+        lappend wide $text
+      }
+    }
+  }
+}
+set stale {}
+foreach pair [dict keys $excluded] {
+  if {$pair ni $named} {
+    lappend stale $pair
+  }
+}
+report [expr {$channels > 0 && [llength $wide] == 0 && [llength $unnamed] == 0 && [llength $stale] == 0}] channels \
+  [format "%d plain channels, limit %s um; over it: %s; gaps not named as left out: %s; exclusions that name no gap: %s" \
+    $channels $channel_limit [expr {[llength $wide] ? [join $wide {, }] : "none"}] \
+    [expr {[llength $unnamed] ? [join $unnamed {, }] : "none"}] [expr {[llength $stale] ? [join $stale {, }] : "none"}]]
+
 # PINS
 # Each signal pin on the edge that the first rule naming it gives, within its span, and the
 # clock pin at the centre of the north edge

@@ -34,6 +34,15 @@ set column_width 46.0
 set block_halo 1.0                          ;# rows keep 1 um off the partitions
 set min_row_piece 8.0                       ;# narrower pieces of rows are dropped
 
+# CHANNELS
+# A plain channel is the gap between two partitions' facing edges that holds only wires,
+# buffers and stations. The gap between W1 and W2 is the centre column, whose bands over and
+# under the repair partition hold the top's own logic rows, so it is no plain channel.
+set channel_limit 12.0                      ;# um, the specification's
+set channel_exclusions {
+  {u_way1 u_way2} "the centre column, whose north and south bands hold the lookup input, issue stage, hit merge, result register, counters and APB slave"
+}
+
 # PINS
 # Port patterns, their edge and their part of it as fractions of its length. The first rule
 # that names a port places it. Lookups and results stand over the centre column.

@@ -28,6 +28,15 @@ set pin_rules {
 
 set partition_orientations {u_way0 R0 u_way1 MX u_way2 MY u_way3 R180 u_repair R0}
 
+# CHANNELS
+# The centre column between the columns of ways holds the station strips along each way's
+# pin edge, the learn port and the north band's lookup input and issue stage in rows of their
+# own, so the gaps across it are no plain channels.
+set channel_exclusions {
+  {u_way0 u_way2} "the centre column, with the northern ways' station strips, the repair partition and the north band"
+  {u_way1 u_way3} "the centre column, with the southern ways' station strips and the repair partition's request and event registers"
+}
+
 # BUMPS
 # The strip's pitches, with the rows 25 um off the centre, so that no pad leaves the die.
 proc bumps {} {

@@ -13,6 +13,13 @@ lassign [$way getLocation] x y
 $way setLocation [expr {$x + $x0 - [[$way getBBox] xMin]}] [expr {$y + $y0 - [[$way getBBox] yMin]}]
 $way setPlacementStatus FIRM
 
+# channels: W0 moved three track pitches west, away from W1
+set way [$block findInst u_way0]
+$way setPlacementStatus PLACED
+lassign [$way getLocation] x y
+$way setLocation [expr {$x - 3 * [ord::microns_to_dbu 0.048]}] $y
+$way setPlacementStatus FIRM
+
 # partitions: the repair partition moved 6 nm north, off the tracks of its west-edge pins
 set repair [$block findInst u_repair]
 $repair setPlacementStatus PLACED
