@@ -98,7 +98,7 @@ FLOORPLAN_DATABASE ?= build/$(TOP)/3_3_place.odb
 check-floorplan-top: scripts/check_floorplan_top.tcl $(FLOORPLAN_DATABASE)
 	mkdir -p $(CHECK_DIR)/floorplan
 	$(call check_layout,emt_top,$(FLOORPLAN_DATABASE),scripts/check_floorplan_top.tcl,$(CHECK_DIR)/floorplan/emt_top.log) \
-	  || { grep -E '^(PASS|FAIL)' $(CHECK_DIR)/floorplan/emt_top.log || tail -5 $(CHECK_DIR)/floorplan/emt_top.log; exit 1; }
+	  || { grep -E '^(PASS|FAIL|CHANNEL)' $(CHECK_DIR)/floorplan/emt_top.log || tail -5 $(CHECK_DIR)/floorplan/emt_top.log; exit 1; }
 	grep -E '^(PASS|FAIL|CHANNEL)' $(CHECK_DIR)/floorplan/emt_top.log
 
 # A copy of the placed top with W1 turned, W0 moved away from W1, the repair partition off its
