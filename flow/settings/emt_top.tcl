@@ -33,6 +33,10 @@ set channel_width 12.0
 set column_width 46.0
 set block_halo 1.0                          ;# rows keep 1 um off the partitions
 set min_row_piece 8.0                       ;# narrower pieces of rows are dropped
+# Each way stands from the repair partition outward on the pitch, at most one channel from
+# its neighbour. Rounded each on its own, the origins of releases 1.0 to 1.6 left three
+# channels of 12.012 um.
+set channels_from_repair 1
 
 # CHANNELS
 # A plain channel is the gap between two partitions' facing edges that holds only wires,
@@ -119,11 +123,34 @@ set station_rules {
 set learn_receiver BUFx6f_ASAP7_75t_L      ;# first cell of each learn input in the channel
 set learn_driver BUFx16f_ASAP7_75t_L       ;# last cell of each learn output in the channel
 
+# LEARN PORT WIRES
+# The learn inputs cross W0 as 170 um M6 runs behind the specification's BUFx4 driver, whose
+# resistance more than the wire's sets their delay. The quad's rule, twice the width and
+# spacing, raised a learn input's wire to 39 fF and its delay at sign-off from 87 to 99 ps
+# (run r48). Twice the spacing alone keeps each neighbour a track away and took the wire to
+# about 20 fF.
+set learn_port_rule {-spacing {M4:M7 *2}}
+
+# HOLD BUFFER RECOVERY
+# The learn command inputs took up to three hold buffers each on estimates, where their
+# extracted hold at FF kept 23 to 45 ps with them and their setup at SS 14 to 19 ps (run
+# r48). Their spare hold buffers are taken out after the last hold repair.
+set hold_recovery_ports {lrn_cmd*}
+set hold_recovery_guard 6.0                 ;# ps of FF hold kept above the margin
+
 # ROUTING
 # Clock nets keep to the H-tree's layers, over the partitions' M5.
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M6-M7
+
+# EXTRACTION
+# The sign-off's extraction against the flow's on the first routed layout of release 1.7 gave
+# 1.24 +- 0.26 times the wire delay on the 200 longest nets, all long straight M6 runs (1.39
+# +- 0.26 on release 1.4's strip), so nets with a long straight run are timed later after
+# detailed routing, as in the quad and the derivative, on top of the constraints' 5% derate.
+set long_run_length 100.0                   ;# um in one straight piece on one layer
+set long_run_derate [expr {1.40 * 1.05}]
 
 # OUTLINE
 # The quad outline takes its own floorplan, pins, bumps and stations, and the surroundings

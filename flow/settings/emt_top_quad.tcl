@@ -94,3 +94,7 @@ set htree_surroundings_settings flow/settings/htree_surroundings_quad.tcl
 # on top of the constraints' 5% derate.
 set long_run_length 100.0                   ;# um in one straight piece on one layer
 set long_run_derate [expr {1.40 * 1.05}]
+
+# HOLD BUFFER RECOVERY
+# Hold buffers stay as the hold repair left them.
+unset hold_recovery_ports hold_recovery_guard

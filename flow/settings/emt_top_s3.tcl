@@ -49,3 +49,7 @@ set long_run_derate [expr {1.40 * 1.05}]
 # No final layout of the derivative has been measured yet, so its taps are balanced on the
 # drawn wires alone.
 set htree_surroundings_settings flow/settings/htree_surroundings_s3.tcl
+
+# HOLD BUFFER RECOVERY
+# Hold buffers stay as the hold repair left them.
+unset hold_recovery_ports hold_recovery_guard
