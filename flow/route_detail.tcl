@@ -24,46 +24,60 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
 # HOLD BUFFER RECOVERY
-# Hold repair on placement and global-route estimates can leave more hold buffers on a long
-# input path than its extracted hold needs, and each costs about twice its FF delay in setup
-# at SS. Where the settings name input ports, a hold buffer on the chain from such a port to
-# its first register is taken out again while the path's setup slack stays under its hold
-# slack without the buffer, and that hold keeps the margin and a guard for the new routes.
+# Hold repair on placement and global-route estimates can leave more hold delay on a long
+# input path than its extracted hold needs, and a hold buffer costs about twice its FF delay
+# in setup at SS. Where the settings name input ports, each hold buffer between such a port
+# and the first registers, nearest the port first, is taken out while the setup slack
+# through it stays under the hold slack without it, and that hold keeps the margin and a
+# guard for the new routes. Where taking it out would break that, the fastest cell of the
+# settings' list that keeps it takes its place.
 if {[info exists hold_recovery_ports]} {
   set block [ord::get_db_block]
-  set paths 0
-  set removed 0
+  set db [ord::get_db]
+  set floor [expr {$hold_margin + $hold_recovery_guard}]
+  set nets {}
   foreach port [get_ports $hold_recovery_ports] {
-    if {[get_property $port direction] ne "input"} continue
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    set chain {}
-    set endpoint ""
-    while {1} {
-      set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $sinks] != 1} break
-      set inst [[lindex $sinks 0] getInst]
-      if {[[$inst getMaster] isSequential]} {
-        set endpoint [lindex $sinks 0]
-        break
-      }
-      set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-      if {[llength $outputs] != 1} break
-      lappend chain $inst
-      set net [[lindex $outputs 0] getNet]
+    if {[get_property $port direction] eq "input"} {
+      lappend nets [[$block findBTerm [get_full_name $port]] getNet]
     }
-    if {$endpoint eq ""} continue
-    incr paths
-    set pin [get_pins [$endpoint getName]]
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    foreach inst $chain {
-      if {![string match hold* [$inst getName]]} continue
-      set name [$inst getName]
-      set early [expr {max([get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise], \
-        [get_property [get_pins $name/Y] arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall])}]
-      set late [expr {min([get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise], \
-        [get_property [get_pins $name/Y] arrival_max_fall] - [get_property [get_pins $name/A] arrival_max_fall])}]
-      if {$setup >= $hold - $early || $hold - $early < $hold_margin + $hold_recovery_guard} continue
+  }
+  set found {}
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[string match hold* [$inst getName]]} {
+          lappend found $inst
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+
+  proc cell_delay {name edge} {
+    set rise [expr {[get_property [get_pins $name/Y] arrival_${edge}_rise] - [get_property [get_pins $name/A] arrival_${edge}_rise]}]
+    set fall [expr {[get_property [get_pins $name/Y] arrival_${edge}_fall] - [get_property [get_pins $name/A] arrival_${edge}_fall]}]
+    expr {$edge eq "min" ? max($rise, $fall) : min($rise, $fall)}
+  }
+
+  set removed 0
+  set resized 0
+  foreach inst $found {
+    set name [$inst getName]
+    set setup [get_property [get_pins $name/Y] slack_max]
+    set hold [get_property [get_pins $name/Y] slack_min]
+    set early [cell_delay $name min]
+    if {$setup < $hold - $early && $hold - $early >= $floor} {
       set source [[$inst findITerm A] getNet]
       set drive [[$inst findITerm Y] getNet]
       foreach iterm [$drive getITerms] {
@@ -73,12 +87,27 @@ if {[info exists hold_recovery_ports]} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $drive
-      set setup [expr {$setup + $late}]
-      set hold [expr {$hold - $early}]
       incr removed
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set place [lsearch -exact $hold_recovery_cells $master]
+    if {$place < 0 || $setup >= $hold} continue
+    set kept 1
+    foreach faster [lreverse [lrange $hold_recovery_cells [expr {$place + 1}] end]] {
+      $inst swapMaster [$db findMaster $faster]
+      if {[get_property [get_pins $name/Y] slack_min] >= $floor && [get_property [get_pins $name/Y] slack_max] > $setup} {
+        set kept 0
+        incr resized
+        break
+      }
+    }
+    if {$kept} {
+      $inst swapMaster [$db findMaster $master]
     }
   }
-  puts [format "HOLD RECOVERY %d hold buffers taken out of %d paths from %s" $removed $paths $hold_recovery_ports]
+  puts [format "HOLD RECOVERY %d of %d hold buffers from %s taken out, %d given faster cells" \
+    $removed [llength $found] $hold_recovery_ports $resized]
 }
 
 detailed_placement
