@@ -132,11 +132,15 @@ set learn_driver BUFx16f_ASAP7_75t_L       ;# last cell of each learn output in 
 set learn_port_rule {-spacing {M4:M7 *2}}
 
 # HOLD BUFFER RECOVERY
-# The learn command inputs took up to three hold buffers each on estimates, where their
-# extracted hold at FF kept 23 to 45 ps with them and their setup at SS 14 to 19 ps (run
-# r48). Their spare hold buffers are taken out after the last hold repair.
-set hold_recovery_ports {lrn_cmd*}
-set hold_recovery_guard 6.0                 ;# ps of FF hold kept above the margin
+# The learn inputs took up to three hold buffers each on estimates, where their extracted
+# hold at FF kept 23 to 45 ps with them and their setup at SS 14 to 19 ps (run r48). Their
+# spare hold buffers are taken out, or given faster cells, after the last hold repair.
+set hold_recovery_ports {lrn_cmd* lrn_valid}
+set hold_recovery_guard 6.0                 ;# ps of FF hold kept above the margin, for new routes and the sign-off's extraction
+set hold_recovery_cells {
+  HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+}
 
 # ROUTING
 # Clock nets keep to the H-tree's layers, over the partitions' M5.

@@ -97,4 +97,4 @@ set long_run_derate [expr {1.40 * 1.05}]
 
 # HOLD BUFFER RECOVERY
 # Hold buffers stay as the hold repair left them.
-unset hold_recovery_ports hold_recovery_guard
+unset hold_recovery_ports hold_recovery_guard hold_recovery_cells

@@ -52,4 +52,4 @@ set htree_surroundings_settings flow/settings/htree_surroundings_s3.tcl
 
 # HOLD BUFFER RECOVERY
 # Hold buffers stay as the hold repair left them.
-unset hold_recovery_ports hold_recovery_guard
+unset hold_recovery_ports hold_recovery_guard hold_recovery_cells
