@@ -444,3 +444,17 @@ the RTL. The four-slot runs keep every check and print what they printed before.
        no change from any of the four over the twelve runs, except mutant 100 before reset has
        acted. It is a trial, not a proof, and the bars (29 of 30, 17 of 20) are met.
      - mutants of ``emt_way_s3`` (run r45)
+   * - C1
+     - No check measured the channels between partitions. The top's floorplan check tested
+       that the partitions lie inside the die, apart, fixed, turned and with their pins on
+       tracks, but not the gaps between them, so the strip's plain channels of 12.012 um (W0
+       to W1, W1 to the repair partition and W2 to W3) passed every release from 1.0 to 1.6,
+       and review row D2 counted two of them by hand.
+     - medium
+     - The top's floorplan check measures every plain channel of the top to the database unit
+       and fails on any over 12 um. A gap that holds the top's own logic rows is left out only
+       where the settings name it with its reason, and the check prints it. Release 1.7 places
+       the strip's ways from the repair partition outward (11.964 to 11.976 um).
+     - the channel check, failed on release 1.6's strip and passed on its quad and derivative
+       (run r48), in CI on every top that CI places and in ``make signoff`` on every top; its
+       faulty copy with W0 moved west fails it
