@@ -18,7 +18,10 @@ These notes give what the chip needs to place, clock, supply and test the block.
 figure names the run that gave it. Release 1.4 laid every level out anew in its frozen
 outline at 833 ps, with the same pins, grid, H-tree and clock structure, and its figures (run
 r40, ``make signoff`` from a clean checkout of commit 1e1476e) stand in the section on release
-1.4, the power section, the timing table and the first rows of the clock table. The clock and
+1.4, the power section and the clock table's rows that name r40. Release 1.7 laid the strip's
+top out again within the channel rule on the same partitions, and its figures (run r49,
+``make signoff`` from a clean checkout of commit e4d8320) stand in the section on release 1.7,
+the outline table, the timing table and the clock table's rows that name r49. The clock and
 budget figures elsewhere are from run r22 (release 1.1, at 943 ps), and from run r16 where
 they describe the outline, pins and grid, which are unchanged since. A few were measured by
 hand on the r15 hand-off views and name run r15: the slews and capacitances at the clock and
@@ -115,18 +118,19 @@ The outlines are frozen with the RTL (the Briarpatch-EMT plan, section "RTL free
      -
    * - ``emt_way``
      - 166.644 x 150.93
-     - ``u_way0`` (4.704, 1.536), ``u_way1`` (183.360, 1.536), ``u_way2`` (420.000, 1.536),
-       ``u_way3`` (598.656, 1.536)
+     - ``u_way0`` (4.800, 1.536), ``u_way1`` (183.408, 1.536), ``u_way2`` (420.000, 1.536),
+       ``u_way3`` (598.608, 1.536)
      - R0, R0, MY, MY
    * - ``emt_repair``
      - 46.008 x 68.85
      - ``u_repair`` (362.016, 42.576)
      - R0
 
-The places are those of run r16's floorplan. The strip is symmetric about the clock pin at
-x = 385 um. The centre column runs from x = 362 to 408 um, and each channel between
-neighbours is 12 um wide. The ways leave 4.7 um at each end of the strip and 1.5 um above and
-below them. Every way's pins face the centre.
+The places are those of release 1.7 (run r49). The strip is symmetric about the clock pin at
+x = 385 um. The centre column runs from x = 362 to 408 um, and the ways stand from the repair
+partition outward on the 0.048 um pitch, so each plain channel between neighbours is 11.964 to
+11.976 um wide, within the specification's 12 um. The ways leave 4.8 and 4.75 um at the west
+and east ends of the strip and 1.5 um above and below them. Every way's pins face the centre.
 
 Keep-outs and halos:
 
@@ -292,7 +296,7 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 clocks the registers that talk to the block's ports at that mean arrival, measured from its
 edge at the ``clk`` pin. Any offset from it comes out of the port budgets. The block's port
 registers lie within a few ps of that mean (port skew below). The sign-off command reports
-the mean as 414.4 ps at SS (r40). The late arrivals of the top's flip-flops in flat timing
+the mean as 412.8 ps at SS (r49). The late arrivals of the top's flip-flops in flat timing
 average 436.5 ps, and under the 5% derate their early arrivals lie lower, so the reference lies
 between the two. For the chip's own timing the Liberty views give the exact setup and
 hold arcs of every port against the ``clk`` pin.
@@ -306,30 +310,30 @@ hold arcs of every port against the ``clk`` pin.
      - TT
      - FF
      - Source
-   * - mean clock arrival that the top's port budgets take as reference (r40)
-     - 414.4 ps
-     - 321.0 ps
-     - 269.0 ps
+   * - mean clock arrival that the top's port budgets take as reference (r49)
+     - 412.8 ps
+     - 324.8 ps
+     - 276.8 ps
      - sign-off of ``emt_top``
    * - port registers from that mean, greatest (r40)
      - 13.8 ps (limit 41.65)
      - 8.6 ps
      - 6.6 ps
      - sign-off of ``emt_top``
-   * - insertion to the flip-flops, all levels (17,113 flip-flops with the spares, r40)
-     - 418.7 to 456.8 ps (limit 595)
+   * - insertion to the flip-flops, all levels (17,113 flip-flops with the spares, r49)
+     - 417.9 to 453.6 ps (limit 595)
      - not measured
-     - 271.6 to 295.4 ps
+     - 275.5 to 301.1 ps
      - clock insertion, flat
-   * - skew over the same flip-flops (r40)
-     - 38.2 ps (limit 100)
+   * - skew over the same flip-flops (r49)
+     - 35.7 ps (limit 100)
      - not measured
-     - 23.8 ps
+     - 25.7 ps
      - clock insertion, flat
-   * - tap arrival spread, extracted (r40)
-     - 4.8 ps (limit 20), ``u_repair`` at 178.9 ps to ``u_way0`` at 183.7 ps
+   * - tap arrival spread, extracted (r49)
+     - 2.4 ps (limit 20), ``u_way3`` at 182.1 ps to ``u_way1`` at 184.5 ps
      -
-     - 5.6 ps
+     - 2.5 ps
      - clock insertion, flat
    * - worst slew at a clock pin of a register (r40)
      -
@@ -788,6 +792,56 @@ in functional operation, and the ``scan_out`` bits then toggle with the logic an
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
 
+Release 1.7: the strip within the channel rule
+----------------------------------------------
+
+Release 1.7 lays out the strip's top again so that every plain channel between its partitions
+is within the specification's 12 um. Releases 1.0 to 1.6 had three channels of 12.012 um (W0
+to W1, W1 to the repair partition and W2 to W3). The RTL, the register map, the partitions and
+their views, the quad and the derivative are release 1.6's, byte for byte. Figures are run
+r49's and are estimates.
+
+.. list-table:: What moved against release 1.6 (r49)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7
+     - Release 1.6
+   * - ``u_way0`` to ``u_way3``, x of the lower-left corner
+     - 4.800, 183.408, 420.000, 598.608 um
+     - 4.704, 183.360, 420.000, 598.656 um (0.096 um east, 0.048 um east, unchanged, 0.048 um
+       west)
+   * - ``u_repair``, die, pins, bumps, ``clk`` pin, grid
+     - unchanged
+     -
+   * - plain channels
+     - 11.964 to 11.976 um
+     - 11.976 to 12.012 um
+   * - H-tree taps at SS, spread
+     - 182.5 to 184.9 ps, 2.4 ps
+     - 178.9 to 184.1 ps, 5.2 ps
+   * - insertion and skew at SS, flat
+     - 417.9 to 453.6 ps, 35.7 ps
+     - 418.7 to 456.8 ps, 38.2 ps
+   * - mean clock arrival that the port budgets count from, SS
+     - 412.8 ps
+     - 414.4 ps
+   * - learn inputs at the top's sign-off, setup at SS and hold at FF
+     - +28.1 and +13.9 ps
+     - +13.6 and +11.6 ps
+   * - workload power at TT, block
+     - 81.7 mW
+     - 81.8 mW
+   * - IR drop at the top, VDD and VSS
+     - 1.40% and 1.51%
+     - the same
+
+The LEF's outline, pins and obstructions are drawn from the same die and pin places, and the
+bump file is unchanged. The top's GDS, netlist, SPEF, Liberty views, tap report and flat timing
+are new, and the hand-off set in ``build/handoff/emt_top`` is renewed. Its checksums are in
+the release run's record. The learn nets route at twice the spacing on M4 to M7 across W0, and
+the top's M6 and M7 tracks over the ways are otherwise used as before.
+
 Release 1.6: the three-slot derivative
 --------------------------------------
 
@@ -1200,7 +1254,7 @@ spares in place (run r19).
 Timing at sign-off
 ------------------
 
-.. list-table:: r40 (release 1.4, 833 ps), estimates
+.. list-table:: r49 (release 1.7, 833 ps; the partitions as release 1.4 built them), estimates
    :header-rows: 1
 
    * - Figure
@@ -1211,18 +1265,18 @@ Timing at sign-off
    * - setup, functional, SS
      - +43.9 ps
      - +100.0 ps
-     - +13.6 ps
-     - +24.1 ps
+     - +28.1 ps
+     - +24.9 ps
    * - hold, functional, SS
      - +10.2 ps
      - +29.3 ps
-     - +33.8 ps
+     - +34.7 ps
      - +29.5 ps
    * - hold, functional, FF
      - +10.4 ps
      - +9.2 ps
-     - +11.6 ps
-     - +5.8 ps
+     - +12.4 ps
+     - +7.3 ps
 
 The top is timed at sign-off with its partitions' Liberty views, and flat timing reads every
 level's netlist and extracted parasitics. Flat timing checks setup at SS only and hold at SS and
@@ -1248,8 +1302,8 @@ Not delivered or not checked
   the fast corner.
 - Insertion delay, skew and tap spread at TT. The clock insertion check runs at SS and FF.
 - The tap spread after a change at the top. The drawn wires stay as they are, but the
-  wires that the router lays beside and across them added 2 to 6 ps to a tap in run r20, and a
-  change moves that. The spread as built (3.0 ps, r22) leaves 17 ps to the limit.
+  wires that the router lays beside and across them added 2 to 6 ps to a tap in runs r20 and
+  r48, and a change moves that. The spread as built (2.4 ps, r49) leaves 17 ps to the limit.
 - Dynamic IR drop and electromigration. The IR runs are static with ideal supplies at the
   assumed bumps.
 - Glitch power, because the activity comes from a simulation without cell delays.

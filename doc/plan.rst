@@ -1661,6 +1661,32 @@ The long-run extraction correction is taken after detailed routing only if the c
 the first routed layout of this release shows the sign-off's wire delay on long straight nets
 above the flow's, as release 1.4's strip (1.39 +- 0.26) and the derivative (1.26 +- 0.25) did.
 
+As built
+~~~~~~~~
+
+Run r49 built the strip as planned in its floorplan, tree and extraction, and with three
+changes at the learn port found in its first layouts (run r48):
+
+- The learn command registers keep the tree's clock. One buffer on each leaf net moved them
+  27.4 ps, not the 12 ps planned, and the hold repairs before routing, which see the long input
+  wire lighter than it is routed, then put two to four hold buffers on each command input: the
+  learn input fell to -17.0 ps at sign-off. The arithmetic above holds for the sign-off's
+  figures, but not for the flow's estimates on which the hold buffers are chosen.
+- The learn nets keep their single width at twice the spacing. The quad's rule raised an input
+  wire from 34 to 39 fF behind the specification's BUFx4 driver, whose resistance sets more of
+  its delay than the wire's, and the input's delay at sign-off from 87 to 99 ps. Twice the
+  spacing alone took the wire to about 20 fF.
+- After the last hold repair, on extracted wires, the hold buffers between the learn inputs
+  and their first registers are taken out while the setup slack through them stays under the
+  hold slack without them, down to a hold floor of 14 ps at FF (the 8 ps margin and a 6 ps
+  guard), or given faster cells where they cannot go.
+
+The comparison on the first routed layout gave the sign-off's wire delay 1.24 +- 0.26 times the
+flow's on the 200 longest nets, so the long-run correction is taken. The taps arrive at 182.5 to
+184.9 ps at SS, 2.4 ps apart as built against 0.7 ps as balanced (planned about 183 ps,
+within 2 ps). The learn input keeps +28.1 ps of setup at the top's sign-off (``lrn_valid``; the
+command inputs +32.0 ps), against +13.6 ps in release 1.6's strip and the quad's +24.0 ps.
+
 Partition budgets
 -----------------
 

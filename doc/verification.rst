@@ -597,6 +597,16 @@ learn station's check of slot 3, so the copies of the testbench module above sta
 Status
 ------
 
+Release 1.7. The RTL and the bench are release 1.6's, unchanged, and only the strip's top was
+laid out again. In run r49 every run passes on the RTL and on the strip top's netlists, 7
+lookups in 8 cycles, a latency of at most 13 cycles and a fill of 3,461 entries, and the draws
+and coverage are release 1.6's (30 of 30 and 20 of 20 at the top, 100% of lines and 99.6% of
+branches). The scan shift passes through the new strip's final netlists with every SRAM clocked
+at each shift edge, and the four-state run passes at both sizes. The top's floorplan check
+gained the channel check, which fails on release 1.6's strip (three channels of 12.012 um) and
+on a faulty copy of the placed top with W0 moved 0.144 um west, and passes on the quad, the
+derivative and release 1.7's strip (runs r48 and r49).
+
 Release 1.6. The bench runs at both sizes from the same files (see "Three-slot derivative").
 In run r46 every run passes on the RTL and on the synthesized and final netlists of every
 level, at four slots as before and at three slots for ``emt_way_s3`` and ``emt_top_s3``: 7

@@ -416,6 +416,28 @@ derate, so they are estimates.
      - 0 (beyond stock markers), also in a second draw of the derivative top's windows
      - SIGNOFF PASS at every level of the three builds under the release bars, 48 min 49 s,
        databases equal to r46
+   * - r48
+     - ``emt_top``
+     - release 1.7's strip top in a working folder, seven layouts, with the channel check and
+       the extraction comparison; the other levels rebuilt equal to r47
+     - top +28.1 (sign-off, last layout); flat +24.9
+     - 0
+     - top +12.4 (FF)
+     - 0
+     - not run
+     - channels 11.964 to 11.976 um; learn input from -17.0 to +28.1 ps at sign-off over the
+       layouts
+   * - r49
+     - all, three builds
+     - ``make signoff`` from a clean checkout of e4d8320 (release 1.7)
+     - strip way +43.9, repair +100.0, top +28.1 (sign-off); flat +24.9; quad and derivative
+       as r46
+     - 0
+     - strip top +12.4 (FF), flat +7.3 (FF)
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the strip, the quad and the derivative at 833 ps, 52 min
+       57 s; the strip top's databases new, every other level's equal to r47; block 81.7 mW
 
 Records
 -------
@@ -484,3 +506,8 @@ Records
 - ``r47_release_1_6.rst``: release 1.6 under the release bars, a second draw of the derivative
   top's DRC windows, its routed picture and the hand-off sets' checksums of the derivative and
   the renamed quad.
+- ``r48_strip_channels_development.rst``: the channel check failing on release 1.6's strip,
+  and the strip's top laid out within the channel rule layout by layout, with the extraction
+  comparison, the learn input's attempts, the tree's surroundings and the paths by class.
+- ``r49_signoff_1_7.rst``: the whole sign-off of release 1.7, which wrote the record, and the
+  new strip against release 1.6's.

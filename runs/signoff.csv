@@ -32,19 +32,19 @@ emt_repair_eco,wire_length_um,60702.6
 emt_top,bench_fill_entries,3461
 emt_top,bench_latency_cycles,13
 emt_top,bench_lookups_per_8_cycles,7
-emt_top,cell_area_um2,2173.51
-emt_top,core_area_um2,65446
+emt_top,cell_area_um2,2151.73
+emt_top,core_area_um2,65421
 emt_top,die_area_um2,118580
 emt_top,excepted_endpoints,592
 emt_top,exceptions,16
-emt_top,hold_slack_ns,0.011649
+emt_top,hold_slack_ns,0.012357
 emt_top,max_delays_ns,4.833
 emt_top,period_ns,0.833
-emt_top,power_mw,131.412
-emt_top,setup_slack_ns,0.013592
+emt_top,power_mw,131.307
+emt_top,setup_slack_ns,0.028078
 emt_top,synth_cells,8411
 emt_top,timed_endpoints,13218
-emt_top,wire_length_um,381288
+emt_top,wire_length_um,383627
 emt_top_eco,bench_fill_entries,3461
 emt_top_eco,bench_latency_cycles,13
 emt_top_eco,bench_lookups_per_8_cycles,7
