@@ -798,8 +798,9 @@ Release 1.7: the strip within the channel rule
 Release 1.7 lays out the strip's top again so that every plain channel between its partitions
 is within the specification's 12 um. Releases 1.0 to 1.6 had three channels of 12.012 um (W0
 to W1, W1 to the repair partition and W2 to W3). The RTL, the register map, the partitions and
-their views, the quad and the derivative are release 1.6's, byte for byte. Figures are run
-r49's and are estimates.
+their views, the quad and the derivative are release 1.6's, byte for byte. Release 1.7 is commit
+6e61737, signed off in runs r49 and r50. Figures are run r49's and are estimates, and the
+hand-off set's checksums are in run r50's record.
 
 .. list-table:: What moved against release 1.6 (r49)
    :header-rows: 1
@@ -811,8 +812,12 @@ r49's and are estimates.
      - 4.800, 183.408, 420.000, 598.608 um
      - 4.704, 183.360, 420.000, 598.656 um (0.096 um east, 0.048 um east, unchanged, 0.048 um
        west)
-   * - ``u_repair``, die, pins, bumps, ``clk`` pin, grid
+   * - ``u_repair``, die, bumps, ``clk`` pin, grid
      - unchanged
+     -
+   * - signal pins, along their edges within their groups' spans
+     - 221 of 506 moved: ``lrn_*`` by up to 3.712 um, ``res_*`` 1.824 um, ``lkp_*`` 1.152
+       um, ``apb_*`` 0.896 um, ``rst_n`` 0.768 um, ``scan_*`` 0.256 um
      -
    * - plain channels
      - 11.964 to 11.976 um
@@ -836,10 +841,9 @@ r49's and are estimates.
      - 1.40% and 1.51%
      - the same
 
-The LEF's outline, pins and obstructions are drawn from the same die and pin places, and the
-bump file is unchanged. The top's GDS, netlist, SPEF, Liberty views, tap report and flat timing
-are new, and the hand-off set in ``build/handoff/emt_top`` is renewed. Its checksums are in
-the release run's record. The learn nets route at twice the spacing on M4 to M7 across W0, and
+The LEF's outline and the bump file are unchanged, and the LEF's pins stand where the table
+above says. The top's GDS, netlist, SPEF, Liberty views, tap report and flat timing
+are new, and the hand-off set in ``build/handoff/emt_top`` is renewed. The learn nets route at twice the spacing on M4 to M7 across W0, and
 the top's M6 and M7 tracks over the ways are otherwise used as before.
 
 Release 1.6: the three-slot derivative

@@ -1681,6 +1681,10 @@ changes at the learn port found in its first layouts (run r48):
   hold slack without them, down to a hold floor of 14 ps at FF (the 8 ps margin and a 6 ps
   guard), or given faster cells where they cannot go.
 
+The pin placer follows the placement, so 221 of the 506 signal pins moved along their edges
+within their groups' spans, by up to 3.7 um (``lrn_cmd[107]``), where the plan expected none
+to move.
+
 The comparison on the first routed layout gave the sign-off's wire delay 1.24 +- 0.26 times the
 flow's on the 200 longest nets, so the long-run correction is taken. The taps arrive at 182.5 to
 184.9 ps at SS, 2.4 ps apart as built against 0.7 ps as balanced (planned about 183 ps,

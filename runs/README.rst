@@ -438,6 +438,16 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the strip, the quad and the derivative at 833 ps, 52 min
        57 s; the strip top's databases new, every other level's equal to r47; block 81.7 mW
+   * - r50
+     - all, three builds
+     - release 1.7: ``make signoff RELEASE=1`` from a clean checkout of 6e61737
+     - as r49
+     - 0
+     - as r49
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds under the release bars, 51 min 10 s,
+       databases and hand-off sets equal to r49
 
 Records
 -------
@@ -511,3 +521,5 @@ Records
   comparison, the learn input's attempts, the tree's surroundings and the paths by class.
 - ``r49_signoff_1_7.rst``: the whole sign-off of release 1.7, which wrote the record, and the
   new strip against release 1.6's.
+- ``r50_release_1_7.rst``: release 1.7 under the release bars and the strip's hand-off
+  checksums.

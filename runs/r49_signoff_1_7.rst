@@ -52,6 +52,10 @@ and rests on the SRAM's typical-only view, so it is an estimate.
    * - plain channels (W0-W1, W1-repair, repair-W2, W2-W3)
      - 11.964, 11.964, 11.976, 11.964 um
      - 12.012, 12.012, 11.976, 12.012 um
+   * - top's signal pins against release 1.6's LEF
+     - 221 of 506 moved along their edges within their spans, by up to 3.712 um
+       (``lrn_cmd[107]``); ``clk`` unchanged
+     -
    * - top at sign-off: setup SS, hold SS, hold FF
      - +28.1 (``lrn_valid`` to ``credits[0]``), +34.7, +12.4 ps
      - +13.6 (``lrn_cmd[114]``), +33.8, +11.6 ps (``lrn_valid``)
@@ -69,13 +73,73 @@ and rests on the SRAM's typical-only view, so it is an estimate.
        register
      - setup ``lrn_cmd[39]`` to its command register; hold at FF ``res_ctx``
 
-``make worst-paths WORST_RUN=r49`` with the flow's extraction gives, at SS in functional mode,
-the worst path of the way from ``scan_in[0]`` (+42.3 ps), of the repair partition from
-``cfg_seed[51]`` (+97.9 ps) and of the top from ``lrn_valid`` (+27.2 ps), and the worst hold at
-FF of +10.7, +9.3 and +11.8 ps. By class, the top's and the flat design's figures are those of
-run r48-7 (run r48's record): the learn inputs' class +27.2 ps at the top and +24.9 ps flat
-(release 1.6: +24.3 and +24.1 ps), and every other class as good as release 1.6's or better,
-by up to 70 ps.
+``make worst-paths WORST_RUN=r49``, with the flow's extraction, functional mode:
+
+.. list-table:: Worst paths of each level (r49, ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``emt_way``
+     - +42.3, ``scan_in[0]`` to ``u_request.u_write_word.q[108]``
+     - +10.7, ``scan_in[2]`` to ``u_request.u_write_word.q[116]``
+   * - ``emt_repair``
+     - +97.9, ``cfg_seed[51]`` to a seed register of the sequencer's fourth hash
+     - +9.3, ``u_write_sequencer.wr_key[17]`` to ``u_write_sequencer.wr_learn``
+   * - ``emt_top``
+     - +27.2, ``lrn_valid`` to ``u_learn_port.credits[0]``
+     - +11.8, ``lrn_cmd[119]`` to ``u_learn_port.command[119]``
+   * - flat
+     - +24.9, ``lrn_valid`` to ``u_learn_port.credits[0]``
+     - +7.3, ``lrn_cmd[119]`` to ``u_learn_port.command[119]``
+
+.. list-table:: The top's and the flat design's worst setup at SS by class (ps)
+   :header-rows: 1
+
+   * - Class
+     - Top, r49
+     - Top, r47
+     - Flat, r49
+     - Flat, r47
+   * - block port budget (the learn inputs)
+     - +27.2
+     - +24.3
+     - +24.9
+     - +24.1
+   * - into a register gate's enable
+     - +41.0
+     - +27.1
+     - +38.6
+     - +26.9
+   * - counters and status
+     - +63.4
+     - +34.8
+     - +63.4
+     - +34.8
+   * - partition port, or across levels in flat timing
+     - +68.7
+     - +45.0
+     - +69.5
+     - +44.9
+   * - other block port
+     - +63.6
+     - +60.2
+     - +65.5
+     - +61.1
+   * - inside a stage
+     - +164.9
+     - +95.4
+     - +51.4
+     - +51.4
+   * - into an SRAM
+     -
+     -
+     - +65.8
+     - +65.8
+
+Every class is as good as release 1.6's or better. In shift mode every class keeps 400 ps or
+more.
 
 .. list-table:: Extraction on the final layout, ``make parasitics-compare`` (sign-off over flow at SS)
    :header-rows: 1
@@ -124,12 +188,12 @@ by up to 70 ps.
    * - top's own cells: clock network, registers, logic
      - 2.08, 3.12, 3.04 mW
      - 2.09, 3.15, 3.10 mW
-   * - IR drop at the top, VDD and VSS
-     - 1.40% and 1.51%
-     - 1.40% and 1.51%
-   * - IR drop through the top and a way, VDD and VSS
-     - 1.93% and 1.97%
-     - 1.93% and 1.97%
+   * - IR drop at the top, the way and the repair partition, VDD and VSS
+     - 1.40% and 1.51%, 0.52% and 0.46%, 0.31% and 0.30%
+     - the same
+   * - IR drop through the top and a way, and through the top and the repair partition
+     - 1.93% and 1.97%, 1.71% and 1.82%
+     - the same
    * - top's cells placed and final, spares apart
      - 11,750 and 13,442
      - 11,787 and 13,678
