@@ -1691,6 +1691,87 @@ flow's on the 200 longest nets, so the long-run correction is taken. The taps ar
 within 2 ps). The learn input keeps +28.1 ps of setup at the top's sign-off (``lrn_valid``; the
 command inputs +32.0 ps), against +13.6 ps in release 1.6's strip and the quad's +24.0 ps.
 
+Release 1.8: the derivative's learn port and tree
+-------------------------------------------------
+
+The derivative's top keeps the least margin of the three builds: +4.2 ps of setup at
+sign-off on ``lrn_valid`` to ``u_learn_port.credits[2]`` and +5.4 ps flat (run r46). Release
+1.8 lays out ``emt_top_s3`` again with the learn port method and the tree balancing of
+release 1.7's strip. The RTL, the bench, both partitions of the derivative and every level of
+the strip and the quad stay as release 1.7 built them, and the derivative top's synthesis,
+floorplan and placement stay release 1.6's, since nothing that they read changes.
+
+Learn wires
+~~~~~~~~~~~
+
+The learn nets of release 1.6's derivative carry the twice-width, twice-spacing rule, but the
+router drew each straight M6 run from a west pin as one tapered segment at the default width.
+All 24.6 mm of their M6 wire is tapered (the quad's learn nets are drawn the same way), so the
+input wires came out at 18.2 to 19.6 fF and 44 to 50 ps at the sign-off at SS, driver
+included (run r47), and not at the 39 fF that the wide rule gave the strip's 170 um runs.
+The strip's wires at twice the spacing and single width take 19.7 fF and 51 ps over 170 um
+(run r49), about 0.116 fF per um, which over the derivative's 148 um gives about 17 fF.
+
+The derivative takes the strip's rule, twice the spacing on M4 to M7 at single width. We expect
+each input wire at 17 to 19 fF and its delay within about 3 ps of release 1.6's. If the router
+tapers the runs again, the wires stay as they are, already near the strip's per um. The wire
+is therefore not what the learn inputs lack.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The repairs on estimates left 302 hold cells on the cones from the 149 used learn inputs to
+their first registers: 24 inputs pass one, 101 pass two and 23 pass three, and ``lrn_valid``'s
+cone holds seven. At release 1.6's sign-off their setup at SS is +4.2 to about +60 ps and
+their hold at FF +17.1 to +44 ps (``lrn_cmd[116]`` lowest), so every learn input has more hold
+than it needs.
+
+The recovery of release 1.7 runs after the last hold repair, on extracted wires. It takes a
+hold buffer out while the setup slack through it stays under the hold slack without it and
+that hold stays at the floor of 14 ps at FF (the flow's 8 ps margin and a 6 ps guard), or
+gives it a faster cell of the list. A hold buffer's delay at FF is about 0.65 times its delay
+at SS. On the worst input, ``lrn_valid`` to ``credits[2]`` (setup +4.2 ps, hold +31.5 ps),
+the two HB1 cells take 30.0 and 24.1 ps at SS, about 19.5 and 15.7 ps at FF. Taking out the
+second leaves about 31.5 - 15.7 = 15.8 ps of hold, over the floor, and gives about
+4.2 + 24.1 = +28.3 ps of setup. The first then cannot go, and a BUFx2 in its place would leave
+about 6 ps. Over all learn inputs, setup after recovery is bounded by
+s + (h - 14) / 0.65 from each input's setup s and hold h, whose least value is +31 ps on the
+same input. Buffers come in steps and the flow reads hold up to 3.7 ps better than the
+sign-off (run r48), so we expect the learn inputs at +25 to +30 ps of setup at the top's
+sign-off, against the aim of the quad's +24.0 ps, with about half of the 302 cells taken out
+or given faster cells.
+
+The sign-off's hold at FF on the learn inputs then stays at about 10 ps or more, over the flow's
+8 ps margin, and flat hold stays positive in both modes. The strip with the same floor kept
++13.9 ps at its sign-off and +7.3 ps flat.
+
+Tree
+~~~~
+
+Release 1.6's derivative balanced its taps on the drawn wires alone, 0.9 ps apart as
+balanced and 3.6 ps as built (170.0 to 173.6 ps at SS). The first routed layout of this release
+(run r51-1) keeps that tree, since the placement and the tree stage's inputs are release 1.6's.
+``make htree-surroundings SLOTS=3`` on its final layout writes what the other wires add to
+each tap, and the final layout is balanced on them. Its surroundings stand for the final
+layout's because both layouts share the placement, the taps, the channels and the rules of
+every net, and the folds change only by the few um that balance the branches. We expect the
+taps within 2 ps of each other as built, as in the strip (2.4 ps against 0.7 ps as balanced).
+
+Extraction
+~~~~~~~~~~
+
+The long-run correction stays only if ``make parasitics-compare SLOTS=3`` on run r51-1 shows
+the sign-off's wire delay on the longest straight nets above the flow's, as release 1.6's
+first derivative layout did (1.26 +- 0.25).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The outline, the partitions' positions, the channels (11.970 to 11.976 um), the bumps, the
+grid, the clock pin and the signal pins are placed before the tree and do not move. The top's
+netlist, SPEF, Liberty views and GDS change with its tree, learn wires and hold buffers, and the
+integration notes list what moved by group.
+
 Partition budgets
 -----------------
 
