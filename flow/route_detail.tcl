@@ -110,6 +110,16 @@ if {[info exists hold_recovery_ports]} {
     $removed [llength $found] $hold_recovery_ports $resized]
 }
 
+# SETUP ON EXTRACTED WIRES
+# Where the settings ask, setup is repaired once more after the hold buffer recovery, on the
+# extracted wires, and hold again after it. The global routes' repair stops while an
+# endpoint that it cannot repair holds the worst slack, and leaves other endpoints under the
+# margin.
+if {[info exists routed_setup_repair] && $routed_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+
 detailed_placement
 filler_placement $fill_cells
 global_connect

@@ -30,12 +30,18 @@ set pin_rules {
   {lrn_*} left 0.67 0.97
 }
 
+# SCAN
+# Each of the top's chains ends on the flop that the placement's stitch put last, beside its
+# scan_out pin. Ended where the walk along the tree ends, two chains ended in the eastern
+# channels (run r51-2), and their paths to the west edge took 16 ps of the output ports'
+# margin in functional mode.
+set scan_keep_last_flop 1
+
 # LEARN PORT WIRES
-# On the first layout the learn inputs crossed W0 as single 148 um M6 runs, which the
-# sign-off's extraction took at 62 ps where the flow's gave 31 ps, and the worst setup at
-# sign-off was lrn_cmd[74] at +5.2 ps. As in the quad, twice the width and spacing on the
-# layers that cross the way halve the wire's resistance and keep its neighbours a track away.
-set learn_port_rule {-width {M4:M7 *2} -spacing {M4:M7 *2}}
+# The strip's rule, twice the spacing at single width. Release 1.6 gave these nets twice the
+# width as well, but the router drew each straight M6 run from a west pin as one tapered
+# segment at the default width (run r47).
+set learn_port_rule {-spacing {M4:M7 *2}}
 
 # EXTRACTION
 # The sign-off's extraction against the flow's on the first layout's 200 longest nets gave
@@ -45,11 +51,15 @@ set learn_port_rule {-width {M4:M7 *2} -spacing {M4:M7 *2}}
 set long_run_length 100.0                   ;# um in one straight piece on one layer
 set long_run_derate [expr {1.40 * 1.05}]
 
-# OUTLINE
-# No final layout of the derivative has been measured yet, so its taps are balanced on the
-# drawn wires alone.
-set htree_surroundings_settings flow/settings/htree_surroundings_s3.tcl
+# SETUP ON EXTRACTED WIRES
+# On the first layout of release 1.8 the global routes' setup repair stopped at the learn
+# inputs, whose hold buffers it cannot take out, and left the event counters' carry chains
+# at -0.7 ps on its estimates and +3.7 ps extracted, under the 10 ps margin (+11.9 ps at the
+# sign-off, run r51-1). After the hold buffer recovery the learn inputs no longer hold the
+# worst slack.
+set routed_setup_repair 1
 
-# HOLD BUFFER RECOVERY
-# Hold buffers stay as the hold repair left them.
-unset hold_recovery_ports hold_recovery_guard hold_recovery_cells
+# OUTLINE
+# The taps are balanced on the surroundings measured on release 1.8's first routed layout,
+# which shares the placement, the taps and the net rules of the final one.
+set htree_surroundings_settings flow/settings/htree_surroundings_s3.tcl
