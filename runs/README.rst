@@ -448,6 +448,17 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds under the release bars, 51 min 10 s,
        databases and hand-off sets equal to r49
+   * - r51
+     - ``emt_top_s3``
+     - release 1.8's derivative top in a working folder, four layouts, with the extraction
+       comparison; its placement and the strip's top rebuilt equal to r47
+     - top +30.5 (sign-off, kept layout r51-3); flat +27.0
+     - 0
+     - top +12.3 (FF), flat +9.3 (FF)
+     - 0
+     - not run
+     - learn inputs from +4.2 to +30.5 ps at sign-off; taps 3.6 ps as built against 1.4 ps as
+       balanced
 
 Records
 -------
@@ -523,3 +534,6 @@ Records
   new strip against release 1.6's.
 - ``r50_release_1_7.rst``: release 1.7 under the release bars and the strip's hand-off
   checksums.
+- ``r51_derivative_learn_port_development.rst``: the derivative's top with the strip's learn
+  rule and hold buffer recovery, layout by layout, with the extraction comparison, the
+  counters, the chain ends and the tree's surroundings.

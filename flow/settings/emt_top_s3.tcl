@@ -31,10 +31,10 @@ set pin_rules {
 }
 
 # SCAN
-# Each of the top's chains ends on the flop that the placement's stitch put last, beside its
-# scan_out pin. Ended where the walk along the tree ends, two chains ended in the eastern
-# channels (run r51-2), and their paths to the west edge took 16 ps of the output ports'
-# margin in functional mode.
+# Each of the top's chains ends on the flop that the placement's stitch put last, near its
+# scan_out pin. Ended where the walk along the tree ends, chain 38 ended in the channel between
+# W2 and W3, 570 um from its pin, and its path to the pin in functional mode took 16 ps of the
+# output ports' margin (run r51-2).
 set scan_keep_last_flop 1
 
 # LEARN PORT WIRES
