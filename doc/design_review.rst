@@ -458,3 +458,16 @@ the RTL. The four-slot runs keep every check and print what they printed before.
      - the channel check, failed on release 1.6's strip and passed on its quad and derivative
        (run r48), in CI on every top that CI places and in ``make signoff`` on every top; its
        faulty copy with W0 moved west fails it
+   * - L1
+     - The learn nets of the quad and of the derivative carry the rule of twice the width and
+       spacing, but the router drew each straight M6 run from a west pin as one tapered
+       segment at the default width: all 27.7 mm of the quad's learn M6 and 24.6 mm of the
+       derivative's (run r47's databases). The plan and the integration notes described wide
+       wires that were not there.
+     - low
+     - Timing was signed off on the wires as drawn, so no figure was wrong. Release 1.8 gives
+       the derivative the strip's rule, twice the spacing at single width, which the router
+       draws along the whole run (16 um of 24.5 mm tapered at the pins). The quad keeps
+       release 1.5's databases and their single-width wires, and its documents say so.
+     - the learn nets by layer and taper in run r51's record; the learn inputs at the top's
+       sign-off (run r52)

@@ -21,7 +21,9 @@ r40, ``make signoff`` from a clean checkout of commit 1e1476e) stand in the sect
 1.4, the power section and the clock table's rows that name r40. Release 1.7 laid the strip's
 top out again within the channel rule on the same partitions, and its figures (run r49,
 ``make signoff`` from a clean checkout of commit e4d8320) stand in the section on release 1.7,
-the outline table, the timing table and the clock table's rows that name r49. The clock and
+the outline table, the timing table and the clock table's rows that name r49. Release 1.8 laid
+the derivative's top out again on the same partitions, and its figures (run r52, ``make
+signoff`` from a clean checkout of commit 7fd044a) stand in the section on release 1.8. The clock and
 budget figures elsewhere are from run r22 (release 1.1, at 943 ps), and from run r16 where
 they describe the outline, pins and grid, which are unchanged since. A few were measured by
 hand on the r15 hand-off views and name run r15: the slews and capacitances at the clock and
@@ -792,6 +794,67 @@ in functional operation, and the ``scan_out`` bits then toggle with the logic an
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
 
+Release 1.8: the derivative's top with the strip's learn port method
+--------------------------------------------------------------------
+
+Release 1.8 lays out the derivative's top (``emt_top_s3``) again with release 1.7's learn port
+method and a tree balanced on its own measured layout, so that its learn inputs no longer
+hold the thinnest margin of the three builds. The RTL, the register map, both partitions of the
+derivative and every level of the strip and the quad are release 1.7's, byte for byte, and
+the derivative top's synthesized netlist and placement are release 1.6's. Figures are run
+r52's and are estimates.
+
+.. list-table:: What moved against release 1.6's derivative (r52)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.8
+     - Release 1.6
+   * - outline, partitions, channels (11.970 to 11.976 um), bumps, grid, ``clk`` pin
+     - unchanged
+     -
+   * - signal pins
+     - unchanged, and the LEF is byte for byte release 1.6's
+     -
+   * - learn nets inside the block, M4 to M7
+     - twice the spacing at single width, drawn along the whole run
+     - the quad's rule of twice the width and spacing, drawn at the default width
+   * - hold cells on the learn inputs' cones
+     - 207
+     - 302
+   * - learn inputs at the top's sign-off, setup at SS and hold at FF
+     - +30.5 and +12.9 ps
+     - +4.2 and +17.1 ps
+   * - top at sign-off, worst setup at SS and hold at FF
+     - +30.5 and +12.3 ps
+     - +4.2 and +12.1 ps
+   * - flat, worst setup at SS and hold at FF
+     - +27.0 and +9.3 ps
+     - +5.4 and +9.3 ps
+   * - H-tree taps at SS, spread
+     - 169.9 to 173.4 ps, 3.6 ps
+     - 170.0 to 173.6 ps, 3.6 ps
+   * - insertion and skew at SS, flat
+     - 396.0 to 439.7 ps, 43.7 ps
+     - 397.7 to 440.6 ps, 42.9 ps
+   * - mean clock arrival that the port budgets count from, SS
+     - 387.6 ps
+     - 397.7 ps
+   * - workload power at TT, block
+     - 66.9 mW
+     - 67.0 mW
+   * - IR drop at the top, VDD and VSS
+     - 1.25% and 1.36%
+     - the same
+
+The top's GDS, netlist, SPEF, Liberty views, tap report and flat timing are new, and the
+hand-off set in ``build/handoff/emt_top_s3`` is renewed. The mean clock arrival that the port
+budgets count from is 10.1 ps earlier at SS than in release 1.6, so a chip that clocks the
+registers beside the block's ports at that mean takes the new figure, which the Liberty
+views' arcs carry. The learn inputs keep +30.5 ps of setup at the top's sign-off, so they no longer hold
+the least margin of the derivative's ports, and the chip's learn engine meets the 515 ps
+budget at ``lrn_*`` as before.
+
 Release 1.7: the strip within the channel rule
 ----------------------------------------------
 
@@ -924,8 +987,9 @@ x 313.4 to 359.4 um, as in the four-slot strip's arrangement.
      - M6
      - y 90.3 to 130.4
 
-Inside the block the learn port's nets are twice the width and spacing on M4 to M7, as in the
-quad, which the chip does not see.
+Inside the block the learn port's nets of release 1.6 carry the quad's rule of twice the width
+and spacing on M4 to M7, drawn at the default width along their runs (design review, row L1).
+Release 1.8 routes them at twice the spacing alone. The chip does not see either.
 
 Clock. The root is the ``clk`` pin at the centre of the north edge. The H-tree's taps arrive
 at 170.0 to 173.6 ps from the pin at SS, within 3.6 ps of each other. Insertion to the
@@ -1038,8 +1102,10 @@ The top's cells stand only in the column, which holds 11,800 um2 of rows.
      - y 192.3 to 289.7 (``rst_n`` at 192.3, ``scan_en`` at 200.1)
 
 The west-edge pins cross ``u_way0`` or ``u_way1`` on M6 to the column, as they cross
-``u_way0`` in the strip. Inside the block the learn port's nets are twice the width and
-spacing on M4 to M7, which the chip does not see. The port budgets are the strip's.
+``u_way0`` in the strip. Inside the block the learn port's nets carry a rule of twice the
+width and spacing on M4 to M7, which the chip does not see, and the router draws their
+straight M6 runs at the default width (design review, row L1). The port budgets are the
+strip's.
 
 Clock. The root is the ``clk`` pin at the centre of the north edge. The H-tree's taps arrive at
 161 to 162 ps from the pin at SS, within 1.1 ps of each other, against 179 to 184 ps in the
@@ -1306,8 +1372,9 @@ Not delivered or not checked
   the fast corner.
 - Insertion delay, skew and tap spread at TT. The clock insertion check runs at SS and FF.
 - The tap spread after a change at the top. The drawn wires stay as they are, but the
-  wires that the router lays beside and across them added 2 to 6 ps to a tap in runs r20 and
-  r48, and a change moves that. The spread as built (2.4 ps, r49) leaves 17 ps to the limit.
+  wires that the router lays beside and across them added 2 to 6 ps to a tap in runs r20,
+  r48 and r51, and a change moves that. The spread as built (2.4 ps in the strip, r49, and
+  3.6 ps in the derivative, r52) leaves 16 ps or more to the limit.
 - Dynamic IR drop and electromigration. The IR runs are static with ideal supplies at the
   assumed bumps.
 - Glitch power, because the activity comes from a simulation without cell delays.

@@ -1772,6 +1772,35 @@ grid, the clock pin and the signal pins are placed before the tree and do not mo
 netlist, SPEF, Liberty views and GDS change with its tree, learn wires and hold buffers, and the
 integration notes list what moved by group.
 
+As built
+~~~~~~~~
+
+Run r52 built the derivative's top as planned in its learn wires, hold buffer recovery and
+extraction, with three changes found at its layouts (run r51):
+
+- After the hold buffer recovery, setup is repaired once more on the extracted wires. On the
+  first layout the global routes' repair stopped at the learn inputs, which it cannot repair
+  while their hold buffers stand, and left the event counters' carry chains at -0.7 ps on its
+  estimates (+11.9 ps at sign-off, against +60.4 ps in release 1.6). On the kept layout that
+  repair found no endpoint under the margin.
+- The top's scan chains end on the flops that the placement's stitch put last, near their
+  ``scan_out`` pins. Ended where the walk along the tree ends, one chain ended 570 um from its
+  pin and its path in functional mode took 16 ps of the output ports' margin.
+- The tree is balanced on the surroundings of the second layout (r51-2), not the first. W3's
+  branch picks up 1.8 to 1.9 ps from its surroundings unfolded and 4.5 ps folded, and the top
+  tap's shortest branch arrives 2.4 ps after W3's unfolded one, so a measured layout places
+  W3 right only in the shape it was measured in.
+
+The learn input wires came to 16.3 to 17.3 fF and 43 to 45 ps (planned 17 to 19 fF, within
+3 ps of release 1.6). The repairs before routing left 207 hold cells on the learn inputs'
+cones, not 302, and the recovery gave five of them faster cells. The learn inputs keep +30.5 ps
+of setup at the top's sign-off (``lrn_valid``; the command inputs +40.2 ps), planned +25 to
++30 ps, and their hold at FF stays at +12.9 ps or more at sign-off and +13.1 ps or more flat.
+The comparison on the first routed layout gave 1.08 +- 0.19 on the 200 longest nets, of which
+the learn nets, a track from any neighbour, show no offset (1.01) and the others 1.17 +- 0.25,
+so the correction stays. The taps arrive at 169.9 to 173.4 ps at SS, 3.6 ps apart as built
+against 1.4 ps as balanced, 0.2 ps outside the 2 ps aimed (release 1.6: 3.6 against 0.9 ps).
+
 Partition budgets
 -----------------
 

@@ -597,6 +597,14 @@ learn station's check of slot 3, so the copies of the testbench module above sta
 Status
 ------
 
+Release 1.8. The RTL and the bench are release 1.7's, unchanged, and only the derivative's top
+was laid out again. In run r52 every run passes on the RTL and on the new derivative top's
+netlists, 7 lookups in 8 cycles, a latency of at most 13 cycles and a fill of 2,322 entries at
+three slots, and the draws and coverage are release 1.6's. The scan shift passes through the
+new derivative's final netlists, with the top's chains now ending on the flops beside their
+``scan_out`` pins and every one of its 24 SRAMs clocked at each shift edge, and the
+four-state run passes at both sizes.
+
 Release 1.7. The RTL and the bench are release 1.6's, unchanged, and only the strip's top was
 laid out again. In run r49 every run passes on the RTL and on the strip top's netlists, 7
 lookups in 8 cycles, a latency of at most 13 cycles and a fill of 3,461 entries, and the draws

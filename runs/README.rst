@@ -459,6 +459,16 @@ derate, so they are estimates.
      - not run
      - learn inputs from +4.2 to +30.5 ps at sign-off; taps 3.6 ps as built against 1.4 ps as
        balanced
+   * - r52
+     - all, three builds
+     - ``make signoff`` from a clean checkout of 7fd044a (release 1.8)
+     - derivative top +30.5 (sign-off), flat +27.0; strip and quad as r49
+     - 0
+     - derivative top +12.3 (FF), flat +9.3 (FF)
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the strip, the quad and the derivative at 833 ps, 56 min
+       0 s; the derivative top's databases new, every other level's equal to r49; block 66.9 mW
 
 Records
 -------
@@ -537,3 +547,5 @@ Records
 - ``r51_derivative_learn_port_development.rst``: the derivative's top with the strip's learn
   rule and hold buffer recovery, layout by layout, with the extraction comparison, the
   counters, the chain ends and the tree's surroundings.
+- ``r52_signoff_1_8.rst``: the whole sign-off of release 1.8, which wrote the record, and the
+  new derivative top against release 1.6's.

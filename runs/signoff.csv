@@ -80,19 +80,19 @@ emt_top_quad,wire_length_um,294486
 emt_top_s3,bench_fill_entries,2322
 emt_top_s3,bench_latency_cycles,13
 emt_top_s3,bench_lookups_per_8_cycles,7
-emt_top_s3,cell_area_um2,2163.18
+emt_top_s3,cell_area_um2,2139.8
 emt_top_s3,core_area_um2,50992.9
 emt_top_s3,die_area_um2,90558.9
 emt_top_s3,excepted_endpoints,592
 emt_top_s3,exceptions,16
-emt_top_s3,hold_slack_ns,0.012121
+emt_top_s3,hold_slack_ns,0.012336
 emt_top_s3,max_delays_ns,4.833
 emt_top_s3,period_ns,0.833
-emt_top_s3,power_mw,104.236
-emt_top_s3,setup_slack_ns,0.004189
+emt_top_s3,power_mw,104.12
+emt_top_s3,setup_slack_ns,0.030465
 emt_top_s3,synth_cells,8404
 emt_top_s3,timed_endpoints,13218
-emt_top_s3,wire_length_um,337735
+emt_top_s3,wire_length_um,337595
 emt_way,bench_fill_entries,3461
 emt_way,bench_latency_cycles,13
 emt_way,bench_lookups_per_8_cycles,7
