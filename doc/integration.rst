@@ -801,8 +801,9 @@ Release 1.8 lays out the derivative's top (``emt_top_s3``) again with release 1.
 method and a tree balanced on its own measured layout, so that its learn inputs no longer
 hold the thinnest margin of the three builds. The RTL, the register map, both partitions of the
 derivative and every level of the strip and the quad are release 1.7's, byte for byte, and
-the derivative top's synthesized netlist and placement are release 1.6's. Figures are run
-r52's and are estimates.
+the derivative top's synthesized netlist and placement are release 1.6's. Release 1.8 is
+commit c46d367, signed off in runs r52 and r53. Figures are run r52's and are estimates, and
+the hand-off set's checksums are in run r53's record.
 
 .. list-table:: What moved against release 1.6's derivative (r52)
    :header-rows: 1

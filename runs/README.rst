@@ -469,6 +469,16 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the strip, the quad and the derivative at 833 ps, 56 min
        0 s; the derivative top's databases new, every other level's equal to r49; block 66.9 mW
+   * - r53
+     - all, three builds
+     - release 1.8: ``make signoff RELEASE=1`` from a clean checkout of c46d367
+     - as r52
+     - 0
+     - as r52
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds under the release bars, 56 min 37 s,
+       databases and hand-off sets equal to r52
 
 Records
 -------
@@ -549,3 +559,5 @@ Records
   counters, the chain ends and the tree's surroundings.
 - ``r52_signoff_1_8.rst``: the whole sign-off of release 1.8, which wrote the record, and the
   new derivative top against release 1.6's.
+- ``r53_release_1_8.rst``: release 1.8 under the release bars and the derivative's hand-off
+  checksums.
