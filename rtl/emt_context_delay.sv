@@ -7,6 +7,7 @@ module emt_context_delay
   input  logic issue_lookup,
   input  logic [CTX_W-1:0] issue_ctx,
   input  logic [SEQ_W-1:0] issue_tag,
+  output logic response_due,                // cycle 9, the ways' responses at the stations
   output logic lookup_valid,                // cycle 10, beside the response stations
   output logic [CTX_W-1:0] lookup_ctx,
   output logic [SEQ_W-1:0] lookup_tag
@@ -32,6 +33,7 @@ module emt_context_delay
     end
   end
 
+  assign response_due = valid_q[STAGES-2];
   assign lookup_valid = valid_q[STAGES-1];
   assign lookup_ctx = ctx_q[STAGES-1];
   assign lookup_tag = tag_q[STAGES-1];

@@ -44,8 +44,6 @@ module emt_repair_queue
   logic [REPAIR_QUEUE_DEPTH-1:0][AGE_W-1:0] ages;
   logic [RECORD_W-1:0] arrive_entry;
   logic arrive_parity_ok;
-  logic [SEQ_W-1:0] arrive_distance;
-  logic [SEQ_W-1:0] arrive_distance_after;
   logic [AGE_W-1:0] arrive_age;             // with no write sent at this edge
   logic [AGE_W-1:0] arrive_age_after;       // with a write sent at this edge
   logic [REPAIR_QUEUE_DEPTH-1:0] equal;
@@ -70,10 +68,11 @@ module emt_repair_queue
   // one only while no entry leaves.
   assign arrive_parity_ok = parity(arrive_word[ENTRY_W-1:0]) == arrive_word[PARITY_LSB +: PARITY_W];
   assign arrive_entry = {arrive_way, arrive_bucket, arrive_slot, arrive_word, arrive_tag, arrive_parity_ok};
-  assign arrive_distance = sent_count - arrive_tag;
-  assign arrive_distance_after = sent_count + 1'b1 - arrive_tag;
-  assign arrive_age = arrive_distance > SEQ_W'(HAZARD_DEPTH) ? AGE_STALE : AGE_W'(arrive_distance);
-  assign arrive_age_after = arrive_distance_after > SEQ_W'(HAZARD_DEPTH) ? AGE_STALE : AGE_W'(arrive_distance_after);
+
+  // A request arrives 12 edges after its lookup's issue, so at most two writes were sent since
+  // its tag and its age needs no limit here.
+  assign arrive_age = AGE_W'(sent_count - arrive_tag);
+  assign arrive_age_after = AGE_W'(sent_count + 1'b1 - arrive_tag);
 
   for (genvar i = 0; i < REPAIR_QUEUE_DEPTH; i++) begin : gen_equal
     assign equal[i] = valid[i] && entries[i][RECORD_W-1 -: WAY_W + BUCKET_W + SLOT_W] == {arrive_way, arrive_bucket, arrive_slot};
@@ -107,7 +106,6 @@ module emt_repair_queue
     if (i == REPAIR_QUEUE_DEPTH - 1) begin : gen_top
       assign take_above = 1'b0;
       assign above = arrive_entry;
-      assign age_above = ages[i];
     end else begin : gen_below
       assign take_above = pop && valid[i + 1];
       assign above = entries[i + 1];
@@ -137,20 +135,33 @@ module emt_repair_queue
 
     // AGE
     // Every outcome is formed ahead, because pop and write_sent settle last and only select.
-    logic take_kept;
-    logic take_shifted;
     logic [AGE_W-1:0] age_next;
 
-    assign take_kept = arrive_valid && tail[i];
-    assign take_shifted = arrive_valid && tail_after_pop[i];
+    // The last entry never takes an entry above it, and its age stays far below the limit,
+    // so it ages by a plain increment.
+    if (i == REPAIR_QUEUE_DEPTH - 1) begin : gen_last_age
+      always_comb begin
+        if (take_arrival) begin
+          age_next = write_sent ? arrive_age_after : arrive_age;
+        end else begin
+          age_next = ages[i] + AGE_W'(write_sent);
+        end
+      end
+    end else begin : gen_age
+      logic take_kept;
+      logic take_shifted;
 
-    always_comb begin
-      case ({pop, write_sent})
-        2'b11: age_next = take_shifted ? arrive_age_after : older(age_above);
-        2'b10: age_next = take_shifted ? arrive_age : age_above;
-        2'b01: age_next = take_kept ? arrive_age_after : older(ages[i]);
-        default: age_next = take_kept ? arrive_age : ages[i];
-      endcase
+      assign take_kept = arrive_valid && tail[i];
+      assign take_shifted = arrive_valid && tail_after_pop[i];
+
+      always_comb begin
+        case ({pop, write_sent})
+          2'b11: age_next = take_shifted ? arrive_age_after : older(age_above);
+          2'b10: age_next = take_shifted ? arrive_age : age_above;
+          2'b01: age_next = take_kept ? arrive_age_after : older(ages[i]);
+          default: age_next = take_kept ? arrive_age : ages[i];
+        endcase
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -6,7 +6,7 @@ module emt_rsp_station
   input  logic reset_n,
   input  logic scan_en,
   input  logic rsp_clear_done,
-  input  logic rsp_valid,
+  input  logic response_due,
   input  logic rsp_hit,
   input  logic [INDEX_W-1:0] rsp_index,
   input  logic rsp_uncorrectable,
@@ -41,10 +41,11 @@ module emt_rsp_station
   end
 
   // LOOKUP RESPONSE
-  // The merge takes these fields only in the cycle that the context delay line marks.
+  // The fields load in the cycle before the one in which the merge takes them, both marked by
+  // the context delay line.
   emt_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (rsp_valid || !reset_n),
+    .enable      (response_due || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -70,7 +71,7 @@ module emt_rsp_station
   // REPAIR WORD
   emt_clock_gate u_repair_gate (
     .clk         (clk),
-    .enable      ((rsp_valid && rsp_repair_valid) || !reset_n),
+    .enable      (rsp_repair_valid || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (repair_clk)
   );

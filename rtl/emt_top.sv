@@ -99,7 +99,6 @@ module emt_top
 
   // WAY RESPONSES
   logic [WAYS-1:0] rsp_clear_done;
-  logic [WAYS-1:0] rsp_valid;
   logic [WAYS-1:0] rsp_hit;
   logic [INDEX_W*WAYS-1:0] rsp_index;
   logic [WAYS-1:0] rsp_uncorrectable;
@@ -124,6 +123,7 @@ module emt_top
 
   // CONTEXT DELAY LINE
   logic delayed_valid;
+  logic response_due;
   logic [CTX_W-1:0] delayed_ctx;
   logic [SEQ_W-1:0] delayed_tag;
 
@@ -293,7 +293,6 @@ module emt_top
     .req_entry_valid   (req_entry_valid[0]),
     .req_version       (req_version[VERSION_W*0 +: VERSION_W]),
     .req_inject        (req_inject[2*0 +: 2]),
-    .rsp_valid         (rsp_valid[0]),
     .rsp_hit           (rsp_hit[0]),
     .rsp_index         (rsp_index[INDEX_W*0 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[0]),
@@ -310,7 +309,7 @@ module emt_top
     .reset_n           (way_reset_n[0]),
     .scan_en           (scan_en),
     .rsp_clear_done    (rsp_clear_done[0]),
-    .rsp_valid         (rsp_valid[0]),
+    .response_due      (response_due),
     .rsp_hit           (rsp_hit[0]),
     .rsp_index         (rsp_index[INDEX_W*0 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[0]),
@@ -376,7 +375,6 @@ module emt_top
     .req_entry_valid   (req_entry_valid[1]),
     .req_version       (req_version[VERSION_W*1 +: VERSION_W]),
     .req_inject        (req_inject[2*1 +: 2]),
-    .rsp_valid         (rsp_valid[1]),
     .rsp_hit           (rsp_hit[1]),
     .rsp_index         (rsp_index[INDEX_W*1 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[1]),
@@ -393,7 +391,7 @@ module emt_top
     .reset_n           (way_reset_n[1]),
     .scan_en           (scan_en),
     .rsp_clear_done    (rsp_clear_done[1]),
-    .rsp_valid         (rsp_valid[1]),
+    .response_due      (response_due),
     .rsp_hit           (rsp_hit[1]),
     .rsp_index         (rsp_index[INDEX_W*1 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[1]),
@@ -459,7 +457,6 @@ module emt_top
     .req_entry_valid   (req_entry_valid[2]),
     .req_version       (req_version[VERSION_W*2 +: VERSION_W]),
     .req_inject        (req_inject[2*2 +: 2]),
-    .rsp_valid         (rsp_valid[2]),
     .rsp_hit           (rsp_hit[2]),
     .rsp_index         (rsp_index[INDEX_W*2 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[2]),
@@ -476,7 +473,7 @@ module emt_top
     .reset_n           (way_reset_n[2]),
     .scan_en           (scan_en),
     .rsp_clear_done    (rsp_clear_done[2]),
-    .rsp_valid         (rsp_valid[2]),
+    .response_due      (response_due),
     .rsp_hit           (rsp_hit[2]),
     .rsp_index         (rsp_index[INDEX_W*2 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[2]),
@@ -542,7 +539,6 @@ module emt_top
     .req_entry_valid   (req_entry_valid[3]),
     .req_version       (req_version[VERSION_W*3 +: VERSION_W]),
     .req_inject        (req_inject[2*3 +: 2]),
-    .rsp_valid         (rsp_valid[3]),
     .rsp_hit           (rsp_hit[3]),
     .rsp_index         (rsp_index[INDEX_W*3 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[3]),
@@ -559,7 +555,7 @@ module emt_top
     .reset_n           (way_reset_n[3]),
     .scan_en           (scan_en),
     .rsp_clear_done    (rsp_clear_done[3]),
-    .rsp_valid         (rsp_valid[3]),
+    .response_due      (response_due),
     .rsp_hit           (rsp_hit[3]),
     .rsp_index         (rsp_index[INDEX_W*3 +: INDEX_W]),
     .rsp_uncorrectable (rsp_uncorrectable[3]),
@@ -588,6 +584,7 @@ module emt_top
     .issue_lookup (issue_lookup),
     .issue_ctx    (issue_ctx),
     .issue_tag    (issue_tag),
+    .response_due (response_due),
     .lookup_valid (delayed_valid),
     .lookup_ctx   (delayed_ctx),
     .lookup_tag   (delayed_tag)

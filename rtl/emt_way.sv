@@ -28,7 +28,6 @@ module emt_way
   input  logic [1:0]                 req_inject,
 
   // response
-  output logic                       rsp_valid,
   output logic                       rsp_hit,
   output logic [INDEX_W-1:0]         rsp_index,
   output logic                       rsp_uncorrectable,
@@ -328,7 +327,6 @@ module emt_way
     .slot_mirror_error  (slot_mirror_error),
     .slot_index         (slot_index),
     .slot_repair_word   (slot_repair_word),
-    .rsp_valid          (rsp_valid),
     .rsp_hit            (rsp_hit),
     .rsp_index          (rsp_index),
     .rsp_uncorrectable  (rsp_uncorrectable),

@@ -16,7 +16,6 @@ module emt_way_merge
   input  logic [SLOTS-1:0][WORD_W-1:0]  slot_repair_word,
 
   // response
-  output logic                          rsp_valid,
   output logic                          rsp_hit,
   output logic [INDEX_W-1:0]            rsp_index,
   output logic                          rsp_uncorrectable,
@@ -86,7 +85,6 @@ module emt_way_merge
   // RESPONSE REGISTER
   always_ff @(posedge clk) begin
     if (reset) begin
-      rsp_valid <= 1'b0;
       rsp_hit <= 1'b0;
       rsp_index <= '0;
       rsp_uncorrectable <= 1'b0;
@@ -97,7 +95,6 @@ module emt_way_merge
       rsp_repair_bucket <= '0;
       rsp_repair_word <= '0;
     end else begin
-      rsp_valid <= lookup_c8;
       rsp_hit <= |slot_match;
       rsp_index <= match_index;
       rsp_uncorrectable <= |slot_uncorrectable;

@@ -49,13 +49,19 @@ module emt_way_pipeline
 
   assign mirror_needed_c6 = |mirror_read_c6;
 
+  // The lookup flags have no reset of their own. Each takes the flag of the cycle before,
+  // which is reset, so all are low from the fifth edge of the way's reset on, and that reset
+  // lasts at least 32 cycles.
+  always_ff @(posedge clk) begin
+    lookup_c4 <= lookup_c3;
+    lookup_c5 <= lookup_c4;
+    lookup_c6 <= lookup_c5;
+    lookup_c7 <= lookup_c6;
+    lookup_c8 <= lookup_c7;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      lookup_c4 <= 1'b0;
-      lookup_c5 <= 1'b0;
-      lookup_c6 <= 1'b0;
-      lookup_c7 <= 1'b0;
-      lookup_c8 <= 1'b0;
       scrub_c4 <= 1'b0;
       scrub_c5 <= 1'b0;
       write_slots_c4 <= '0;
@@ -66,11 +72,6 @@ module emt_way_pipeline
       bucket_c7 <= '0;
       bucket_c8 <= '0;
     end else begin
-      lookup_c4 <= lookup_c3;
-      lookup_c5 <= lookup_c4;
-      lookup_c6 <= lookup_c5;
-      lookup_c7 <= lookup_c6;
-      lookup_c8 <= lookup_c7;
       scrub_c4 <= scrub_c3;
       scrub_c5 <= scrub_c4;
       write_slots_c4 <= write_slots_c3;

@@ -229,7 +229,7 @@ module emt_write_sequencer
         wr_index <= repair_word[INDEX_LSB +: INDEX_W];
         wr_entry_valid <= repair_word[VALID_BIT];
         wr_version <= repair_word[VERSION_LSB +: VERSION_W];
-      end else if (learn_write) begin
+      end else begin
         wr_learn <= 1'b1;
         wr_way <= learn_write_way;
         wr_bucket <= learn_write_bucket;
