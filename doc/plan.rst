@@ -1801,6 +1801,105 @@ the learn nets, a track from any neighbour, show no offset (1.01) and the others
 so the correction stays. The taps arrive at 169.9 to 173.4 ps at SS, 3.6 ps apart as built
 against 1.4 ps as balanced, 0.2 ps outside the 2 ps aimed (release 1.6: 3.6 against 0.9 ps).
 
+Release 1.9: area recovery
+--------------------------
+
+The mutant draws and their arguments found logic that can never change a port or an SRAM
+word (verification note, "Logic that serves no function"). Release 1.9 takes it out of the
+RTL and lays every level of the three builds out again on the floorplans of releases 1.7
+(strip), 1.5 (quad) and 1.8 (derivative). The function at every port is release 1.8's.
+
+RTL
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Change
+     - Why
+   * - Way, lookup flags of cycles 4 to 8
+     - reset taken out
+     - Each flag takes the one before it, which is reset, so all are low from the fifth edge
+       of the way's reset, which lasts at least 32 cycles.
+   * - Way, ``rsp_valid`` and its register in the merge
+     - taken out, with the way's port
+     - The top read it only as the enable of the response stations' clock gates. The
+       lookup fields' gate takes the context delay line's mark of cycle 9 instead, the stage
+       before the merge's ``lookup_valid``, and the repair fields' gate ``rsp_repair_valid``
+       alone, which a way sets only for a lookup.
+   * - Repair queue, compare with 12 in ``arrive_age`` and ``arrive_age_after``
+     - taken out
+     - A request arrives 12 edges after its lookup's issue, so at most two writes lie
+       between its tag and its arrival.
+   * - Repair queue, ageing of entry 7 in a cycle with a pop
+     - taken out, entry 7 ages by a plain increment
+     - Entry 7 never takes an entry above it, and its age stays far below 12.
+   * - Repair queue, saturation of entries 0 to 6
+     - kept
+     - The stale test is an equality with 13. A request whose age reaches 13 beside a
+       head that is dropped at a write moves to the head at that edge, and only the
+       saturation keeps it at 13 there, so that it is dropped and not written back.
+   * - Write sequencer, ``else if (learn_write)`` on the learn fields
+     - ``else``
+     - The issue stage, the configuration registers and the hazard buffer read the ``wr_``
+       fields only with ``wr_valid``, in the cycle after a write is sent.
+
+Synthesis gives the partitions 24 cells (3.0 um2) fewer in the way and 283 cells (14.4 um2)
+fewer in the repair partition than release 1.8 (run r52). The saving is small, since every
+removed term is a gate or a mux leg. The tops' figures follow from their synthesis on the new
+partition views, and the record of run r54 gives each level's before and after, and each
+item's share.
+
+The function must stay release 1.8's at every port. The bench is locked and must pass all
+twelve runs at both sizes unchanged. Each run's stream at the top's ports, inputs and outputs
+in every cycle from the release of reset, is compared with release 1.8's RTL on the same seeds
+(``make stream-compare``), and any difference fails. Where the proof tools can decide a changed
+unit against release 1.8's, the comparison is run (``make unit-proofs``). The mutant draws run
+again at every level.
+
+Layout
+~~~~~~
+
+Every level is synthesized from the new RTL and laid out again: ``emt_way``, ``emt_way_s3``,
+``emt_repair`` and the three tops. The outlines, the partitions' positions, the channels, the
+bumps, the grid and the clock pins stay where they are. Every signal pin stays on its edge and
+in its span. Within a span the pin placer may move pins, since the way has one pin fewer and
+every level a new netlist.
+
+- The quad takes the learn port method of the other builds: twice the spacing at single
+  width in place of the twice-width rule that its router drew at the default width (design
+  review, row L1), and the hold buffer recovery on ``lrn_cmd*`` and ``lrn_valid``. We expect
+  its learn inputs to gain as the derivative's did in release 1.8.
+- Each top's first routed layout gives the extraction comparison and the surroundings of its
+  tree. The final layout shares that layout's placement, taps and net rules and is balanced on
+  those surroundings. The long-run correction stays at a top only where the comparison still
+  shows the offset.
+- The station gates' enable is one net from the delay line in the centre column to the four
+  stations, up to about 300 um. At 833 ps it needs a buffer chain of about 150 ps and has
+  several hundred ps to spare.
+
+Aims
+~~~~
+
+- Cells and cell area at every level at or below release 1.8's, synthesized and final.
+- Worst setup and hold at each level's sign-off no more than 5 ps below release 1.8's, the
+  learn inputs at +24.0 ps or more in all three tops, their hold at FF kept at sign-off and
+  flat in both modes, and flat timing closed at 833 ps in both modes.
+- Taps within 2 ps of the spread as balanced in the strip and the quad, and no wider than
+  3.6 ps in the derivative.
+- Workload power no more than 1% above release 1.8's (strip 81.71 mW, quad 80.5 mW,
+  derivative 66.92 mW).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+The way's abstract and timing views lose ``rsp_valid``. The top's ports, their edges and
+spans, the outlines and the partitions' positions are unchanged. The netlists, SPEF, Liberty
+views and GDS of every level change, and the integration notes list by level and group what
+moved.
+
 Partition budgets
 -----------------
 
