@@ -49,39 +49,24 @@ module emt_way_pipeline
 
   assign mirror_needed_c6 = |mirror_read_c6;
 
-  // The lookup flags have no reset of their own. Each takes the flag of the cycle before,
+  // These registers have no reset of their own. Each flag takes the flag of the cycle before,
   // which is reset, so all are low from the fifth edge of the way's reset on, and that reset
-  // lasts at least 32 cycles.
+  // lasts at least 32 cycles. The buckets are read only with a flag.
   always_ff @(posedge clk) begin
     lookup_c4 <= lookup_c3;
     lookup_c5 <= lookup_c4;
     lookup_c6 <= lookup_c5;
     lookup_c7 <= lookup_c6;
     lookup_c8 <= lookup_c7;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      scrub_c4 <= 1'b0;
-      scrub_c5 <= 1'b0;
-      write_slots_c4 <= '0;
-      write_slots_c5 <= '0;
-      mirror_needed_c7 <= 1'b0;
-      bucket_c4 <= '0;
-      bucket_c5 <= '0;
-      bucket_c7 <= '0;
-      bucket_c8 <= '0;
-    end else begin
-      scrub_c4 <= scrub_c3;
-      scrub_c5 <= scrub_c4;
-      write_slots_c4 <= write_slots_c3;
-      write_slots_c5 <= write_slots_c4;
-      mirror_needed_c7 <= mirror_needed_c6;
-      bucket_c4 <= bucket_c3;
-      bucket_c5 <= bucket_c4;
-      bucket_c7 <= mirror_address;
-      bucket_c8 <= bucket_c7;
-    end
+    scrub_c4 <= scrub_c3;
+    scrub_c5 <= scrub_c4;
+    write_slots_c4 <= write_slots_c3;
+    write_slots_c5 <= write_slots_c4;
+    mirror_needed_c7 <= mirror_needed_c6;
+    bucket_c4 <= bucket_c3;
+    bucket_c5 <= bucket_c4;
+    bucket_c7 <= mirror_address;
+    bucket_c8 <= bucket_c7;
   end
 
   // MIRROR SRAM CONTROLS
