@@ -255,6 +255,7 @@ include flow/parasitics.mk
 include flow/clock_top.mk
 include flow/flat.mk
 include flow/power.mk
+include flow/queue.mk
 
 # ---------------------------------------------------------------------------
 # PICTURES
