@@ -63,3 +63,23 @@ queue-test-release: $(QUEUE_DIR)/cells.v
 	$(call queue_build,$(QUEUE_DIR)/release/rtl,$(QUEUE_DIR)/release/build)
 	$(call queue_pass,$(QUEUE_DIR)/release/build,,queue)
 	$(call queue_pass,$(QUEUE_DIR)/release/build,+full_wait,full_wait)
+
+# RUNS ON DELIBERATE FAULTS
+# Each fault is a patch on a copy of the RTL. The test must fail on it with every seed, and by
+# one of its own checks, not by a crash or the time limit.
+QUEUE_FAULTS := take_kept_entry6 saturation_entry3 stale_above_13 dropped_backlog
+
+.PHONY: queue-test-selftest $(addprefix queue-fault-,$(QUEUE_FAULTS))
+queue-test-selftest: $(addprefix queue-fault-,$(QUEUE_FAULTS))
+
+$(addprefix queue-fault-,$(QUEUE_FAULTS)): queue-fault-%: tests/cases/queue_%.patch $(QUEUE_DIR)/cells.v
+	rm -rf $(QUEUE_DIR)/fault_$*
+	mkdir -p $(QUEUE_DIR)/fault_$*/rtl
+	cp $(addprefix rtl/,$(QUEUE_RTL_FILES)) $(QUEUE_DIR)/fault_$*/rtl
+	patch -d $(QUEUE_DIR)/fault_$* -p1 --no-backup-if-mismatch < $<
+	$(call queue_build,$(QUEUE_DIR)/fault_$*/rtl,$(QUEUE_DIR)/fault_$*/build)
+	for seed in $(QUEUE_SEEDS); do \
+	  log=$(QUEUE_DIR)/fault_$*/build/queue_seed_$$seed.log; \
+	  if $(call queue_run,$(QUEUE_DIR)/fault_$*/build,$$seed,,$$log); then echo "seed $$seed passes"; exit 1; fi; \
+	  grep -m1 'QUEUE FAIL seed' $$log || { tail -5 $$log; exit 1; }; \
+	done
