@@ -594,6 +594,119 @@ power-up, before the first reset has acted, and the SRAM check passed with each.
 SRAM word therefore shows them in these runs. The top's draw at three slots took no mutant in the
 learn station's check of slot 3, so the copies of the testbench module above stand in for one.
 
+Repair queue unit test
+----------------------
+
+The top's bench cannot see every fault in the repair queue's ages, so the queue has a unit
+testbench of its own. It drives ``emt_repair_queue`` alone and checks every output in every
+cycle against a reference model written from the interface specification ("Parity errors and
+repair", "Where requests meet"), the plan ("Writes and repair") and the queue's port
+definitions. The model keeps
+the requests in order, each with its age as a plain count of the writes sent since its tag: at
+arrival ``sent_count`` less the tag, plus the write sent at that edge, and one more for every
+later write. The head is stale when its age exceeds 12. A request equal in way, bucket and slot
+to a queued one, the leaving head included, is merged. A request that meets 8 entries is lost,
+unless the head leaves at that edge, and then it takes the freed place. Written and lost events
+follow their edge by one cycle. Dropped events (merges and head drops) leave one per cycle, and
+those of an edge with both wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - File
+     - Contents
+   * - ``tests/queue/emt_repair_queue_model_pkg.sv``
+     - Reference model and the parity rule.
+   * - ``tests/queue/emt_repair_queue_bench_pkg.sv``
+     - Stimulus profiles, the checks of outputs and of the stimulus, and the coverage goals.
+   * - ``tests/queue/emt_repair_queue_tb.sv``
+     - Clock, the queue, the directed sequences and the run.
+   * - ``flow/queue.mk``
+     - The make targets below.
+   * - ``tests/cases/queue_*.patch``
+     - The fault cases.
+
+The bench plays the write sequencer. Writes are at least 8 cycles apart and ``sent_count`` counts
+them. A write-back is sent only for a valid head that is neither stale nor bad in parity, and a
+drop only for a valid head. A request arrives with a tag 0 to 3 writes behind ``sent_count``, and
+in cycles without a request its fields keep their values or take random ones. Two kinds of
+profile run in turn:
+
+- Sequencer profiles drop a held head (stale, bad in parity, or held by a hazard drawn at random)
+  in its cycle, and learn writes and write-backs take turns, as in the write sequencer.
+- Waiting profiles let a held head wait and learn writes follow each other, so that ages pass 13.
+  At a full queue at most one write is sent without a pop, which the sequencer's turns also
+  ensure. Since release 1.9 entry 7 ages by a plain increment and relies on this.
+
+Directed sequences fill the queue and lose a ninth request, merge at a full queue and into a
+leaving head, take freed places with a write-back and with a drop beside a learn write, and
+merge beside a drop twice so that dropped events wait. A long wait holds 7 requests behind a
+held head for 17 learn writes and then drains them, and four requests one write apart are decided
+at 11 to 14 writes after their tags. Resets of 1 to 4 cycles fall in random traffic. Each seed runs
+four rounds, about 81,500 cycles and 27,500 requests, and fails unless its coverage goals are met,
+among them an age of at least 14 in each of entries 0 to 6, heads at ages 12 and 13, freed places,
+merges into a leaving head and two dropped events waiting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - Target
+     - Runs
+     - Result on release 1.9
+   * - ``make queue-test``
+     - seeds 1 to 3 on the RTL
+     - pass, 10 s with the build
+   * - ``make queue-test-selftest``
+     - the four fault cases below, each required to fail on every seed by a check
+     - all four fail, 30 s
+   * - ``make queue-test-release``
+     - release 1.8's queue and package (commit c46d367), with and without the limit at a full queue
+     - pass, 10 s
+   * - ``make queue-test-full-wait``
+     - seeds 1 to 3 with no limit on writes at a full queue
+     - fails (listed miss below), 6 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Fault case
+     - Change
+     - First failure, seeds 1 to 3
+   * - ``take_kept_entry6``
+     - entry 6 takes the arriving request's age in every cycle without a pop
+       (``gen_entry[6].gen_age.take_kept`` stuck at 1)
+     - long wait, ``head_stale`` low at ages 18 to 20
+   * - ``saturation_entry3``
+     - entry 3's age does not saturate
+     - long wait, ``head_stale`` low at ages 17 and 18
+   * - ``stale_above_13``
+     - the head is stale only above 13
+     - long wait, ``head_stale`` low at age 13
+   * - ``dropped_backlog``
+     - a merge and a head drop at one edge show one dropped event
+     - full queue, cycle 28
+
+In a trial on copies of the testbench module without the directed sequences, the random
+profiles alone failed all four fault cases on seeds 1 to 5, but missed the age goal of entry 5
+or 6 on four of the five seeds. With the request fields also held between requests, as the top
+holds them, the entry 6 case still failed on every seed, in a sequencer profile.
+
+Listed miss. ``make queue-test-full-wait`` fails on release 1.9. With long waits at a full
+queue, the request in entry 7 ages past 13 by its plain increment and wraps, and on seed 1 it
+reaches the head 18 writes after its tag with ``head_stale`` low. Release 1.8's queue passes the
+same runs. The plan's rule that the age of a queued request saturates therefore no longer holds at
+the queue's own ports once more than one write can pass a full queue without a pop. The write
+sequencer's turns allow only one, so entry 7's age stays small (5 at most in the runs with the
+limit), and by the argument under "Not covered" the top's ports cannot show the difference.
+
+Not covered by this test: ``scan_en`` (low), tags more than 3 writes behind ``sent_count`` on
+arrival (release 1.9 has no limit on the arrival age, and the specification bounds it at 2), a
+write-back and a drop at the same edge, and the head fields while the queue is empty. None of the
+``queue-*`` targets runs in CI yet.
+
 Status
 ------
 
