@@ -67,7 +67,7 @@ queue-test-release: $(QUEUE_DIR)/cells.v
 # RUNS ON DELIBERATE FAULTS
 # Each fault is a patch on a copy of the RTL. The test must fail on it with every seed, and by
 # one of its own checks, not by a crash or the time limit.
-QUEUE_FAULTS := take_kept_entry6 saturation_entry3 stale_above_13 dropped_backlog
+QUEUE_FAULTS := take_kept_entry6 take_shifted_entry5 saturation_entry3 stale_above_13 dropped_backlog
 
 .PHONY: queue-test-selftest $(addprefix queue-fault-,$(QUEUE_FAULTS))
 queue-test-selftest: $(addprefix queue-fault-,$(QUEUE_FAULTS))
