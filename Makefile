@@ -256,6 +256,7 @@ include flow/clock_top.mk
 include flow/flat.mk
 include flow/power.mk
 include flow/queue.mk
+include flow/streams.mk
 
 # ---------------------------------------------------------------------------
 # PICTURES
