@@ -960,3 +960,47 @@ changes for after release 1.0. None is made now, because the RTL is frozen.
   entry above, the saturation could leave the other entries too.
 - Write sequencer: load the learn fields into the write registers whenever no write-back is sent
   (``else`` in place of ``else if (learn_write)``).
+
+Port streams against release 1.8
+--------------------------------
+
+Release 1.9 takes the logic listed above out of the RTL, and its function must stay the same at
+every port. ``make stream-compare`` shows this by simulation. It builds the bench with Verilator
+on release 1.8's RTL (commit c46d367, ``STREAM_REFERENCE``), taken from the repository's history,
+and on the working RTL, at both sizes. A monitor bound into the top
+(``tests/streams/emt_port_stream.sv``) writes every port, inputs included, at each rising edge of
+``clk`` from the first release of ``rst_n``, and the APB ports at each rising edge of ``apb_pclk``
+from the first release of ``apb_presetn``. Each of the twelve runs runs on both builds with its
+plusargs and ``+verilator+seed+1``. A run is equal only when both builds exit without error within
+the time limit and end with ``BENCH PASS``, both streams are present in both builds and equal line
+for line, and the ``FIGURE`` lines match. Otherwise the first differing cycle and port is printed.
+
+- Registers without a reset start random (``+verilator+rand+reset+2``) in both builds. Without it
+  Verilator starts every register at zero, as in the sign-off's bench runs, and zero is the reset
+  value of every register that release 1.9 takes out of reset.
+- Random start values do not move the bench's stimulus. Verilator 5.046 draws each register's
+  start value from the seed and hashes of its scope and name, not from the stream that
+  ``$urandom`` uses, and the bench seeds that stream itself before its first draw. Release 1.8
+  gave the same streams with ``+verilator+seed+1`` and ``+7``, and the inputs are compared too.
+- The fill run simulates no clock edge, because it only checks the package's hash and parity
+  functions against the model. Empty streams are accepted only where the bench reports 0 cycles,
+  and the run's ``fill_entries`` figure is compared.
+
+``make stream-compare-selftest`` compares release 1.8 with a second build of itself, which is
+equal in all 24 runs, and with two faults patched into copies of the working RTL at four slots.
+A learn completion one cycle late, which the bench accepts, differs in 11 of the 12 runs, first at
+``lrn_cpl_valid``. Bit 0 of the result index inverted on a hit whose index ends in 0xFF differs in
+9 runs, and the bench fails each of them as well.
+
+Release 1.9's RTL as of commit 58b6ddf is equal to release 1.8 in all 24 runs, which compare
+475,125 core cycles at four slots and 471,714 at three. It is also equal with random start values
+from ``+verilator+seed+2`` and ``+3``, and with every register starting at zero or at one.
+
+The comparison does not cover:
+
+- States that the twelve runs do not reach. Each run keeps the stimulus seed of the design
+  description, and ``scan_en`` stays low.
+- A port that is added to the top later. The monitor names the ports, and a bind with ``.*``
+  leaves an unconnected port of the top unreported.
+- Unknown values. Verilator has two states, and the four-state run is a separate check.
+- The quad outline's top.
