@@ -1,7 +1,8 @@
 # SRAM ACCESS COUNTS
 # The workload run of the testbench with a counter bound into every way. We build it with
-# Verilator and run it with seed 1 and unique initial values, as the sign-off activity run
-# does, so that both see the same traffic.
+# Verilator and run it with seed 1, as the sign-off activity run does, so that both see the
+# same traffic. Neither run passes +verilator+rand+reset, so registers without a reset start
+# at zero.
 VERILATOR ?= verilator
 POWER_SIMULATION_TIME_LIMIT_S ?= 900
 POWER_THREADS ?= $(FLOW_THREADS)
