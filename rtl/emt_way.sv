@@ -109,7 +109,6 @@ module emt_way
   logic [SLOTS-1:0] mirror_enable;
   logic [SLOTS-1:0] mirror_read_c6;
   logic [KEY_W-1:0] key_c8;
-  logic lookup_c8;
   logic [BUCKET_W-1:0] bucket_c8;
 
   emt_way_pipeline u_pipeline (
@@ -132,7 +131,6 @@ module emt_way
     .mirror_address      (mirror_address),
     .mirror_read_c6      (mirror_read_c6),
     .key_c8              (key_c8),
-    .lookup_c8           (lookup_c8),
     .bucket_c8           (bucket_c8)
   );
 
@@ -319,7 +317,6 @@ module emt_way
   emt_way_merge u_merge (
     .clk                (clk),
     .reset              (reset),
-    .lookup_c8          (lookup_c8),
     .bucket_c8          (bucket_c8),
     .key_c8             (key_c8),
     .slot_primary_match (slot_primary_match),

@@ -6,7 +6,6 @@ module emt_way_merge
   input  logic                          reset,
 
   // slot results in cycle 8
-  input  logic                          lookup_c8,
   input  logic [BUCKET_W-1:0]           bucket_c8,
   input  logic [KEY_W-1:0]              key_c8,
   input  logic [SLOTS-1:0]              slot_primary_match,

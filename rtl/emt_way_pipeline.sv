@@ -31,7 +31,6 @@ module emt_way_pipeline
 
   // mirror check and response
   output logic [KEY_W-1:0]    key_c8,
-  output logic                lookup_c8,
   output logic [BUCKET_W-1:0] bucket_c8
 );
 
@@ -42,22 +41,17 @@ module emt_way_pipeline
   logic [BUCKET_W-1:0] bucket_c4;
   logic [BUCKET_W-1:0] bucket_c5;
   logic [BUCKET_W-1:0] bucket_c7;
-  logic lookup_c6;
-  logic lookup_c7;
   logic mirror_needed_c6;
   logic mirror_needed_c7;
 
   assign mirror_needed_c6 = |mirror_read_c6;
 
-  // These registers have no reset of their own. Each flag takes the flag of the cycle before,
-  // which is reset, so all are low from the fifth edge of the way's reset on, and that reset
-  // lasts at least 32 cycles. The buckets are read only with a flag.
+  // These registers have no reset of their own. Each flag takes a reset flag of the cycle
+  // before, so all are known from the third edge of the way's reset on, and that reset lasts
+  // at least 32 cycles. The buckets are read only with a flag.
   always_ff @(posedge clk) begin
     lookup_c4 <= lookup_c3;
     lookup_c5 <= lookup_c4;
-    lookup_c6 <= lookup_c5;
-    lookup_c7 <= lookup_c6;
-    lookup_c8 <= lookup_c7;
     scrub_c4 <= scrub_c3;
     scrub_c5 <= scrub_c4;
     write_slots_c4 <= write_slots_c3;
