@@ -73,6 +73,16 @@ bench and the top's floorplan before the first layout. D3 to D6 are what the ben
 the derivative, written from the interface specification by an engineer who did not write
 the RTL. The four-slot runs keep every check and print what they printed before.
 
+Release 1.9's removal of logic without function got the same review, by a reader with no
+part in it, on the plan's section "Release 1.9: area recovery", the verification note's
+arguments and the RTL change, after the first layouts. It worked through resets of each
+domain alone and in mid-traffic, the first lookup after the reset and after the sweep, each
+way's reset against the delay line's and the stations' resets, scan shift, a write slot, a
+scrub, a retry, repair requests at a full queue, every reader of the ``wr_`` fields, and the
+four-state run with the registers that lost their reset. It compared ``response_due`` with the
+old ``rsp_valid`` in every cycle of eight of the bench's runs at four slots and three at three
+slots and found them equal outside the stations' reset. A1 to A3 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 30 22
@@ -471,3 +481,30 @@ the RTL. The four-slot runs keep every check and print what they printed before.
        release 1.5's databases and their single-width wires, and its documents say so.
      - the learn nets by layer and taper in run r51's record; the learn inputs at the top's
        sign-off (run r52)
+   * - A1
+     - Once ``rsp_valid`` went, the way pipeline's lookup flags of cycles 6 to 8 and the
+       merge's ``lookup_c8`` input drove nothing, and the comment on the flags without reset
+       gave the wrong edge (the fifth; the flag of cycle 8 was known from the sixth).
+     - low
+     - The three registers and the port were taken out. Synthesis had already dropped them, so
+       both ways' synthesized netlists are byte for byte the same. The comment gives the third
+       edge, by which the remaining flags are known.
+     - both ways' synthesized netlists before and after; the four-state run
+   * - A2
+     - The interface note, the plan and the integration notes still said that every register
+       is reset, and the plan's reset derivation counted 6 edges.
+     - low
+     - Each names the way's pipeline registers of cycles 4 to 8 as the exception, and the plan
+       gives 8 edges for them, within the 32 cycles specified.
+     - the reset runs of the bench and the port stream comparison
+   * - A3
+     - A repair request presented at the repair partition's own pins 15 writes after its tag
+       reaches the head at age 15, not stale, and after one more write at 0. Release 1.8 held
+       it at 13 and dropped it. Entry 7 can wrap in the same way once more than one write
+       passes a full queue. The top cannot present either case.
+     - low
+     - No RTL change. The plan's partition budgets state the two properties of the top that
+       the repair partition relies on at ``rep_*`` and ``wr_*``, and the queue's unit test lists
+       entry 7's case as a miss.
+     - the port stream comparison (no difference in 24 runs); the queue's unit test with its
+       full-wait variant

@@ -446,7 +446,11 @@ Clocks and resets
 -----------------
 
 ``rst_n`` and ``apb_presetn`` are asynchronous inputs. Each is synchronized in
-its own clock domain, and every register is reset synchronously.
+its own clock domain, and every register is reset synchronously, but for the
+way's pipeline registers of cycles 4 to 8 (the lookup, scrub and mirror-read
+flags, the write slots and the buckets). Each of these takes a reset register
+of the cycle before, so all are known by the third edge of the way's reset,
+8 edges after ``rst_n`` falls, well within the 32 cycles below.
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, with ``clk`` running.
 ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles, with

@@ -215,7 +215,9 @@ write-back is dropped when a write to the same way and bucket was sent after
 the reading lookup, when more than 12 writes were sent since that lookup, or
 when its word fails parity. Both counts are taken at the sequencer, so writes
 still on the path to the issue stage are inside the window. The age of a
-queued request saturates, so it never wraps back into the window. The decision
+queued request saturates, so it never wraps back into the window. From release
+1.9 the last entry of the queue counts without saturation, since at most one
+write passes a full queue before its head leaves. The decision
 uses sequence numbers only, because a 3-bit version wraps inside 12 writes.
 For the same reason the hazard buffer keeps way, bucket and sequence number but not the
 version that the requirements list among its fields: no decision reads it, so it would be
@@ -267,7 +269,9 @@ on cells and nets and 10% on the SRAMs, which have a typical view only.
 
 Both resets are asynchronous inputs. Each passes a two-stage synchronizer in
 its own domain, and every flip-flop is reset synchronously, because ASAP7 has
-no scan flip-flop with an asynchronous reset. Every clock gate's enable
+no scan flip-flop with an asynchronous reset. From release 1.9 the way's
+pipeline registers of cycles 4 to 8 have no reset of their own, because each
+takes a reset register of the cycle before. Every clock gate's enable
 includes the synchronized reset, so that registers behind a gate take their
 reset value.
 
@@ -287,7 +291,8 @@ We derive the minimum reset lengths from the synchronizer depths:
   stages and one distribution register, and the partitions' registers one
   edge later, so every core register is in reset from the fifth edge after
   ``rst_n`` falls. One more edge clears every register, gated ones included.
-  That is 6 edges. The APB side must also see the core leave the ready state
+  That is 6 edges. The way's pipeline registers without a reset of their own
+  are known two edges later, 8 edges after ``rst_n`` falls. The APB side must also see the core leave the ready state
   and drop its request. The core stays not ready for the whole 256-cycle
   sweep after the reset, so the reset length itself need not cover the APB
   side. We specify 32 core cycles, which is five times the pipeline need and
@@ -1821,8 +1826,9 @@ RTL
      - Why
    * - Way, lookup flags of cycles 4 to 8
      - reset taken out
-     - Each flag takes the one before it, which is reset, so all are low from the fifth edge
-       of the way's reset, which lasts at least 32 cycles.
+     - Each flag takes a reset flag of the cycle before, so all are known from the third
+       edge of the way's reset, which lasts at least 32 cycles. The flags of cycles 6 to 8
+       go altogether once ``rsp_valid`` goes, since nothing else reads them.
    * - Way, ``rsp_valid`` and its register in the merge
      - taken out, with the way's port
      - The top read it only as the enable of the response stations' clock gates. The
@@ -1835,18 +1841,21 @@ RTL
        between its tag and its arrival.
    * - Repair queue, ageing of entry 7 in a cycle with a pop
      - taken out, entry 7 ages by a plain increment
-     - Entry 7 never takes an entry above it, and its age stays far below 12.
+     - Entry 7 never takes an entry above it. The sequencer's turns let at most one write
+       pass a full queue without a pop, so its age stays far below 12. The queue alone, driven
+       past that, lets entry 7's age wrap, which the queue's unit test lists.
    * - Repair queue, saturation of entries 0 to 6
      - kept
-     - The stale test is an equality with 13. A request whose age reaches 13 beside a
-       head that is dropped at a write moves to the head at that edge, and only the
-       saturation keeps it at 13 there, so that it is dropped and not written back.
+     - The specification states that a queued request's age saturates, so that it never
+       wraps back into the window, and the queue's unit test checks it at the queue's
+       ports. At the block's ports the write spacing and the drop of a stale head in its
+       own cycle keep every age at the head at 13 or less.
    * - Write sequencer, ``else if (learn_write)`` on the learn fields
      - ``else``
      - The issue stage, the configuration registers and the hazard buffer read the ``wr_``
        fields only with ``wr_valid``, in the cycle after a write is sent.
 
-Synthesis gives the partitions 24 cells (3.0 um2) fewer in the way and 283 cells (14.4 um2)
+Synthesis gives the partitions 45 cells (6.3 um2) fewer in the way and 283 cells (14.4 um2)
 fewer in the repair partition than release 1.8 (run r52). The saving is small, since every
 removed term is a gate or a mux leg. The tops' figures follow from their synthesis on the new
 partition views, and the record of run r54 gives each level's before and after, and each
@@ -1949,6 +1958,16 @@ across the nearest way (at least 50 ps at FF) less 30 ps of branch skew gives
 Below its tap every partition's tree matches the way's, about 272 ps at SS
 (see the clock tree budgets above), and the IR drop inside a partition is
 held to 1.0% of the supply.
+
+From release 1.9 the repair partition also relies on two properties of the
+top at its ``rep_*`` and ``wr_*`` ports. A repair request arrives 12 edges
+after its lookup's issue, so its tag is at most 2 writes behind the
+partition's count of sent writes, and the partition no longer limits an older
+one. The partition's own write spacing lets at most one write pass a full
+repair queue before its head leaves, and the queue's last entry counts its age
+without saturation on that ground. A request presented at the partition's pins
+outside these properties, as only a test of the partition alone can present
+it, may be written back stale (design review, row A3).
 
 Other budgets
 -------------

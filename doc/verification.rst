@@ -945,21 +945,71 @@ copy of the RTL with each change passes every run.
 Logic that serves no function
 -----------------------------
 
-The arguments above show logic that can never change an outcome. We propose the following RTL
-changes for after release 1.0. None is made now, because the RTL is frozen.
+The arguments above show logic that can never change an outcome. Up to release 1.8 it stood in
+the RTL, which was frozen. Release 1.9 takes it out, as the plan's section "Release 1.9: area
+recovery" lists, and the arguments for survivors 95, 96, 97, 98, 105, 106 and 22 above now
+describe logic that release 1.9 no longer has.
 
-- Way pipeline: take ``lookup_c8`` out of the reset branch. The same holds for the flags of cycles 4
-  to 7, which each follow a reset flag. The interface specification's statement under "Clocks and
-  resets" that every register is reset synchronously would then name these flags as an exception.
-- Way: remove ``rsp_valid`` and its register in the merge. The response station's gate for the
-  lookup fields can take the context delay line's mark of cycle 9, one stage before
-  ``lookup_valid``, and its gate for the repair fields ``rsp_repair_valid`` alone.
-- Repair queue: drop the compares with 12 from ``arrive_age`` and ``arrive_age_after``, which become
-  the 4-bit distances.
-- Repair queue: let entry 7 age by a plain increment, without the cases of a pop. By the saturation
-  entry above, the saturation could leave the other entries too.
-- Write sequencer: load the learn fields into the write registers whenever no write-back is sent
-  (``else`` in place of ``else if (learn_write)``).
+.. list-table:: Synthesized cells against release 1.8, each item alone on release 1.8's RTL
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Item
+     - Level
+     - Cells and area
+   * - Way pipeline registers of cycles 4 to 8 without reset (the lookup flags, and the scrub
+       and mirror-read flags, write slots and buckets that the way's first draw on release 1.9
+       found in the same block)
+     - way
+     - 9,243 to 9,192 cells, -5.9 um2
+   * - Way's ``rsp_valid`` and its register, stations gated on the delay line's mark
+     - way, top
+     - 9,243 to 9,381 cells, +5.5 um2 in the way alone, from synthesis choosing other
+       structures; with the item above 9,198 cells, -6.3 um2
+   * - Sequencer's learn fields loaded without ``learn_write``
+     - repair
+     - 8,217 to 7,990 cells, -10.9 um2
+   * - Repair queue's arrival ages without the compare with 12
+     - repair
+     - 8,217 to 8,067 cells, -2.2 um2
+   * - Repair queue's entry 7 without the cases of a pop and saturation
+     - repair
+     - a further 28 cells and 1.0 um2 with the item above
+   * - All items
+     - way, repair
+     - way 9,198 cells (-45, -6.3 um2), repair 7,934 (-283, -14.4 um2)
+
+The figures are the synthesis flow's cell counts and areas (the way's with its eight SRAMs)
+at ``FLOW_THREADS=4``, each item applied alone to release 1.8's RTL. Synthesis does not add
+up item by item, because each change moves its timing-driven choices elsewhere. The tops'
+figures are in run r54's record.
+
+What stays, and why:
+
+- The saturation of the repair queue's entries 0 to 6. The specification states that a queued
+  request's age saturates so that it never wraps back into the window, and the queue's unit test
+  checks it at the queue's ports (fault case ``saturation_entry3``). At the block's ports it is
+  never needed: writes are 8 cycles apart and a stale head is dropped in its own cycle, so no
+  age at the head passes 13.
+- Entry 7 counts without saturation and relies on the sequencer's turns. The queue's unit test
+  lists the difference at the queue's own ports (``make queue-test-full-wait``, see "Repair
+  queue unit test").
+
+Found in release 1.9's draws and listed, not taken out in this release, because the layouts of
+every level were already built on release 1.9's RTL when the top's draw found it:
+
+- The reset of the slots' mirror-read flag of cycle 6 (``mirror_read_c6``, survivor 97 of the
+  top's draw and 94 of the derivative top's). A wrong value during the reset passes into the
+  mirror-read flags of cycles 7 and 8 in the first cycles after it and can at most raise a
+  repair flag in the way's response. The response station loads it, but the hit merge takes
+  the stations' fields only in the cycle that the context delay line marks for a lookup, and no
+  lookup is issued during the 256 cycles of the clear sweep. The flags of cycles 7 and 8 of the
+  slot's mirror-read and fail pipeline follow reset flags in the same way.
+- The reset values of data registers that are read only with a valid bit, listed under "Not
+  covered". The draws prove some of them without effect (for example the reset value of a
+  way's ``u_primary_index_c8`` and of the sequencer's ``wr_slot``). Each needs its own
+  argument that no reader sees the register before its valid bit, and they were not examined
+  one by one in this release.
 
 Port streams against release 1.8
 --------------------------------
