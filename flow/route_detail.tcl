@@ -20,6 +20,14 @@ htree_hold
 global_route -start_incremental
 remove_fillers
 repair_design_nets
+
+# SLEW MARGIN
+# The sign-off's extraction gives a long straight run more delay than the flow's, and its
+# slew with it. Where the settings give a margin, slew is repaired once more with it.
+if {[info exists routed_slew_margin]} {
+  repair_design -slew_margin $routed_slew_margin
+}
+
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
@@ -31,7 +39,14 @@ repair_timing -hold -hold_margin $hold_margin
 # through it stays under the hold slack without it, and that hold keeps the margin and a
 # guard for the new routes. Where taking it out would break that, the fastest cell of the
 # settings' list that keeps it takes its place.
-if {[info exists hold_recovery_ports]} {
+proc cell_delay {name edge} {
+  set rise [expr {[get_property [get_pins $name/Y] arrival_${edge}_rise] - [get_property [get_pins $name/A] arrival_${edge}_rise]}]
+  set fall [expr {[get_property [get_pins $name/Y] arrival_${edge}_fall] - [get_property [get_pins $name/A] arrival_${edge}_fall]}]
+  expr {$edge eq "min" ? max($rise, $fall) : min($rise, $fall)}
+}
+
+proc recover_hold_buffers {} {
+  global hold_recovery_ports hold_recovery_guard hold_recovery_cells hold_margin
   set block [ord::get_db_block]
   set db [ord::get_db]
   set floor [expr {$hold_margin + $hold_recovery_guard}]
@@ -62,12 +77,6 @@ if {[info exists hold_recovery_ports]} {
       }
     }
     set nets $next
-  }
-
-  proc cell_delay {name edge} {
-    set rise [expr {[get_property [get_pins $name/Y] arrival_${edge}_rise] - [get_property [get_pins $name/A] arrival_${edge}_rise]}]
-    set fall [expr {[get_property [get_pins $name/Y] arrival_${edge}_fall] - [get_property [get_pins $name/A] arrival_${edge}_fall]}]
-    expr {$edge eq "min" ? max($rise, $fall) : min($rise, $fall)}
   }
 
   set removed 0
@@ -110,14 +119,23 @@ if {[info exists hold_recovery_ports]} {
     $removed [llength $found] $hold_recovery_ports $resized]
 }
 
+if {[info exists hold_recovery_ports]} {
+  recover_hold_buffers
+}
+
 # SETUP ON EXTRACTED WIRES
 # Where the settings ask, setup is repaired once more after the hold buffer recovery, on the
 # extracted wires, and hold again after it. The global routes' repair stops while an
 # endpoint that it cannot repair holds the worst slack, and leaves other endpoints under the
-# margin.
+# margin. That hold repair pads hold checks that pass narrowly, which put back 65 hold
+# buffers on the strip's learn inputs after their recovery (run r54-3), so the recovery runs
+# again after it.
 if {[info exists routed_setup_repair] && $routed_setup_repair} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  if {[info exists hold_recovery_ports]} {
+    recover_hold_buffers
+  }
 }
 
 detailed_placement

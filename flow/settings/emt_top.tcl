@@ -142,6 +142,14 @@ set hold_recovery_cells {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 }
 
+# SETUP ON EXTRACTED WIRES
+# After the hold buffer recovery, setup is repaired once more on the extracted wires. The
+# global routes' repair stops at the learn inputs while their hold buffers stand. It left the
+# derivative's event counters under the margin in release 1.8 (run r51-1), and the strip's
+# learn inputs at -20.1 ps on the flow's estimates and -5.1 ps at the sign-off in release
+# 1.9's first layout (run r54-1).
+set routed_setup_repair 1
+
 # ROUTING
 # Clock nets keep to the H-tree's layers, over the partitions' M5.
 set min_routing_layer M2

@@ -79,11 +79,16 @@ set station_rules {
 set repair_station_depth 28.0               ;# um under the repair partition's south edge
 
 # LEARN PORT WIRES
-# The router laid learn wires on neighbouring M6 tracks across the way, so that one of them
-# took 35 of its 40 fF from its two neighbours and missed setup at its register by 3 ps.
-# Twice the width and spacing on the layers that cross the way halve the wire's resistance
-# and keep its neighbours a track away.
-set learn_port_rule {-width {M4:M7 *2} -spacing {M4:M7 *2}}
+# The strip's rule and hold buffer recovery. Up to release 1.8 the quad's learn nets carried
+# twice the width as well, but the router drew each straight M6 run from a west pin as one
+# tapered segment at the default width.
+
+# SLEW ON EXTRACTED WIRES
+# The sign-off's extraction gave the quad's long straight M6 runs 1.17 +- 0.22 times the
+# flow's wire delay (run r54-1), and one INVx1 driving a 115 um run reached 323 ps of slew at
+# the sign-off against the 320 ps limit (run r54-6). Slew is repaired on the extracted wires
+# with a margin of 20%.
+set routed_slew_margin 20
 
 # H-TREE
 set htree_surroundings_settings flow/settings/htree_surroundings_quad.tcl
@@ -94,7 +99,3 @@ set htree_surroundings_settings flow/settings/htree_surroundings_quad.tcl
 # on top of the constraints' 5% derate.
 set long_run_length 100.0                   ;# um in one straight piece on one layer
 set long_run_derate [expr {1.40 * 1.05}]
-
-# HOLD BUFFER RECOVERY
-# Hold buffers stay as the hold repair left them.
-unset hold_recovery_ports hold_recovery_guard hold_recovery_cells

@@ -51,14 +51,6 @@ set learn_port_rule {-spacing {M4:M7 *2}}
 set long_run_length 100.0                   ;# um in one straight piece on one layer
 set long_run_derate [expr {1.40 * 1.05}]
 
-# SETUP ON EXTRACTED WIRES
-# On the first layout of release 1.8 the global routes' setup repair stopped at the learn
-# inputs, whose hold buffers it cannot take out, and left the event counters' carry chains
-# at -0.7 ps on its estimates and +3.7 ps extracted, under the 10 ps margin (+11.9 ps at the
-# sign-off, run r51-1). After the hold buffer recovery the learn inputs no longer hold the
-# worst slack.
-set routed_setup_repair 1
-
 # OUTLINE
 # The taps are balanced on the surroundings measured on release 1.8's first routed layout,
 # which shares the placement, the taps and the net rules of the final one.
