@@ -257,6 +257,7 @@ include flow/flat.mk
 include flow/power.mk
 include flow/queue.mk
 include flow/streams.mk
+include flow/proofs.mk
 
 # ---------------------------------------------------------------------------
 # PICTURES
@@ -361,12 +362,12 @@ SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 SIGNOFF_BUILDS := strip:4 quad:4 strip:3
 SIGNOFF_LEVELS := emt_way emt_way_s3 emt_repair emt_top emt_top_quad emt_top_s3
 # The faulty cases of the power report and the stacked drop read no layout of their own, so
-# they run once, as do the repair queue's unit test and the comparison of the ports' streams
-# with release 1.8, which read the RTL. The four-state run reads the RTL, so it runs once for each size.
+# they run once, as do the repair queue's unit test, the comparison of the ports' streams with
+# release 1.8 and the unit proofs against release 1.8, which read the RTL. The four-state run reads the RTL, so it runs once for each size.
 SIGNOFF_CHECKS := flat-timing clock-insertion htree-report check-floorplan-top check-targets check-targets-final check-spares scan-shift \
                   power-report ir-stacked
 SIGNOFF_CHECKS_ONCE := power-report-selftest ir-stacked-selftest queue-test queue-test-selftest stream-compare \
-                       stream-compare-selftest
+                       stream-compare-selftest unit-proofs unit-proofs-selftest
 # Workload power targets: release 1.3's for four slots, and the plan's prediction plus 10%
 # for three
 POWER_TARGETS_4 := --way-target-mw 21.5 --block-target-mw 92.0

@@ -1054,3 +1054,188 @@ The comparison does not cover:
   leaves an unconnected port of the top unreported.
 - Unknown values. Verilator has two states, and the four-state run is a separate check.
 - The quad outline's top.
+
+Proofs of release 1.9 against release 1.8
+-----------------------------------------
+
+Release 1.9 takes out the logic listed above. We compare each changed unit with the same unit of
+release 1.8 in a miter: both are instantiated side by side on the same inputs, and the outputs
+are asserted equal. ``make unit-proofs`` runs every proof and prints one line for each (proved,
+proved under assumptions, failed or undecided, and the run time). A failed or undecided proof
+fails the target. ``make unit-proofs-selftest`` runs the fault cases, each of which must fail with
+a counterexample from the start state.
+
+The proofs are in ``tests/proofs``, with the make rules in ``flow/proofs.mk``. Release 1.8's files
+are taken from git (commit ``c46d367``) into the build folder at each run, with every module and
+package name suffixed ``_release_1_8``. The runs use SymbiYosys with the Yosys SystemVerilog
+reader, k-induction on Z3 or IC3 (``abc pdr``), whichever the proof needs. The clock gates
+are gated clocks, so every proof runs with multiple clocks: the solver takes one clock edge per
+step, and a behavioural model of the clock gate cell latches its enable while the clock is low.
+Every proof starts before the first edge, from any state, and all but ``way_merge`` assume
+reset at that edge. The wrappers also assert equality of internal registers, which makes the
+properties inductive, and these are proved with the rest. Outputs that only one release has
+are left out of the comparison. The results below are from the RTL of release 1.9 as it
+stands after the way pipeline's lookup flags of cycles 6 to 8 were taken out, with
+``PROOF_TIME_LIMIT_S=600``, one proof at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 26 12
+
+   * - Proof
+     - What is proved
+     - Assumptions
+     - Run time
+   * - ``way_pipeline``
+     - Counting the edges of a reset pulse from its first, for a pulse of any length: the keys
+       ``key_c5`` and ``key_c8`` are equal from the first edge on, ``lookup_c4`` from the
+       second, ``lookup_c5``, ``scrub_c5`` and ``mirror_write_select`` from the third,
+       ``mirror_write`` and ``mirror_address`` after every edge at which reset is high and from
+       the fourth edge on, and ``bucket_c8`` from the sixth. Release 1.8's ``lookup_c8`` has
+       no counterpart.
+     - The cycle-3 inputs (``lookup_c3``, ``scrub_c3``, ``write_slots_c3``, ``bucket_c3``) and
+       ``mirror_read_c6`` are zero in every cycle after an edge at which reset is high (each
+       is a register of the way with the same reset).
+     - 4 s
+   * - ``way_pipeline``, ``after_reset``
+     - Every output is equal in every cycle in which reset is low.
+     - As above, and every reset pulse lasts at least 3 edges (the way's lasts at least 32).
+     - 4 s
+   * - ``write_sequencer``
+     - Every output is equal from the first edge on. The ``wr_`` fields other than ``wr_valid``
+       are compared only while ``wr_valid`` is high.
+     - None.
+     - 61 s (IC3)
+   * - ``write_sequencer``, ``turns``
+     - Release 1.9's sequencer alone: ``repair_write`` and ``repair_drop`` only with
+       ``repair_valid``, never both, a write-back is a write, after a learn write the next write
+       sent while ``repair_valid`` is high comes with a write-back or a drop, and no two writes
+       within 8 cycles.
+     - None.
+     - 1 s
+   * - ``repair_queue``
+     - Every output is equal from the first edge on. ``head_stale`` is compared only while
+       ``head_valid`` is high.
+     - At an arrival out of reset, ``sent_count - arrive_tag`` is at most 2. The head is written
+       back or dropped only while valid, never both, and a write-back is a write. After a learn
+       write, the next write sent while the queue holds a request comes with the head's
+       write-back or drop.
+     - 14 s
+   * - ``arrival_distance``
+     - Release 1.9's top: at every arrival at the repair queue out of reset, ``sent_count -
+       arrive_tag`` is at most 2.
+     - Core reset pulses of at least 32 edges, scan off, writes at least 8 cycles apart. The
+       SRAM read data, the lookups offered to the issue stage, the stations' repair flags and
+       the sequencer's ``write_sent`` are cut free.
+     - 6 s
+   * - ``way_merge``
+     - Every response output of release 1.9 is equal from the first edge on. Release 1.8's
+       ``rsp_valid`` has no counterpart, and its ``lookup_c8`` input, which only ``rsp_valid``
+       reads, is left free.
+     - None.
+     - 1 s
+   * - ``rsp_station``
+     - Every output of the station gated by ``response_due`` equals that of release 1.8's gated
+       by ``rsp_valid``, from the first edge on.
+     - While the station is out of reset, ``response_due`` equals ``rsp_valid``, and
+       ``rsp_repair_valid`` is high only with ``rsp_valid``.
+     - 1 s
+   * - ``rsp_flags``
+     - Release 1.8's top: while a way's station is out of reset, the delay line's stage of cycle
+       9 equals the way's ``rsp_valid``, and ``rsp_repair_valid`` is high only with
+       ``rsp_valid``.
+     - Core reset pulses of at least 32 edges, scan off. The SRAM read data and the issue
+       stage's ``lookup_valid`` and ``wr_valid`` are cut free.
+     - 214 s (IC3)
+
+A cut point replaces a signal with a free input, so a proof with cut points holds for every value
+of the cut signals, the real ones included.
+
+The windows of ``way_pipeline`` hold for a reset pulse of any length, so they are set by the
+shortest pulses. ``mirror_write`` and ``mirror_address`` are reset, but once reset falls they
+load from the write slots and the bucket of cycle 5, which after a pulse of one or two edges
+can still come from before the pulse. The buckets of cycles 7 and 8 follow ``mirror_address``
+and differ for longer. In a pulse of at least 3 edges ``mirror_address`` stays equal, and every
+output is equal whenever reset is low (``after_reset``). This agrees with the RTL comment,
+which gives the third edge of the way's reset as the one by which the flags without reset are
+known. Each window is the least. Every one of them shortened by one edge failed with a
+counterexample in a run by hand on scratch copies of the wrapper, and the window of
+``bucket_c8`` is also a fault case of ``make unit-proofs-selftest``. With pulses of 2 edges
+``after_reset`` fails on ``scrub_c5``.
+
+How the proofs join up:
+
+- The assumptions of ``repair_queue`` on pops and turns are what ``write_sequencer`` ``turns``
+  proves of the sequencer for any inputs, with ``repair_valid`` taken from the queue's
+  ``head_valid`` as in the repair partition. Its assumption on arrivals is what
+  ``arrival_distance`` proves of the top, under the spacing that ``turns`` proves. The joining
+  is an assume-guarantee argument, which no tool checked. A miter of the whole repair partition
+  was not run.
+- The assumptions of ``rsp_station`` are the facts that ``rsp_flags`` proves of release 1.8's top.
+  Release 1.9's ``response_due`` is the same stage of the same delay line.
+- A miter of the whole top is not feasible with these tools. Without its SRAMs each release's top
+  holds 17,102 flip-flop bits and 209 latches, with 32 SRAMs of 32 Kbit on top, and a miter
+  doubles that. So no tool compares the two tops. The argument that joins the proofs above is
+  written out here and was not checked. The way differs from release 1.8's only in the pipeline's
+  registers of cycles 4 to 8 and the merge. Every register of the way that reads an output of the
+  pipeline is reset, or is a gated register that captures its reset value during reset, and the
+  mirror SRAMs are enabled only by the slots' ``mirror_enable``, which is reset. The way's reset
+  lasts at least 32 edges, so by ``after_reset`` the two ways leave reset in the same state and
+  drive the same outputs from then on. The stations are equal by ``rsp_station`` and ``rsp_flags``, and
+  the rest of the top is unchanged. The readers of the ``wr_`` fields (issue stage, configuration
+  registers, hazard buffer) take them only with ``wr_valid``. That was checked by reading the RTL,
+  not by a proof.
+
+Every fault case fails with a counterexample:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Fault
+   * - ``way_pipeline`` ``short_window``, ``short_reset``
+     - The window of ``bucket_c8`` one edge shorter. Reset pulses of 2 edges, after which
+       ``scrub_c5`` can still differ in the first cycle with reset low.
+   * - ``proof_way_pipeline_mirror_write_reset.patch``
+     - ``mirror_write`` loses its reset like the write slots that it follows (fails
+       ``after_reset``).
+   * - ``proof_write_sequencer_turn.patch``
+     - The write registers take the learn fields on a write-back while a learn write is ready.
+   * - ``proof_write_sequencer_learn_first.patch``
+     - Learn writes always go first (fails ``turns``).
+   * - ``repair_queue`` ``no_arrival_limit``, ``no_turns``
+     - The assumption on arrivals left out (``head_stale`` differs). The turns left out, where the
+       age in entry 7 passes its bound.
+   * - ``proof_repair_queue_arrival_write.patch``
+     - An arrival does not count the write sent at its edge.
+   * - ``arrival_distance`` ``close_writes``
+     - Writes 5 cycles apart. At 6 cycles apart the distance still stays within 2.
+   * - ``proof_way_merge_hit_reset.patch``
+     - ``rsp_hit`` loses its reset along with ``rsp_valid``.
+   * - ``rsp_station`` ``no_repair_with_valid``
+     - The second assumption left out.
+   * - ``proof_rsp_station_repair_gate_reset.patch``
+     - The gate of the repair fields loses its reset term.
+   * - ``rsp_flags`` ``short_reset``
+     - Core reset pulses of one edge.
+
+On the current RTL ``make unit-proofs`` proved all nine properties in 5 min 8 s, and
+``make unit-proofs-selftest`` saw all 13 fault cases fail with a counterexample from the start
+state in 1 min 21 s.
+
+What the proofs found:
+
+- On release 1.9's first change, the comment in ``emt_way_pipeline.sv`` said that the lookup
+  flags were low from the fifth edge of the way's reset, while ``lookup_c8`` could still carry a
+  lookup from before the reset after it. The comment now gives the third edge, which the
+  current proofs confirm.
+- On the same change, ``lookup_c6``, ``lookup_c7`` and ``lookup_c8`` drove nothing once
+  ``rsp_valid`` went. They have since been taken out with the merge's ``lookup_c8`` input.
+- The entry 7 argument holds only with the sequencer's turns. Without them, a request in
+  entry 7 ages past its bound (``no_turns``).
+- Whether the saturation of entries 0 to 6, which stays (see "Logic that serves no function"),
+  can change an output of the queue under the proofs' assumptions was not decided. The search
+  for a counterexample on a copy without any saturation ran out of time. The argument that the
+  head is dropped before the next write also needs the write spacing, which the repair queue
+  proof does not assume.

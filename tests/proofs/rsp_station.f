@@ -1,0 +1,9 @@
+proof_clock.sv
+clock_gate_cell.sv
+design/emt_pkg.sv
+design/emt_clock_gate.sv
+design/emt_rsp_station.sv
+release/emt_pkg.sv
+release/emt_clock_gate.sv
+release/emt_rsp_station.sv
+proof_rsp_station.sv
