@@ -98,12 +98,13 @@ ir-stacked: scripts/check_ir_stacked.py
 	python3 scripts/check_ir_stacked.py $(IR_REPORTS)
 
 # A copy of the top's report with 2.6% on each rail, and a report that is not there, must fail.
+# The first must fail on the top's 2.6% with the way's own drop added, whatever that drop is.
 ir-stacked-selftest: scripts/check_ir_stacked.py tests/cases/ir_stacked_over.sed
 	mkdir -p $(POWER_DIR)/cases/ir
 	sed -f tests/cases/ir_stacked_over.sed $(POWER_SIGNOFF_DIR)/$(POWER_TOP)/report.json > $(POWER_DIR)/cases/ir/report.json
 	! python3 scripts/check_ir_stacked.py --top $(POWER_DIR)/cases/ir/report.json \
 	  --partition $(POWER_SIGNOFF_DIR)/$(POWER_WAY)/report.json > $(POWER_DIR)/cases/ir/over.log
-	grep -q '^FAIL ir-stacked VDD: 3.12%' $(POWER_DIR)/cases/ir/over.log
+	grep -q '^FAIL ir-stacked VDD: [0-9.]*% = top 2.60% + ' $(POWER_DIR)/cases/ir/over.log
 	rm -f $(POWER_DIR)/cases/ir/missing.json
 	! python3 scripts/check_ir_stacked.py --top $(POWER_DIR)/cases/ir/missing.json \
 	  --partition $(POWER_SIGNOFF_DIR)/$(POWER_WAY)/report.json > $(POWER_DIR)/cases/ir/missing.log
