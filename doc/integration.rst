@@ -23,7 +23,10 @@ top out again within the channel rule on the same partitions, and its figures (r
 ``make signoff`` from a clean checkout of commit e4d8320) stand in the section on release 1.7,
 the outline table, the timing table and the clock table's rows that name r49. Release 1.8 laid
 the derivative's top out again on the same partitions, and its figures (run r52, ``make
-signoff`` from a clean checkout of commit 7fd044a) stand in the section on release 1.8. The clock and
+signoff`` from a clean checkout of commit 7fd044a) stand in the section on release 1.8.
+Release 1.9 laid every level of the three builds out again on release 1.9's RTL, and its
+figures (run r55, ``make signoff`` from a clean checkout of commit 8495cde) stand in the
+section on release 1.9. The clock and
 budget figures elsewhere are from run r22 (release 1.1, at 943 ps), and from run r16 where
 they describe the outline, pins and grid, which are unchanged since. A few were measured by
 hand on the r15 hand-off views and name run r15: the slews and capacitances at the clock and
@@ -794,6 +797,96 @@ equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be
 in functional operation, and the ``scan_out`` bits then toggle with the logic and carry no
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
+
+Release 1.9: area recovery
+--------------------------
+
+Release 1.9 takes logic that serves no function out of the RTL and lays every level of the
+three builds out again on their floorplans. The function at the top's ports, the register map,
+the outlines, the partitions' positions, the channels, the bumps, the grid and the clock pins
+are release 1.8's. Figures are run r55's (``make signoff`` from a clean checkout of commit
+8495cde) and are estimates.
+
+The way loses its ``rsp_valid`` pin, so the way's LEF and Liberty views have one output pin
+fewer, and the top no longer connects it. The repair partition's pins are the same by name.
+Every signal pin of every level stays on its edge and in its span, and the pin placer moved
+pins within their spans as below (largest move along the edge).
+
+.. list-table:: Pins moved against release 1.8, by level and group
+   :header-rows: 1
+
+   * - Level
+     - Group (pins moved of all, largest move)
+   * - ``emt_way``
+     - ``req_*`` 47 of 139, 3.17 um; ``rsp_*`` 103 of 161, 3.65 um; ``scan_out`` 8 of 8,
+       0.10 um; ``rsp_valid`` taken out; the rest unchanged
+   * - ``emt_way_s3``
+     - ``req_*`` 28 of 139, 2.40 um; ``rsp_*`` 88 of 161, 7.87 um; ``scan_out`` 8 of 8,
+       0.10 um; ``rsp_valid`` taken out; the rest unchanged
+   * - ``emt_repair``
+     - ``lrn_*`` 150 of 162, 64.80 um; ``cpl_*`` 17 of 17, 35.14 um; ``evt_*`` 3 of 3,
+       32.98 um; ``rep_*`` 147 of 147, 32.26 um; ``wr_*`` 138 of 138, 27.94 um; ``scan_out``
+       6 of 6, 27.07 um; ``cfg_*`` 63 of 64, 7.78 um; ``rst_n`` 3.60 um; ``scan_en``
+       0.14 um; ``clk`` and ``scan_in`` unchanged
+   * - ``emt_top``
+     - ``lkp_*`` 116 of 118, 21.02 um; ``lrn_*`` (command, valid, ready) 112 of 162,
+       13.82 um; ``res_*`` 25 of 31, 4.42 um; ``apb_*`` 15 of 83, 0.77 um; ``scan_in``
+       6 of 45, 2.18 um; ``scan_out`` 10 of 45, 27.01 um; ``rst_n`` 11.78 um; ``scan_en``
+       1.79 um; ``lrn_cpl*`` and ``clk`` unchanged
+   * - ``emt_top_quad``
+     - ``lkp_*`` 118 of 118, 16.61 um; ``lrn_*`` 118 of 162, 12.03 um; ``res_*`` 31 of 31,
+       15.65 um; ``scan_in`` 1 of 45, 5.89 um; ``scan_out`` 19 of 45, 27.01 um; ``apb_*``,
+       ``lrn_cpl*``, ``rst_n``, ``scan_en`` and ``clk`` unchanged
+   * - ``emt_top_s3``
+     - ``lkp_*`` 118 of 118, 20.83 um; ``lrn_*`` 126 of 162, 18.05 um; ``res_*`` 29 of 31,
+       5.28 um; ``apb_*`` 26 of 83, 1.66 um; ``scan_out`` 25 of 45, 25.60 um; ``rst_n``
+       2.69 um; ``scan_in``, ``scan_en``, ``lrn_cpl*`` and ``clk`` unchanged
+
+.. list-table:: What moved against release 1.8 (r55 against r52)
+   :header-rows: 1
+
+   * - Item
+     - Strip
+     - Quad
+     - Derivative
+   * - top at sign-off, setup at SS and hold at FF
+     - +16.9 and +10.3 ps (+28.1 and +12.4)
+     - +28.5 and +11.9 ps (+24.0 and +11.3)
+     - +37.4 and +11.6 ps (+30.5 and +12.3)
+   * - learn inputs at the top's sign-off, setup at SS
+     - +20.5 ps (+28.1)
+     - +28.5 ps (+24.0)
+     - +37.4 ps (+30.5)
+   * - flat, setup at SS and hold at FF (both modes)
+     - +17.1 and +3.3 ps (+24.9 and +7.3)
+     - +19.5 and +8.2 ps (+45.5 and +9.3)
+     - +31.1 and +3.9 ps (+27.0 and +9.3)
+   * - H-tree taps at SS, flat spread
+     - 4.4 ps (2.4)
+     - 1.4 ps (1.3)
+     - 5.2 ps (3.8)
+   * - insertion at SS, skew (flat)
+     - 430.7 to 473.7 ps, 43.0 ps
+     - 407.4 to 462.8 ps, 55.4 ps
+     - 409.0 to 453.8 ps, 44.8 ps
+   * - workload power at TT, block
+     - 82.1 mW (81.7)
+     - 81.0 mW (80.5)
+     - 66.6 mW (66.9)
+   * - IR drop at the top and stacked through a way, VDD
+     - 1.40% and 1.85%
+     - 1.47% and 1.92%
+     - 1.25% and 1.52%
+   * - final standard cells, block
+     - 71,539 (71,599)
+     - 70,096 (69,993)
+     - 63,390 (63,987)
+
+Every level's GDS, LEF, Liberty views, netlist and SPEF are new, and the hand-off sets in
+``build/handoff`` are renewed; run r56's record gives their checksums. The ports' budgets and
+the learn engine's 515 ps at ``lrn_*`` are as before. The flat design's worst hold at FF is now
+at the result ports (+3.3 ps at ``res_ctx[6]`` in the strip, +3.9 ps at ``res_valid`` in the
+derivative), against their output budget of 0 ps minimum from the mean clock arrival.
 
 Release 1.8: the derivative's top with the strip's learn port method
 --------------------------------------------------------------------

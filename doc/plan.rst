@@ -1909,6 +1909,40 @@ spans, the outlines and the partitions' positions are unchanged. The netlists, S
 views and GDS of every level change, and the integration notes list by level and group what
 moved.
 
+As built
+~~~~~~~~
+
+Run r55 built release 1.9 as planned in its RTL, with one more item, with four changes to the
+tops' layout found in run r54, and with three aims missed.
+
+- The way's first draw on the new RTL left the reset value of ``scrub_c5`` as a survivor and
+  proved the reset values of the write slots and buckets of the same block without effect, so
+  every register of the way pipeline's cycles 4 to 8 lost its reset. The review of the change
+  then found the lookup flags of cycles 6 to 8 without a reader and they were taken out
+  (design review, rows A1 to A3).
+- Every top repairs setup once more on extracted wires after the hold buffer recovery, as
+  release 1.8's derivative did. The strip's first layout had failed the sign-off at -5.1 ps at
+  the learn inputs.
+- The recovery runs again after that repair's hold padding, which had put 65 hold buffers back
+  on the strip's learn inputs.
+- The quad repairs slew on extracted wires with a 20% margin. Its layout without it failed the
+  slew limit at one pin by 3.3 ps.
+
+Synthesis gives the way 45 cells fewer (9,198) and the repair partition 283 fewer (7,934). The
+quad's learn inputs gained as expected: +28.5 ps at its sign-off against release 1.5's +24.0 ps,
+and the derivative's top came to +37.4 ps against +30.5 ps. The strip's learn inputs came to
++20.5 ps, below the aim of +24.0 ps, and its worst setup, a scan output in functional mode, to
++16.9 ps against +28.1 ps. The tree builder gave the strip's top logic a later tree than the
+delay line aims at on every layout of this release, and the way's new ``scan_out`` port buffers
+are BUFx2 where release 1.8's were BUFx6f. Both ways' worst setup is now a scan input in
+functional mode (+16.7 and +28.6 ps against +43.9 and +34.7 ps), whose first flop's gated clock
+arrives about 40 ps before the way's mean. The taps of the strip and the derivative came out
+4.0 and 4.1 ps wider as built than as balanced, since W3's branch picks up 2 or 6 ps from its
+surroundings by its shape. Balanced once more on their own surroundings, they met the tap aims
+but left the learn inputs with under 3 ps of hold at FF, so those layouts were not kept. The
+quad's taps are 1.5 ps apart as built against 1.4 ps as balanced. The long-run correction stays
+at every top, whose comparisons give 1.17 to 1.24 on the 200 longest nets.
+
 Partition budgets
 -----------------
 

@@ -710,6 +710,22 @@ write-back and a drop at the same edge, and the head fields while the queue is e
 Status
 ------
 
+Release 1.9. The bench is release 1.8's, unchanged, and the RTL loses the logic listed under
+"Logic that serves no function". In run r55 every run passes on the RTL at both sizes and on
+every level's netlists, 7 lookups in 8 cycles, a latency of at most 13 cycles and a fill of
+3,461 entries at four slots and 2,322 at three. Every run's stream at the top's ports equals
+release 1.8's RTL on the same seeds in all 24 runs ("Port streams against release 1.8"). The
+draws on the new RTL catch 29 of 30 mutants and 20 of 20 in control logic in each way
+(survivor 9, and 8 at three slots, as before) and in the repair partition (survivor 25,
+entry 6's ``take_kept``), and 30 of 30 and 18 of 20 at each top (survivor 97, 94 at three
+slots, the reset of the slots' mirror-read flag, listed under "Logic that serves no function",
+and 109, 108 at three slots, entry 5's ``take_shifted``). The queue's unit test fails on both
+queue survivors (fault cases ``take_kept_entry6`` and ``take_shifted_entry5``). Coverage is 100%
+of lines at every level, 100% of the partitions' branches and 99.6% of the tops'. The scan
+shift passes through every build's final netlists with every SRAM clocked at each shift edge,
+and the four-state run passes at both sizes. The unit proofs pass (``make unit-proofs``, run in
+their own working folder on the same RTL, not in run r55).
+
 Release 1.8. The RTL and the bench are release 1.7's, unchanged, and only the derivative's top
 was laid out again. In run r52 every run passes on the RTL and on the new derivative top's
 netlists, 7 lookups in 8 cycles, a latency of at most 13 cycles and a fill of 2,322 entries at

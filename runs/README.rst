@@ -479,6 +479,27 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds under the release bars, 56 min 37 s,
        databases and hand-off sets equal to r52
+   * - r54
+     - all, three builds
+     - release 1.9's RTL laid out in a working folder: partitions once, tops in nine rounds,
+       with the extraction comparisons and the tree's surroundings
+     - strip +16.9, quad +28.5, derivative +37.4 (sign-off, kept layouts)
+     - 0
+     - strip +10.3, quad +11.9, derivative +11.6 (FF)
+     - 0
+     - not run
+     - strip's first layout -5.1 ps at its learn inputs; hold padding after the recovery; the
+       quad's slew 323.3 ps at one pin, then 311.6 ps with a 20% margin
+   * - r55
+     - all, three builds
+     - ``make signoff`` from a clean checkout of 8495cde (release 1.9)
+     - way +16.7, repair +102.7, tops +16.9, +28.5, +37.4 (sign-off); flat +17.1, +19.5, +31.1
+     - 0
+     - way +13.4, repair +7.8, tops +10.3, +11.9, +11.6 (FF); flat +3.3, +8.2, +3.9
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds, 55 min 56 s, exit 2: the stacked IR
+       drop's faulty case expected release 1.8's sum; repair partition 283 cells fewer
 
 Records
 -------
@@ -561,3 +582,8 @@ Records
   new derivative top against release 1.6's.
 - ``r53_release_1_8.rst``: release 1.8 under the release bars and the derivative's hand-off
   checksums.
+- ``r54_area_recovery_development.rst``: release 1.9's RTL on every level, the tops layout by
+  layout, with the extraction comparisons, the hold padding, the learn nets' correction and
+  the trees' surroundings.
+- ``r55_signoff_1_9.rst``: the whole sign-off of release 1.9, which wrote the record, and
+  every level against release 1.8.

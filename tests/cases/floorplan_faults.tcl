@@ -46,7 +46,7 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 set die_top [[$block getDieArea] yMax]
-set pin [lindex [[$block findBTerm rsp_hit] getBPins] 0]
+set pin [lindex [[$block findBTerm rsp_uncorrectable] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin [$strap getTechLayer] [$strap xMin] [expr {$die_top - 84}] [expr {[$strap xMin] + 24}] $die_top
