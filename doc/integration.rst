@@ -804,8 +804,9 @@ Release 1.9: area recovery
 Release 1.9 takes logic that serves no function out of the RTL and lays every level of the
 three builds out again on their floorplans. The function at the top's ports, the register map,
 the outlines, the partitions' positions, the channels, the bumps, the grid and the clock pins
-are release 1.8's. Figures are run r55's (``make signoff`` from a clean checkout of commit
-8495cde) and are estimates.
+are release 1.8's. Release 1.9 is commit a9e96f3, signed off in runs r55 and r56. Figures are
+run r55's (``make signoff`` from a clean checkout of commit 8495cde) and are estimates, and the
+hand-off sets' checksums are in run r56's record.
 
 The way loses its ``rsp_valid`` pin, so the way's LEF and Liberty views have one output pin
 fewer, and the top no longer connects it. The repair partition's pins are the same by name.

@@ -724,7 +724,12 @@ queue survivors (fault cases ``take_kept_entry6`` and ``take_shifted_entry5``). 
 of lines at every level, 100% of the partitions' branches and 99.6% of the tops'. The scan
 shift passes through every build's final netlists with every SRAM clocked at each shift edge,
 and the four-state run passes at both sizes. The unit proofs pass (``make unit-proofs``, run in
-their own working folder on the same RTL, not in run r55).
+their own working folder on the same RTL, not in run r55). The protocol models were run again
+unchanged on release 1.9's commit (``make model``, 12 min 0 s: the message model 9,895,768
+states, the pipeline model 23,232,840 and with a queue of one entry 19,684,970, no error, and
+every weakened variant caught). They keep the age's saturation at a request's arrival and in
+every queue entry, so they do not model release 1.9's arrival age and last entry. Those rest on
+the unit proofs of the arrival distance and of the sequencer's turns.
 
 Release 1.8. The RTL and the bench are release 1.7's, unchanged, and only the derivative's top
 was laid out again. In run r52 every run passes on the RTL and on the new derivative top's

@@ -500,6 +500,16 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds, 55 min 56 s, exit 2: the stacked IR
        drop's faulty case expected release 1.8's sum; repair partition 283 cells fewer
+   * - r56
+     - all, three builds
+     - release 1.9: ``make signoff RELEASE=1`` from a clean checkout of a9e96f3
+     - as r55
+     - 0
+     - as r55
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds under the release bars, 60 min 12 s, every
+       own check passing, databases and hand-off sets equal to r55
 
 Records
 -------
@@ -587,3 +597,5 @@ Records
   the trees' surroundings.
 - ``r55_signoff_1_9.rst``: the whole sign-off of release 1.9, which wrote the record, and
   every level against release 1.8.
+- ``r56_release_1_9.rst``: release 1.9 under the release bars and the hand-off checksums of
+  every level.
