@@ -561,8 +561,8 @@ What later releases corrected:
   spacing, drawn at the default width along their runs (design review, row L1), and the repairs
   on estimates left 302 hold cells on the learn inputs. Release 1.8's derivative keeps +30.5
   and +27.0 ps with 207 hold cells there (run r52).
-- The strip keeps release 1.5's three channels of 12.012 um, which review row D2 listed open.
-  Release 1.7 corrects them.
+- The strip keeps release 1.5's three channels of 12.012 um. Review row D2 listed two of them
+  open, and the channel check found the third (run r48). Release 1.7 corrects them.
 - The strip keeps +13.6 ps of setup at its learn inputs at the top's sign-off (run r40).
   Release 1.7's strip keeps +28.1 ps (run r49).
 - The quad keeps release 1.5's learn nets at the default width (design review, row L1), which
