@@ -25,7 +25,7 @@ Levels
    * - Level
      - Instances
      - Contents
-     - Cells, final (estimate)
+     - Cells, final in release 1.1 (estimate)
      - SRAMs
    * - ``emt_top``
      - 1
@@ -54,15 +54,14 @@ The way and the repair partition are hardened blocks, so their sizes are
 package constants and never parameters of an instance. Slots per bucket
 (``SLOTS``) is 4.
 
-The table gives each level's final cell count (run r22) with, in brackets, the estimate
-that the floorplan started from. The measured counts in full are below: logic cells after synthesis (buffers and ties
-aside, as the sign-off size check counts them), and standard cells with a
-signal pin in the placed and in the final database (fillers, taps and decaps
-aside), from ``make check-targets check-targets-final``. Spare cells are left
-out of every count and the flip-flops (20 at the top, 16 in each way, 18 in
-the repair partition).
+The table gives each level's final cell count in release 1.1 (run r22) with, in brackets, the
+estimate that the floorplan started from. The measured counts in full are below: logic cells
+after synthesis (buffers and ties aside, as the sign-off size check counts them), and standard
+cells with a signal pin in the placed and in the final database (fillers, taps and decaps
+aside), from ``make check-targets check-targets-final``. Spare cells are left out of every
+count and the flip-flops (20 at the top, 16 in each way, 18 in the repair partition).
 
-.. list-table:: Measured size (run r22)
+.. list-table:: Measured size (release 1.1, run r22)
    :header-rows: 1
 
    * - Level
@@ -101,18 +100,17 @@ the repair partition).
      - 69,884
      - 32
 
-The block is about two thirds of the 112,000 cells estimated as placed, and
-each level under half of its estimate at synthesis. About a third of every
-level's cells are flip-flops, and the logic between them is shallow. The way
-holds its read, compare and response registers, and its parity checks and key
-compares map onto 431 full adders, 657 XOR cells and 1,247 AOI, OAI and
-multiplexer cells. The repair partition is mostly queue entries, registers
-behind 2,216 AOI, OAI and multiplexer cells that select and shift them, and
-its four hashes and the hazard compare are small beside them. The top's
-stations and delay lines are registers with little logic between them. The
-function is complete at four slots, the largest accepted, and no logic is
-added to reach the estimate. Placement adds buffers, and the clock trees and
-hold repair add the rest up to the final counts.
+In release 1.1 (run r22) the block is about two thirds of the 112,000 cells estimated as
+placed, and each level under half of its estimate at synthesis. About a third of every level's
+cells are flip-flops, and the logic between them is shallow. The way holds its read, compare
+and response registers, and its parity checks and key compares map onto 431 full adders, 657
+XOR cells and 1,247 AOI, OAI and multiplexer cells in release 1.0's synthesis (run r15). The
+repair partition is mostly queue entries, registers behind 2,216 AOI, OAI and multiplexer cells
+(release 1.0, run r15) that select and shift them, and its four hashes and the hazard compare
+are small beside them. The top's stations and delay lines are registers with little logic
+between them. The function is complete at four slots, the largest accepted, and no logic is
+added to reach the estimate. Placement adds buffers, and the clock trees and hold repair add
+the rest up to the final counts.
 
 Lookup pipeline
 ---------------
@@ -323,20 +321,18 @@ set of chains per clock domain. Each partition has its own chains and scan
 ports declared in its RTL. No chain is longer than 600 flip-flops or ends on
 the first stage of a synchronizer.
 
-Placement stitches the chains by place, and the tree stage of every level,
-the top included, stitches them again along its clock tree before any timing
-repair. A link to the next scan input that crosses from one clock gate's
-branch to another loses the common path pessimism credit below the branch
-point, so at FF it needs hold buffers, while a link on one leaf buffer does
-not. The walk starts at each domain's own clock port, so no chain leaves its
-domain. Each chain keeps its length from placement and starts on the
-flip-flop nearest its scan_in port, and only buffers that serve nothing but
-scan_out move with its new end. At the top this brought the links on one leaf
-buffer from 744 to 2,566 of 2,723, and its hold buffers from 2,294 (7.22% of
-its cell area, run r16) to 1,724 (5.73%) in a rebuild of release 1.0's top
-from its tree stage with the restitch alone (commit de40c33 on main). With the
-drawn H-tree as well, release 1.1's top holds 985 hold buffers, 3.32% of its
-cell area without the spares (run r22).
+Placement stitches the chains by place, and the tree stage of every level, the top included,
+stitches them again along its clock tree before any timing repair. A link to the next scan
+input that crosses from one clock gate's branch to another loses the common path pessimism
+credit below the branch point, so at FF it needs hold buffers, while a link on one leaf buffer
+does not. The walk starts at each domain's own clock port, so no chain leaves its domain. Each
+chain keeps its length from placement and starts on the flip-flop nearest its scan_in port, and
+only buffers that serve nothing but scan_out move with its new end. At the top this brought the
+links on one leaf buffer from 744 (release 1.0, run r16) to 2,566 of 2,723, and its hold
+buffers from 2,294 (7.22% of its cell area, release 1.0, run r16) to 1,724 (5.73%) in a rebuild
+of release 1.0's top from its tree stage with the restitch alone (commit de40c33 on main). With
+the drawn H-tree as well, release 1.1's top holds 985 hold buffers, 3.32% of its cell area
+without the spares (run r22).
 
 Floorplan
 ---------
@@ -367,7 +363,7 @@ height that is 168 x 151 um. The repair partition needs 2,000 / 0.58 =
   on the south edge. The seeds take the east edge, which faces the channel,
   and pins stand three tracks apart. With the seeds beside the write port and
   pins on neighbouring tracks, the top's wires over the partition collided at
-  its north edge (run r13).
+  its north edge (release 1.0, run r13).
 - W0 and W1 are placed R0 with their pins on the east edge. W2 and W3 are the
   same abstract placed MY, so every way's pins face the centre.
 - A way's eight SRAMs stand in one row across the middle of its height, with a
@@ -377,27 +373,26 @@ height that is 168 x 151 um. The repair partition needs 2,000 / 0.58 =
   registers, parity check and comparator. The SRAMs are flipped so that the
   address, control and write-data pins face the request band and the read-data
   pins the response band.
-- Each SRAM blocks M1 to M4 over its body and the partition stops at M5, so a
-  pin channel is reached only through its two ends. Each end passes about 370
-  vertical tracks. We planned about 150 nets an end, but the slot logic takes the
-  lookup key, sends the repair word, index and flags, and the placer spreads it
-  over the channel and the response band, so 320 to 380 nets cross a north
-  opening. The mirror's key compare therefore sits in the merge in the response
-  band, where the key of cycle 8 already is, and each slot takes one key only.
-  With that the first global route has no overflow (run r07).
+- Each SRAM blocks M1 to M4 over its body and the partition stops at M5, so a pin channel is
+  reached only through its two ends. Each end passes about 370 vertical tracks. We planned
+  about 150 nets an end, but the slot logic takes the lookup key, sends the repair word, index
+  and flags, and the placer spreads it over the channel and the response band, so 320 to 380
+  nets cross a north opening (release 1.0, run r07). The mirror's key compare therefore sits in
+  the merge in the response band, where the key of cycle 8 already is, and each slot takes one
+  key only. With that the first global route has no overflow (release 1.0, run r07).
 
 Partitions route M1 to M5 with their supply pins on M5. The top routes M1 to
 M7 and crosses the partitions on M6 and M7. M8 and M9 carry the top power grid,
 which joins the partitions' M5 straps through via stacks.
 
-These sizes were re-derived from the first synthesis (run r01) and met at
-placement (run r08).
+These sizes were re-derived from the first synthesis (release 1.0, run r01) and met at
+placement (release 1.0, run r08).
 
 RTL freeze
 ----------
 
 The RTL is frozen as of commit a670c33, after the first full pass had taken
-every level to GDS and sign-off (runs r13 and r14) and called for no further
+every level to GDS and sign-off (release 1.0, runs r13 and r14) and called for no further
 RTL change. The outlines are frozen with it:
 
 .. list-table::
@@ -405,7 +400,7 @@ RTL change. The outlines are frozen with it:
 
    * - Level
      - Outline
-     - Placed utilization
+     - Placed utilization (release 1.0, run r08)
    * - ``emt_top``
      - 770 x 154 um
      - no target
@@ -521,7 +516,7 @@ and from the places above. The utilization target is judged with the spares,
 and the size, the SLVT share and the hold buffer share leave them out and
 print them apart.
 
-.. list-table:: Spare cells at placement (run r19)
+.. list-table:: Spare cells at placement (release 1.1, run r19)
    :header-rows: 1
 
    * - Level
@@ -550,7 +545,7 @@ print them apart.
      - no target
 
 The repair partition stands 0.3 points under the top of its 3-point band
-with the spares, against 1.1 points without them.
+with the spares, against 1.1 points without them (release 1.1, run r19).
 
 Release 1.2: metal-only ECO
 ---------------------------
@@ -668,17 +663,16 @@ same delay. Buffers stand only in the channels and the centre column.
    * - skew between any two flip-flops
      - at most 100 ps
 
-We first budgeted 220 ps below a way's tap and 200 ps below the repair
-partition's. The routed way needs 272 ps on average (257 to 294 ps), because
-its eight SRAMs split the register area into two bands, while the repair
-partition's tree takes 160 ps. Both trees meet the insertion limit, but with
-the top logic's own tree at about 160 ps the flip-flops spread over 150 ps
-(run r12). So every level below its tap is matched to the way:
+We first budgeted 220 ps below a way's tap and 200 ps below the repair partition's. The routed
+way of release 1.0 needs 272 ps on average (257 to 294 ps), because its eight SRAMs split the
+register area into two bands, while the repair partition's tree takes 160 ps. Both trees meet
+the insertion limit, but with the top logic's own tree at about 160 ps the flip-flops spread
+over 150 ps (release 1.0, run r12). So every level below its tap is matched to the way:
 
 - The repair partition's tap drives a line of buffers ahead of its clock pin,
   as many as bring the line nearest to the difference between the way's and the
   repair partition's final clock reports (five buffers, 94 ps at SS for 101 ps,
-  run r20). The tap is the line's input, so the H-tree balances the taps as
+  release 1.1, run r20). The tap is the line's input, so the H-tree balances the taps as
   before.
 - The top logic's tree is built in two steps. The trees behind the clock gates
   come first, and then the tree from the top tap, which balances each gate and
@@ -689,8 +683,8 @@ the top logic's own tree at about 160 ps the flip-flops spread over 150 ps
   final report. Both leave the top early in the block: a way's tree runs about
   9 to 12 ps deeper behind the tap driver than alone, and the top's own tree
   comes out about 10 ps faster extracted than estimated. The line therefore
-  aims 20 ps behind the ways' mean (runs r15 and r16). On the drawn tree the
-  top's flip-flops ended 1.6 ps behind the ways' mean in flat timing (run r20),
+  aims 20 ps behind the ways' mean (release 1.0, runs r15 and r16). On the drawn tree the
+  top's flip-flops ended 1.6 ps behind the ways' mean in flat timing (release 1.1, run r20),
   so the offset stands.
 
 Drawing the H-tree
@@ -698,7 +692,7 @@ Drawing the H-tree
 
 The router's own wires for the tree moved the taps by several ps from one
 route to the next, and the placement estimates on which the folds were
-balanced missed the final extraction by 17 ps (run r16). The tree's script
+balanced missed the final extraction by 17 ps (release 1.0, run r16). The tree's script
 therefore draws every net of the tree itself, before any other net is routed:
 
 - The root stands under the ``clk`` pin. The six branch buffers stand one to a
@@ -722,17 +716,16 @@ therefore draws every net of the tree itself, before any other net is routed:
   either side of every M6 and M7 wire. For extraction, timing and the final
   database they are released into ordinary fixed wiring.
 
-The folds are balanced on a 1 um grid. Each round draws the tree again,
-extracts the drawn wires alone and times the taps at SS. The wires that the
-router lays later add 2 to 6 ps to a tap, more over the top's logic than over
-a partition, so each tap also takes the delay that its surroundings added in a
-measured layout (``flow/settings/htree_surroundings.tcl``, written by ``make
-htree-surroundings``). The best round is kept. The tap report compares the
-balanced arrivals with the final layout's. In run r20 the spread as built was
-3.0 ps against 0.9 ps balanced, under the 10 ps that we aim at, so that a later
-change at the top cannot take it past the 20 ps limit. It did not come within
-2 ps of the balanced spread in any attempt, because a tap's surroundings move
-with the shape of the tree.
+The folds are balanced on a 1 um grid. Each round draws the tree again, extracts the drawn
+wires alone and times the taps at SS. The wires that the router lays later add 2 to 6 ps to a
+tap (release 1.1, run r20), more over the top's logic than over a partition, so each tap also
+takes the delay that its surroundings added in a measured layout
+(``flow/settings/htree_surroundings.tcl``, written by ``make htree-surroundings``). The best
+round is kept. The tap report compares the balanced arrivals with the final layout's. In run
+r20 (release 1.1) the spread as built was 3.0 ps against 0.9 ps balanced, under the 10 ps that
+we aim at, so that a later change at the top cannot take it past the 20 ps limit. It did not
+come within 2 ps of the balanced spread in any attempt, because a tap's surroundings move with
+the shape of the tree.
 
 Each line's length comes from the partitions' final clock reports, so a
 rebuilt partition changes it. The insertion budget adds up as about 200 ps to
@@ -747,16 +740,16 @@ gate's own delay, brings the SRAM pin nearest to 50 ps ahead of the flip-flops' 
 buffer's delay follows the wires to its gates, so once the feeds stand, the stage measures
 each feed's SRAMs and moves the feed's input up the tree while their mean lead misses 50 ps
 by more than 8 ps. In the first layout that did not, one feed drove all eight gates across
-the row and the lead came out at 28 ps.
+the row and the lead came out at 28 ps (release 1.3, run r28).
 
 The gate's enable leaves a register on the flip-flops' tree and must reach the gate's latch
 before the gate's clock rises, one cycle later. The gate's clock pin leads the flip-flops by
-the SRAM's lead and the gate's own delay, which is 64 to 73 ps at SS for the gate driving
-the SRAM's clock pin, so by 110 to 125 ps in all. The enable then has the period less that
-lead, the gate's setup, the uncertainty and the OCV on the uncommon clock path, which left
-over 500 ps of slack at 943 ps after the register's clock-to-output and the wire along the
-pin channel (523.5 ps at SS on the first layout of the way), and over 400 ps at 833 ps
-(414.5 ps on release 1.3's layout, run r31).
+the SRAM's lead and the gate's own delay, which is 64 to 73 ps at SS for the gate driving the
+SRAM's clock pin (release 1.3, run r28), so by 110 to 125 ps in all. The enable then has the
+period less that lead, the gate's setup, the uncertainty and the OCV on the uncommon clock
+path, which left over 500 ps of slack at 943 ps after the register's clock-to-output and the
+wire along the pin channel (523.5 ps at SS on release 1.3's first layout of the way, run r28),
+and over 400 ps at 833 ps (414.5 ps on release 1.3's layout, run r31).
 
 Paths between a station and a partition register launch and capture on
 different branches. Their hold need is the OCV on about 370 ps of uncommon
@@ -774,10 +767,10 @@ drops of the two levels add. Power sources are points on M9 at a 50 um bump
 pitch.
 
 The SRAM's Liberty view charges 1.345 pJ at each rising and each falling edge of its clock,
-whether or not its enable is asserted: 2.85 mW for an SRAM clocked at every edge at
-1.06 GHz, and nearly all of its 2.86 mW of internal power. Its pins add 0.01 to 0.02 mW and
-its leakage 0.13 mW at TT. Release 1.2's workload power (run r27, from run r26's final
-databases, at TT) is below, per way and for the block.
+whether or not its enable is asserted: 2.85 mW for an SRAM clocked at every edge at 1.06 GHz,
+and nearly all of its 2.86 mW of internal power in release 1.2's power report (run r27), where
+its pins add 0.01 to 0.02 mW and its leakage 0.13 mW at TT. Release 1.2's workload power (run
+r27, from run r26's final databases, at TT) is below, per way and for the block.
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +801,7 @@ The block's figure is four ways, the repair partition (1.51 mW) and the top's ow
 mW). The SRAMs draw 95.8 mW of it, mirrors as much as primaries, although the workload
 accesses a primary in about 80% of the cycles and a mirror in about 11%:
 
-.. list-table::
+.. list-table:: SRAM accesses per cycle of the workload, release 1.2 (run r27)
    :header-rows: 1
 
    * - SRAM
@@ -844,22 +837,22 @@ about 3 uW, or 0.03 mW a way. We expect about 16.2 mW a way and 72.9 mW for the 
 41% below release 1.2. The targets of release 1.3 are at most 21.5 mW a way and 92.0 mW for
 the block, 25% below release 1.2, so the SRAM gates meet them with about a quarter to spare.
 
-The rest of a way is 4.7 mW. Its registers (2.23 mW) are behind clock gates on the read
-registers, the key pipeline and the queues already, and its clock network (1.27 mW) drives
-2,781 flip-flops. Finer gating of the remaining registers would save part of their 1.97 mW of
-internal power at the cost of more gates on the tree. No target needs it, so we make no such
-change in this release.
+In release 1.2 (run r27) the rest of a way is 4.7 mW. Its registers (2.23 mW) are behind clock
+gates on the read registers, the key pipeline and the queues already, and its clock network
+(1.27 mW) drives 2,781 flip-flops. Finer gating of the remaining registers would save part of
+their 1.97 mW of internal power at the cost of more gates on the tree. No target needs it, so
+we make no such change in this release.
 
 The IR runs take every SRAM at no less than 2 mW. ``macro_mw`` adds one figure to every SRAM,
 primaries and mirrors alike, so it comes from the least-accessed SRAM, the mirror of slot 3 at
-f = 0.108. Gated, it draws 0.108 x 2.85 + 0.02 + 0.13 = 0.45 mW, so it falls 1.55 mW short. We
-set ``macro_mw`` to 1.60 mW, which leaves 0.05 mW (10% of that SRAM's power) for the gated
-run's own fractions. A primary is then taken at about 4.0 mW and a mirror at about 2.0 mW,
-and a way at about 29 mW, as before the gates. The added figure enters the power figures too,
-as 12.8 mW a way and 51.2 mW in the block, so the workload power of the targets is the
-sign-off figure less these. The sign-off configurations hold the targets as goals on the
-sign-off figures, 34.3 mW a way and 143.2 mW for the block, and the record checks that the
-least-accessed SRAM of the run, with ``macro_mw``, is at 2 mW or more.
+f = 0.108 (release 1.2, run r27). Gated, it draws 0.108 x 2.85 + 0.02 + 0.13 = 0.45 mW, so it
+falls 1.55 mW short. We set ``macro_mw`` to 1.60 mW, which leaves 0.05 mW (10% of that SRAM's
+power) for the gated run's own fractions. A primary is then taken at about 4.0 mW and a mirror
+at about 2.0 mW, and a way at about 29 mW, as before the gates. The added figure enters the
+power figures too, as 12.8 mW a way and 51.2 mW in the block, so the workload power of the
+targets is the sign-off figure less these. The sign-off configurations hold the targets as
+goals on the sign-off figures, 34.3 mW a way and 143.2 mW for the block, and the record checks
+that the least-accessed SRAM of the run, with ``macro_mw``, is at 2 mW or more.
 
 The 1.20 GHz grade
 ------------------
@@ -1267,7 +1260,8 @@ times the flow's extraction, in the stages after detailed routing. The strip kee
 The three-slot derivative
 -------------------------
 
-The specification accepts three or four slots per bucket. Tables that need no more than
+The specification accepts three or four slots per bucket, and release 1.6 adds a
+three-slot derivative. Tables that need no more than
 3,072 entries take a smaller block with three slots, so each way holds six SRAMs (primary and
 mirror of slots 0 to 2) and the block 24 SRAMs. Release 1.6 builds that derivative beside the
 four-slot block, from the same RTL, bench and constraints, under names of its own
@@ -1953,8 +1947,8 @@ the partition carries (about 85 ps at SS and 60 ps at FF, less what the
 station's clock-to-output gives). The scan ports are wired straight to the
 top's pins, where no station register meets them, so they carry no hold need.
 Their minimum is zero, except at the way's ``scan_in``, where the top's wire
-across the nearest way (at least 50 ps at FF) less 30 ps of branch skew gives
-20 ps. The constraint files derive each figure.
+across the nearest way (at least 50 ps at FF on release 1.3's layout, run r29) less
+30 ps of branch skew gives 20 ps. The constraint files derive each figure.
 
 .. list-table::
    :header-rows: 1
@@ -1989,9 +1983,9 @@ across the nearest way (at least 50 ps at FF) less 30 ps of branch skew gives
      - 520 / 0
      - 520 / 0
 
-Below its tap every partition's tree matches the way's, about 272 ps at SS
-(see the clock tree budgets above), and the IR drop inside a partition is
-held to 1.0% of the supply.
+Below its tap every partition's tree matches the way's, about 272 ps at SS in release 1.0 (run
+r12, see the clock tree budgets above), and the IR drop inside a partition is held to 1.0% of
+the supply.
 
 From release 1.9 the repair partition also relies on two properties of the
 top at its ``rep_*`` and ``wr_*`` ports. A repair request arrives 12 edges
