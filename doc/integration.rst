@@ -14,25 +14,25 @@ the core). Release 1.3 is the same block's 1.06 GHz (943 ps) grade. It
 routes and draws its power grid on every metal layer from M1 to M9, so the chip reaches it
 only at its pins and from above M9 at its supply straps.
 
-These notes give what the chip needs to place, clock, supply and test the block. Every
-figure names the run that gave it. Release 1.4 laid every level out anew in its frozen
-outline at 833 ps, with the same pins, grid, H-tree and clock structure, and its figures (run
-r40, ``make signoff`` from a clean checkout of commit 1e1476e) stand in the section on release
-1.4, the power section and the clock table's rows that name r40. Release 1.7 laid the strip's
-top out again within the channel rule on the same partitions, and its figures (run r49,
+These notes give what the chip needs to place, clock, supply and test the block. Every figure
+names the run that gave it. Release 1.4 laid every level out anew in its frozen outline at
+833 ps, with the same pins, grid, H-tree and clock structure, and its figures (run r40,
+``make signoff`` from a clean checkout of commit 1e1476e) stand in the section on release 1.4,
+the power section and the clock table's rows that name r40. Release 1.7 laid the strip's top
+out again within the channel rule on the same partitions, and its figures (run r49,
 ``make signoff`` from a clean checkout of commit e4d8320) stand in the section on release 1.7,
 the outline table, the timing table and the clock table's rows that name r49. Release 1.8 laid
-the derivative's top out again on the same partitions, and its figures (run r52, ``make
-signoff`` from a clean checkout of commit 7fd044a) stand in the section on release 1.8.
+the derivative's top out again on the same partitions, and its figures (run r52,
+``make signoff`` from a clean checkout of commit 7fd044a) stand in the section on release 1.8.
 Release 1.9 laid every level of the three builds out again on release 1.9's RTL, and its
 figures (run r55, ``make signoff`` from a clean checkout of commit 8495cde) stand in the
-section on release 1.9. The clock and
-budget figures elsewhere are from run r22 (release 1.1, at 943 ps), and from run r16 where
-they describe the outline, pins and grid, which are unchanged since. A few were measured by
-hand on the r15 hand-off views and name run r15: the slews and capacitances at the clock and
-reset pins, the top's wire on M6 and the Liberty views' clock paths and minimum periods. The
-SRAM (``fakeram_256x128``) has a typical timing view only, which the constraints derate by
-10% at every corner, so every timing figure below is an estimate.
+section on release 1.9. The clock and budget figures elsewhere are from run r22 (release 1.1,
+at 943 ps), and from run r16 (release 1.0) where they describe the outline, pins and grid,
+which are unchanged since. A few were measured by hand on the r15 hand-off views and name run
+r15 (release 1.0): the slews and capacitances at the clock and reset pins, the top's wire on M6
+and the Liberty views' clock paths and minimum periods. The SRAM (``fakeram_256x128``) has a
+typical timing view only, which the constraints derate by 10% at every corner, so every timing
+figure below is an estimate.
 
 Hand-off set
 ------------
@@ -145,17 +145,17 @@ Keep-outs and halos:
 - Inside a way each SRAM has a 1 um halo, and the SRAMs block M1 to M4 over their bodies.
 - Each partition keeps its rows two rows (0.54 um) inside its edge, so that its M1 and M2
   rails stay off the edge and only its M5 straps are supply pins.
-- The top's layout reaches 23 nm below its south edge. The M1 and M2 rails, some M3 and M5
-  shapes and the M9 straps cross the edge there, and the LEF obstruction starts at
-  y = -0.023 um to match. The partitions' layouts stay inside their outlines.
+- The top's layout of release 1.0 reaches 23 nm below its south edge (run r15). The M1 and M2
+  rails, some M3 and M5 shapes and the M9 straps cross the edge there, and the LEF obstruction
+  starts at y = -0.023 um to match. The partitions' layouts stay inside their outlines.
 
 Pins
 ----
 
-We measured the pins from the r16 LEF abstracts, which the sign-off command compares with
-the layout. All top pins are 24 to 32 nm wide.
+We measured the pins from the LEF abstracts of release 1.0 (run r16), which the sign-off
+command compares with the layout. All top pins are 24 to 32 nm wide.
 
-.. list-table:: Top pins (r16)
+.. list-table:: Top pins (release 1.0, run r16)
    :header-rows: 1
    :widths: 44 10 8 38
 
@@ -195,13 +195,13 @@ the layout. All top pins are 24 to 32 nm wide.
      - M9, M8
      - M9 straps over the full height, M8 strap ends on the west edge (see Power)
 
-The west-edge pins are on M6, which crosses ``u_way0`` to reach the channel beside it. The
-APB clock's wire from its pin to its tree's root buffer in the channel between ``u_way0`` and
-``u_way1`` (x = 173.6 um) is about 174 um long. The pin capacitances in the r15 SS view were
-2.41 fF on ``clk``, 24.96 fF on ``apb_pclk``, 17.51 fF on ``rst_n``, 23.66 fF on
-``apb_presetn`` and 20.52 fF on ``scan_en``.
+The west-edge pins are on M6, which crosses ``u_way0`` to reach the channel beside it. The APB
+clock's wire from its pin to its tree's root buffer in the channel between ``u_way0`` and
+``u_way1`` (x = 173.6 um) is about 174 um long (release 1.0, run r16). The pin capacitances in
+release 1.0's SS view of run r15 were 2.41 fF on ``clk``, 24.96 fF on ``apb_pclk``, 17.51 fF on
+``rst_n``, 23.66 fF on ``apb_presetn`` and 20.52 fF on ``scan_en``.
 
-.. list-table:: Partition pins (r16, at R0)
+.. list-table:: Partition pins (release 1.0, run r16, at R0)
    :header-rows: 1
    :widths: 16 44 10 8 22
 
@@ -281,10 +281,10 @@ Layers
      - M1, M2 and M5 in the channels and the centre column, M8 and M9 over all of it
      - M1 to M9
 
-The top crosses the partitions on M6 (east to west) and M7, and in r15 it laid 230,728 um of
-its 415,341 um of signal wire on M6. M8 and M9 carry its power grid. So no routing layer of the
-kit is left to the chip over the block. Chip wires go around the strip, and the chip reaches the
-block's supply through V9 to the M9 straps.
+The top crosses the partitions on M6 (east to west) and M7, and in release 1.0 (run r15) it
+laid 230,728 um of its 415,341 um of signal wire on M6. M8 and M9 carry its power grid. So no
+routing layer of the kit is left to the chip over the block. Chip wires go around the strip,
+and the chip reaches the block's supply through V9 to the M9 straps.
 
 Clocking
 --------
@@ -297,16 +297,16 @@ logic's tree), and each level's own tree matches the ways' mean arrival at its f
 tree's script draws the tree's wires itself, and they are fixed wiring in the final database
 (see The H-tree's wires below).
 
-The port budgets count from the mean clock arrival at the block's registers, so the chip
-clocks the registers that talk to the block's ports at that mean arrival, measured from its
-edge at the ``clk`` pin. Any offset from it comes out of the port budgets. The block's port
-registers lie within a few ps of that mean (port skew below). The sign-off command reports
-the mean as 412.8 ps at SS (r49). The late arrivals of the top's flip-flops in flat timing
-average 436.5 ps, and under the 5% derate their early arrivals lie lower, so the reference lies
-between the two. For the chip's own timing the Liberty views give the exact setup and
-hold arcs of every port against the ``clk`` pin.
+The port budgets count from the mean clock arrival at the block's registers, so the chip clocks
+the registers that talk to the block's ports at that mean arrival, measured from its edge at
+the ``clk`` pin. Any offset from it comes out of the port budgets. The block's port registers
+lie within a few ps of that mean (port skew below). The sign-off command reports the mean as
+412.8 ps at SS (release 1.7, run r49). The late arrivals of the top's flip-flops in flat timing
+average 436.5 ps in release 1.4 (run r40), and under the 5% derate their early arrivals lie
+lower, so the reference lies between the two. For the chip's own timing the Liberty views give
+the exact setup and hold arcs of every port against the ``clk`` pin.
 
-.. list-table:: Core clock (r22 at 943 ps unless named)
+.. list-table:: Core clock (release 1.1, run r22, at 943 ps unless named)
    :header-rows: 1
    :widths: 46 14 12 12 16
 
@@ -315,32 +315,33 @@ hold arcs of every port against the ``clk`` pin.
      - TT
      - FF
      - Source
-   * - mean clock arrival that the top's port budgets take as reference (r49)
+   * - mean clock arrival that the top's port budgets take as reference (release 1.7, run r49)
      - 412.8 ps
      - 324.8 ps
      - 276.8 ps
      - sign-off of ``emt_top``
-   * - port registers from that mean, greatest (r40)
+   * - port registers from that mean, greatest (release 1.4, run r40)
      - 13.8 ps (limit 41.65)
      - 8.6 ps
      - 6.6 ps
      - sign-off of ``emt_top``
-   * - insertion to the flip-flops, all levels (17,113 flip-flops with the spares, r49)
+   * - insertion to the flip-flops, all levels (17,113 flip-flops with the spares,
+       release 1.7, run r49)
      - 417.9 to 453.6 ps (limit 595)
      - not measured
      - 275.5 to 301.1 ps
      - clock insertion, flat
-   * - skew over the same flip-flops (r49)
+   * - skew over the same flip-flops (release 1.7, run r49)
      - 35.7 ps (limit 100)
      - not measured
      - 25.7 ps
      - clock insertion, flat
-   * - tap arrival spread, extracted (r49)
+   * - tap arrival spread, extracted (release 1.7, run r49)
      - 2.4 ps (limit 20), ``u_way3`` at 182.1 ps to ``u_way1`` at 184.5 ps
      -
      - 2.5 ps
      - clock insertion, flat
-   * - worst slew at a clock pin of a register (r40)
+   * - worst slew at a clock pin of a register (release 1.4, run r40)
      -
      - 32.5 ps (limit 60)
      -
@@ -349,18 +350,18 @@ hold arcs of every port against the ``clk`` pin.
      - 360.5 to 467.0 ps
      - 282.5 to 363.0 ps
      - 237.7 to 303.0 ps
-     - r15 views
+     - release 1.0's views, run r15
    * - minimum period in the Liberty views, greatest of the three levels
      - 932.7 ps (top)
      - 699.8 ps (way)
      - 654.3 ps (way)
-     - r15 views
+     - release 1.0's views, run r15
 
-The top's own Liberty views give a minimum period of 674.0 ps at TT and 535.3 ps at FF, below
-the way's views (699.8 ps and 654.3 ps), so the chip takes the greatest over the three levels'
-views, as the table does.
+The top's own Liberty views of release 1.0 (run r15) give a minimum period of 674.0 ps at TT
+and 535.3 ps at FF, below the way's views (699.8 ps and 654.3 ps), so the chip takes the
+greatest over the three levels' views, as the table does.
 
-Per level at SS in flat timing (run r22), the flip-flops' late arrivals are:
+Per level at SS in flat timing of release 1.1 (run r22), the flip-flops' late arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -410,21 +411,21 @@ Per level at SS in flat timing (run r22), the flip-flops' late arrivals are:
 
 The counts include the spare flip-flops, 20 at the top, 16 in each way and 18 in the repair
 partition. The repair partition's delay line of five buffers comes out 7 ps short of the way's
-tree, so its flip-flops lead the ways' by about 10 ps.
+tree, so its flip-flops lead the ways' by about 10 ps (release 1.1, run r22).
 
 The SRAM clock pins are tapped ahead of the way's flip-flops on purpose, so that the SRAMs'
 input hold is met by the clock. Insertion and skew leave them out. The H-tree report on the
-final database judges the tap spread as balanced on the drawn wires (0.9 ps in r22) and on the
-top's extracted parasitics (3.0 ps). The flat figure above, with every level's parasitics, is
-the one that counts.
+final database judges the tap spread as balanced on the drawn wires (0.9 ps in release 1.1, run
+r22) and on the top's extracted parasitics (3.0 ps in the same run). The flat figure above,
+with every level's parasitics, is the one that counts.
 
-The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing (r22) it reaches
-its 75 flip-flops at 243.6 to 251.9 ps at SS, with 8.3 ps of skew, and the sign-off of
-``emt_top`` gives its mean arrival at the APB port registers as 239.7 ps at SS, 186.1 ps at TT
-and 158.3 ps at FF. The APB budgets count from that mean. Every transfer between the two clocks
-passes two-stage synchronizers or is held stable until a synchronized handshake, and the
-constraints bound those paths by one core period, so the chip need not relate the phases of
-the two clocks.
+The APB clock has a tree of its own from the ``apb_pclk`` pin. In flat timing of release 1.1
+(run r22) it reaches its 75 flip-flops at 243.6 to 251.9 ps at SS, with 8.3 ps of skew, and the
+sign-off of ``emt_top`` gives its mean arrival at the APB port registers as 239.7 ps at SS,
+186.1 ps at TT and 158.3 ps at FF. The APB budgets count from that mean. Every transfer between
+the two clocks passes two-stage synchronizers or is held stable until a synchronized handshake,
+and the constraints bound those paths by one core period, so the chip need not relate the
+phases of the two clocks.
 
 The H-tree's wires
 ~~~~~~~~~~~~~~~~~~
@@ -454,15 +455,15 @@ A change at the top must leave these wires as they stand:
 What the chip's clock must give at the pins:
 
 - an edge at ``clk`` whose slew is close to what the block was closed with. The constraints
-  drive every input, ``clk`` included, with ``BUFx4_ASAP7_75t_R``. On the r15 hand-off netlist
-  and parasitics this gives 19.1 ps of slew at the H-tree's root buffer at SS (13.0 ps at TT,
-  9.8 ps at FF). The Liberty views take other slews through their tables, up to 319 ps on
-  ``clk``.
+  drive every input, ``clk`` included, with ``BUFx4_ASAP7_75t_R``. On release 1.0's hand-off
+  netlist and parasitics of run r15 this gives 19.1 ps of slew at the H-tree's root buffer at
+  SS (13.0 ps at TT, 9.8 ps at FF). The Liberty views take other slews through their tables, up
+  to 319 ps on ``clk`` in release 1.0's views (run r15).
 - an edge at ``apb_pclk`` from a strong driver, because of its long wire. The same driver gives
-  130.2 ps of slew at the APB tree's root buffer at SS (r15 hand-off views).
+  130.2 ps of slew at the APB tree's root buffer at SS (release 1.0's hand-off views, run r15).
 - jitter and the chip's own clock error towards the block within the uncertainty that the block
   was closed with, 28 ps for setup and 8 ps for hold. Anything beyond it comes out of small
-  margins (setup +19.8 ps at SS and hold +10.2 ps at FF in flat timing, r25).
+  margins (setup +19.8 ps at SS and hold +10.2 ps at FF in flat timing, release 1.2, run r25).
 - no latency at the pin beyond the block's own. The block assumes none, so the chip balances
   its registers against the block's mean register arrival above, not against the pin.
 
@@ -609,10 +610,10 @@ keep:
   offset 0.3 um), where the top's M5 to M8 via stacks land.
 - its clock tree depth. The ways' trees reached their flip-flops at a mean of 261.9 ps from the
   clock pin at SS (250.5 to 269.8 ps) and the repair partition's at 160.8 ps (155.4 to
-  166.1 ps) in r22. The top sizes the repair partition's delay line (five buffers, 94.2 ps at
-  SS) and its own (two buffers, aimed 20 ps behind the ways' mean) from these reports, so a
-  rebuilt partition with another depth means rebuilding the top's clock stages and timing the
-  top and the flat design again.
+  166.1 ps) in release 1.1 (run r22). The top sizes the repair partition's delay line (five
+  buffers, 94.2 ps at SS) and its own (two buffers, aimed 20 ps behind the ways' mean) from
+  these reports, so a rebuilt partition with another depth means rebuilding the top's clock
+  stages and timing the top and the flat design again.
 - its static IR drop within 1.0% of the supply, and hold buffers under 10% of its cell area.
 
 Power
@@ -639,16 +640,16 @@ resistance, needs the IR run again with its own supply points.
 
 The specification limits static IR drop to 3% per rail, split as 2.0% in the top (from the
 bumps to the partition pins) and 1.0% in each partition, because the drops of the two levels
-add. The IR runs take every SRAM at no less than 2 mW. Since release 1.3 each SRAM's clock
-is gated by its own access, so the least-accessed SRAM (a mirror, accessed in 10.7% of the
-workload's cycles) draws 0.48 mW at 833 ps. The way's configuration adds 1.55 mW to every
-SRAM (``[power] macro_mw``), primaries and mirrors alike, so every SRAM is taken at 2.03 mW
-or more, a primary at about 4.2 mW. The Briarpatch-EMT plan, sections "Power" and "The 1.20
-GHz grade", derives the figure. The added power also enters the sign-off command's power
-figures, 12.4 mW in a way and 49.6 mW in the block, and the workload power below leaves it
-out.
+add. The IR runs take every SRAM at no less than 2 mW. Since release 1.3 each SRAM's clock is
+gated by its own access, so the least-accessed SRAM (a mirror, accessed in 10.7% of the
+workload's cycles) draws 0.48 mW at 833 ps in release 1.4 (run r40). The way's configuration
+adds 1.55 mW to every SRAM (``[power] macro_mw``), primaries and mirrors alike, so every SRAM
+is taken at 2.03 mW or more, a primary at about 4.2 mW (release 1.4, run r40). The
+Briarpatch-EMT plan, sections "Power" and "The 1.20 GHz grade", derives the figure. The added
+power also enters the sign-off command's power figures, 12.4 mW in a way and 49.6 mW in the
+block, and the workload power below leaves it out.
 
-.. list-table:: Power and IR drop (r40, workload run at TT, 833 ps)
+.. list-table:: Power and IR drop (release 1.4, run r40, workload run at TT, 833 ps)
    :header-rows: 1
    :widths: 18 26 18 10 14 14
 
@@ -677,12 +678,13 @@ out.
      - 1.40% (9.82 mV)
      - 1.51% (10.6 mV)
 
-Through the top and a way the drops add to 1.93% on VDD and 1.97% on VSS, under the 3% per
-rail. The top's figure counts each partition with the power of its own run, and at the
-workload the block draws about 117 mA at 0.70 V (188 mA with the IR floor). The activity comes
-from a simulation without cell delays, so glitch power is left out, and the SRAM power is
-what its Liberty view states, which is mostly its clock pin's energy. Both power and IR drop
-are estimates. ``make power-report`` gives every group and every SRAM apart.
+Through the top and a way the drops add to 1.93% on VDD and 1.97% on VSS in release 1.4 (run
+r40), under the 3% per rail. The top's figure counts each partition with the power of its own
+run, and at the workload the block draws about 117 mA at 0.70 V (188 mA with the IR floor) in
+the same run. The activity comes from a simulation without cell delays, so glitch power is left
+out, and the SRAM power is what its Liberty view states, which is mostly its clock pin's
+energy. Both power and IR drop are estimates. ``make power-report`` gives every group and every
+SRAM apart.
 
 Resets
 ------
@@ -733,7 +735,7 @@ only an inverted output, so a chain with an odd number of flip-flops inverts and
 even number does not. No chain is longer than 600 flip-flops or ends on the first stage of a
 synchronizer.
 
-.. list-table:: Chains (r16 scan shift simulation through the final netlists)
+.. list-table:: Chains (release 1.0, run r16 scan shift simulation through the final netlists)
    :header-rows: 1
 
    * - Bits
@@ -777,7 +779,7 @@ synchronizer.
      - 75
      - yes
 
-That is 45 chains of 75 to 546 flip-flops, 17,062 in all.
+That is 45 chains of 75 to 546 flip-flops, 17,062 in all (release 1.0, run r16).
 
 Shift mode:
 
@@ -789,8 +791,8 @@ Shift mode:
   read or write any word. The scan shift simulation counts the edges at each of the 32 SRAMs
   and fails where one misses an edge or gains one.
 
-In flat timing of the shift mode (r22) setup has +433.6 ps at SS and hold +31.7 ps at SS and
-+10.2 ps at FF.
+In flat timing of the shift mode of release 1.1 (run r22) setup has +433.6 ps at SS and hold
++31.7 ps at SS and +10.2 ps at FF.
 
 The functional mode needs ``scan_en`` low, which its constraints assume and under which the
 equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be tied or driven
@@ -1358,11 +1360,11 @@ group was taken.
 Spare cells
 -----------
 
-From run r19 on, every level holds groups of spare cells, placed at its detailed placement
-and kept in place to its final database. The released 1.0 databases (runs r16 and r18) hold
-none. A group stands beside the logic that a fix is most likely to touch:
+From run r19 (release 1.1) on, every level holds groups of spare cells, placed at its detailed
+placement and kept in place to its final database. The released 1.0 databases (runs r16 and
+r18) hold none. A group stands beside the logic that a fix is most likely to touch:
 
-.. list-table:: Groups (run r19)
+.. list-table:: Groups (release 1.1, run r19)
    :header-rows: 1
    :widths: 14 12 74
 
@@ -1415,7 +1417,7 @@ An ECO reaches a spare in metal only:
 
 The spare flip-flops are off the scan chains, so the chains in the table above do not count
 them. The sign-off command's structure and equivalence checks pass on every level with the
-spares in place (run r19).
+spares in place (release 1.1, run r19).
 
 Timing at sign-off
 ------------------
@@ -1455,11 +1457,11 @@ Not delivered or not checked
   its LEF pins, and the chip must merge its layout.
 - Timing on a real SRAM model. The SRAM has a typical view only, derated by 10%, and the way's
   SS and FF views and every timing figure here rest on it.
-- DRC of every window. In r22 the sign-off deck ran on 247 of the top's 1,232 windows and on 55
-  of the way's 272 windows. Markers in rules that stock blocks break too were not judged
-  (65,241 in 13 rules at the top, 12,271 in 9 at the way, 14,360 in 10 at the repair
-  partition). The drawn H-tree's wires and stacks were checked in full only by the router's
-  own check at the end of detailed routing, which left no violation.
+- DRC of every window. In release 1.1's run r22 the sign-off deck ran on 247 of the top's 1,232
+  windows and on 55 of the way's 272 windows. Markers in rules that stock blocks break too were
+  not judged (65,241 in 13 rules at the top, 12,271 in 9 at the way, 14,360 in 10 at the repair
+  partition). The drawn H-tree's wires and stacks were checked in full only by the router's own
+  check at the end of detailed routing, which left no violation.
 - LVS against devices. The kit has no LVS deck, so the layout's metal and vias were traced to
   the cells' pins and no device was extracted. At the top the partitions were traced to their
   pins only.
@@ -1467,10 +1469,11 @@ Not delivered or not checked
 - Timing at the fast corner with its own wire model. One set of RC rules serves the slow and
   the fast corner.
 - Insertion delay, skew and tap spread at TT. The clock insertion check runs at SS and FF.
-- The tap spread after a change at the top. The drawn wires stay as they are, but the
-  wires that the router lays beside and across them added 2 to 6 ps to a tap in runs r20,
-  r48 and r51, and a change moves that. The spread as built (2.4 ps in the strip, r49, and
-  3.6 ps in the derivative, r52) leaves 16 ps or more to the limit.
+- The tap spread after a change at the top. The drawn wires stay as they are, but the wires
+  that the router lays beside and across them added 2 to 6 ps to a tap in runs r20, r48 and r51
+  (releases 1.1, 1.7 and 1.8), and a change moves that. The spread as built (2.4 ps in the
+  strip, release 1.7, run r49, and 3.6 ps in the derivative, release 1.8, run r52) leaves 16 ps
+  or more to the limit.
 - Dynamic IR drop and electromigration. The IR runs are static with ideal supplies at the
   assumed bumps.
 - Glitch power, because the activity comes from a simulation without cell delays.
@@ -1482,9 +1485,9 @@ Not delivered or not checked
   M7. Release 1.2's ECO used five logic spares and routed below M6 (runs r25 and r26).
 - Both resets are timed by their maximum delays alone, with no port budget.
 - The protocol models are outside the release run. Release 1.2's (``make eco-model`` at its
-  commit) passed on the patched copy in run r24. ``make model`` failed on its own recipe,
-  which stopped at the first weakened variant's expected error before testing it. With the
-  recipe fixed after the release (commit 462fe32) it passed in 7 min 7 s: both models without
-  an error and all eight variants caught.
+  commit) passed on the patched copy in run r24. ``make model`` failed on its own recipe, which
+  stopped at the first weakened variant's expected error before testing it. With the recipe
+  fixed after the release (commit 462fe32) it passed in 7 min 7 s (release 1.1, run r23's
+  record): both models without an error and all eight variants caught.
 - Constraints that stand alone. They source the sign-off command's SDC procedures, which are not
   in the hand-off set.
