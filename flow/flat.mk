@@ -107,10 +107,12 @@ clock-insertion-fault-missing: scripts/clock_insertion.tcl $(FLAT_SCRIPTS)
 # WORST PATHS OF THE FINAL DATABASES
 # ---------------------------------------------------------------------------
 # The five worst setup paths at SS and hold paths at FF of each level and of the flat design,
-# in each mode, with the stages that take their time. It is a report and judges nothing, but
-# fails where it cannot open a database or its parasitics or finds no path. The fast corner
-# runs first, so that the slow session can report setup on the hold paths. WORST_RUN names
-# the run of the databases in every report, and their checksums are kept beside them.
+# in each mode, with the stages that take their time, and the worst scan link and the worst
+# functional path apart from it, read from every endpoint. It is a report and judges nothing,
+# but fails where it cannot open a database or its parasitics or finds no path, no scan link
+# or no functional path. The fast corner runs first, so that the slow session can report
+# setup on the hold paths. WORST_RUN names the run of the databases in every report, and
+# their checksums are kept beside them.
 # WORST_PARASITICS_<level> times a level with other parasitics than its own extraction.
 WORST_RUN ?= unnamed
 WORST_DIR := build/worst$(OUTLINE_SUFFIX)$(SLOTS_SUFFIX)
@@ -122,7 +124,7 @@ worst_parasitics = $(or $(WORST_PARASITICS_$(1)),$(call level_dir,$(1))/$(WORST_
 worst_through = $(if $(WORST_THROUGH_$*),WORST_THROUGH="$(WORST_THROUGH_$*)")
 
 .PHONY: worst-paths $(addprefix worst-paths-,$(WORST_LEVELS) flat) worst-paths-fault-missing worst-paths-fault-through \
-        worst-paths-fault-ungated
+        worst-paths-fault-ungated worst-paths-fault-unstitched
 worst-paths: $(addprefix worst-paths-,$(WORST_LEVELS) flat)
 	cat $(addsuffix /summary.txt,$(addprefix $(WORST_DIR)/,$(WORST_LEVELS) flat)) > $(WORST_DIR)/summary.txt
 	cat $(WORST_DIR)/summary.txt
@@ -139,7 +141,7 @@ $(addprefix worst-paths-,$(WORST_LEVELS)): worst-paths-%: scripts/worst_paths.tc
 	      || { tail -5 $$log; status=1; }; \
 	  done; \
 	done; \
-	grep -h -E '^(WORST|CLASS|THROUGH|SRAM|GATE|FAIL)' $(WORST_DIR)/$*/*.log > $(WORST_DIR)/$*/summary.txt; \
+	grep -h -E '^(WORST|SCANLINK|FUNCTION|CLASS|THROUGH|SRAM|GATE|FAIL)' $(WORST_DIR)/$*/*.log > $(WORST_DIR)/$*/summary.txt; \
 	exit $$status
 
 worst-paths-flat: flat-inputs scripts/worst_paths.tcl $(FLAT_SCRIPTS)
@@ -155,7 +157,7 @@ worst-paths-flat: flat-inputs scripts/worst_paths.tcl $(FLAT_SCRIPTS)
 	      WORST_INPUTS="$(FLAT_INPUTS)",$$log) || { tail -5 $$log; status=1; }; \
 	  done; \
 	done; \
-	grep -h -E '^(WORST|CLASS|THROUGH|SRAM|GATE|FAIL)' $(WORST_DIR)/flat/*.log > $(WORST_DIR)/flat/summary.txt; \
+	grep -h -E '^(WORST|SCANLINK|FUNCTION|CLASS|THROUGH|SRAM|GATE|FAIL)' $(WORST_DIR)/flat/*.log > $(WORST_DIR)/flat/summary.txt; \
 	exit $$status
 
 # SEEN TO FAIL
@@ -174,6 +176,15 @@ worst-paths-fault-ungated: scripts/worst_paths.tcl tests/cases/sram_gate_bypasse
 	  WORST_DATABASE=$(WORST_DIR)/cases/ungated.odb WORST_PARASITICS=build/emt_way/$(WORST_STAGE).spef,$(WORST_DIR)/cases/ungated.log)
 	grep '^FAIL worst paths emt_way func SS: SRAM u_sram_p0.u_macro is clocked by .*, not by a clock gate' \
 	  $(WORST_DIR)/cases/ungated.log
+
+# A way without its scan chains has no scan link to set against the function, which must
+# stop it too.
+worst-paths-fault-unstitched: scripts/worst_paths.tcl tests/cases/scan_chains_unstitched.tcl build/emt_way/$(WORST_STAGE).odb
+	mkdir -p $(WORST_DIR)/cases
+	$(call case_layout,emt_way,build/emt_way/$(WORST_STAGE).odb,tests/cases/scan_chains_unstitched.tcl,$(WORST_DIR)/cases/unstitched.odb)
+	! $(call worst_session,emt_way,func,SS,WORST_RUN=case WORST_REPORTS=$(WORST_DIR)/cases \
+	  WORST_DATABASE=$(WORST_DIR)/cases/unstitched.odb WORST_PARASITICS=build/emt_way/$(WORST_STAGE).spef,$(WORST_DIR)/cases/unstitched.log)
+	grep '^FAIL worst paths emt_way func SS: no scan link among' $(WORST_DIR)/cases/unstitched.log
 
 # A net to report through that the design does not hold must stop it too.
 worst-paths-fault-through: scripts/worst_paths.tcl

@@ -352,6 +352,169 @@ if {[info exists ::env(WORST_THROUGH)]} {
   }
 }
 
+# FUNCTIONAL PATHS AND SCAN LINKS
+# A scan link is a path into the SI pin of a scan flip-flop, or one that starts or ends at a
+# scan port, at the top also at a partition's scan pin. The worst functional path is the
+# worst of all other paths. It can lie hundreds of endpoints below the scan links, so the
+# worst path of every endpoint is classified, and an endpoint whose worst path starts at a
+# scan port has its other paths read until one starts elsewhere.
+set scan_ends [dict create]
+set scan_starts [dict create]
+foreach pin [get_pins -hierarchical -quiet */SI] {
+  if {[string match SDFH* [master_of $pin]]} {
+    dict set scan_ends [get_full_name $pin] 1
+  }
+}
+set scan_in_ports [get_ports -quiet scan_in*]
+foreach port [get_ports -quiet scan_out*] {
+  dict set scan_ends [get_full_name $port] 1
+}
+foreach port $scan_in_ports {
+  dict set scan_starts [get_full_name $port] 1
+}
+set partition_scan_in {}
+set partition_scan_out {}
+foreach master $block_masters {
+  foreach instance [get_cells -quiet -filter "ref_name == $master"] {
+    lappend partition_scan_in {*}[get_pins -quiet [get_full_name $instance]/scan_in*]
+    lappend partition_scan_out {*}[get_pins -quiet [get_full_name $instance]/scan_out*]
+  }
+}
+if {$level ne "flat"} {
+  foreach pin $partition_scan_in {
+    dict set scan_ends [get_full_name $pin] 1
+  }
+  foreach pin $partition_scan_out {
+    dict set scan_starts [get_full_name $pin] 1
+  }
+}
+
+proc ends_of {path_end} {
+  list [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack]
+}
+
+# Worst path of each endpoint, in slack order
+set search_limit 10000000
+set endpoint_paths [find_timing_paths -path_delay $side -group_path_count $search_limit -endpoint_path_count 1 \
+  -sort_by_slack]
+if {[llength $endpoint_paths] >= $search_limit} {
+  fail "more than $search_limit endpoints to classify"
+}
+
+# Scan links from a scan port or a partition's scan output, whatever they end on
+set scan_start_paths {}
+if {[llength $scan_in_ports] > 0} {
+  lappend scan_start_paths {*}[find_timing_paths -from $scan_in_ports -path_delay $side \
+    -group_path_count $search_limit -endpoint_path_count 1 -sort_by_slack]
+}
+if {$level ne "flat" && [llength $partition_scan_out] > 0} {
+  lappend scan_start_paths {*}[find_timing_paths -through $partition_scan_out -path_delay $side \
+    -group_path_count $search_limit -endpoint_path_count 1 -sort_by_slack]
+}
+
+# In the flat design a partition's scan pins are inner pins, so the paths through them are
+# classified by their ends alone. A path through one that ends elsewhere leaves the class
+# undecided.
+if {$level eq "flat" && [llength $partition_scan_in] + [llength $partition_scan_out] > 0} {
+  foreach path_end [find_timing_paths -through [concat $partition_scan_in $partition_scan_out] -path_delay $side \
+      -group_path_count $search_limit -endpoint_path_count 1] {
+    lassign [ends_of $path_end] start end
+    if {![dict exists $scan_ends $end] && ![dict exists $scan_starts $start]} {
+      fail "a path through a partition's scan pin ends on $end, which is no scan input or output"
+    }
+  }
+}
+
+# Worst path into an endpoint from anywhere but a scan start
+proc functional_path_to {endpoint} {
+  global side scan_starts
+  for {set count 16} {$count <= 65536} {set count [expr {$count * 16}]} {
+    set found [find_timing_paths -to $endpoint -path_delay $side -group_path_count $count -endpoint_path_count $count \
+      -unique_paths_to_endpoint -sort_by_slack]
+    foreach path_end $found {
+      if {![dict exists $scan_starts [lindex [ends_of $path_end] 0]]} {
+        return [ends_of $path_end]
+      }
+    }
+    if {[llength $found] < $count} {
+      return {}
+    }
+  }
+  fail "more than 65536 scan port paths into [get_full_name $endpoint]"
+}
+
+set scan_link {}
+foreach path_end [concat $endpoint_paths $scan_start_paths] {
+  set entry [ends_of $path_end]
+  lassign $entry start end slack
+  if {([dict exists $scan_ends $end] || [dict exists $scan_starts $start]) &&
+      ([llength $scan_link] == 0 || $slack < [lindex $scan_link 2])} {
+    set scan_link $entry
+  }
+}
+
+set function {}
+set rank 0
+set function_rank 0
+foreach path_end $endpoint_paths {
+  incr rank
+  lassign [ends_of $path_end] start end slack
+  if {[llength $function] > 0 && $slack >= [lindex $function 2]} {
+    break
+  }
+  if {[dict exists $scan_ends $end]} {
+    continue
+  }
+  if {![dict exists $scan_starts $start]} {
+    set function [list $start $end $slack]
+    set function_rank $rank
+    break
+  }
+  set other [functional_path_to [get_property $path_end endpoint]]
+  if {[llength $other] > 0 && ([llength $function] == 0 || [lindex $other 2] < [lindex $function 2])} {
+    set function $other
+    set function_rank $rank
+  }
+}
+
+set endpoint_text "[llength $endpoint_paths] endpoints ([dict size $scan_ends] scan inputs and outputs)"
+if {[llength $scan_link] == 0} {
+  fail "no scan link among $endpoint_text"
+}
+if {[llength $function] == 0} {
+  fail "no functional path among $endpoint_text"
+}
+puts [format "SCANLINK %s %s %s %s: worst slack %.1f ps from %s to %s" $level $mode $corner $check \
+  [lindex $scan_link 2] [lindex $scan_link 0] [lindex $scan_link 1]]
+puts [format "FUNCTION %s %s %s %s: worst slack %.1f ps from %s to %s, endpoint %d in slack order of %s" \
+  $level $mode $corner $check [lindex $function 2] [lindex $function 0] [lindex $function 1] $function_rank \
+  $endpoint_text]
+
+# Every endpoint's worst path and its class
+set table [open $prefix.endpoints.tsv w]
+puts $table [join {run level mode corner check slack_ps start end class} \t]
+foreach path_end $endpoint_paths {
+  lassign [ends_of $path_end] start end slack
+  set class [expr {[dict exists $scan_ends $end] || [dict exists $scan_starts $start] ? "scan link" : "function"}]
+  puts $table [join [list $run $level $mode $corner $check [format %.1f $slack] $start $end $class] \t]
+}
+close $table
+
+# Both paths in full
+file delete $prefix.function.txt
+foreach entry [list $scan_link $function] {
+  lassign $entry start end
+  set from [get_ports -quiet $start]
+  set from [expr {$from eq "" ? [list -through [get_pins $start]] : [list -from $from]}]
+  set to [get_ports -quiet $end]
+  if {$to eq ""} {
+    set to [get_pins $end]
+  }
+  report_checks {*}$from -to $to -path_delay $side -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+    >> $prefix.function.txt
+}
+
 # PATHS AT THE SRAMS AND THEIR CLOCK GATES
 # For each SRAM the worst path that it launches and the worst into the enable of the gate
 # that drives its clock pin, and over all SRAMs the worst path captured at one. Each rests
