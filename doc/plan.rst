@@ -1937,6 +1937,110 @@ but left the learn inputs with under 3 ps of hold at FF, so those layouts were n
 quad's taps are 1.5 ps apart as built against 1.4 ps as balanced. The long-run correction stays
 at every top, whose comparisons give 1.17 to 1.24 on the 200 longest nets.
 
+Release 1.10: margins taken back at their causes
+------------------------------------------------
+
+Release 1.9 laid every level out again on its smaller RTL and returned less margin than
+release 1.8 on most figures of the strip (run r55 against runs r49 and r52). Release 1.10
+keeps release 1.9's RTL byte for byte, its outlines, partition positions, channels, bumps,
+grid and clock pins, and takes each loss back at its cause. We read each worst path in run
+r55's sign-off reports and in ``make worst-paths``, which now gives the worst functional path
+of each level and flat apart from the worst scan link.
+
+.. list-table:: Losses of release 1.9, their causes and fixes
+   :header-rows: 1
+   :widths: 18 22 32 28
+
+   * - Figure (r55, r49 or r52)
+     - Worst path in r55
+     - Cause
+     - Fix and expected gain
+   * - ``emt_way`` setup +16.7 ps (+43.9), ``emt_way_s3`` +28.6 ps (+34.7)
+     - ``scan_in[3]`` to the write word's first scan flop, functional mode
+     - Hold repair on estimates put a hold buffer and a hold-sized port buffer (about 80 ps at
+       SS) before the chain's first flop, which kept 21 to 23 ps of hold at FF at the
+       sign-off. The budget's 20 ps minimum came from release 1.3's layout, where the tops of
+       release 1.9 bring the nearest ``scan_in`` wire 32 ps (derivative), 48 ps (strip) and
+       53 ps (quad) after the way's mean at FF.
+     - The minimum becomes 25 ps. The scan inputs take the hold buffer recovery of the learn
+       inputs, down to the 8 ps margin and a 2 ps guard whatever their setup, and a port
+       buffer with a hold cell may take a faster one. About 20 ps at both ways.
+   * - Strip top setup +16.9 ps (+28.1)
+     - ``u_way3/scan_out[5]`` to ``scan_out[29]``
+     - The chain from W3 to the west edge crosses W2, W1 and W0 as runs of about 168 um
+       between channel buffers, each 120 ps at SS behind a BUFx12f, since no buffer stands over
+       a partition. The way's BUFx2 port buffer drives only the first of them (4 fF).
+     - The top's scan chain nets take twice the width and spacing on M4 to M7, which halves a
+       run's resistance. The strip only, since the quad's and the derivative's chains kept 143
+       and 76 ps. Some 30 ps or more.
+   * - Strip learn inputs +20.5 ps (aim +24.0)
+     - ``lrn_valid`` to ``u_learn_port.credits[3]``
+     - The last setup repair on extracted wires stops at 10 ps on the flow's estimate, and the
+       sign-off read the learn inputs 4 to 7 ps below it (run r54-6).
+     - The strip's last setup repair takes a 20 ps margin. About 5 ps.
+   * - Flat hold at FF: strip +3.3 ps (+7.3), derivative +3.9 ps (+9.3)
+     - ``u_result.res_ctx[6]`` to ``res_ctx[6]``, ``u_result.res_valid`` to ``res_valid``
+     - Flat timing counts the port budgets from the mean arrival of every register, the
+       partitions' included, which at FF came 37 to 39 ps after the top's own mean, so the
+       result ports' 40 ps of hold at the top's sign-off left under 4 ps flat.
+     - The result ports' hold is repaired for 35 ps more than the constraints ask (their setup
+       at SS keeps about 330 ps). Flat hold of 7 ps or more.
+   * - Flat setup: strip +17.1 ps (+24.9), quad +19.5 ps (+45.5)
+     - ``u_learn_port.lrn_cpl[9]`` and ``lrn_cpl[12]`` to their pins
+     - Flat timing's mean at SS comes about 74 ps before the top's own, and the learn
+       port's registers stand at the far end of the top's tree. The quad's slowest
+       completion output ran 94 um on M2 and reached its pin with 310 ps of slew.
+     - The learn outputs, driven by a BUFx16f, take twice the width as well as twice the
+       spacing, so that the wire's resistance falls. Some 10 ps on the slowest output.
+   * - Taps as built against balanced: strip 4.6/0.6 ps, derivative 5.4/1.3 ps
+     - W3's branch
+     - W3's branch picks up 2 or 6 ps from its surroundings by the layout's shape.
+     - Balance each tree on surroundings measured on a routed layout of this release that
+       shares the final one's placement, taps and net rules.
+   * - Tops' final cells: 13,780, 12,337, 13,491 (13,442, 11,836, 13,338)
+     - \-
+     - The second setup repair on extracted wires and the hold padding after it.
+     - No change of its own. The layouts above must not add cells.
+
+Scan links in the functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional mode keeps timing every scan link, ``scan_in`` pins and the flip-flops'
+``SI`` pins included, and no exception is taken for them. The specification gives the scan
+ports a budget in the functional mode (30% of the period at the top), so their paths are
+timed there, and the way's scan budgets derive from the top's. A false path to the ``SI``
+pins with ``scan_en`` held low would leave the top's ``scan_in`` ports untimed in that mode,
+against the specification's budget. The shift mode times every link at 10 ns, and its hold is
+the functional mode's, so the chains' margins are read there too. The fix is in the chains'
+buffering and wires.
+
+Learn inputs against the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where a tree balanced on its own surroundings moves the learn port's clock so that the
+learn inputs' hold at FF falls under 10 ps at the sign-off, the learn inputs' hold wins and
+the tree of the layout before is kept. A hold miss at a port is a functional fault at the
+chip's corner, while the taps' aim is our own and lies far inside the specification's 20 ps.
+
+Aims
+~~~~
+
+- Worst setup at each level's sign-off: ``emt_way`` +38.9 ps, ``emt_way_s3`` +29.7 ps,
+  ``emt_repair`` +97.7 ps, strip +23.1 ps, quad +23.5 ps, derivative +32.4 ps or more (the better
+  of releases 1.8 and 1.9, less 5 ps), and worst hold at FF +7.0 ps or more at each level.
+- The learn inputs +24.0 ps or more of setup at each top's sign-off, with +10.0 ps or more of
+  hold at FF.
+- Flat setup no more than 5 ps below release 1.8's in both modes (strip +19.9, quad +40.5,
+  derivative +22.0 ps or more), and flat hold at FF +7.0 ps or more.
+- Taps as built within 2 ps of the spread as balanced in the strip and the quad, and no wider
+  than 3.6 ps in the derivative.
+- Final cells and cell area of each level at or below release 1.9's, and workload power no more
+  than 1% above it (82.11, 81.04 and 66.65 mW).
+
+For each build the release takes a layout that passes every limit and gains on the figures
+above without giving up more than 2 ps or 1% on any of them against release 1.9. Where none
+does, the build stays release 1.9's.
+
 Partition budgets
 -----------------
 
@@ -1947,8 +2051,12 @@ the partition carries (about 85 ps at SS and 60 ps at FF, less what the
 station's clock-to-output gives). The scan ports are wired straight to the
 top's pins, where no station register meets them, so they carry no hold need.
 Their minimum is zero, except at the way's ``scan_in``, where the top's wire
-across the nearest way (at least 50 ps at FF on release 1.3's layout, run r29) less
-30 ps of branch skew gives 20 ps. The constraint files derive each figure.
+across the nearest way gives 25 ps from release 1.10. Release 1.9's tops brought it
+32 ps (derivative), 48 ps (strip) and 53 ps (quad) after the way's mean at FF (run
+r55), and the top's hold check at the way's pins holds every later layout to what the
+way needs. Up to release 1.9 the minimum was 20 ps, from at least 50 ps at FF on
+release 1.3's layout (run r29) less 30 ps of branch skew. The constraint files derive
+each figure.
 
 .. list-table::
    :header-rows: 1
@@ -1967,7 +2075,7 @@ across the nearest way (at least 50 ps at FF on release 1.3's layout, run r29) l
      -
    * - ``emt_way``
      - ``scan_in``, ``scan_out``
-     - 640 / 20
+     - 640 / 25
      - 640 / 0
    * - ``emt_repair``
      - ``lrn_*``, ``cfg_*``, ``rep_*`` in; ``lrn_*``, ``cpl_*``, ``wr_*``,
