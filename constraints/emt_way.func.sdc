@@ -56,12 +56,10 @@ set_input_delay {*}$core -min -20 [get_ports rst_n]
 # They are wired straight to the top's west-edge pins, up to about 620 um (310 ps) from the
 # far way: the top pin's 250 ps (30% of the period) + 310 + 72 = 632 ps, budget 640.
 # No station register meets them in the top. The top's pin has a minimum of 0 from the mean
-# arrival, and the top's wire to the nearest way's scan_in pins crosses that way. On release
-# 1.9's layouts it arrived at least 32 ps after the way's mean at FF (the derivative; 48 ps
-# in the strip and 53 ps in the quad), with the tap spread and OCV on the uncommon tree
-# counted. The top's hold check at the way's pins holds it to what the way needs, so -min
-# is 25 ps, which leaves 7 ps for the next layout. An output's minimum stays 0.
+# arrival, and the top's wire to the nearest way's scan_in pins crosses that way, at least
+# 50 ps at FF on release 1.3's layout. Less the branch skew at FF (OCV on the uncommon tree
+# and the tap spread, about 30 ps), -min is 20 ps. An output's minimum stays 0.
 set_input_delay {*}$core -max 640 [get_ports scan_in*]
-set_input_delay {*}$core -min 25 [get_ports scan_in*]
+set_input_delay {*}$core -min 20 [get_ports scan_in*]
 set_output_delay {*}$core -max 640 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

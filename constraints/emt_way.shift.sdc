@@ -37,9 +37,10 @@ set_input_delay {*}$core -min -20 [get_ports rst_n]
 # The top pin's 3000 ps (30% of the shift period) + 310 ps of wire + 72 ps of branch skew
 # = 3382 ps, budget 3400.
 # No station register meets them in the top. The top's pin has a minimum of 0 from the mean
-# arrival, and -min is 25 ps as in the functional mode, from the top's wire to the nearest
-# way's scan_in pins on release 1.9's layouts. An output's minimum stays 0.
+# arrival, and the top's wire to the nearest way's scan_in pins crosses that way, at least
+# 50 ps at FF on release 1.3's layout. Less the branch skew at FF (OCV on the uncommon tree
+# and the tap spread, about 30 ps), -min is 20 ps. An output's minimum stays 0.
 set_input_delay {*}$core -max 3400 [get_ports scan_in*]
-set_input_delay {*}$core -min 25 [get_ports scan_in*]
+set_input_delay {*}$core -min 20 [get_ports scan_in*]
 set_output_delay {*}$core -max 3400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

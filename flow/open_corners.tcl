@@ -77,29 +77,15 @@ proc repair_design_nets {} {
 # extracted, and lists the nets beside the stage's parasitics.
 set long_runs {}
 
-#
-# Where the settings ask, the nets of the trees below the H-tree's taps count too. Their late
-# delay sets a capture clock at a hold check, and the sign-off read the strip's learn port
-# clocked 19 ps later at FF than the flow did, 12 ps of it on one 54 ps run of the top
-# logic's tree (run r57-4). The H-tree's own nets are drawn, and the sign-off's extraction
-# reads them within 1.3 ps of the flow's (run r54).
 proc long_run_nets {file} {
-  global long_runs long_run_derate long_run_length long_run_clock
+  global long_runs long_run_derate long_run_length
   if {![info exists long_run_derate]} return
   set least [ord::microns_to_dbu $long_run_length]
   set long_runs {}
-  set drawn [dict create]
-  set clocks [expr {[info exists long_run_clock] && $long_run_clock}]
-  if {$clocks} {
-    foreach net [htree_nets] {
-      dict set drawn [$net getName] 1
-    }
-  }
   set listing [open $file w]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getSigType] eq "CLOCK" && (!$clocks || [dict exists $drawn [$net getName]])} continue
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set last ""

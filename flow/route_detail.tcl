@@ -28,37 +28,6 @@ if {[info exists routed_slew_margin]} {
   repair_design -slew_margin $routed_slew_margin
 }
 
-# PORT HOLD FOR FLAT TIMING
-# Flat timing counts the port budgets from the mean clock arrival of every register of the
-# block, the partitions' included. At FF that came 37 to 39 ps after the top's own mean on
-# release 1.9's strip and derivative, whose result ports kept 40 ps of hold at the top's
-# sign-off and 3.3 to 3.9 ps flat (run r55). Where the settings give ports an extra hold need,
-# their minimum delay is lowered from the constraints' 0 by it for the hold repairs after
-# routing, and the constraints are read again after the last of them.
-proc raise_port_hold {} {
-  global port_hold_needs
-  set reference [at_mean_arrival core_clk]
-  foreach {pattern need} $port_hold_needs {
-    foreach port [get_ports $pattern] {
-      if {[get_property $port direction] eq "input"} {
-        set_input_delay {*}$reference -min [expr {-$need}] $port
-      } else {
-        set_output_delay {*}$reference -min [expr {-$need}] $port
-      }
-    }
-  }
-}
-
-proc restore_constraints {} {
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  long_run_derate
-}
-
-if {[info exists port_hold_needs]} {
-  raise_port_hold
-}
-
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
@@ -69,10 +38,7 @@ repair_timing -hold -hold_margin $hold_margin
 # and the first registers, nearest the port first, is taken out while the setup slack
 # through it stays under the hold slack without it, and that hold keeps the margin and a
 # guard for the new routes. Where taking it out would break that, the fastest cell of the
-# settings' list that keeps it takes its place. Where the settings ask, a port buffer that
-# hold repair gave a hold cell stays and is only given a faster cell in the same way, and with
-# the floor rule a hold buffer goes whenever that hold keeps the margin and the guard, however
-# much setup the path has.
+# settings' list that keeps it takes its place.
 proc cell_delay {name edge} {
   set rise [expr {[get_property [get_pins $name/Y] arrival_${edge}_rise] - [get_property [get_pins $name/A] arrival_${edge}_rise]}]
   set fall [expr {[get_property [get_pins $name/Y] arrival_${edge}_fall] - [get_property [get_pins $name/A] arrival_${edge}_fall]}]
@@ -80,10 +46,7 @@ proc cell_delay {name edge} {
 }
 
 proc recover_hold_buffers {} {
-  global hold_recovery_ports hold_recovery_guard hold_recovery_cells hold_margin hold_recovery_rule
-  global hold_recovery_port_buffers
-  set floor_rule [expr {[info exists hold_recovery_rule] && $hold_recovery_rule eq "floor"}]
-  set port_buffers [expr {[info exists hold_recovery_port_buffers] && $hold_recovery_port_buffers}]
+  global hold_recovery_ports hold_recovery_guard hold_recovery_cells hold_margin
   set block [ord::get_db_block]
   set db [ord::get_db]
   set floor [expr {$hold_margin + $hold_recovery_guard}]
@@ -103,7 +66,7 @@ proc recover_hold_buffers {} {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} continue
         dict set seen [$inst getName] 1
-        if {[string match hold* [$inst getName]] || ($port_buffers && [lsearch -exact $hold_recovery_cells [[$inst getMaster] getName]] >= 0)} {
+        if {[string match hold* [$inst getName]]} {
           lappend found $inst
         }
         foreach output [$inst getITerms] {
@@ -123,7 +86,7 @@ proc recover_hold_buffers {} {
     set setup [get_property [get_pins $name/Y] slack_max]
     set hold [get_property [get_pins $name/Y] slack_min]
     set early [cell_delay $name min]
-    if {[string match hold* $name] && ($floor_rule || $setup < $hold - $early) && $hold - $early >= $floor} {
+    if {$setup < $hold - $early && $hold - $early >= $floor} {
       set source [[$inst findITerm A] getNet]
       set drive [[$inst findITerm Y] getNet]
       foreach iterm [$drive getITerms] {
@@ -138,7 +101,7 @@ proc recover_hold_buffers {} {
     }
     set master [[$inst getMaster] getName]
     set place [lsearch -exact $hold_recovery_cells $master]
-    if {$place < 0 || (!$floor_rule && $setup >= $hold)} continue
+    if {$place < 0 || $setup >= $hold} continue
     set kept 1
     foreach faster [lreverse [lrange $hold_recovery_cells [expr {$place + 1}] end]] {
       $inst swapMaster [$db findMaster $faster]
@@ -168,18 +131,11 @@ if {[info exists hold_recovery_ports]} {
 # buffers on the strip's learn inputs after their recovery (run r54-3), so the recovery runs
 # again after it.
 if {[info exists routed_setup_repair] && $routed_setup_repair} {
-  if {![info exists routed_setup_margin]} {
-    set routed_setup_margin $setup_margin
-  }
-  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists hold_recovery_ports]} {
     recover_hold_buffers
   }
-}
-
-if {[info exists port_hold_needs]} {
-  restore_constraints
 }
 
 detailed_placement

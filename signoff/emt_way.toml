@@ -46,7 +46,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.025, 0.640]
+input_ns = [0.020, 0.640]
 output_ns = [0.0, 0.640]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -54,7 +54,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.025, 3.400]
+input_ns = [0.020, 3.400]
 output_ns = [0.0, 3.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

@@ -149,26 +149,6 @@ set hold_recovery_cells {
 # learn inputs at -20.1 ps on the flow's estimates and -5.1 ps at the sign-off in release
 # 1.9's first layout (run r54-1).
 set routed_setup_repair 1
-# The sign-off read the strip's learn inputs 4 to 7 ps below the flow's last repair, which
-# stopped at its 10 ps margin (run r54-6), so that repair takes 20 ps. At 20 ps the
-# derivative's learn inputs came to +30.5 ps against +28.1 ps at 10 (runs r57-8 and r57-7).
-set routed_setup_margin 20.0
-
-# RESULT PORTS IN FLAT TIMING
-# Their hold is repaired for 35 ps more than the top's constraints ask, for flat timing's later
-# mean arrival at FF (37 to 39 ps on release 1.9's strip and derivative, where the flow's mean
-# reads their hold about 10 ps under the sign-off's). Their setup at SS kept about 330 ps at
-# the top's sign-off.
-set port_hold_needs {res_* 35.0}
-
-# SCAN CHAIN WIRES
-# A chain from the east ways to the west-edge scan pins crosses three partitions as runs of
-# about 168 um, each 120 ps at SS behind a BUFx12f, and set the strip's worst setup (run
-# r57-2). Twice the width halves their resistance. Nets with a pin west of W1 keep the
-# default rule: with the rule across W0 too, the learn port's clock came later and its inputs
-# lost their hold at FF (runs r57-4 to r57-6).
-set scan_chain_rule {-width {M4:M7 *2} -spacing {M4:M7 *2}}
-set scan_chain_rule_west_edge u_way1
 
 # ROUTING
 # Clock nets keep to the H-tree's layers, over the partitions' M5.
@@ -183,9 +163,6 @@ set clock_routing_layers M6-M7
 # detailed routing, as in the quad and the derivative, on top of the constraints' 5% derate.
 set long_run_length 100.0                   ;# um in one straight piece on one layer
 set long_run_derate [expr {1.40 * 1.05}]
-# The top logic's tree takes the same correction, so that the hold repairs see the learn
-# port's capture clock as late as the sign-off does.
-set long_run_clock 1
 
 # OUTLINE
 # The quad outline takes its own floorplan, pins, bumps and stations, and the surroundings

@@ -83,15 +83,6 @@ set repair_station_depth 28.0               ;# um under the repair partition's s
 # twice the width as well, but the router drew each straight M6 run from a west pin as one
 # tapered segment at the default width.
 
-# The strip's scan chain rule serves chains that cross three partitions. The quad's chains
-# kept 143 ps in functional mode (run r55).
-unset scan_chain_rule
-# Flat timing read the quad's learn inputs 11 to 14 ps under its own sign-off at FF (runs
-# r57-5 and r57-7), so their hold is repaired for more: 4 ps at the valid input, whose setup
-# is the quad's worst, and 9 ps at the command inputs, which kept 32 ps of setup. At 14 ps
-# they cost the quad 3.5 ps of setup (run r57-10). The result ports kept their flat hold.
-set port_hold_needs {lrn_valid 4.0 lrn_cmd* 9.0}
-
 # SLEW ON EXTRACTED WIRES
 # The sign-off's extraction gave the quad's long straight M6 runs 1.17 +- 0.22 times the
 # flow's wire delay (run r54-1), and one INVx1 driving a 115 um run reached 323 ps of slew at

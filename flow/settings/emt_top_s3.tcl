@@ -43,13 +43,6 @@ set scan_keep_last_flop 1
 # segment at the default width (run r47).
 set learn_port_rule {-spacing {M4:M7 *2}}
 
-# Its chains' outputs kept 76 ps (run r55), so they take no rule of their own.
-unset scan_chain_rule
-# With the tree's correction the derivative's learn inputs fell from +27.1 to +24.4 ps with
-# 20 ps of hold or more at FF (runs r57-4 and r57-5), so its tree keeps release 1.9's timing
-# on extracted wires.
-set long_run_clock 0
-
 # EXTRACTION
 # The sign-off's extraction against the flow's on the first layout's 200 longest nets gave
 # 1.26 +- 0.25 times the wire delay, the same offset as release 1.4's strip (1.39 +- 0.26),

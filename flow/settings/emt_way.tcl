@@ -27,23 +27,6 @@ set scan_chain_limit 600
 set sync_first_stage_pattern {stage1_q}
 set scan_keep_last_flop 1                    ;# the placement's chain end beside scan_out stays last
 
-# HOLD BUFFER RECOVERY
-# The scan inputs' hold, repaired on estimates, kept 15 to 23 ps at FF at the sign-off, where
-# their setup at SS was the way's worst (+16.7 ps, run r55): a hold cell and a hold-sized input
-# buffer, about 80 ps at SS, stand before the chain's first flop. Their spare hold buffers are
-# taken out, or given faster cells, after the last hold repair, down to the hold margin and a
-# guard for the sign-off's extraction, which reads hold at FF about 1 ps worse than the flow's.
-# Their hold serves the chain alone, so the floor rule takes out every one that the hold can
-# spare, where balancing setup against hold (run r57-2) left them all.
-set hold_recovery_ports {scan_in*}
-set hold_recovery_rule floor
-set hold_recovery_port_buffers 1
-set hold_recovery_guard 2.0
-set hold_recovery_cells {
-  HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
-  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-}
-
 # PLACEMENT
 # Cells take about an eighth of the free area. At the placer's usual density of 0.6 they
 # heaped up in the response band and left the pin channels empty; at 0.35 they fill the
