@@ -510,6 +510,25 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds under the release bars, 60 min 12 s, every
        own check passing, databases and hand-off sets equal to r55
+   * - r57
+     - all, three builds
+     - release 1.10's layout changes in a working folder: ways in four rounds, tops in 16, with
+       the sign-off's slack check (and electrical from r57-12)
+     - ways +38.6, +36.9; strip +31.9, quad +25.0, derivative +23.3 (sign-off, r57-16)
+     - 0
+     - strip learn inputs -8.2 to +4.6 on the passing ways (FF)
+     - 0
+     - not run
+     - no layout taken: the strip's learn inputs' hold, the quad's flat setup, the derivative's top
+   * - r58
+     - ``emt_way``
+     - ``make signoff`` from a clean checkout of 99e3a9b, stopped after its first level
+     - as r57-3
+     - 0
+     - as r57-3
+     - 0
+     - not run
+     - SIGNOFF FAIL at the way's electrical check: one pin at 324.6 ps of slew (limit 320 ps)
 
 Records
 -------
@@ -599,3 +618,8 @@ Records
   every level against release 1.8.
 - ``r56_release_1_9.rst``: release 1.9 under the release bars and the hand-off checksums of
   every level.
+- ``r57_margins_development.rst``: release 1.10's layout changes round by round, the ways' scan
+  inputs, the strip's scan chains and learn inputs, flat hold at the result ports, the taps,
+  and why no layout was taken.
+- ``r58_signoff_1_10_stopped.rst``: the first whole sign-off of release 1.10's layouts, stopped
+  at the way's slew.
