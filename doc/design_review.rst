@@ -83,6 +83,15 @@ four-state run with the registers that lost their reset. It compared ``response_
 old ``rsp_valid`` in every cycle of eight of the bench's runs at four slots and three at three
 slots and found them equal outside the stations' reset. A1 to A3 are its findings.
 
+Release 1.10's changes got the same review, by a reader with no part in them, on the plan's
+section "Release 1.10: margins taken back at their causes", the way's new ``scan_in`` minimum and
+the flow's changes, with sessions of its own on the development layouts of run r57. It worked
+through the top's hold check at every way copy's ``scan_in`` pins at both corners and in both
+modes, the hold buffer recovery's floor rule on each scan input, the flow's raised hold needs
+and their restore, the nets that the scan chain rule reaches, and the long-run correction on
+clock nets. B1 to B3 are its findings. None of the changes went into release 1.10's layouts
+(the plan, section "Release 1.10: margins taken back at their causes", As built).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 30 22
@@ -508,3 +517,33 @@ slots and found them equal outside the stations' reset. A1 to A3 are its finding
        entry 7's case as a miss.
      - the port stream comparison (no difference in 24 runs); the queue's unit test with its
        full-wait variant
+   * - B1
+     - The floor rule took a hold buffer out where the worst hold slack less the buffer's early
+       delay kept the floor, but the worst slack of a way's scan input is the slow corner's and
+       the early delay the fast one's. ``scan_in[2]`` through a BUFx2 read 10.7 ps at SS and
+       14.7 ps at FF, the rule predicted -0.3 ps, and taking the buffer out gave -9.1 ps at SS.
+     - medium
+     - Under the floor rule a buffer's cost is its late delay at the slow corner, the most that
+       its removal can take at any corner. The change was not taken into release 1.10, whose
+       ways are release 1.9's.
+     - the ways' slack check on run r57-13 (hold +11.5 and +9.8 ps at SS)
+   * - B2
+     - The scan chain nets' rule, twice the width and spacing on M4 to M7, was drawn as tapered
+       default-width wire on all 763 segments of the 140 ruled nets, so the plan's reason (half
+       the resistance) was not in the layout.
+     - medium
+     - The rule is twice the spacing alone, which the router draws, as on the learn nets. The
+       plan and run r57's record say what the wide rule did. The rule was not taken into
+       release 1.10.
+     - the strip's DEF of run r57-16: 1,376 of the 1,682 M4 to M7 segments of the 136 ruled
+       nets drawn with the rule, 306 tapered at their pins
+   * - B3
+     - The long-run correction on clock nets stays in place when the constraints are read
+       again, so the port budgets' reference register is chosen on corrected clock arrivals
+       (``lrn_valid`` hold 1.8 ps and ``res_valid`` setup 10.0 ps apart from the uncorrected
+       choice), and the correction also reaches the APB clock's long runs.
+     - low
+     - No change, since the sign-off's extraction gives those runs the longer delay, so the
+       corrected arrivals are the nearer to the sign-off's, and no APB clock path is among the
+       worst at any top's sign-off. The correction was not taken into release 1.10.
+     - the learn and result ports at the tops' slack checks of run r57

@@ -2041,6 +2041,35 @@ For each build the release takes a layout that passes every limit and gains on t
 above without giving up more than 2 ps or 1% on any of them against release 1.9. Where none
 does, the build stays release 1.9's.
 
+As built
+~~~~~~~~
+
+No layout was taken, and every build of release 1.10 is release 1.9's, rebuilt byte for byte
+(run r59). Run r57's record gives the 16 rounds and their figures.
+
+- The ways' scan inputs gained as planned. The 25 ps minimum and the recovery's floor rule gave
+  +39.7 and +38.7 ps (run r57-3), but that way failed the slew limit at one pin (324.6 ps against
+  320 ps, run r58), which the development rounds had not checked. With the slew repaired on the
+  global routes the ways kept +38.6 and +36.9 ps and passed (run r57-13). Repaired on the extracted
+  wires instead, as the quad's top does, the way broke 16 pins and its setup (run r57-12). The
+  floor rule bounds a buffer's cost by its late delay at SS (design review, row B1).
+- The strip's scan chain rule took its worst scan output from +11.0 ps to between +34.4 and
+  +61.1 ps, and the rule had to stay off the nets west of W1, where it made the learn port's
+  clock later. The router drew the rule's width as tapered default-width wire
+  (design review, row B2), so from run r57-13 it is twice the spacing alone.
+- The result ports' extra hold need took the strip's and the derivative's flat hold from +3.3 and
+  +3.9 ps to +8.2 ps on every layout. Raising their minimum output delay, as first written, eased
+  it instead.
+- The learn outputs at twice the width took the quad's flat setup to -2.0 ps and were taken back.
+- On the ways of r57-3 the strip of r57-9 met every aim of the strip, including its taps (2.3 ps
+  as built against 1.0 as balanced on its own surroundings), and the quad of r57-11 gained on
+  every listed figure. On the passing ways of r57-13 no strip layout kept the learn inputs' hold
+  at FF (17 layouts at -8.2 to +4.6 ps), since the hold repair cannot pad ``lrn_valid``'s short
+  paths into the credit registers where their other paths have no setup to spare, and the
+  quad's flat setup fell to +16.2 ps. The strip and the quad share the way, so they stay release
+  1.9's together, and the derivative, whose top lost 14 ps of setup on the passing ways, stays
+  too.
+
 Partition budgets
 -----------------
 
@@ -2051,12 +2080,10 @@ the partition carries (about 85 ps at SS and 60 ps at FF, less what the
 station's clock-to-output gives). The scan ports are wired straight to the
 top's pins, where no station register meets them, so they carry no hold need.
 Their minimum is zero, except at the way's ``scan_in``, where the top's wire
-across the nearest way gives 25 ps from release 1.10. Release 1.9's tops brought it
-32 ps (derivative), 48 ps (strip) and 53 ps (quad) after the way's mean at FF (run
-r55), and the top's hold check at the way's pins holds every later layout to what the
-way needs. Up to release 1.9 the minimum was 20 ps, from at least 50 ps at FF on
-release 1.3's layout (run r29) less 30 ps of branch skew. The constraint files derive
-each figure.
+across the nearest way (at least 50 ps at FF on release 1.3's layout, run r29) less
+30 ps of branch skew gives 20 ps. Release 1.9's tops bring it 32 ps (derivative), 48 ps
+(strip) and 53 ps (quad) after the way's mean at FF (run r55). The constraint files
+derive each figure.
 
 .. list-table::
    :header-rows: 1
@@ -2075,7 +2102,7 @@ each figure.
      -
    * - ``emt_way``
      - ``scan_in``, ``scan_out``
-     - 640 / 25
+     - 640 / 20
      - 640 / 0
    * - ``emt_repair``
      - ``lrn_*``, ``cfg_*``, ``rep_*`` in; ``lrn_*``, ``cpl_*``, ``wr_*``,
