@@ -26,7 +26,8 @@ the derivative's top out again on the same partitions, and its figures (run r52,
 ``make signoff`` from a clean checkout of commit 7fd044a) stand in the section on release 1.8.
 Release 1.9 laid every level of the three builds out again on release 1.9's RTL, and its
 figures (run r55, ``make signoff`` from a clean checkout of commit 8495cde) stand in the
-section on release 1.9. The clock and budget figures elsewhere are from run r22 (release 1.1,
+section on release 1.9. Release 1.10 hands over release 1.9's databases unchanged (section
+"Release 1.10"). The clock and budget figures elsewhere are from run r22 (release 1.1,
 at 943 ps), and from run r16 (release 1.0) where they describe the outline, pins and grid,
 which are unchanged since. A few were measured by hand on the r15 hand-off views and name run
 r15 (release 1.0): the slews and capacitances at the clock and reset pins, the top's wire on M6
@@ -799,6 +800,23 @@ equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be
 in functional operation, and the ``scan_out`` bits then toggle with the logic and carry no
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
+
+Release 1.10: release 1.9's databases
+-------------------------------------
+
+Release 1.10 changes no level. Its layout changes were tried and not taken (the plan, section
+"Release 1.10: margins taken back at their causes"), and ``make signoff`` from a clean checkout of
+commit b5f9026 (run r59) rebuilt every database and hand-off file of release 1.9 byte for byte,
+so the hand-off sets, their checksums in run r56's record, the pins, the budgets and every figure
+of the section on release 1.9 stand for release 1.10. The way's ``scan_in`` minimum stays 20 ps.
+
+The worst-path report (``make worst-paths``) now gives each level's and the flat design's worst
+functional path apart from the worst scan link. Integration can read from it that the scan
+links, not the function, set the ways' and the strip's worst setup in functional mode: on
+release 1.9's databases the way's worst functional path reads +56.4 ps and its worst scan link
++12.2 ps with the flow's extraction (run r56's databases; the sign-off reads +68.4 and +16.7 ps).
+The functional mode keeps timing every scan link, since the specification budgets the scan
+ports in that mode.
 
 Release 1.9: area recovery
 --------------------------

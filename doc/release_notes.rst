@@ -21,6 +21,12 @@ run that made it, and the run's record in ``runs/`` gives it in full.
      - Sign-off run
      - Release run
      - Builds
+   * - 1.10
+     - (this release)
+     - (its record)
+     - r59
+     - r60
+     - release 1.9's databases, rebuilt byte for byte
    * - 1.9
      - a9e96f3
      - 357146c
@@ -134,7 +140,41 @@ The sections below run from the newest release to the oldest.
 Release 1.10
 ------------
 
-Release 1.10 is the current release.
+Release 1.10 is the current release. It set out to take back the timing margins that release
+1.9's layouts gave away, each at its cause, on release 1.9's RTL (the plan, section "Release
+1.10: margins taken back at their causes"). No layout met the release's rule, so its databases
+are release 1.9's, rebuilt byte for byte.
+
+What changed:
+
+- ``make worst-paths`` gives, for each level and the flat design in each mode, the worst scan
+  link and the worst functional path apart from the scan links, so that the function's margin
+  is read directly. On release 1.9's databases (run r56) it reads the way's worst functional
+  path at +56.4 ps and its worst scan link at +12.2 ps with the flow's extraction, where the
+  sign-off reads +68.4 and +16.7 ps.
+- The README is short and gives the current release only. The history stands in these notes.
+- The plan, the integration notes and the design review name the release and run of each
+  measured figure, and the design review has rows B1 to B3 from the review of the layout
+  changes.
+
+What was tried and not taken (run r57, 16 rounds):
+
+- The ways' scan inputs: a 25 ps minimum in their budget and the hold buffer recovery with a floor
+  rule gave +38.6 and +36.9 ps against +16.7 and +28.6 ps, once the way's slew was repaired on the
+  global routes. The first such way failed the slew limit at one pin (run r58).
+- The strip's scan chains at twice the spacing east of W1, a 20 ps margin at the last setup
+  repair, the result ports repaired for 35 ps more hold for flat timing, and the quad's learn
+  inputs for 4 and 9 ps more. On the first ways the strip met every aim (+28.2 ps, learn inputs
+  +30.1 ps with +10.7 ps of hold) and the quad gained on every listed figure. On the ways that pass
+  the slew limit no strip layout kept its learn inputs' hold at FF (17 layouts from -8.2 to +4.6
+  ps), the quad's flat setup fell to +16.2 ps, and the derivative's top to +23.3 ps.
+
+Commits and runs: the plan's section in commit 4913a7c, the settings tried in commits eee779e and
+99e3a9b and restored in commit b5f9026. Run r57 is the development, run r58 the first whole
+sign-off, stopped at the way's slew, run r59 the sign-off that wrote the record and run r60 the
+release run.
+
+Its databases carry what release 1.9's carry.
 
 Release 1.9
 -----------
