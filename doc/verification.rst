@@ -710,6 +710,13 @@ write-back and a drop at the same edge, and the head fields while the queue is e
 Status
 ------
 
+Release 1.10. The RTL, the bench and every database are release 1.9's. In run r59 every check
+of run r55 passed again: the bench at both sizes on the RTL and every level's netlists, the
+draws and coverage, the scan shift, the four-state run, the queue's unit test, the port stream
+comparison with release 1.8's RTL and the unit proofs, each with its fault cases. The worst-path
+report's new lines were seen to fail on a way whose chains were cut
+(``make worst-paths-fault-unstitched``), which no aggregate target runs.
+
 Release 1.9. The bench is release 1.8's, unchanged, and the RTL loses the logic listed under
 "Logic that serves no function". In run r55 every run passes on the RTL at both sizes and on
 every level's netlists, 7 lookups in 8 cycles, a latency of at most 13 cycles and a fill of

@@ -529,6 +529,16 @@ derate, so they are estimates.
      - 0
      - not run
      - SIGNOFF FAIL at the way's electrical check: one pin at 324.6 ps of slew (limit 320 ps)
+   * - r59
+     - all, three builds
+     - ``make signoff`` from a clean checkout of b5f9026 (release 1.10)
+     - as r55
+     - 0
+     - as r55
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds, 57 min 58 s, exit 0, every own check
+       passing; databases and record equal to release 1.9's
 
 Records
 -------
@@ -623,3 +633,6 @@ Records
   and why no layout was taken.
 - ``r58_signoff_1_10_stopped.rst``: the first whole sign-off of release 1.10's layouts, stopped
   at the way's slew.
+- ``r59_signoff_1_10.rst``: the whole sign-off of release 1.10, which wrote the record, the
+  losses of release 1.9 with their best figures in run r57, and the worst functional path and
+  scan link of every level and flat.
