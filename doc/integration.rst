@@ -808,7 +808,8 @@ Release 1.10 changes no level. Its layout changes were tried and not taken (the 
 "Release 1.10: margins taken back at their causes"), and ``make signoff`` from a clean checkout of
 commit b5f9026 (run r59) rebuilt every database and hand-off file of release 1.9 byte for byte,
 so the hand-off sets, their checksums in run r56's record, the pins, the budgets and every figure
-of the section on release 1.9 stand for release 1.10. The way's ``scan_in`` minimum stays 20 ps.
+of the section on release 1.9 stand for release 1.10. Run r60, the release run from commit
+1f8dd6e, gave every hand-off set's ``SHA256SUMS`` byte for byte run r56's. The way's ``scan_in`` minimum stays 20 ps.
 
 The worst-path report (``make worst-paths``) now gives each level's and the flat design's worst
 functional path apart from the worst scan link. Integration can read from it that the scan

@@ -22,8 +22,8 @@ run that made it, and the run's record in ``runs/`` gives it in full.
      - Release run
      - Builds
    * - 1.10
-     - (this release)
-     - (its record)
+     - 1f8dd6e
+     - the commit after 1f8dd6e
      - r59
      - r60
      - release 1.9's databases, rebuilt byte for byte
@@ -127,6 +127,7 @@ The repository carries no tags. A clone names the releases by their commits:
    git tag v1.7 6e61737
    git tag v1.8 c46d367
    git tag v1.9 a9e96f3
+   git tag v1.10 1f8dd6e
 
 Release 1.3 is the 1.06 GHz grade (943 ps) and release 1.4 the 1.20 GHz grade (833 ps), and
 each is rebuilt from its own commit. Release 1.5 is release 1.4 with the quad outline beside
@@ -169,10 +170,12 @@ What was tried and not taken (run r57, 16 rounds):
   the slew limit no strip layout kept its learn inputs' hold at FF (17 layouts from -8.2 to +4.6
   ps), the quad's flat setup fell to +16.2 ps, and the derivative's top to +23.3 ps.
 
-Commits and runs: the plan's section in commit 4913a7c, the settings tried in commits eee779e and
-99e3a9b and restored in commit b5f9026. Run r57 is the development, run r58 the first whole
-sign-off, stopped at the way's slew, run r59 the sign-off that wrote the record and run r60 the
-release run.
+Commits and runs: release commit 1f8dd6e, the plan's section in commit 4913a7c, the settings
+tried in commits eee779e and 99e3a9b and restored in commit b5f9026. Run r57 is the development,
+run r58 the first whole sign-off, stopped at the way's slew, run r59 the sign-off that wrote the
+record (SIGNOFF PASS at every level, databases byte for byte release 1.9's) and run r60 the
+release run (SIGNOFF PASS under the release bars, databases and hand-off sets equal to run
+r59's).
 
 Its databases carry what release 1.9's carry.
 

@@ -539,6 +539,16 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds, 57 min 58 s, exit 0, every own check
        passing; databases and record equal to release 1.9's
+   * - r60
+     - all, three builds
+     - release 1.10: ``make signoff RELEASE=1`` from a clean checkout of 1f8dd6e
+     - as r59
+     - 0
+     - as r59
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds under the release bars, 57 min 37 s, every
+       own check passing, databases and hand-off sets equal to r59 and r56
 
 Records
 -------
@@ -636,3 +646,5 @@ Records
 - ``r59_signoff_1_10.rst``: the whole sign-off of release 1.10, which wrote the record, the
   losses of release 1.9 with their best figures in run r57, and the worst functional path and
   scan link of every level and flat.
+- ``r60_release_1_10.rst``: release 1.10 under the release bars, with databases and hand-off
+  sets equal to release 1.9's.
