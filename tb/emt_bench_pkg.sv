@@ -3269,6 +3269,147 @@ package emt_bench_pkg;
       settle("core reset");
       verify_table();
       final_checks();
+
+      // Core reset in each clk cycle of a core register access
+      reset_across_accesses();
+    endtask
+
+    // CORE RESET ACROSS ONE ACCESS
+    task automatic wait_core_ready();
+      logic [31:0] data;
+      int status;
+      int polls;
+      wait_running();
+      polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, data, status);
+        polls++;
+        if (polls > 50) begin
+          fail("STATUS.CORE_READY still clear after the sweep");
+          break;
+        end
+      end while (status != APB_OKAY || data[0] !== 1'b1);
+    endtask
+
+    // A core reset of minimum length falls k clk cycles after the APB edge before the access
+    // starts, for k = 0, 1, 2 and on until two positions after the access has completed. The
+    // core sweeps and the register is set up again at every position. A read must end with
+    // pslverr or the value from before the reset. A seed write with CTRL.ENABLE set must end
+    // with pslverr, and the seed must read its reset value once the core is ready again.
+    task automatic reset_across_access(string name, bit write, logic [11:0] base, output int tried,
+                                       output int refused, output int kept, output string span);
+      int after;
+      real first_offset;
+      tried = 0;
+      refused = 0;
+      kept = 0;
+      after = 0;
+      first_offset = 0.0;
+      span = "";
+      for (int k = 0; after < 2; k++) begin
+        logic [11:0] address;
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] data;
+        int status;
+        int waits;
+        int number;
+        realtime capture;
+        realtime start;
+        realtime done;
+        real offset;
+        if (k == 150) begin
+          fail($sformatf("%s still not complete when rst_n fell %0d clk cycles after its start", name, k));
+          break;
+        end
+        address = write ? base + 12'(4 * (k % WAYS)) : base;
+        number = register_number(address);
+
+        // Value under test
+        if (write || address == ADDR_CTRL) begin
+          expect_write(ADDR_CTRL, 32'h1, APB_OKAY);
+        end else begin
+          expect_write(address, 32'($urandom_range(32'hFFFE, 32'h1)), APB_OKAY);
+        end
+        old_value = reg_value[number];
+        value = write ? 32'($urandom_range(32'hFFFE, 32'h1)) : 32'h0;
+
+        // Access and reset
+        @(posedge vif.apb_pclk);
+        start = $realtime;
+        fork
+          begin
+            apb_access(write, address, value, data, status, waits, capture);
+            done = $realtime;
+          end
+          begin
+            repeat (k) @(posedge vif.clk);
+            core_reset_pulse(32);
+          end
+        join
+        offset = fall_time - (start + apb_period_ns);
+        if (k == 0) begin
+          first_offset = offset;
+        end
+        span = $sformatf("rst_n %0.1f to %0.1f ns after the start", first_offset, offset);
+        after += int'(fall_time > done);
+        tried++;
+        if (write) begin
+          if (status == APB_ERROR) begin
+            refused++;
+          end else begin
+            fail($sformatf("%s of %h to %h with rst_n falling %0.3f ns (%0d clk) after its start: %s, expected pslverr",
+                           name, value, address, offset, k, status_name(status)));
+          end
+        end else if (status == APB_OKAY && data === old_value) begin
+          kept++;
+        end else if (status == APB_ERROR && fall_time <= done) begin
+          refused++;
+        end else if (fall_time > done) begin
+          // Completed before the reset fell
+          fail($sformatf("%s with rst_n falling %0.3f ns (%0d clk) after its start, after it completed: %s with %h, expected okay with %h",
+                         name, offset, k, status_name(status), data, old_value));
+        end else begin
+          fail($sformatf("%s with rst_n falling %0.3f ns (%0d clk) after its start: %s with %h, expected pslverr or %h",
+                         name, offset, k, status_name(status), data, old_value));
+        end
+
+        // Refused write not carried out after the reset
+        wait_core_ready();
+        if (write) begin
+          reg_read(address, data, status);
+          if (status != APB_OKAY) begin
+            fail($sformatf("read of %h after the reset: %s with STATUS.CORE_READY set", address, status_name(status)));
+          end
+        end
+      end
+    endtask
+
+    task automatic reset_across_accesses();
+      int tried [3];
+      int refused [3];
+      int kept [3];
+      string span [3];
+      background = 0;
+      learn_traffic = 1'b0;
+      core_reset_pulse(32);
+      wait_core_ready();
+      stage = "core reset across a SEED0 read";
+      reset_across_access("SEED0 read", 1'b0, ADDR_SEED0, tried[0], refused[0], kept[0], span[0]);
+      stage = "core reset across a CTRL read";
+      reset_across_access("CTRL read", 1'b0, ADDR_CTRL, tried[1], refused[1], kept[1], span[1]);
+      stage = "core reset across a refused seed write";
+      reset_across_access("refused seed write", 1'b1, ADDR_SEED0, tried[2], refused[2], kept[2], span[2]);
+      stage = "";
+      $display("reset_core: core reset in each clk cycle of an access, %0d positions: SEED0 read %0d (%0d pslverr, %0d old value, %s), CTRL read %0d (%0d pslverr, %0d old value, %s), refused seed write %0d (%0d pslverr, %s)",
+               tried[0] + tried[1] + tried[2], tried[0], refused[0], kept[0], span[0], tried[1], refused[1], kept[1], span[1],
+               tried[2], refused[2], span[2]);
+
+      // Registers and counters at reset values, table empty
+      for (int i = 0; i < 32; i++) begin
+        push_lookup(pool_key());
+      end
+      final_checks();
     endtask
 
     // RUN: APB RESET
