@@ -50,11 +50,16 @@ $(STREAM_DIR)/cells.v: scripts/cell_models.py rtl/emt_clock_gate.sv FORCE
 
 # SOURCES
 # The reference from the repository's history, twice for the comparison with itself, the
-# working RTL, and a copy of the working RTL with one fault patch
-$(STREAM_DIR)/reference/design.json $(STREAM_DIR)/reference_again/design.json: FORCE
+# working RTL, and a copy of the working RTL with one fault patch. The reference takes the
+# APB handshake's response and captured access out of reset as the working RTL does, because
+# that mend changes what a read cut by a core reset returns, and the reset_core run checks it.
+STREAM_REFERENCE_PATCH := tests/cases/stream_reference_handshake.patch
+
+$(STREAM_DIR)/reference/design.json $(STREAM_DIR)/reference_again/design.json: $(STREAM_REFERENCE_PATCH) FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	git archive $(STREAM_REFERENCE) rtl design.json designs | tar -x -C $(@D)
+	patch -d $(@D) -p1 --no-backup-if-mismatch < $(STREAM_REFERENCE_PATCH)
 
 $(STREAM_DIR)/working/design.json: FORCE
 	rm -rf $(@D)

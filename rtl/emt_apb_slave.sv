@@ -17,8 +17,8 @@ module emt_apb_slave (
   output logic core_write,
   output logic [15:0] core_wdata,           // no core register has more bits
   input  logic core_ack,                    // clk domain
-  input  logic [31:0] core_rdata,           // held while core_ack is high
-  input  logic core_error,                  // held while core_ack is high
+  input  logic [31:0] core_rdata,           // held from the core's acknowledge to its next one
+  input  logic core_error,                  // held from the core's acknowledge to its next one
   input  logic core_ready                   // clk domain
 );
 
@@ -165,24 +165,20 @@ module emt_apb_slave (
   end
 
   // CAPTURED ACCESS
-  // Held from capture until the handshake ends, so the core may sample it once its request is synchronized.
+  // Held from capture to the next capture, so the core may sample it once its request is
+  // synchronized. No reset, because the core can still see the request for two clk edges
+  // after an APB reset clears it.
   emt_clock_gate u_access_gate (
     .clk         (apb_pclk),
-    .enable      (start || !reset_n),
+    .enable      (start && reset_n),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
 
   always_ff @(posedge access_clk) begin
-    if (!reset_n) begin
-      core_select <= '0;
-      core_write <= 1'b0;
-      core_wdata <= '0;
-    end else begin
-      core_select <= select;
-      core_write <= apb_pwrite;
-      core_wdata <= apb_pwdata[15:0];
-    end
+    core_select <= select;
+    core_write <= apb_pwrite;
+    core_wdata <= apb_pwdata[15:0];
   end
 
 endmodule

@@ -58,7 +58,7 @@ module emt_config
 
   // HANDSHAKE
   // A request that was high when this reset ended is ignored until it has been seen low.
-  assign act = armed && request_synced && !core_ack && core_ready;
+  assign act = armed && request_synced && !core_ack && core_ready && reset_n;
   assign write_act = act && apb_write;
   assign seed_select = |apb_select[SELECT_SEED +: WAYS];
 
@@ -66,8 +66,6 @@ module emt_config
     if (!reset_n) begin
       armed <= 1'b0;
       core_ack <= 1'b0;
-      core_error <= 1'b0;
-      core_rdata <= '0;
     end else begin
       if (!request_synced) begin
         armed <= 1'b1;
@@ -75,11 +73,19 @@ module emt_config
 
       if (act) begin
         core_ack <= 1'b1;
-        core_error <= apb_write && seed_select && enable;
-        core_rdata <= read_value;
       end else if (!request_synced) begin
         core_ack <= 1'b0;
       end
+    end
+  end
+
+  // RESPONSE
+  // Not reset, because the APB slave can still see the acknowledge for two apb_pclk edges
+  // after a core reset clears it, and takes these then.
+  always_ff @(posedge clk) begin
+    if (act) begin
+      core_error <= apb_write && seed_select && enable;
+      core_rdata <= read_value;
     end
   end
 

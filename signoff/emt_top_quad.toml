@@ -46,7 +46,7 @@ reason = "four-phase request from the APB slave, two stages in the core's regist
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.core_select*", "u_apb_slave.core_write*", "u_apb_slave.core_wdata*"]
-reason = "address decode and write data, held from capture until the handshake ends and read by the core only after its synchronized request"
+reason = "address decode and write data, loaded only at capture and never reset, so held until the next capture, and read by the core only after its synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -56,7 +56,7 @@ reason = "acknowledge and core-ready levels from the core's register block, two 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.core_rdata*", "u_config.core_error*"]
-reason = "read data and error, held while the acknowledge is high and taken by the APB slave only after its synchronized acknowledge"
+reason = "read data and error, loaded only as the core raises its acknowledge and never reset, so held until its next acknowledge, and taken by the APB slave only after its synchronized acknowledge"
 
 # SCAN
 [[inserted]]
