@@ -691,11 +691,12 @@ Resets
 ------
 
 Both resets are asynchronous inputs, active low. Each passes a two-stage synchronizer in its
-own clock domain, and every flip-flop is reset synchronously (from release 1.9 but for the
-way's pipeline registers of cycles 4 to 8, which take reset registers), so each reset needs its
-clock running. They may be asserted at any time and in any order. The minimum lengths are specified
-in the Briarpatch-EMT interface note, section "Clocks and resets", and derived in the plan's
-section "Clocks, resets and modes".
+own clock domain, and every flip-flop is reset synchronously, so each reset needs its clock
+running. The exceptions are the way's pipeline registers of cycles 4 to 8 (from release 1.9),
+which take reset registers, and the registers that carry a core-register access between the
+clocks, which hold it until the next access. Both resets may be asserted at any time and in
+any order. The minimum lengths are specified in the Briarpatch-EMT interface note, section
+"Clocks and resets", and derived in the plan's section "Clocks, resets and modes".
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,8 @@ the two resets. All outputs come straight from registers.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.06 GHz (943 ps)
+     - core clock, 1.06 GHz (943 ps), or 1.20 GHz (833 ps) in the 1.20 GHz
+       grade
    * - ``rst_n``
      - in
      - 1
@@ -206,18 +207,24 @@ Lookups
 -------
 
 A lookup is accepted at a rising edge of ``clk`` at which ``lkp_valid`` and
-``lkp_ready`` are both high. ``lkp_ready`` is low while the core is in reset
-or clearing the table after reset. Otherwise it is low for at most one cycle
-after each write that enters the pipeline, and never low while the input
-register and its skid buffer are empty. At most one write
-enters the pipeline in any 8 consecutive cycles, so at least 7 lookups are
-accepted in any 8 consecutive cycles in which a lookup is offered, whatever
-the learn and repair traffic.
+``lkp_ready`` are both high. The block takes ``lkp_key`` and ``lkp_ctx`` only
+at that edge, so an offer that is not accepted may change or be withdrawn.
+``lkp_ready`` is low while the core is in reset or clearing the table after
+reset. Otherwise it is low only in the cycle after an edge ``m`` at which a
+write takes the issue slot, and then only when lookups were accepted at edges
+``m - 1`` and ``m``. At most one write takes the issue slot in any 8
+consecutive cycles, so at least 7 lookups are accepted in any 8 consecutive
+cycles in which a lookup is offered, whatever the learn and repair traffic.
 
 Results return in the order of acceptance. A lookup accepted at edge ``n``
-presents its result in the cycle after edge ``n + 12``, or after edge
-``n + 13`` when a write took the issue slot that it wanted. The testbench
-measures the latency as that number, 12 or 13. The requirement bounds it at 18.
+takes the issue slot at edge ``n + 1``, or at edge ``n + 2`` when a write or
+the lookup accepted before it takes edge ``n + 1``. Its result is registered
+11 edges after its issue slot, so it is presented in the cycle after edge
+``n + 12`` or ``n + 13``. A write that takes the issue slot at edge ``m`` thus
+delays a lookup accepted at edge ``m - 1``, and also one accepted at edge
+``m`` when there is one at ``m - 1``. These take 13 cycles, and every other
+lookup takes 12. The testbench measures the latency as that number, 12 or 13.
+The requirement bounds it at 18.
 
 The result is formed from the key's bucket in every way:
 
@@ -281,7 +288,9 @@ A command is accepted at a rising edge of ``clk`` at which ``lrn_valid`` and
 clearing the table, while the table is disabled (``CTRL.ENABLE`` low), and
 while the learn queue has no free entry. The queue holds 8 commands.
 ``lrn_ready`` comes from a credit counter at the port, so it may stay low for
-a few cycles after an entry has been freed.
+a few cycles after an entry has been freed. The block takes ``lrn_cmd`` only at
+the edge that accepts it, so an offer that is not accepted may change or be
+withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +354,12 @@ duplicates and counting versions are the learn engine's work.
        three-slot derivative)
 
 Completions return in the order of acceptance, one per command, as a pulse of
-``lrn_cpl_valid``, and cannot be held off. A completion is presented once the
-command's last write has entered the lookup pipeline.
+``lrn_cpl_valid``, and cannot be held off. A command whose last write takes
+the issue slot at edge ``m`` presents its completion in the cycle after edge
+``m + 2``. A command accepted at edge ``a``, in or after the cycle in which the
+previous command's completion is presented, presents its own in the cycle
+after edge ``a + k``. Whatever the repair traffic, ``k`` is 9 to 17 for an
+insert or delete, 17 to 33 for a move and exactly 9 for a rejected command.
 
 Ordering of lookups and writes
 ------------------------------
@@ -360,7 +373,8 @@ At the ports this means:
 - A lookup accepted no later than the command that writes its bucket never
   sees that write.
 - A lookup accepted in or after the cycle in which the command's completion is
-  presented sees the write.
+  presented (``lkp_valid`` and ``lkp_ready`` high in the same cycle as
+  ``lrn_cpl_valid``, or later) sees the write.
 - A lookup accepted in between sees the table either before or after each of
   the command's writes, in issue order. During a move it may find the key at
   both places, and then returns the lower way. It never misses a key that is
@@ -421,6 +435,13 @@ when:
   the word current, or
 - the carried word fails parity.
 
+A write counts for the second rule from the edge at which the sequencer sends
+it, one edge before its issue slot, so a decision at edge ``d`` counts every
+write sent before ``d``, also one that takes its issue slot at ``d``. The first
+rule takes a write at its issue slot, so a decision at edge ``d`` sees the
+writes issued before ``d``. This can delay a drop by one edge but never
+changes a write-back, because no write is sent in the 7 edges before one.
+
 Write-backs are writes too, so the requests that one bad word raises while its
 first write-back is on its way are dropped by the first rule. Dropping is
 always safe, because the next lookup of the entry finds the error again.
@@ -436,21 +457,39 @@ These bounds hold at the ports and the testbench relies on them:
 
 - A learn command accepted while no other command is outstanding reaches the
   sequencer within 8 cycles of its acceptance.
-- A write-back that waits behind no other write lands within 40 cycles of its
-  lookup's result.
-- While learn commands wait, the completions of single-write commands
-  (insert, delete) follow each other at most 16 cycles apart, whatever the
-  repair traffic.
+- A write-back that waits behind no other write takes its issue slot at most
+  40 edges after the edge that registers its lookup's result on ``res_*``, so
+  every lookup accepted 40 or more edges after that edge sees the repaired
+  word.
+- An insert or delete accepted two or more cycles before the cycle in which
+  the previous command's completion is presented completes at most 16 cycles
+  after that completion, and one accepted in the cycle just before it at most
+  17 cycles after it, whatever the repair traffic.
 
 Clocks and resets
 -----------------
 
+Either clock may run slower than the ports table gives. The handshake between
+the two clocks and the reset rules below hold while every ``apb_pclk`` period
+during an access or an APB reset, jitter included, is at least 4 ns, at least
+four ``clk`` periods and shorter than 6.4 ``clk`` periods. The second bound
+lets the core see and act on a request that an APB reset cuts to one
+``apb_pclk`` period. The third keeps the 32 ``clk`` cycles of a core reset
+longer than five ``apb_pclk`` periods. With ``clk`` at 833 ps that allows
+``apb_pclk`` periods of 4.0 to 5.3 ns, and at 943 ps of 4.0 to 6.0 ns. Between
+accesses ``apb_pclk`` may run slower or stop. An access captured at either of
+the first two edges after it restarts sees ``STATUS.CORE_READY`` as it was
+before the stop.
+
 ``rst_n`` and ``apb_presetn`` are asynchronous inputs. Each is synchronized in
 its own clock domain, and every register is reset synchronously, but for the
 way's pipeline registers of cycles 4 to 8 (the lookup, scrub and mirror-read
-flags, the write slots and the buckets). Each of these takes a reset register
-of the cycle before, so all are known by the third edge of the way's reset,
-8 edges after ``rst_n`` falls, well within the 32 cycles below.
+flags, the write slots and the buckets) and the registers that carry a
+core-register access between the clocks (the access that the APB slave
+captured, and the core's read data and error flag). Each of the way's
+registers takes a reset register of the cycle before, so all are known by the
+third edge of the way's reset, 8 edges after ``rst_n`` falls, well within the
+32 cycles below. The access registers hold their value until the next access.
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, with ``clk`` running.
 ``apb_presetn`` must stay low for at least 4 ``apb_pclk`` cycles, with
@@ -468,21 +507,39 @@ A core reset:
   accepted then is discarded;
 - is followed by a sweep that writes an empty word (valid low, correct
   parity) to every address of every SRAM. ``lkp_ready`` rises between 256 and
-  300 cycles after ``rst_n`` rises. ``lrn_ready`` rises only once software has
-  set ``CTRL.ENABLE``;
+  300 cycles after ``rst_n`` rises, and its rise marks the end of the sweep at
+  the ports. ``lrn_ready`` rises only once software has set ``CTRL.ENABLE``;
 - leaves the APB side running. An access to a core register that the core
-  has not carried out when it enters reset, or that starts while the core is
-  in reset or sweeping, completes with ``apb_pslverr``. The APB side sees the
-  core's state through a synchronizer, so an access that the core carried out
-  just before its reset may still complete without error, and a read may then
-  return the value from before the reset. Either way the registers end at
-  their reset values.
+  has not carried out before it enters reset completes with ``apb_pslverr``.
+  The APB side sees the core's state through a synchronizer, so an access that
+  the core carried out just before its reset may still complete without
+  error, and a read then returns the value from before the reset. Either way
+  the registers end at their reset values.
+
+The APB side sees the end of the sweep through its synchronizer, as
+``STATUS.CORE_READY``. An access to a core register that the slave captures at
+an edge at which a read of ``STATUS`` would return ``CORE_READY`` low completes
+with ``apb_pslverr``. One captured while it would return high is carried out,
+unless the core is reset before it does so. Counted from the ``clk`` edge at
+which ``lkp_ready`` rises, an access captured at the first ``apb_pclk`` edge
+after it or earlier completes with ``apb_pslverr``, one captured at the fourth
+edge or later is carried out, and at the second and third edges either may
+occur.
 
 An APB reset alone returns the APB slave to idle and leaves the core's
-registers and traffic untouched. An access to a core register is carried out
-only if ``apb_presetn`` stays high from its setup phase until three
-``apb_pclk`` edges after the slave captured it. The slave captures an access
-at the first edge of its access phase.
+registers and traffic untouched. It holds ``apb_pready`` low from the fourth
+``apb_pclk`` edge after ``apb_presetn`` falls, and an access may still complete
+before that edge. The slave captures an access at the first edge of its access
+phase, and after an APB reset from the third or fourth edge after
+``apb_presetn`` rises. A master may hold its transfer through the reset, drop
+it or start another. The transfer that is in its access phase when the slave
+leaves reset is captured then and served as a new access. An access to a core
+register is carried out only if ``apb_presetn`` stays high from its setup phase
+until three ``apb_pclk`` edges after the slave captured it. If ``apb_presetn``
+falls later but before the access completes, the access is carried out unless
+a core reset prevents it, and its completion is lost unless it comes before
+the fourth edge after ``apb_presetn`` falls, so a transfer held through the
+reset can be carried out twice.
 
 APB registers
 -------------
@@ -628,10 +685,12 @@ Where requests meet
    * - Seed write and ``ENABLE`` set
      - Rejected with ``apb_pslverr``.
    * - Core register access and core reset
-     - ``apb_pslverr`` unless it completed first. The registers end at their
+     - ``apb_pslverr``, unless the core carried the access out before it
+       entered reset. Then it may also complete without error, and a read
+       returns the value from before the reset. The registers end at their
        reset values.
    * - Core register access and APB reset
-     - Carried out only as stated under "Clocks and resets".
+     - Carried out or not as stated under "Clocks and resets".
    * - Lookup and core reset
      - Lookups in flight are discarded. After the sweep the table is empty.
 

@@ -117,9 +117,9 @@ Lookup pipeline
 
 A lookup takes 11 cycles from issue to its result, whether or not a primary
 read fails, because the retry read of the mirror has a fixed slot. From
-acceptance that is 12 cycles, or 13 when a write took the issue slot. The
-18-cycle bound of the requirements leaves 5 cycles for stations that closure
-may add.
+acceptance that is 12 cycles, or 13 when a write took the issue slot or held
+back the lookup ahead. The 18-cycle bound of the requirements leaves 5 cycles
+for stations that closure may add.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +212,13 @@ keeps the last 12 in its hazard buffer as (way, bucket, version, number). A
 write-back is dropped when a write to the same way and bucket was sent after
 the reading lookup, when more than 12 writes were sent since that lookup, or
 when its word fails parity. Both counts are taken at the sequencer, so writes
-still on the path to the issue stage are inside the window. The age of a
-queued request saturates, so it never wraps back into the window. From release
-1.9 the last entry of the queue counts without saturation, since at most one
-write passes a full queue before its head leaves. The decision
+still on the path to the issue stage are inside the window. The hazard buffer
+takes each write one edge later, at its issue slot, which can delay a drop by
+one edge but never a write-back, since no write is sent in the 7 cycles before
+one. The age of a queued request saturates, so it never wraps back into the
+window. From release 1.9 the last entry of the queue counts without
+saturation, since at most one write passes a full queue before its head
+leaves. The decision
 uses sequence numbers only, because a 3-bit version wraps inside 12 writes.
 For the same reason the hazard buffer keeps way, bucket and sequence number but not the
 version that the requirements list among its fields: no decision reads it, so it would be
@@ -269,7 +272,17 @@ Both resets are asynchronous inputs. Each passes a two-stage synchronizer in
 its own domain, and every flip-flop is reset synchronously, because ASAP7 has
 no scan flip-flop with an asynchronous reset. From release 1.9 the way's
 pipeline registers of cycles 4 to 8 have no reset of their own, because each
-takes a reset register of the cycle before. Every clock gate's enable
+takes a reset register of the cycle before. The registers that carry a
+core-register access between the clocks have no reset either: the APB slave's
+captured access (``core_select``, ``core_write``, ``core_wdata``), loaded at
+each capture, and the core's response (``core_rdata``, ``core_error``), loaded
+only when the core carries out an access. The other domain takes them under a
+synchronized request or acknowledge, which it can still see for two edges of
+its own clock after a reset has cleared the request or acknowledge at its
+source, so a reset of the register's own domain must not change them then.
+Each holds its value until the next access. The core acts on a request only
+outside its reset, and the clock gate of the captured access opens only at a
+capture outside the APB reset. Every other clock gate's enable
 includes the synchronized reset, so that registers behind a gate take their
 reset value.
 
@@ -288,7 +301,8 @@ We derive the minimum reset lengths from the synchronizer depths:
 - Core reset. ``rst_n`` reaches the top's registers after the two synchronizer
   stages and one distribution register, and the partitions' registers one
   edge later, so every core register is in reset from the fifth edge after
-  ``rst_n`` falls. One more edge clears every register, gated ones included.
+  ``rst_n`` falls. One more edge clears every register that has a reset,
+  gated ones included.
   That is 6 edges. The way's pipeline registers without a reset of their own
   are known two edges later, 8 edges after ``rst_n`` falls. The APB side must also see the core leave the ready state
   and drop its request. The core stays not ready for the whole 256-cycle
@@ -308,9 +322,10 @@ A reset of one domain alone:
   The APB side keeps running and fails core-register accesses with
   ``apb_pslverr``.
 - APB reset: the APB slave returns to idle, and the core configuration and
-  traffic are untouched. To stop a half-cleared access from reaching the
-  core, the slave waits three APB edges after capturing a core-register
-  access and cancels it if its synchronized reset has become active by then.
+  traffic are untouched. So that an access cut early by an APB reset does
+  not reach the core, the slave waits three APB edges after capturing a
+  core-register access and cancels it if its synchronized reset has become
+  active by then.
 
 The APB to core handshake is a four-phase request and acknowledge over
 two-stage synchronizers. The core acts only on a request that it has seen low
