@@ -92,6 +92,16 @@ and their restore, the nets that the scan chain rule reaches, and the long-run c
 clock nets. B1 to B3 are its findings. None of the changes went into release 1.10's layouts
 (the plan, section "Release 1.10: margins taken back at their causes", As built).
 
+Release 1.11's change to the APB handshake (row K1) got the same review, by a reader with no
+part in it, on the RTL change, the interface specification's clocks and resets and the
+crossing waivers. It worked through a core reset in each cycle of a core-register read, of a
+write and of a refused seed write, an APB reset at each edge of an access with a master that
+drops its transfer and one that holds it, both resets together, a core reset during an APB
+reset, the four-state power-up, scan shift and capture, back-to-back accesses and the clock
+ratios of 833 and 943 ps against 4.0, 5.3 and 6.0 ns, in simulation of the handshake's units
+at 700 positions 0.1 ns apart, and found no wrong outcome at the ports. K2 to K4 are its
+findings, fixed before the layouts of release 1.11.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 36 7 30 22
@@ -132,7 +142,9 @@ clock nets. B1 to B3 are its findings. None of the changes went into release 1.1
      - Registers behind a clock gate whose enable is low during reset never
        take their reset value, so injection or seeds survive a core reset.
      - high
-     - Every clock gate's enable includes the synchronized reset.
+     - Every clock gate's enable includes the synchronized reset, but for the
+       gate of the APB slave's captured access, whose registers have no
+       reset (row K1).
      - bench run ``test=reset_core`` (injection set, core reset in
        mid-traffic, then checked off)
    * - R5
@@ -547,3 +559,43 @@ clock nets. B1 to B3 are its findings. None of the changes went into release 1.1
        corrected arrivals are the nearer to the sign-off's, and no APB clock path is among the
        worst at any top's sign-off. The correction was not taken into release 1.10.
      - the learn and result ports at the tops' slack checks of run r57
+   * - K1
+     - A core-register read cut by a core reset completes without ``apb_pslverr`` and with
+       ``apb_prdata`` 0, and a seed write refused because ``CTRL.ENABLE`` is set completes
+       without ``apb_pslverr``, when ``rst_n`` falls in a window of about two ``apb_pclk``
+       periods late in the access (clk 41 to 49 of the access at 833 ps). The core reset
+       cleared the response with its acknowledge and ready in one edge, while the APB slave
+       still saw both high through its synchronizers for two edges and took the cleared
+       response. The crossing waiver's reason, held while the acknowledge is high, was untrue.
+     - high
+     - The core's response (``core_rdata``, ``core_error``) and the APB slave's captured
+       access (``core_select``, ``core_write``, ``core_wdata``) have no reset and hold their
+       value until the next access, since the other domain can still see their request or
+       acknowledge for two edges after a reset of their own domain clears it. The waivers give
+       this as their reason.
+     - bench run ``test=reset_core``, with a core reset in each clk cycle across a read of
+       SEED0, a read of CTRL and a refused seed write (184 positions), which fails on the old
+       RTL at 9 positions of each
+   * - K2
+     - With the response out of reset, the core still loaded it in an edge that its reset
+       took, and in four states its action was unknown during the reset, so the four-state
+       run passed its fault case of the seed gate without its reset term.
+     - medium
+     - The core acts only outside its reset.
+     - the four-state run and its fault cases (``make xprop-selftest``)
+   * - K3
+     - The captured access was loaded at each edge of an APB reset in which a master held its
+       transfer, so the waiver's reason, loaded only at capture, was untrue. No load came
+       within 4 ns of the request's fall, so the core never took it.
+     - low
+     - The gate of the captured access opens only at a capture outside the APB reset.
+     - the review's simulation of the handshake's units, since no port shows the load
+   * - K4
+     - Two outcomes in the interface specification were wrong: a core-register access and a
+       core reset gave ``apb_pslverr`` unless the access completed first, but a read could
+       complete without error after the core's registers were reset, and an access cut late by
+       an APB reset lost its completion, but one that a master held through the reset could
+       still complete in the first three edges of the reset.
+     - low
+     - The specification gives both outcomes as the RTL makes them.
+     - the review's simulation of the handshake's units

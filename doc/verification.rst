@@ -154,7 +154,12 @@ Runs
        learn command waits. Afterwards an access in the sweep fails, the table is empty, every core
        register and counter is at its reset value, ``lrn_ready`` stays low until the seeds are
        restored and ``CTRL.ENABLE`` is set, and a seed write with ``ENABLE`` set fails and changes
-       nothing.
+       nothing. Then a core reset of 32 cycles falls in each ``clk`` cycle, one position at a time,
+       from one ``apb_pclk`` period before an access starts to after it completes, across a read of
+       ``SEED0`` holding a random value, a read of ``CTRL`` holding 1 and a seed write refused
+       because ``ENABLE`` is set (184 positions at 833 ps). A read must complete with
+       ``apb_pslverr`` or the value from before the reset, a refused write with ``apb_pslverr``, and
+       the seed must read its reset value once ``STATUS.CORE_READY`` is set again.
    * - ``+test=reset_apb``
      - An APB reset of 4 cycles falls in each cycle of a seed write (table empty), and then of an
        ``INJECT`` write with lookup and learn traffic running. Each register then holds its old value,
@@ -1053,6 +1058,10 @@ plusargs and ``+verilator+seed+1``. A run is equal only when both builds exit wi
 the time limit and end with ``BENCH PASS``, both streams are present in both builds and equal line
 for line, and the ``FIGURE`` lines match. Otherwise the first differing cycle and port is printed.
 
+- The reference carries release 1.11's mend of the APB handshake as a patch
+  (``tests/cases/stream_reference_handshake.patch``), because the mend changes what a read cut by
+  a core reset returns and the ``reset_core`` run checks that. The two files that it changes are
+  the same in release 1.8 and release 1.10, so the patch is the mend itself.
 - Registers without a reset start random (``+verilator+rand+reset+2``) in both builds. Without it
   Verilator starts every register at zero, as in the sign-off's bench runs, and zero is the reset
   value of every register that release 1.9 takes out of reset.
