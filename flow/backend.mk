@@ -38,13 +38,16 @@ build/%/5_2_route.odb.sum: build/%/5_1_global_route.odb flow/route_detail.tcl $(
 	$(stamp)
 
 # FINAL DATABASE, NETLIST AND EXTRACTED TIMING
+# The setup ECO, where a level's settings ask for it, changes the final database in place.
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.files &: build/%/6_final.odb.sum
 	$(call layout,$*,flow/finish.tcl,6_final,$($*_SDC))
 	grep -E '^(CLOCK|HOLD|SLACK)' build/$*/6_final.log
+	$(call layout,$*,flow/eco_setup.tcl,6_eco,$($*_SDC))
+	grep -E '^(ECO|SLACK)' build/$*/6_eco.log
 
 # A stamp that the targets of a group share is an explicit rule for each level, because
 # make remakes the later targets of a group whose stamp it finds only through a pattern.
-$(foreach level,$(PARTITIONS) $(TOP),build/$(level)/6_final.odb.sum): build/%/6_final.odb.sum: build/%/5_2_route.odb flow/finish.tcl \
+$(foreach level,$(PARTITIONS) $(TOP),build/$(level)/6_final.odb.sum): build/%/6_final.odb.sum: build/%/5_2_route.odb flow/finish.tcl flow/eco_setup.tcl \
     $(BACKEND_COMMON) FORCE
 	$(stamp)
 

@@ -150,6 +150,14 @@ set hold_recovery_cells {
 # 1.9's first layout (run r54-1).
 set routed_setup_repair 1
 
+# SETUP ECO
+# The routed repair leaves a port's receiver as placed, and on a layout where the learn
+# inputs' receiver-to-credits path still fails it cannot make up the loss. The ECO on the
+# final database gives each LVT or RVT cell on up to this many failing setup paths its SLVT
+# twin, receivers included. On release 1.11's first strip layout that was one receiver, 5.6
+# ps on the flow's timer (run r61).
+set eco_setup_paths 20
+
 # ROUTING
 # Clock nets keep to the H-tree's layers, over the partitions' M5.
 set min_routing_layer M2
