@@ -549,6 +549,25 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds under the release bars, 57 min 37 s, every
        own check passing, databases and hand-off sets equal to r59 and r56
+   * - r61
+     - tops, three builds
+     - routed, development of release 1.11 (mended APB handshake, setup ECO)
+     - strip -2.2 before the ECO, +3.5 after
+     - 0 after the ECO
+     - +4.1 (derivative, FF)
+     - 0
+     - n/a
+     - partitions equal to release 1.9's; the ECO gave one receiver its SLVT twin
+   * - r62
+     - all, three builds
+     - ``make signoff`` from a clean checkout of 8b82d4d (release 1.11)
+     - strip +3.5, quad +32.6, derivative +29.7 (tops); partitions as r55
+     - 0
+     - +11.4, +11.3, +4.1 (tops, FF)
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds, 80 min 24 s, exit 0, every own check
+       passing; flat setup +4.5, +48.7, +26.3 ps
 
 Records
 -------
@@ -648,3 +667,7 @@ Records
   scan link of every level and flat.
 - ``r60_release_1_10.rst``: release 1.10 under the release bars, with databases and hand-off
   sets equal to release 1.9's.
+- ``r61_handshake_layouts_development.rst``: the tops laid out again on the mended APB
+  handshake, the strip's learn input that missed by 2.2 ps, and the setup ECO that took it back.
+- ``r62_signoff_1_11.rst``: the whole sign-off of release 1.11, which wrote the record, with the
+  tops' figures against release 1.9's and their hand-off checksums.

@@ -32,19 +32,19 @@ emt_repair_eco,wire_length_um,60702.6
 emt_top,bench_fill_entries,3461
 emt_top,bench_latency_cycles,13
 emt_top,bench_lookups_per_8_cycles,7
-emt_top,cell_area_um2,2181.24
+emt_top,cell_area_um2,2183.81
 emt_top,core_area_um2,65421
 emt_top,die_area_um2,118580
 emt_top,excepted_endpoints,592
 emt_top,exceptions,16
-emt_top,hold_slack_ns,0.010307
+emt_top,hold_slack_ns,0.011404
 emt_top,max_delays_ns,4.833
 emt_top,period_ns,0.833
-emt_top,power_mw,131.715
-emt_top,setup_slack_ns,0.016851
-emt_top,synth_cells,8402
+emt_top,power_mw,131.538
+emt_top,setup_slack_ns,0.003458
+emt_top,synth_cells,8393
 emt_top,timed_endpoints,13218
-emt_top,wire_length_um,397188
+emt_top,wire_length_um,389900
 emt_top_eco,bench_fill_entries,3461
 emt_top_eco,bench_latency_cycles,13
 emt_top_eco,bench_lookups_per_8_cycles,7
@@ -64,35 +64,35 @@ emt_top_eco,wire_length_um,383958
 emt_top_quad,bench_fill_entries,3461
 emt_top_quad,bench_latency_cycles,13
 emt_top_quad,bench_lookups_per_8_cycles,7
-emt_top_quad,cell_area_um2,2021.62
+emt_top_quad,cell_area_um2,1982.06
 emt_top_quad,core_area_um2,15374.4
 emt_top_quad,die_area_um2,118584
 emt_top_quad,excepted_endpoints,592
 emt_top_quad,exceptions,16
-emt_top_quad,hold_slack_ns,0.011946
+emt_top_quad,hold_slack_ns,0.011274
 emt_top_quad,max_delays_ns,4.833
 emt_top_quad,period_ns,0.833
-emt_top_quad,power_mw,130.639
-emt_top_quad,setup_slack_ns,0.028537
-emt_top_quad,synth_cells,8402
+emt_top_quad,power_mw,130.468
+emt_top_quad,setup_slack_ns,0.03258
+emt_top_quad,synth_cells,8393
 emt_top_quad,timed_endpoints,13218
-emt_top_quad,wire_length_um,299953
+emt_top_quad,wire_length_um,299135
 emt_top_s3,bench_fill_entries,2322
 emt_top_s3,bench_latency_cycles,13
 emt_top_s3,bench_lookups_per_8_cycles,7
-emt_top_s3,cell_area_um2,2163.35
+emt_top_s3,cell_area_um2,2168.05
 emt_top_s3,core_area_um2,50992.9
 emt_top_s3,die_area_um2,90558.9
 emt_top_s3,excepted_endpoints,592
 emt_top_s3,exceptions,16
-emt_top_s3,hold_slack_ns,0.011598
+emt_top_s3,hold_slack_ns,0.004132
 emt_top_s3,max_delays_ns,4.833
 emt_top_s3,period_ns,0.833
-emt_top_s3,power_mw,103.849
-emt_top_s3,setup_slack_ns,0.037377
-emt_top_s3,synth_cells,8410
+emt_top_s3,power_mw,103.983
+emt_top_s3,setup_slack_ns,0.029673
+emt_top_s3,synth_cells,8408
 emt_top_s3,timed_endpoints,13218
-emt_top_s3,wire_length_um,355470
+emt_top_s3,wire_length_um,338977
 emt_way,bench_fill_entries,3461
 emt_way,bench_latency_cycles,13
 emt_way,bench_lookups_per_8_cycles,7
