@@ -27,7 +27,9 @@ the derivative's top out again on the same partitions, and its figures (run r52,
 Release 1.9 laid every level of the three builds out again on release 1.9's RTL, and its
 figures (run r55, ``make signoff`` from a clean checkout of commit 8495cde) stand in the
 section on release 1.9. Release 1.10 hands over release 1.9's databases unchanged (section
-"Release 1.10"). The clock and budget figures elsewhere are from run r22 (release 1.1,
+"Release 1.10"). Release 1.11 lays the three tops out again on the same partitions, and its
+figures (run r62, ``make signoff`` from a clean checkout of commit 8b82d4d) stand in the
+section on release 1.11. The clock and budget figures elsewhere are from run r22 (release 1.1,
 at 943 ps), and from run r16 (release 1.0) where they describe the outline, pins and grid,
 which are unchanged since. A few were measured by hand on the r15 hand-off views and name run
 r15 (release 1.0): the slews and capacitances at the clock and reset pins, the top's wire on M6
@@ -801,6 +803,50 @@ equivalence of each netlist with the RTL was proved. The ``scan_in`` bits may be
 in functional operation, and the ``scan_out`` bits then toggle with the logic and carry no
 meaning. There is no separate capture mode in the constraints, so capture at speed is the
 functional mode.
+
+Release 1.11: the APB handshake
+-------------------------------
+
+Release 1.11 changes the top's RTL only. A core-register access cut by a core reset completes
+with ``apb_pslverr``, or, where the core carried it out first, without error and for a read with
+the value from before the reset (the Briarpatch-EMT interface note, section "Clocks and
+resets", which also gives the clocks' range over which the handshake holds). The partitions'
+hand-off sets are release 1.9's, byte for byte. The three tops are laid out again on the same
+outlines, pins, bumps, grid and clock structure, so their LEF, Liberty views, netlists, SPEF and
+GDS are new, with the checksums in run r62's record. Each top's final stage ends with a setup ECO
+that gives the cells of a still failing setup path their SLVT twins, and in the strip it gave
+the receiver of ``lrn_valid`` one. Figures are run r62's and are estimates.
+
+.. list-table:: Tops of release 1.11 (run r62)
+   :header-rows: 1
+
+   * - Figure
+     - Strip
+     - Quad
+     - Derivative
+   * - top's sign-off: setup SS, hold FF
+     - +3.5, +11.4 ps
+     - +32.6, +11.3 ps
+     - +29.7, +4.1 ps
+   * - flat: setup SS, hold FF
+     - +4.5, +8.2 ps
+     - +48.7, +8.2 ps
+     - +26.3, +8.2 ps
+   * - insertion and skew at SS, flat
+     - 430.3 to 474.0 ps, 43.7 ps
+     - 407.0 to 465.6 ps, 58.6 ps
+     - 410.3 to 458.9 ps, 48.6 ps
+   * - tap spread at SS, flat
+     - 3.1 ps
+     - 1.9 ps
+     - 2.7 ps
+   * - workload power at TT, block
+     - 81.94 mW
+     - 80.87 mW
+     - 66.78 mW
+
+The strip's worst setup at its top's sign-off is ``lrn_valid`` into the learn port's credit
+registers, whose share of the 515 ps budget the chip must keep as specified.
 
 Release 1.10: release 1.9's databases
 -------------------------------------

@@ -2085,6 +2085,29 @@ No layout was taken, and every build of release 1.10 is release 1.9's, rebuilt b
   1.9's together, and the derivative, whose top lost 14 ps of setup on the passing ways, stays
   too.
 
+Release 1.11: the APB handshake's registers and the setup ECO
+-------------------------------------------------------------
+
+Release 1.11 takes the registers that carry a core-register access between the clocks out of
+reset, as "Clocks, resets and modes" gives them, and keeps everything else of release 1.10.
+The change is in the top's RTL, so the partitions keep their databases and each top is laid
+out again on release 1.10's outlines, settings and clock structure.
+
+The strip's learn input ``lrn_valid`` leaves the least time of any input path, 318 ps after
+its 515 ps budget at 833 ps, and its share of the wire, the receiver and the credit logic moves
+with every layout of the top. The routed setup repair keeps a port's receiver as placed, so a
+layout in which that path still fails after the repair has no further step. Each top's final
+stage therefore ends with a setup ECO on its routed database: every LVT or RVT cell on a setup
+path that still fails at SS on the extracted wires takes its SLVT twin, the port's receiver
+included. A twin has the same footprint and pins, so no wire moves, and the ECO extracts the
+wires again after it saves the database. It judges the paths on the flow's timer, which read
+the strip's learn input about 8 ps worse than the sign-off did (run r61). The partitions do not
+run it.
+
+As built (runs r61 and r62). In the strip the ECO gave one receiver its SLVT twin, and the
+strip's top kept 3.5 ps of setup at its sign-off where it would have missed by 2.2 ps. The quad
+and the derivative had no failing path, so the ECO changed nothing there.
+
 Partition budgets
 -----------------
 

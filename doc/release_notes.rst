@@ -21,6 +21,12 @@ run that made it, and the run's record in ``runs/`` gives it in full.
      - Sign-off run
      - Release run
      - Builds
+   * - 1.11
+     - (this release)
+     - (its record)
+     - r62
+     - r63
+     - partitions of 1.9, all three tops laid out again on the mended APB handshake
    * - 1.10
      - 1f8dd6e
      - the commit after 1f8dd6e
@@ -96,18 +102,20 @@ run that made it, and the run's record in ``runs/`` gives it in full.
      - Layout, with its sign-off runs
    * - ``emt_way``, ``emt_repair``
      - release 1.4's in runs r40, r41, r43, r44, r46, r47, r49, r52 and r53, release 1.9's in
-       runs r55 and r56
+       runs r55, r56, r59, r60, r62 and r63
    * - ``emt_top`` (the strip)
      - release 1.4's in runs r40, r41, r43, r44, r46 and r47, release 1.7's in runs r49, r52
-       and r53, release 1.9's in runs r55 and r56
+       and r53, release 1.9's in runs r55, r56, r59 and r60, release 1.11's in runs r62 and r63
    * - ``emt_top_quad`` (the quad)
      - release 1.5's in runs r43 and r44 (with the cell name ``emt_top``), and under its own
-       cell name in runs r46, r47, r49, r52 and r53, release 1.9's in runs r55 and r56
+       cell name in runs r46, r47, r49, r52 and r53, release 1.9's in runs r55, r56, r59 and
+       r60, release 1.11's in runs r62 and r63
    * - ``emt_way_s3`` (the three-slot way)
-     - release 1.6's in runs r46, r47, r49, r52 and r53, release 1.9's in runs r55 and r56
+     - release 1.6's in runs r46, r47, r49, r52 and r53, release 1.9's in runs r55, r56, r59,
+       r60, r62 and r63
    * - ``emt_top_s3`` (the derivative)
      - release 1.6's in runs r46, r47 and r49, release 1.8's in runs r52 and r53, release
-       1.9's in runs r55 and r56
+       1.9's in runs r55, r56, r59 and r60, release 1.11's in runs r62 and r63
 
 Every level gave SIGNOFF PASS in each of these runs, at 833 ps, the tops with their partitions
 as hardened blocks. Releases 1.0 to 1.3 are the strip at 943 ps, each signed off in its own two
@@ -133,15 +141,52 @@ Release 1.3 is the 1.06 GHz grade (943 ps) and release 1.4 the 1.20 GHz grade (8
 each is rebuilt from its own commit. Release 1.5 is release 1.4 with the quad outline beside
 the strip, release 1.6 adds the three-slot derivative, release 1.7 lays the strip's top out
 again within the channel rule, release 1.8 lays the derivative's top out again with release
-1.7's learn port method, and release 1.9 takes the logic that serves no function out of the
-RTL and lays every level out again.
+1.7's learn port method, release 1.9 takes the logic that serves no function out of the
+RTL and lays every level out again, release 1.10 keeps release 1.9's databases, and release
+1.11 mends the APB handshake and lays the three tops out again.
 
 The sections below run from the newest release to the oldest.
+
+Release 1.11
+------------
+
+Release 1.11 is the current release. A core-register read cut by a core reset could complete
+without ``apb_pslverr`` and with ``apb_prdata`` 0, and a seed write refused because
+``CTRL.ENABLE`` was set could complete without ``apb_pslverr``, when ``rst_n`` fell in a window
+of about two ``apb_pclk`` periods late in the access. Releases 1.0 to 1.10 have this fault
+(design review, row K1).
+
+What changed:
+
+- The core's response (``core_rdata``, ``core_error``) and the APB slave's captured access have
+  no reset and hold their value until the next access. The core acts on a request only outside
+  its reset, and the captured access's gate opens only at a capture outside the APB reset
+  (design review, rows K2 and K3). The crossing waivers give this as their reason.
+- The bench's ``reset_core`` run moves a core reset in steps of one ``clk`` cycle across a read
+  of ``SEED0``, a read of ``CTRL`` and a refused seed write (184 positions). It fails on release
+  1.10's RTL at 9 positions of each access and passes on release 1.11's.
+- The interface specification states at the ports the issue slot, the edge from which a write
+  counts for the drop rules, the completion and write-back bounds, when ``lkp_ready`` is low,
+  that an offer not yet accepted may change, the clocks' range, the end of the sweep as the APB
+  side sees it, and an APB reset's effect on ``apb_pready`` and on an access cut late. Its
+  outcome for a core-register access cut by a core reset is the RTL's (row K4).
+- Each top's final stage ends with a setup ECO: every LVT or RVT cell on a setup path still
+  failing at SS on the extracted wires takes its SLVT twin (the plan, section "Release 1.11:
+  the APB handshake's registers and the setup ECO"). In the strip it changed one receiver on
+  ``lrn_valid``, which had missed by 2.2 ps.
+- The port stream comparison's reference, release 1.8's RTL, carries the same mend as a patch.
+
+The partitions are release 1.9's databases, rebuilt byte for byte. The tops are laid out
+again (run r62, ``make signoff`` from a clean checkout of commit 8b82d4d): top's sign-off setup
++3.5, +32.6 and +29.7 ps and hold +11.4, +11.3 and +4.1 ps (strip, quad, derivative), flat setup
++4.5, +48.7 and +26.3 ps and flat hold at FF +8.2 ps in each. The strip's setup is 13.4 ps under
+release 1.9's, on the learn input after the ECO, and the derivative's hold 7.5 ps under, on a
+scan link. Run r62's record gives every figure beside release 1.9's.
 
 Release 1.10
 ------------
 
-Release 1.10 is the current release. It set out to take back the timing margins that release
+Release 1.10 set out to take back the timing margins that release
 1.9's layouts gave away, each at its cause, on release 1.9's RTL (the plan, section "Release
 1.10: margins taken back at their causes"). No layout met the release's rule, so its databases
 are release 1.9's, rebuilt byte for byte.

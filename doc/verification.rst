@@ -715,6 +715,19 @@ write-back and a drop at the same edge, and the head fields while the queue is e
 Status
 ------
 
+Release 1.11. The bench's ``reset_core`` run moves a core reset across a read of ``SEED0``, a
+read of ``CTRL`` and a refused seed write in 184 positions. On release 1.10's RTL it fails at 9
+positions of each access (a read completing without ``apb_pslverr`` with 0, a refused write
+without ``apb_pslverr``), and on release 1.11's it passes at both sizes, also with seeds 2 and 3
+and at 943 ps (simulation of the bench on both RTLs, before the mend was committed). In run r62
+every check of run r59 passed again on release 1.11's RTL and databases: the bench at both sizes
+on the RTL and every level's netlists, the draws (the same survivors as release 1.9) and
+coverage, the scan shift, the four-state run with both of its fault cases failing, the queue's
+unit test, the port stream comparison with release 1.8's RTL carrying the same mend (equal in
+all 24 runs) and the unit proofs, each with its fault cases. The check after each refused
+write, that the seed reads its reset value once the core is ready again, was not seen to fail,
+since no RTL at hand carries out a refused write after a core reset.
+
 Release 1.10. The RTL, the bench and every database are release 1.9's. In run r59 every check
 of run r55 passed again: the bench at both sizes on the RTL and every level's netlists, the
 draws and coverage, the scan shift, the four-state run, the queue's unit test, the port stream
