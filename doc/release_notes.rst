@@ -22,14 +22,14 @@ run that made it, and the run's record in ``runs/`` gives it in full.
      - Release run
      - Builds
    * - 1.11
-     - (this release)
-     - (its record)
+     - 80e769b
+     - the commit after 80e769b
      - r62
      - r63
      - partitions of 1.9, all three tops laid out again on the mended APB handshake
    * - 1.10
      - 1f8dd6e
-     - the commit after 1f8dd6e
+     - 1c445e1
      - r59
      - r60
      - release 1.9's databases, rebuilt byte for byte
@@ -136,6 +136,7 @@ The repository carries no tags. A clone names the releases by their commits:
    git tag v1.8 c46d367
    git tag v1.9 a9e96f3
    git tag v1.10 1f8dd6e
+   git tag v1.11 80e769b
 
 Release 1.3 is the 1.06 GHz grade (943 ps) and release 1.4 the 1.20 GHz grade (833 ps), and
 each is rebuilt from its own commit. Release 1.5 is release 1.4 with the quad outline beside

@@ -568,6 +568,16 @@ derate, so they are estimates.
      - 0 (beyond stock markers)
      - SIGNOFF PASS at every level of the three builds, 80 min 24 s, exit 0, every own check
        passing; flat setup +4.5, +48.7, +26.3 ps
+   * - r63
+     - all, three builds
+     - release 1.11: ``make signoff RELEASE=1`` from a clean checkout of 80e769b
+     - as r62
+     - 0
+     - as r62
+     - 0
+     - 0 (beyond stock markers)
+     - SIGNOFF PASS at every level of the three builds under the release bars, 80 min 16 s, every
+       own check passing, databases and hand-off sets equal to r62
 
 Records
 -------
@@ -671,3 +681,5 @@ Records
   handshake, the strip's learn input that missed by 2.2 ps, and the setup ECO that took it back.
 - ``r62_signoff_1_11.rst``: the whole sign-off of release 1.11, which wrote the record, with the
   tops' figures against release 1.9's and their hand-off checksums.
+- ``r63_release_1_11.rst``: release 1.11 under the release bars, with databases and hand-off
+  sets equal to run r62's.
