@@ -32,18 +32,13 @@ with them. Its sign-off slack check failed on the learn port's credit registers:
 The path is the 515 ps input budget, 54 ps of wire behind the specification's driver, the
 port's receiver (BUFx6f, LVT, 39.5 ps) and six SLVT gates into the credit register, whose clock
 came 63 ps before the budget's reference register's. The flow's timer read -10.3 ps on the same
-path. The routed setup repair tried one resize, took it back and left the path, because the
-flow keeps a port's receiver as placed:
-
-.. code-block:: text
-
-   0 |  0 |  0 |  0 |  0 |  0 |  +0.0% |  -9.511 |  -52.8 |  3 | u_learn_port.credits\[3\]$_SDFFE_PP1P_/D
-   [INFO RSZ-9930] The repair is taken back (WNS -9.598, TNS -56.6, area -0.0%): timed in full, it ended worse than it began.
+path. The routed setup repair tried one resize on it, found the path worse when timed in full,
+took the resize back and left the path, because the flow keeps a port's receiver as placed.
 
 Giving the receiver its SLVT twin by hand on the final database took the flow's timer from
 -10.3 to -4.7 ps on that path, and left hold at FF from ``lrn_valid`` at +28.2 ps on the same
-timer. An SLVT
-twin has the footprint and pins of its LVT cell, so no wire moves. The fix is the setup ECO
+timer. An SLVT twin has the footprint and pins of its LVT cell, so no wire moves. The fix is
+the setup ECO
 on the final database of each top (``flow/eco_setup.tcl``): every LVT or RVT cell on a setup
 path still failing at SS on the extracted wires takes its SLVT twin, receivers included. In
 r61-3 it changed that one receiver in the strip and nothing in the quad or the derivative.
